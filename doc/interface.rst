@@ -615,11 +615,12 @@ slice's number.
 the event type in 139:137, the EQ in 146:140 and the CQ producer index in
 162:147.
 
-On ``arm``, ``ring_in`` and ``cpl`` the slice's ready comes from a register and a
-transfer happens at an edge at which valid and ready are high. On ``evq`` and
-``ring_out`` the slice samples ready at every edge. It raises valid after edge E
-only if ready was high at edge E, and every word that it shows is transferred at
-the next edge, so a receiver that lowers ready must take one more word.
+On ``arm`` and ``cpl`` the slice's ready comes from a register and a transfer
+happens at an edge at which valid and ready are high. On ``evq``, ``ring_in`` and
+``ring_out`` the registered-ready rule applies instead, so that slices can be
+chained with a register at each end: the sender raises valid after edge E only
+if ready was high at edge E, and every word that it shows is transferred at the
+next edge. A receiver that lowers ready must therefore take one more word.
 
 While the slice's clock gate is closed, ``arm_ready`` and ``ring_in_ready`` are
 low; ``arm_valid``, ``ring_in_valid``, ``tick``, ``cpl_wake`` and ``rst_n`` are
