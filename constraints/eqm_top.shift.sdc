@@ -1,0 +1,36 @@
+# eqm_top, scan shift mode (ps, fF)
+
+# scan_clk
+# One clock enters on all three clock pins, so every chain shifts on the same
+# edge whatever its functional domain.
+create_clock -name scan_clk -period 10000 [get_ports {clk_core clk_dma clk_ring}]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# scan_en is high in shift mode: every scan flop takes its scan input and every
+# clock gate is held open through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The fakeram and fakeregfile views are typical only, so their instances take
+# 10% instead of 5%.
+set typical_only [get_lib_cells {*/fakeram7_128x64 */fakeram_256x64 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $typical_only
+set_timing_derate -late 1.10 -cell_delay $typical_only
+
+# Port budgets, every port at half the shift period
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 5000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 5000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
