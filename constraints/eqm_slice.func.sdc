@@ -10,12 +10,15 @@ set_clock_uncertainty -hold 10 [get_clocks clk_core]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers and loads
-# The clock pin gets a slew but no driving cell, because a driving cell would be
-# counted into every arc of the slice's timing views and hide hold at the top.
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_input_transition 30 [get_ports clk_core]
 set_load 10 [all_outputs]
+
+# The timing views for the top are written with EQM_TIMING_VIEW set, so that no
+# driving cell on the clock pin is counted into every arc of the view.
+if {![info exists ::env(EQM_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -34,37 +37,37 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Completion intake, outer edge
-set_input_delay {*}$outside -max 450 [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$outside -min -25 [get_ports {cpl_valid cpl_data[*]}]
+set_input_delay {*}$outside -max 450 [get_ports {cpl_valid cpl_data*}]
+set_input_delay {*}$outside -min -25 [get_ports {cpl_valid cpl_data*}]
 set_input_delay {*}$outside -max 600 [get_ports cpl_wake]
 set_input_delay {*}$outside -min -25 [get_ports cpl_wake]
 set_output_delay {*}$outside -max 450 [get_ports cpl_ready]
 set_output_delay {*}$outside -min 0 [get_ports cpl_ready]
 
 # Event requests, inner edge
-set_output_delay {*}$outside -max 500 [get_ports {evq_valid evq_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {evq_valid evq_data[*]}]
+set_output_delay {*}$outside -max 500 [get_ports {evq_valid evq_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {evq_valid evq_data*}]
 set_input_delay {*}$outside -max 500 [get_ports evq_ready]
 set_input_delay {*}$outside -min -25 [get_ports evq_ready]
 
 # Arms, inner edge
-set_input_delay {*}$outside -max 500 [get_ports {arm_valid arm_data[*]}]
-set_input_delay {*}$outside -min -25 [get_ports {arm_valid arm_data[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {arm_valid arm_data*}]
+set_input_delay {*}$outside -min -25 [get_ports {arm_valid arm_data*}]
 set_output_delay {*}$outside -max 500 [get_ports arm_ready]
 set_output_delay {*}$outside -min 0 [get_ports arm_ready]
 
 # Reset, tick and slice number, inner edge
-set_input_delay {*}$outside -max 500 [get_ports {rst_n tick slice_id[*]}]
-set_input_delay {*}$outside -min -25 [get_ports {rst_n tick slice_id[*]}]
+set_input_delay {*}$outside -max 500 [get_ports {rst_n tick slice_id*}]
+set_input_delay {*}$outside -min -25 [get_ports {rst_n tick slice_id*}]
 
 # Ring, west and east flanks
-set_input_delay {*}$outside -max 600 [get_ports {ring_in_valid ring_in_data[*] ring_in_frame ring_out_ready}]
-set_input_delay {*}$outside -min -25 [get_ports {ring_in_valid ring_in_data[*] ring_in_frame ring_out_ready}]
-set_output_delay {*}$outside -max 500 [get_ports {ring_out_valid ring_out_data[*] ring_out_frame ring_in_ready}]
-set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data[*] ring_out_frame ring_in_ready}]
+set_input_delay {*}$outside -max 600 [get_ports {ring_in_valid ring_in_data* ring_in_frame ring_out_ready}]
+set_input_delay {*}$outside -min -25 [get_ports {ring_in_valid ring_in_data* ring_in_frame ring_out_ready}]
+set_output_delay {*}$outside -max 500 [get_ports {ring_out_valid ring_out_data* ring_out_frame ring_in_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data* ring_out_frame ring_in_ready}]
 
 # Scan chain ends, outer edge
-set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -25 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min -25 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -10,11 +10,15 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-# The clock pin gets a slew but no driving cell, as in functional mode.
 set data_inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_input_transition 30 [get_ports clk_core]
 set_load 10 [all_outputs]
+
+# The timing views for the top are written with EQM_TIMING_VIEW set, so that no
+# driving cell on the clock pin is counted into every arc of the view.
+if {![info exists ::env(EQM_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

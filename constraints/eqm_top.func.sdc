@@ -42,36 +42,36 @@ set dma [at_mean_arrival clk_dma]
 set ring [at_mean_arrival clk_ring]
 
 # Completions, north and south edges
-set_input_delay {*}$core -max 400 [get_ports {cpl*_valid cpl*_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {cpl*_valid cpl*_data[*]}]
+set_input_delay {*}$core -max 400 [get_ports {cpl*_valid cpl*_data*}]
+set_input_delay {*}$core -min 0 [get_ports {cpl*_valid cpl*_data*}]
 set_input_delay {*}$core -max 550 [get_ports cpl*_wake]
 set_input_delay {*}$core -min 0 [get_ports cpl*_wake]
 set_output_delay {*}$core -max 400 [get_ports cpl*_ready]
 set_output_delay {*}$core -min 0 [get_ports cpl*_ready]
 
 # Arm doorbell, west edge
-set_input_delay {*}$core -max 550 [get_ports {arm_valid arm_data[*]}]
-set_input_delay {*}$core -min 0 [get_ports {arm_valid arm_data[*]}]
+set_input_delay {*}$core -max 550 [get_ports {arm_valid arm_data*}]
+set_input_delay {*}$core -min 0 [get_ports {arm_valid arm_data*}]
 set_output_delay {*}$core -max 550 [get_ports arm_ready]
 set_output_delay {*}$core -min 0 [get_ports arm_ready]
 
 # EQE output, east edge
-set_output_delay {*}$dma -max 560 [get_ports {eqe_valid eqe_data[*] eqe_addr[*]}]
-set_output_delay {*}$dma -min 0 [get_ports {eqe_valid eqe_data[*] eqe_addr[*]}]
+set_output_delay {*}$dma -max 560 [get_ports {eqe_valid eqe_data* eqe_addr*}]
+set_output_delay {*}$dma -min 0 [get_ports {eqe_valid eqe_data* eqe_addr*}]
 set_input_delay {*}$dma -max 500 [get_ports eqe_credit]
 set_input_delay {*}$dma -min 0 [get_ports eqe_credit]
 
 # MSI-X, east edge
-set_output_delay {*}$dma -max 560 [get_ports {msix_valid msix_vector[*]}]
-set_output_delay {*}$dma -min 0 [get_ports {msix_valid msix_vector[*]}]
+set_output_delay {*}$dma -max 560 [get_ports {msix_valid msix_vector*}]
+set_output_delay {*}$dma -min 0 [get_ports {msix_valid msix_vector*}]
 set_input_delay {*}$dma -max 560 [get_ports msix_ack]
 set_input_delay {*}$dma -min 0 [get_ports msix_ack]
 
 # Management ring, west edge
-set_input_delay {*}$ring -max 5000 [get_ports {ring_in_data[*] ring_in_frame}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in_data[*] ring_in_frame}]
-set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data[*] ring_out_frame}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out_data[*] ring_out_frame}]
+set_input_delay {*}$ring -max 5000 [get_ports {ring_in_data* ring_in_frame}]
+set_input_delay {*}$ring -min 0 [get_ports {ring_in_data* ring_in_frame}]
+set_output_delay {*}$ring -max 5000 [get_ports {ring_out_data* ring_out_frame}]
+set_output_delay {*}$ring -min 0 [get_ports {ring_out_data* ring_out_frame}]
 
 # Scan chain ends
 # Bits 33 to 0 carry clk_core chains (four per slice, then the top's two), bit 34
@@ -101,6 +101,10 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[35]}]
 # clk_core period so that the synchronizers of one reset release within a cycle
 # of each other, and hold is not checked because the first stage may go
 # metastable by design.
+# The zero input delays only give the pins an arrival for the bound to act on.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_dma [get_ports rst_dma_n]
+set_input_delay 0 -clock clk_ring [get_ports rst_ring_n]
 set reset_pins [get_ports {rst_core_n rst_dma_n rst_ring_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins

@@ -35,58 +35,54 @@ reason = "flops are swapped to their scan twins after the floorplan and the chai
 # Port budgets of the slice, derived from the top's in the constraints document
 
 [[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
 name = ["cpl_valid", "cpl_data"]
 modes = ["func"]
 input_ns = [-0.025, 0.450]
-driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["cpl_wake"]
 modes = ["func"]
 input_ns = [-0.025, 0.600]
-driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["cpl_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.450]
-load_ff = 10.0
 
 [[timing.port]]
 name = ["evq_valid", "evq_data", "arm_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
-load_ff = 10.0
 
 [[timing.port]]
 name = ["evq_ready", "arm_valid", "arm_data", "rst_n", "tick", "slice_id"]
 modes = ["func"]
 input_ns = [-0.025, 0.500]
-driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ring_in_valid", "ring_in_data", "ring_in_frame", "ring_out_ready"]
 modes = ["func"]
 input_ns = [-0.025, 0.600]
-driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["ring_out_valid", "ring_out_data", "ring_out_frame", "ring_in_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
-load_ff = 10.0
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func"]
 input_ns = [-0.025, 0.500]
-driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
-load_ff = 10.0
 
 [[timing.port]]
 name = ["*"]
