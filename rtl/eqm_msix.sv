@@ -1,0 +1,457 @@
+// MSI-X coalescing on clk_dma. Pending, running, mask and window-enable bits
+// of all 256 vectors are flops, so an EQE marks its vector pending without
+// waiting for the table. One vector at a time is picked round-robin among
+// those ready, its window length is read from the table (only if it has one),
+// and the interrupt is held until acknowledged, which clears pending and
+// starts the window in one of 16 deadline slots. Ring accesses reach the
+// table from clk_core through a toggle handshake that either reset cuts.
+module eqm_msix (
+  // Core side
+  input  logic        clk_core,
+  input  logic        core_rst,
+  input  logic        dma_rst_in_core,
+  input  logic        mgmt_valid,
+  input  logic [3:0]  mgmt_target,
+  input  logic [1:0]  mgmt_table,
+  input  logic        mgmt_write,
+  input  logic [15:0] mgmt_addr,
+  input  logic [63:0] mgmt_wdata,
+  output logic        mgmt_done_msix,
+  output logic        mgmt_fail_msix,
+  output logic [63:0] mgmt_rdata_msix,
+
+  // DMA side
+  input  logic        clk_dma,
+  input  logic        dma_rst,
+  input  logic        core_rst_in_dma,
+  input  logic        eqe_sent,
+  input  logic [7:0]  eqe_vector,
+  output logic        msix_valid,
+  output logic [7:0]  msix_vector,
+  input  logic        msix_ack,
+
+  // Observation
+  output logic        sweep_done
+);
+
+  import eqm_pkg::*;
+
+  // Clear flags and their crossings
+  logic core_clear;
+  logic dma_clear;
+  logic dma_clear_in_core;
+  logic core_clear_in_dma;
+  logic core_idle;
+  logic dma_idle;
+
+  always_ff @(posedge clk_core) begin
+    core_clear <= core_rst | dma_rst_in_core;
+  end
+
+  always_ff @(posedge clk_dma) begin
+    dma_clear <= dma_rst | core_rst_in_dma;
+  end
+
+  eqm_sync #(.WIDTH(1)) u_dma_clear_sync (
+    .clk(clk_core),
+    .clear(1'b0),
+    .d(dma_clear),
+    .q(dma_clear_in_core)
+  );
+
+  eqm_sync #(.WIDTH(1)) u_core_clear_sync (
+    .clk(clk_dma),
+    .clear(1'b0),
+    .d(core_clear),
+    .q(core_clear_in_dma)
+  );
+
+  assign core_idle = core_clear | dma_clear_in_core;
+  assign dma_idle = dma_clear | core_clear_in_dma;
+
+  // Ring request, core side
+  logic        request_toggle;
+  logic        acknowledge_toggle;
+  logic        acknowledge_in_core;
+  logic        request_in_dma;
+  logic        outstanding;
+  logic        request_write;
+  logic [7:0]  request_addr;
+  logic [63:0] request_wdata;
+  logic [63:0] ring_rdata;
+  logic        addressed;
+  logic        launch;
+
+  eqm_sync #(.WIDTH(1)) u_acknowledge_sync (
+    .clk(clk_core),
+    .clear(1'b0),
+    .d(acknowledge_toggle),
+    .q(acknowledge_in_core)
+  );
+
+  assign addressed = mgmt_valid & (mgmt_target == TARGET_MSIX) & (mgmt_table == 2'd0) & (mgmt_addr[15:8] == 8'd0);
+  assign launch = addressed & ~outstanding & ~mgmt_done_msix & ~core_idle;
+
+  // The toggle returns to zero only while the clk_dma side is known to be
+  // clearing, so that side never sees a stale request.
+  always_ff @(posedge clk_core) begin
+    if (dma_clear_in_core)
+      request_toggle <= 1'b0;
+    else if (launch)
+      request_toggle <= ~request_toggle;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (launch) begin
+      request_write <= mgmt_write;
+      request_addr <= mgmt_addr[7:0];
+      request_wdata <= mgmt_wdata;
+    end
+  end
+
+  // Answer, or fail when clk_dma is clearing
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      outstanding <= 1'b0;
+      mgmt_done_msix <= 1'b0;
+      mgmt_fail_msix <= 1'b0;
+    end else begin
+      mgmt_done_msix <= 1'b0;
+      mgmt_fail_msix <= 1'b0;
+      if (outstanding && core_idle) begin
+        outstanding <= 1'b0;
+        mgmt_done_msix <= 1'b1;
+        mgmt_fail_msix <= 1'b1;
+      end else if (outstanding && acknowledge_in_core == request_toggle) begin
+        outstanding <= 1'b0;
+        mgmt_done_msix <= 1'b1;
+      end else if (addressed && !outstanding && !mgmt_done_msix) begin
+        outstanding <= ~core_idle;
+        mgmt_done_msix <= core_idle;
+        mgmt_fail_msix <= core_idle;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (outstanding && !core_idle && acknowledge_in_core == request_toggle)
+      mgmt_rdata_msix <= ring_rdata;
+  end
+
+  // Ring request, DMA side
+  logic        ring_busy;
+  logic        ring_reading;
+  logic        ring_write;
+  logic [7:0]  ring_addr;
+  logic [63:0] ring_wdata;
+  logic        ring_take;
+  logic        ring_grant;
+
+  eqm_sync #(.WIDTH(1)) u_request_sync (
+    .clk(clk_dma),
+    .clear(1'b0),
+    .d(request_toggle),
+    .q(request_in_dma)
+  );
+
+  assign ring_take = (request_in_dma != acknowledge_toggle) & ~ring_busy & ~dma_idle & sweep_done;
+
+  always_ff @(posedge clk_dma) begin
+    if (ring_take) begin
+      ring_write <= request_write;
+      ring_addr <= request_addr;
+      ring_wdata <= request_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_dma) begin
+    if (core_clear_in_dma)
+      acknowledge_toggle <= 1'b0;
+    else if (!dma_idle && ring_grant && ring_write)
+      acknowledge_toggle <= ~acknowledge_toggle;
+    else if (!dma_idle && ring_reading)
+      acknowledge_toggle <= ~acknowledge_toggle;
+  end
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_idle) begin
+      ring_busy <= 1'b0;
+      ring_reading <= 1'b0;
+    end else begin
+      ring_reading <= ring_grant & ~ring_write;
+      if (ring_take)
+        ring_busy <= 1'b1;
+      else if ((ring_grant && ring_write) || ring_reading)
+        ring_busy <= 1'b0;
+    end
+  end
+
+  // Table sweep after reset
+  logic [7:0] sweep_addr;
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst) begin
+      sweep_addr <= '0;
+      sweep_done <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_addr <= sweep_addr + 8'd1;
+      sweep_done <= sweep_addr == 8'd255;
+    end
+  end
+
+  // Service of one vector
+  typedef enum logic [1:0] {
+    SERVICE_IDLE,
+    SERVICE_READ,
+    SERVICE_CAPTURE,
+    SERVICE_RAISED
+  } service_state_t;
+
+  service_state_t service_state;
+  logic [15:0]    service_window;
+  logic           acknowledged;
+
+  assign acknowledged = (service_state == SERVICE_RAISED) & msix_ack;
+
+  // Table port: the sweep, then the window read, then the ring
+  logic        ram_en;
+  logic        ram_wr;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_wdata;
+  logic [63:0] ram_rdata;
+
+  assign ring_grant = ring_busy & ~ring_reading & sweep_done & (service_state != SERVICE_READ);
+
+  always_comb begin
+    ram_en = 1'b1;
+    ram_wr = 1'b1;
+    ram_addr = sweep_addr;
+    ram_wdata = '0;
+    if (sweep_done) begin
+      ram_en = (service_state == SERVICE_READ) | ring_grant;
+      ram_wr = (service_state != SERVICE_READ) & ring_write;
+      ram_addr = (service_state == SERVICE_READ) ? msix_vector : ring_addr;
+      ram_wdata = ring_wdata;
+    end
+  end
+
+  eqm_sp256x64_ram u_msix_ram (
+    .clk(clk_dma),
+    .en(ram_en),
+    .wr(ram_wr),
+    .addr(ram_addr),
+    .wr_data(ram_wdata),
+    .rd_data(ram_rdata)
+  );
+
+  always_ff @(posedge clk_dma) begin
+    if (ring_reading)
+      ring_rdata <= ram_rdata;
+  end
+
+  // Vector state
+  logic [255:0] pending;
+  logic [255:0] running;
+  logic [255:0] mask;
+  logic [255:0] window_on;
+  logic [255:0] eligible;
+  logic [255:0] sent_select;
+  logic [255:0] service_select;
+  logic [255:0] ring_select;
+  logic [255:0] end_select;
+  logic         slot_free;
+  logic         ring_table_write;
+
+  // Two-level decode, so that each vector costs one gate per use
+  function automatic logic [255:0] one_hot(input logic [7:0] vector, input logic enable);
+    logic [15:0] high;
+    logic [15:0] low;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = enable & (vector[7:4] == i[3:0]);
+      low[i] = vector[3:0] == i[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      one_hot[i] = high[i / 16] & low[i % 16];
+    end
+  endfunction
+
+  assign ring_table_write = ring_grant & ring_write;
+  assign sent_select = one_hot(eqe_vector, eqe_sent);
+  assign ring_select = one_hot(ring_addr, ring_table_write);
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst) begin
+      mask <= '0;
+      window_on <= '0;
+    end else if (ring_table_write) begin
+      mask <= (mask & ~ring_select) | (ring_select & {256{ring_wdata[16]}});
+      window_on <= (window_on & ~ring_select) | (ring_select & {256{ring_wdata[15:0] != 16'd0}});
+    end
+  end
+
+  // An EQE whose last beat leaves at the edge of the acknowledge sets the
+  // vector pending again.
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst)
+      pending <= '0;
+    else
+      pending <= (pending & ~(service_select & {256{acknowledged}})) | sent_select;
+  end
+
+  assign eligible = pending & ~mask & ~running & (~window_on | {256{slot_free}});
+
+  // Round-robin pick, lowest index at or above the pointer first
+  logic [7:0]   pick_pointer;
+  logic [255:0] above_pointer;
+  logic [15:0]  group_after;
+  logic [15:0]  group_at;
+  logic [15:0]  member_from;
+  logic [255:0] candidates;
+  logic [15:0]  group_any;
+  logic [3:0]   pick_group;
+  logic [3:0]   pick_member;
+  logic [7:0]   pick;
+  logic         pick_valid;
+
+  function automatic logic [3:0] first_set(input logic [15:0] bits);
+    first_set = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (bits[i])
+        first_set = i[3:0];
+    end
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      group_after[i] = i[3:0] > pick_pointer[7:4];
+      group_at[i] = i[3:0] == pick_pointer[7:4];
+      member_from[i] = i[3:0] >= pick_pointer[3:0];
+    end
+    for (int i = 0; i < 256; i++) begin
+      above_pointer[i] = eligible[i] & (group_after[i / 16] | (group_at[i / 16] & member_from[i % 16]));
+    end
+  end
+
+  assign candidates = (above_pointer != '0) ? above_pointer : eligible;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = candidates[16*g +: 16] != 16'd0;
+    end
+  end
+
+  assign pick_group = first_set(group_any);
+  assign pick_member = first_set(candidates[16*pick_group +: 16]);
+  assign pick = {pick_group, pick_member};
+  assign pick_valid = (eligible != '0) & (service_state == SERVICE_IDLE) & sweep_done;
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst) begin
+      service_state <= SERVICE_IDLE;
+      msix_valid <= 1'b0;
+      pick_pointer <= '0;
+    end else begin
+      case (service_state)
+        SERVICE_IDLE: begin
+          if (pick_valid) begin
+            pick_pointer <= pick + 8'd1;
+            service_state <= window_on[pick] ? SERVICE_READ : SERVICE_RAISED;
+            msix_valid <= ~window_on[pick];
+          end
+        end
+        SERVICE_READ: begin
+          service_state <= SERVICE_CAPTURE;
+        end
+        SERVICE_CAPTURE: begin
+          service_state <= SERVICE_RAISED;
+          msix_valid <= 1'b1;
+        end
+        default: begin
+          if (msix_ack) begin
+            service_state <= SERVICE_IDLE;
+            msix_valid <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign service_select = one_hot(msix_vector, 1'b1);
+
+  always_ff @(posedge clk_dma) begin
+    if (service_state == SERVICE_IDLE && pick_valid) begin
+      msix_vector <= pick;
+      service_window <= '0;
+    end else if (service_state == SERVICE_CAPTURE) begin
+      service_window <= ram_rdata[15:0];
+    end
+  end
+
+  // Window slots
+  logic [15:0] now;
+  logic [15:0] slot_busy;
+  logic [15:0] slot_expired;
+  logic [7:0]  slot_vector [16];
+  logic [15:0] slot_deadline [16];
+  logic [3:0]  open_slot;
+  logic [3:0]  end_slot;
+  logic        window_start;
+  logic        window_stop;
+
+  assign slot_free = slot_busy != 16'hffff;
+  assign open_slot = first_set(~slot_busy);
+  assign end_slot = first_set(slot_expired);
+  assign window_start = acknowledged & (service_window != 16'd0);
+  assign window_stop = slot_expired != 16'd0;
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst)
+      now <= '0;
+    else
+      now <= now + 16'd1;
+  end
+
+  // Slots that reach their deadline together end one per cycle.
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst) begin
+      slot_busy <= '0;
+      slot_expired <= '0;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (slot_busy[s] && slot_deadline[s] == now)
+          slot_expired[s] <= 1'b1;
+      end
+      if (window_stop) begin
+        slot_busy[end_slot] <= 1'b0;
+        slot_expired[end_slot] <= 1'b0;
+      end
+      if (window_start)
+        slot_busy[open_slot] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_dma) begin
+    if (window_start) begin
+      slot_vector[open_slot] <= msix_vector;
+      slot_deadline[open_slot] <= now + service_window;
+    end
+  end
+
+  assign end_select = one_hot(slot_vector[end_slot], window_stop);
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst)
+      running <= '0;
+    else
+      running <= (running & ~end_select) | (service_select & {256{window_start}});
+  end
+
+  // Checks
+  always_ff @(posedge clk_dma) begin
+    if (!dma_rst) begin
+      assert (!msix_valid || pending[msix_vector]);
+      assert (!window_start || slot_free);
+    end
+  end
+
+endmodule
