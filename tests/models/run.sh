@@ -12,20 +12,21 @@ models="macros/models/fakeregfile_128x64.v macros/models/fakeregfile_64x64.v
 wrappers="rtl/eqm_rf128x64_ram.sv rtl/eqm_rf64x64_ram.sv rtl/eqm_sp256x64_ram.sv rtl/eqm_sp128x64_ram.sv"
 failures=0
 
-# Builds bench TOP as NAME with the given -G options and sources, runs it,
-# and prints the log name. Verilator runs on two build jobs and one thread.
+# Builds bench TOP as NAME from the given options and sources and runs it,
+# leaving build.log and run.log in build/models/NAME. Verilator gets two build
+# jobs and one simulation thread, and each run two minutes at most.
 build_and_run() {
   local name=$1 top=$2
   shift 2
   local dir=$out/$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  if ! verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Mdir "$dir" --top-module "$top" "$@" \
+  if ! verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Itests/models -Mdir "$dir" --top-module "$top" "$@" \
        > "$dir/build.log" 2>&1; then
     echo "$name: build failed, see $dir/build.log" >&2
     return 1
   fi
-  "$dir/V$top" > "$dir/run.log" 2>&1 || true
+  timeout 120 "$dir/V$top" > "$dir/run.log" 2>&1 || true
 }
 
 expect_pass() {
@@ -55,10 +56,11 @@ expect_pass sync tb_sync tests/models/tb_sync.sv rtl/eqm_sync.sv
 
 # The reset simulation runs on Icarus, so the gate is also checked there.
 mkdir -p "$out/clock_gate_icarus"
-if iverilog -g2012 -o "$out/clock_gate_icarus/tb.vvp" tests/models/tb_clock_gate.sv rtl/eqm_clock_gate.sv \
+if iverilog -g2012 -I tests/models -o "$out/clock_gate_icarus/tb.vvp" tests/models/tb_clock_gate.sv rtl/eqm_clock_gate.sv \
      > "$out/clock_gate_icarus/build.log" 2>&1 \
-   && vvp -n "$out/clock_gate_icarus/tb.vvp" > "$out/clock_gate_icarus/run.log" 2>&1 \
-   && grep -q "^MODEL PASS" "$out/clock_gate_icarus/run.log"; then
+   && timeout 120 vvp -n "$out/clock_gate_icarus/tb.vvp" > "$out/clock_gate_icarus/run.log" 2>&1 \
+   && grep -q "^MODEL PASS" "$out/clock_gate_icarus/run.log" \
+   && ! grep -q -E "MODEL FAIL|MISMATCH" "$out/clock_gate_icarus/run.log"; then
   echo "clock_gate_icarus: $(grep '^MODEL PASS' "$out/clock_gate_icarus/run.log")"
 else
   echo "clock_gate_icarus: FAIL, see $out/clock_gate_icarus/" >&2
@@ -67,11 +69,11 @@ fi
 
 # The kit's fakeram_256x64 model ORs each write into the old word. The SRAM
 # bench must reject it at the first read of zeros written over ones.
-kit_model=$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v
+kit_model=${FLOW_HOME:?FLOW_HOME must name the installed flow}/platforms/asap7/verilog/fakeram_256x64.v
 if [ -f "$kit_model" ] \
    && build_and_run kit_fakeram_256x64 tb_sram -GDEPTH=256 tests/models/tb_sram.sv "$kit_model" \
         macros/models/fakeram7_128x64.v \
-   && grep -q "^MISMATCH zeros over ones" "$out/kit_fakeram_256x64/run.log" \
+   && grep -m1 "^MISMATCH" "$out/kit_fakeram_256x64/run.log" | grep -q "zeros over ones" \
    && ! grep -q "^MODEL PASS" "$out/kit_fakeram_256x64/run.log"; then
   echo "kit_fakeram_256x64: rejected as expected: $(grep -m1 '^MISMATCH' "$out/kit_fakeram_256x64/run.log")"
 else

@@ -16,12 +16,12 @@ module tb_clock_gate;
   logic [15:0] gated_count_seen_model = '0;
   logic [2:0]  hold_cycles = '0;
 
-  int checks = 0;
-  int errors = 0;
   int passed_edges = 0;
   int blocked_edges = 0;
 
   always #0.5 clk = ~clk;
+
+  `include "result.svh"
 
   eqm_clock_gate u_gate (
     .clk(clk),
@@ -62,13 +62,8 @@ module tb_clock_gate;
   end
 
   always @(negedge clk) begin
-    checks++;
-    if (captured !== captured_model || gated_count_seen !== gated_count_seen_model) begin
-      errors++;
-      if (errors <= 5)
-        $display("MISMATCH at %0t: captured %0d, expected %0d; gated count seen %0d, expected %0d",
-                 $time, captured, captured_model, gated_count_seen, gated_count_seen_model);
-    end
+    check(64'(captured), 64'(captured_model), "captured");
+    check(64'(gated_count_seen), 64'(gated_count_seen_model), "gated count seen");
   end
 
   always @(posedge clk) begin
@@ -79,28 +74,21 @@ module tb_clock_gate;
   end
 
   // A gated pulse must start and end with a clk edge
-  always @(gated_clk) begin
-    checks++;
-    if (gated_clk !== clk) begin
-      errors++;
-      $display("MISMATCH at %0t: gated_clk %b while clk is %b", $time, gated_clk, clk);
-    end
-  end
+  always @(gated_clk)
+    check(64'(gated_clk), 64'(clk), "gated_clk");
 
   initial begin
+    phase = "enable";
     repeat (2000) @(negedge clk);
+    phase = "test_enable";
     test_enable = 1'b1;
     repeat (200) @(negedge clk);
+    phase = "enable after test_enable";
     test_enable = 1'b0;
     repeat (200) @(negedge clk);
 
-    if (errors == 0 && passed_edges > 500 && blocked_edges > 500)
-      $display("MODEL PASS eqm_clock_gate (%0d checks, %0d edges passed, %0d blocked)",
-               checks, passed_edges, blocked_edges);
-    else
-      $fatal(1, "MODEL FAIL eqm_clock_gate (%0d of %0d checks failed, %0d edges passed, %0d blocked)",
-             errors, checks, passed_edges, blocked_edges);
-    $finish;
+    report("eqm_clock_gate", $sformatf(", %0d edges passed, %0d blocked", passed_edges, blocked_edges),
+           passed_edges > 500 && blocked_edges > 500);
   end
 
 endmodule

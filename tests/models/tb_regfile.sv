@@ -24,9 +24,6 @@ module tb_regfile;
   logic [63:0] expected [DEPTH];
   logic [63:0] expected_read;
   logic        read_done = 1'b0;
-  int          checks = 0;
-  int          errors = 0;
-  string       phase = "start";
 
   always #0.5 wclk = ~wclk;
   always #0.625 read_clock = ~read_clock;
@@ -61,14 +58,7 @@ module tb_regfile;
     fakeregfile_64x64 u_dut (.*);
   end
 
-  task automatic check(input logic [63:0] actual, input logic [63:0] want);
-    checks++;
-    if (actual !== want) begin
-      errors++;
-      if (errors <= 5)
-        $display("MISMATCH %s: row data %h, expected %h", phase, actual, want);
-    end
-  endtask
+  `include "result.svh"
 
   task automatic drive_write(input logic write, input int row, input logic [63:0] data,
                              input logic [63:0] mask);
@@ -96,7 +86,7 @@ module tb_regfile;
     @(posedge wclk);
     #0.1;
     if (read_done)
-      check(rdata_out, expected_read);
+      check(rdata_out, expected_read, "rdata_out");
   endtask
 
   task automatic write_row(input int row, input logic [63:0] data, input logic [63:0] mask);
@@ -120,7 +110,7 @@ module tb_regfile;
     raddr_in = row[ADDR_BITS-1:0];
     @(posedge read_clock);
     #0.1;
-    check(rdata_out, expected[row]);
+    check(rdata_out, expected[row], "rdata_out");
   endtask
 
   // Separate read clock at 1.25 ns. The writer fills the upper half while
@@ -148,7 +138,7 @@ module tb_regfile;
     expected_read = rdata_out;
     repeat (4) @(posedge read_clock);
     #0.1;
-    check(rdata_out, expected_read);
+    check(rdata_out, expected_read, "rdata_out");
   endtask
 
   initial begin
@@ -199,11 +189,7 @@ module tb_regfile;
     if (!(WRAPPER && DEPTH == 128))
       separate_clocks();
 
-    if (errors == 0)
-      $display("MODEL PASS %s (%0d checks)", UNIT, checks);
-    else
-      $fatal(1, "MODEL FAIL %s (%0d of %0d checks failed)", UNIT, errors, checks);
-    $finish;
+    report(UNIT);
   end
 
   initial begin

@@ -19,9 +19,6 @@ module tb_sram;
   logic [63:0] expected [DEPTH];
   logic [63:0] expected_read;
   logic        read_done = 1'b0;
-  int          checks = 0;
-  int          errors = 0;
-  string       phase = "start";
 
   always #0.5 clk = ~clk;
 
@@ -49,6 +46,8 @@ module tb_sram;
     fakeram7_128x64 u_dut (.*);
   end
 
+  `include "result.svh"
+
   // One clock edge. rd_out must take the stored word on a read and hold its
   // value on a write or while ce_in is low.
   task automatic step(input logic enable, input logic write, input int row, input logic [63:0] data);
@@ -65,14 +64,8 @@ module tb_sram;
 
     @(posedge clk);
     #0.1;
-    if (read_done) begin
-      checks++;
-      if (rd_out !== expected_read) begin
-        errors++;
-        if (errors <= 5)
-          $display("MISMATCH %s: row %0d rd_out %h, expected %h", phase, row, rd_out, expected_read);
-      end
-    end
+    if (read_done)
+      check(rd_out, expected_read, "rd_out");
   endtask
 
   task automatic fill_and_check(input logic [63:0] data);
@@ -110,11 +103,7 @@ module tb_sram;
     for (int cycle = 0; cycle < 4000; cycle++)
       step(1'($urandom_range(0, 1)), 1'($urandom_range(0, 1)), $urandom_range(0, DEPTH - 1), {$urandom, $urandom});
 
-    if (errors == 0)
-      $display("MODEL PASS %s (%0d checks)", UNIT, checks);
-    else
-      $fatal(1, "MODEL FAIL %s (%0d of %0d checks failed)", UNIT, errors, checks);
-    $finish;
+    report(UNIT);
   end
 
   initial begin

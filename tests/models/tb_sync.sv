@@ -9,10 +9,10 @@ module tb_sync;
   logic [WIDTH-1:0] d = '0;
   logic [WIDTH-1:0] q;
   logic [WIDTH-1:0] history [2];
-  int               checks = 0;
-  int               errors = 0;
 
   always #0.5 clk = ~clk;
+
+  `include "result.svh"
 
   eqm_sync #(.WIDTH(WIDTH)) u_sync (
     .clk(clk),
@@ -29,11 +29,9 @@ module tb_sync;
     history[1] = clear_now ? '0 : history[0];
     history[0] = clear_now ? '0 : value;
     #0.1;
-    checks++;
-    if (q !== history[1] || u_sync.stage1 !== history[0] || u_sync.stage2 !== q) begin
-      errors++;
-      $display("MISMATCH at %0t: q %h stage1 %h, expected %h and %h", $time, q, u_sync.stage1, history[1], history[0]);
-    end
+    check(64'(q), 64'(history[1]), "q");
+    check(64'(u_sync.stage1), 64'(history[0]), "stage1");
+    check(64'(u_sync.stage2), 64'(q), "stage2");
   endtask
 
   initial begin
@@ -42,11 +40,7 @@ module tb_sync;
     for (int cycle = 0; cycle < 200; cycle++)
       step(1'($urandom_range(0, 15) == 0), WIDTH'($urandom));
 
-    if (errors == 0)
-      $display("MODEL PASS eqm_sync (%0d checks)", checks);
-    else
-      $fatal(1, "MODEL FAIL eqm_sync (%0d of %0d checks failed)", errors, checks);
-    $finish;
+    report("eqm_sync");
   end
 
 endmodule
