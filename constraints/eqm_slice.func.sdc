@@ -37,16 +37,16 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Completion intake, outer edge
-set_input_delay {*}$outside -max 450 [get_ports {cpl_valid cpl_data*}]
+set_input_delay {*}$outside -max 475 [get_ports {cpl_valid cpl_data*}]
 set_input_delay {*}$outside -min -25 [get_ports {cpl_valid cpl_data*}]
-set_input_delay {*}$outside -max 600 [get_ports cpl_wake]
+set_input_delay {*}$outside -max 625 [get_ports cpl_wake]
 set_input_delay {*}$outside -min -25 [get_ports cpl_wake]
-set_output_delay {*}$outside -max 450 [get_ports cpl_ready]
-set_output_delay {*}$outside -min 0 [get_ports cpl_ready]
+set_output_delay {*}$outside -max 500 [get_ports cpl_ready]
+set_output_delay {*}$outside -min -25 [get_ports cpl_ready]
 
 # Event requests, inner edge
 set_output_delay {*}$outside -max 500 [get_ports {evq_valid evq_data*}]
-set_output_delay {*}$outside -min 0 [get_ports {evq_valid evq_data*}]
+set_output_delay {*}$outside -min -25 [get_ports {evq_valid evq_data*}]
 set_input_delay {*}$outside -max 500 [get_ports evq_ready]
 set_input_delay {*}$outside -min -25 [get_ports evq_ready]
 
@@ -54,7 +54,7 @@ set_input_delay {*}$outside -min -25 [get_ports evq_ready]
 set_input_delay {*}$outside -max 500 [get_ports {arm_valid arm_data*}]
 set_input_delay {*}$outside -min -25 [get_ports {arm_valid arm_data*}]
 set_output_delay {*}$outside -max 500 [get_ports arm_ready]
-set_output_delay {*}$outside -min 0 [get_ports arm_ready]
+set_output_delay {*}$outside -min -25 [get_ports arm_ready]
 
 # Reset, tick and slice number, inner edge
 set_input_delay {*}$outside -max 500 [get_ports {rst_n tick slice_id*}]
@@ -64,10 +64,10 @@ set_input_delay {*}$outside -min -25 [get_ports {rst_n tick slice_id*}]
 set_input_delay {*}$outside -max 600 [get_ports {ring_in_valid ring_in_data* ring_in_frame ring_out_ready}]
 set_input_delay {*}$outside -min -25 [get_ports {ring_in_valid ring_in_data* ring_in_frame ring_out_ready}]
 set_output_delay {*}$outside -max 500 [get_ports {ring_out_valid ring_out_data* ring_out_frame ring_in_ready}]
-set_output_delay {*}$outside -min 0 [get_ports {ring_out_valid ring_out_data* ring_out_frame ring_in_ready}]
+set_output_delay {*}$outside -min -25 [get_ports {ring_out_valid ring_out_data* ring_out_frame ring_in_ready}]
 
 # Scan chain ends, outer edge
 set_input_delay {*}$outside -max 500 [get_ports scan_in*]
 set_input_delay {*}$outside -min -25 [get_ports scan_in*]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_output_delay {*}$outside -min -25 [get_ports scan_out*]

@@ -32,10 +32,10 @@ set typical_only [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
-# Port budgets, every port at half the shift period
+# Port budgets, half the shift period plus 100 ps for the top's port buffers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 5000 $data_inputs
+set_input_delay {*}$outside -max 5100 $data_inputs
 set_input_delay {*}$outside -min -25 $data_inputs
-set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -max 5100 [all_outputs]
+set_output_delay {*}$outside -min -25 [all_outputs]

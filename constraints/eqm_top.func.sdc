@@ -84,7 +84,7 @@ for {set bit 0} {$bit <= 33} {incr bit} {
 }
 set_input_delay {*}$core -max 450 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$dma -max 500 [get_ports {scan_in[34]}]
 set_input_delay {*}$dma -min 0 [get_ports {scan_in[34]}]

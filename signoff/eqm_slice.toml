@@ -42,22 +42,22 @@ load_ff = 10.0
 [[timing.port]]
 name = ["cpl_valid", "cpl_data"]
 modes = ["func"]
-input_ns = [-0.025, 0.450]
+input_ns = [-0.025, 0.475]
 
 [[timing.port]]
 name = ["cpl_wake"]
 modes = ["func"]
-input_ns = [-0.025, 0.600]
+input_ns = [-0.025, 0.625]
 
 [[timing.port]]
 name = ["cpl_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [-0.025, 0.500]
 
 [[timing.port]]
 name = ["evq_valid", "evq_data", "arm_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.025, 0.500]
 
 [[timing.port]]
 name = ["evq_ready", "arm_valid", "arm_data", "rst_n", "tick", "slice_id"]
@@ -72,7 +72,7 @@ input_ns = [-0.025, 0.600]
 [[timing.port]]
 name = ["ring_out_valid", "ring_out_data", "ring_out_frame", "ring_in_ready"]
 modes = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.025, 0.500]
 
 [[timing.port]]
 name = ["scan_in"]
@@ -82,10 +82,10 @@ input_ns = [-0.025, 0.500]
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.500]
+output_ns = [-0.025, 0.500]
 
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [-0.025, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [-0.025, 5.1]
+output_ns = [-0.025, 5.1]
