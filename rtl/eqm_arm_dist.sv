@@ -82,11 +82,18 @@ module eqm_arm_dist (
     end
   end
 
+  // Ready waits for the first sweep after a core reset, but a later sweep
+  // after a clk_dma reset alone does not close the port.
+  logic opened;
+
   always_ff @(posedge clk) begin
-    if (port_rst || rst)
+    if (port_rst || rst) begin
+      opened <= 1'b0;
       arm_ready <= 1'b0;
-    else
-      arm_ready <= swept && &room;
+    end else begin
+      opened <= opened || swept;
+      arm_ready <= (opened || swept) && &room;
+    end
   end
 
   // Queues at the taps
