@@ -1,4 +1,4 @@
-// Check counting and the result line shared by the unit benches
+// Check counting and the result line of the unit benches
 
 int    checks = 0;
 int    errors = 0;

@@ -72,7 +72,7 @@ module tb_regfile;
       expected[row] = (data & mask) | (expected[row] & ~mask);
   endtask
 
-  // One edge of the shared clock with both ports driven. The bench keeps the
+  // One edge of the common clock with both ports driven. The bench keeps the
   // expected contents and the word the read port must show after the edge.
   task automatic step(input logic write, input int write_row, input logic [63:0] data,
                       input logic [63:0] mask, input logic read, input int read_row);
