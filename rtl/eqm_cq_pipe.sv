@@ -478,8 +478,11 @@ module eqm_cq_pipe
 
   assign c1_blocked = c1_valid && !c1_ride && !c1_issue;
   assign kr_blocked = kr_pending && !kr_leaving;
-  assign c1_expired = c1_blocked && (c1_wait == 4'd15);
-  assign kr_expired = kr_blocked && (kr_wait == 4'd15);
+  // The hold is requested in the 15th blocked cycle so that a blocked
+  // operation issues in its 17th cycle. A buffered write asks four cycles
+  // earlier, since the gap takes that long to reach write-back.
+  assign c1_expired = c1_blocked && (c1_wait == 4'd14);
+  assign kr_expired = kr_blocked && (kr_wait == 4'd11);
   assign hold_next = sweeping || ($signed(slack) < 7'sd3) || !tset_room || c1_expired || kr_expired;
 
   assign cpl_take = !hold;
@@ -547,10 +550,10 @@ module eqm_cq_pipe
         c1_valid <= (transfer != 3'b000);
       else if (c1_ride || c1_issue)
         c1_valid <= 1'b0;
-      if (c1_blocked)
-        c1_wait <= c1_wait + 4'd1;
-      else
+      if (c1_expired || !c1_blocked)
         c1_wait <= 4'd0;
+      else
+        c1_wait <= c1_wait + 4'd1;
       k2_valid <= c1_issue;
       k3_valid <= k2_valid;
       if (k3_valid) begin
@@ -562,10 +565,10 @@ module eqm_cq_pipe
         kr_valid <= 1'b0;
         kr_pending <= 1'b0;
       end
-      if (kr_blocked)
-        kr_wait <= kr_wait + 4'd1;
-      else
+      if (kr_expired || !kr_blocked)
         kr_wait <= 4'd0;
+      else
+        kr_wait <= kr_wait + 4'd1;
     end
   end
 
