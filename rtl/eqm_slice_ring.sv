@@ -182,6 +182,6 @@ module eqm_slice_ring (
 
   assign busy = (state != COLLECT) | (count != 3'd0) | in_valid | ring_out_valid;
 
-  no_early_done: assert property (@(posedge clk) disable iff (rst) state == REQUEST |-> !response_done);
+  no_early_done: assert property (@(posedge clk) disable iff (rst) !((state == REQUEST) && response_done));
 
 endmodule

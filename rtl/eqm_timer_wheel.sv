@@ -402,8 +402,12 @@ module eqm_timer_wheel (
                 (read1_kind[0] != READ_NONE) | (read1_kind[1] != READ_NONE) |
                 (read2_kind[0] != READ_NONE) | (read2_kind[1] != READ_NONE) | ring_done;
 
-  queue_never_full: assert property (@(posedge clk) disable iff (rst) tset_valid |-> !(&queue_valid));
-  fire_buffer_free: assert property (@(posedge clk) disable iff (rst)
-                                     (read2_kind[0] == READ_SCAN) |-> (fire_mask[0] == '0));
+  logic fire_overwrite;
+
+  assign fire_overwrite = ((read2_kind[0] == READ_SCAN) & (fire_mask[0] != '0)) |
+                          ((read2_kind[1] == READ_SCAN) & (fire_mask[1] != '0));
+
+  queue_never_full: assert property (@(posedge clk) disable iff (rst) !(tset_valid && (&queue_valid)));
+  fire_buffer_free: assert property (@(posedge clk) disable iff (rst) !fire_overwrite);
 
 endmodule
