@@ -1,0 +1,845 @@
+// Runs of eqm_tb, selected by +test=NAME
+
+  function automatic int global_cq(int slice, int local_cq);
+    return slice * 512 + local_cq;
+  endfunction
+
+  task automatic setup_cq(int cq, bit [1:0] arm_state, int period, int threshold, int eq, bit host_arms);
+    write_context(cq, context_word(arm_state, 6'(period), 8'(threshold), 7'(eq)));
+    auto_arm[cq] = host_arms;
+  endtask
+
+  task automatic arm_again(int cqs[$]);
+    foreach (cqs[i])
+      arm(cqs[i], 1'b0, cpl_count[cqs[i]]);
+  endtask
+
+  // Accepted completions per cycle of each slice over a window
+  task automatic measure(int cycles, output real rate[8]);
+    longint start[8];
+    @(posedge clk_core);
+    start = accepted;
+    core_cycles(cycles);
+    foreach (rate[s])
+      rate[s] = real'(accepted[s] - start[s]) / cycles;
+  endtask
+
+  task automatic wait_for_ready_drop(output bit seen, input int limit);
+    seen = 1'b0;
+    repeat (limit) begin
+      @(posedge clk_core);
+      if (cpl_valid[0] && cpl_ready[0] !== 1'b1 && cpl_wake[0] && wake_sampled[0])
+        seen = 1'b1;
+    end
+  endtask
+
+  // Sustained completions on every slice, then an EQE-saturated phase
+  task automatic test_workload();
+    int cqs[8][$];
+    int all[$];
+    real rate[8];
+    real lowest;
+    longint eqe_start;
+    longint dma_start;
+    int eq;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 200;
+    model.event_latency = 20000;
+    lost_bound = 20000;
+    power_up();
+
+    // 16 CQs per slice, four in each bank, each on its own EQ and vector
+    for (int s = 0; s < 8; s++)
+      for (int i = 0; i < 16; i++) begin
+        eq = s * 16 + i;
+        cqs[s].push_back(i * 3);
+        all.push_back(global_cq(s, i * 3));
+        if (i < 2)
+          setup_eq(eq, 64'h0000_1000_0000_0000 + 64'(eq) * 64'h10_0000, 4, eq);
+        else
+          setup_eq(eq, 64'd0, 4, eq);
+        setup_msix(eq, 8 + eq % 32, 1'b0);
+        setup_cq(global_cq(s, i * 3), 2'd1, 0, 32, eq, 1'b1);
+      end
+
+    // Sustained window at the real clock periods
+    ring_period = 10.0;
+    for (int s = 0; s < 8; s++)
+      stream(s, cqs[s], 1'b1, 2, 1);
+    core_cycles(2000);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    measure(8000, rate);
+    lowest = 1.0;
+    foreach (rate[s]) begin
+      $display("slice %0d: %0.4f completions per cycle", s, rate[s]);
+      if (rate[s] < lowest)
+        lowest = rate[s];
+    end
+    figure("completions_per_slice_cycle", lowest);
+    check(lowest >= 1.0, $sformatf("sustained rate %0.4f below one completion per slice-cycle", lowest));
+    $display("events so far: count %0d, solicited %0d, error %0d, timer %0d, arm %0d",
+             events_by_kind[0], events_by_kind[1], events_by_kind[2], events_by_kind[3],
+             events_by_kind[4]);
+
+    // Every completion solicited: each armed CQ fires at once and the host arms it again quickly
+    host_delay = 10;
+    for (int s = 0; s < 8; s++)
+      stream_solicited[s] = 1000;
+    core_cycles(1500);
+    eqe_start = eqes;
+    dma_start = dma_cycle;
+    repeat (3200) @(posedge clk_dma);
+    figure("dma_cycles_per_eqe", real'(dma_cycle - dma_start) / real'(eqes - eqe_start));
+    check(eqes - eqe_start > 0, "no EQE left in the saturated window");
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("interrupts %0d, arms %0d, arm stall cycles %0d", interrupts, arms_accepted, arm_stall_cycles);
+
+    stream_on = '0;
+    drain(40000);
+    for (int e = 0; e < 128; e += 9)
+      check_eq_control(e);
+    foreach (all[i])
+      if (i % 16 == 0)
+        read_context(all[i]);
+  endtask
+
+  // No wake, no completions, every clock at its real period
+  task automatic test_idle();
+    int arm_low;
+    power_up();
+    core_cycles(500);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    arm_low = 0;
+    repeat (10000) begin
+      @(posedge clk_core);
+      if (arm_ready !== 1'b1)
+        arm_low++;
+      if (cpl_ready != 0)
+        fail("cpl_ready high with no wake");
+    end
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check(arm_low == 0, $sformatf("arm_ready low for %0d idle cycles", arm_low));
+    check(beats == 0 && interrupts == 0 && frames_out == 0, "output seen while idle");
+  endtask
+
+  // Bank patterns, one per slice, all at once
+  task automatic test_bank();
+    int one[$];
+    int three_banks[$];
+    int one_bank[$];
+    int five[$];
+    int two_busy[$];
+    int race[$];
+    int lone;
+    real rate[8];
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 40;
+    power_up();
+    for (int eq = 0; eq < 8; eq++)
+      setup_eq(eq, 64'h10_0000 * (eq + 1), 6, eq);
+
+    // Slice 0: one CQ back to back
+    one = '{7};
+    setup_cq(global_cq(0, 7), 2'd1, 0, 8, 0, 1'b1);
+    // Slice 1: CQs 1, 2, 3 in rotation, one per bank
+    three_banks = '{1, 2, 3};
+    foreach (three_banks[i])
+      setup_cq(global_cq(1, three_banks[i]), 2'd1, 0, 16, 1, 1'b1);
+    // Slice 2: three CQs of bank 1 in rotation
+    one_bank = '{1, 5, 9};
+    foreach (one_bank[i])
+      setup_cq(global_cq(2, one_bank[i]), 2'd1, 0, 16, 2, 1'b1);
+    // Slice 3: five CQs of bank 0, with arms to three more of that bank
+    five = '{0, 4, 8, 12, 16};
+    foreach (five[i])
+      setup_cq(global_cq(3, five[i]), 2'd1, 0, 64, 3, 1'b1);
+    for (int c = 20; c <= 28; c += 4) begin
+      setup_cq(global_cq(3, c), 2'd0, 0, 1, 3, 1'b0);
+      send(global_cq(3, c), 1'b0, 1'b0);
+    end
+    // Slice 4: CQs 2 and 6 busy, with timer fires and arms on 10 and 14 of the same bank
+    for (int i = 0; i < 48; i++) begin
+      two_busy.push_back(2);
+      two_busy.push_back(6);
+    end
+    two_busy.push_back(10);
+    two_busy.push_back(14);
+    setup_cq(global_cq(4, 2), 2'd1, 0, 16, 4, 1'b1);
+    setup_cq(global_cq(4, 6), 2'd1, 0, 16, 4, 1'b1);
+    setup_cq(global_cq(4, 10), 2'd1, 1, 255, 4, 1'b1);
+    setup_cq(global_cq(4, 14), 2'd1, 2, 255, 4, 1'b1);
+    // Slice 5: a completion and an arm on one CQ at the same edge
+    lone = global_cq(5, 33);
+    setup_cq(lone, 2'd0, 0, 255, 5, 1'b0);
+    core_cycles(50);
+
+    stream(0, one, 1'b0, 4, 1);
+    stream(1, three_banks, 1'b0, 4, 1);
+    stream(2, one_bank, 1'b0, 4, 1);
+    stream(3, five, 1'b0, 0, 0);
+    stream(4, two_busy, 1'b0, 0, 0);
+    core_cycles(300);
+    fork
+      measure(6000, rate);
+      begin
+        for (int round = 0; round < 40; round++) begin
+          for (int c = 20; c <= 28; c += 4)
+            arm(global_cq(3, c), 1'b0, 16'd0);
+          @(negedge clk_core);
+          arm_queue.push_front(arm_word(lone, 1'b0, cpl_count[lone]));
+          send(lone, 1'b0, 1'b0);
+          core_cycles(140);
+        end
+      end
+    join
+    figure("bank_one_cq", rate[0]);
+    figure("bank_rotation_three_banks", rate[1]);
+    figure("bank_rotation_one_bank", rate[2]);
+    figure("bank_five_cqs_with_arms", rate[3]);
+    figure("bank_two_busy_with_fires", rate[4]);
+    check(rate[0] == 1.0, $sformatf("one CQ back to back: %0.4f per cycle", rate[0]));
+    check(rate[1] == 1.0, $sformatf("CQs 1, 2, 3 in rotation: %0.4f per cycle", rate[1]));
+    check(rate[2] == 1.0, $sformatf("three CQs of one bank: %0.4f per cycle", rate[2]));
+    check(rate[3] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with arms: %0.4f per cycle", rate[3]));
+    check(rate[4] == 1.0, $sformatf("two busy CQs of one bank with fires: %0.4f per cycle", rate[4]));
+    stream_on = '0;
+    drain(20000);
+    check(events_by_kind[EVENT_TIMER] > 0, "no timer event in the bank run");
+    check(events_by_kind[EVENT_ARM] > 0, "no arm event in the bank run");
+    foreach (five[i])
+      read_context(global_cq(3, five[i]));
+    read_context(global_cq(0, 7));
+    read_context(global_cq(2, 5));
+    read_context(lone);
+  endtask
+
+  // Deadlines at every phase of a short tick, and the wheel wrapping
+  task automatic test_timer();
+    int wrap[$];
+    int cq;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 30;
+    model.fire_latency = 80;
+    model.event_latency = 400;
+    power_up();
+    for (int eq = 0; eq < 4; eq++)
+      setup_eq(eq, 64'h20_0000 * (eq + 1), 5, eq);
+    set_tick(20);
+
+    // Slice 0: one-tick deadlines started on 40 consecutive cycles, so one starts just before a tick
+    for (int i = 0; i < 40; i++)
+      setup_cq(global_cq(0, 64 + i), (i % 5 == 0) ? 2'd3 : 2'd1, 1, 255, 0, 1'b0);
+    // Slice 1: long periods that cross the wheel's wrap, some moderated by count as well
+    for (int i = 0; i < 10; i++) begin
+      cq = global_cq(1, 200 + i);
+      wrap.push_back(200 + i);
+      setup_cq(cq, 2'd1, (i < 3) ? 63 - i : (i < 6) ? 33 + i : 1 + i, (i % 3 == 0) ? 4 : 255, 1, i % 4 != 3);
+    end
+    // Slice 2: solicited-only arms start no deadline
+    for (int i = 0; i < 4; i++)
+      setup_cq(global_cq(2, 10 + i), 2'd2, 2, 255, 2, 1'b1);
+    for (int i = 0; i < 4; i++)
+      auto_arm_solicited[global_cq(2, 10 + i)] = 1'b1;
+    core_cycles(20);
+
+    for (int i = 0; i < 40; i++)
+      send(global_cq(0, 64 + i), 1'b0, 1'b0);
+    stream(1, wrap, 1'b0, 0, 0);
+    stream_gap[1] = 29;
+    stream(2, '{10, 11, 12, 13}, 1'b0, 100, 0);
+    stream_gap[2] = 50;
+    core_cycles(400);
+
+    // Two and three ticks from every phase
+    for (int i = 0; i < 40; i++)
+      setup_cq(global_cq(0, 64 + i), 2'd1, 2 + i % 2, 255, 0, 1'b0);
+    for (int i = 0; i < 40; i++)
+      send(global_cq(0, 64 + i), 1'b0, 1'b0);
+    core_cycles(2600);
+    stream_on = '0;
+    drain(8000);
+    check(events_by_kind[EVENT_TIMER] >= 80, $sformatf("only %0d timer events", events_by_kind[EVENT_TIMER]));
+    for (int i = 0; i < 40; i += 7)
+      read_context(global_cq(0, 64 + i));
+    foreach (wrap[i])
+      read_context(global_cq(1, wrap[i]));
+  endtask
+
+  // Owner bit at wrap, credits at zero and between beats, a disabled EQ
+  task automatic test_eq_credit();
+    int narrow[$];
+    bit [63:0] word;
+    bit [63:0] dropped;
+    bit seen_stall;
+    int lone;
+    ring_period = 2.0;
+    credit_mode = 2;
+    credit_gap = 6;
+    host_delay = 20;
+    model.event_latency = 60000;
+    lost_bound = 60000;
+    power_up();
+    setup_eq(0, 64'hffff_0000_0000_003f, 1, 0);
+    setup_eq(1, 64'h0000_0000_0001_0000, 2, 1);
+    setup_eq(2, 64'h0000_00ff_fff0_0000, 15, 2);
+    setup_eq(5, 64'h0000_0001_0000_0000, 3, 5);
+    setup_eq(9, 64'h0000_0002_0000_0000, 3, 9);
+    for (int i = 0; i < 4; i++) begin
+      narrow.push_back(i);
+      setup_cq(global_cq(0, i), 2'd1, 0, 1, i % 3, 1'b1);
+    end
+    // Four slices into EQ 5, back to back on one EQ
+    for (int s = 1; s < 5; s++)
+      setup_cq(global_cq(s, 40), 2'd1, 0, 1, 5, 1'b1);
+    lone = global_cq(6, 77);
+    setup_cq(lone, 2'd1, 0, 1, 9, 1'b0);
+
+    // Credits one at a time, so beats of one EQE are split
+    stream(0, narrow, 1'b0, 0, 0);
+    for (int s = 1; s < 5; s++)
+      stream(s, '{40}, 1'b0, 0, 0);
+    core_cycles(4000);
+
+    // No credits: the output stops, the slices fill and hold off completions
+    credit_mode = 0;
+    core_cycles(200);
+    beats = 0;
+    wait_for_ready_drop(seen_stall, 3000);
+    check(beats == 0, "beats sent with no credit returned");
+    check(seen_stall, "cpl0_ready never fell while the EQE output had no credits");
+
+    // Full rate again
+    credit_mode = 1;
+    core_cycles(3000);
+    stream_on = '0;
+    drain(30000);
+    for (int e = 0; e < 10; e++)
+      if (e < 3 || e == 5 || e == 9)
+        check_eq_control(e);
+    ring_read(4'd8, 2'd0, 16'd0, word);
+    check(word == 64'hffff_0000_0000_003f, $sformatf("eq 0 base read %h", word));
+
+    // A disabled EQ drops events and counts them
+    ring_read(4'd10, 2'd0, 16'd1, dropped);
+    write_eq_control(9, model.eq_control[9] & ~(64'd1 << 29));
+    send(lone, 1'b1, 1'b0);
+    core_cycles(50);
+    for (int i = 0; i < 3; i++) begin
+      arm(lone, 1'b0, 16'd0);
+      core_cycles(60);
+    end
+    ring_read(4'd10, 2'd0, 16'd1, word);
+    check(word == dropped + 4, $sformatf("register 1 counts %0d dropped events, expected %0d", word, dropped + 4));
+    ring_write(4'd10, 2'd0, 16'd1, 64'd0);
+    ring_read(4'd10, 2'd0, 16'd1, word);
+    check(word == 0, $sformatf("register 1 reads %0d after a write", word));
+    read_context(lone);
+  endtask
+
+  // Masks, windows and more than 16 windows at once
+  task automatic test_msix();
+    int quick[$];
+    int windowed[$];
+    int crowd[$];
+    int shared[$];
+    bit [63:0] word;
+    longint masked_count;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 20;
+    lost_bound = 3000;
+    power_up();
+    // Vectors 0 to 3 without window, 4 to 7 with 300 cycles, 8 masked, 10 to 29 with 500 cycles
+    for (int v = 0; v < 30; v++) begin
+      if (v == 9)
+        continue;
+      setup_eq(v, 64'h40_0000 * (v + 1), 4, v);
+      setup_msix(v, (v < 4) ? 0 : (v < 8) ? 300 : (v == 8) ? 0 : 500, v == 8);
+    end
+    setup_eq(30, 64'h80_0000, 3, 30);
+    setup_eq(31, 64'h90_0000, 3, 30);
+    setup_msix(30, 40, 1'b0);
+    for (int v = 0; v < 8; v++) begin
+      quick.push_back(v);
+      setup_cq(global_cq(0, v), 2'd1, 0, 1, v, 1'b1);
+    end
+    setup_cq(global_cq(1, 8), 2'd1, 0, 1, 8, 1'b1);
+    for (int v = 10; v < 30; v++) begin
+      crowd.push_back(v);
+      setup_cq(global_cq(2, v), 2'd1, 0, 1, v, 1'b1);
+    end
+    shared = '{30, 31};
+    setup_cq(global_cq(3, 30), 2'd1, 0, 1, 30, 1'b1);
+    setup_cq(global_cq(3, 31), 2'd1, 0, 1, 31, 1'b1);
+
+    stream(0, quick, 1'b1, 0, 0);
+    stream_gap[0] = 3;
+    stream(1, '{8}, 1'b0, 0, 0);
+    stream_gap[1] = 20;
+    stream(2, crowd, 1'b0, 0, 0);
+    stream_gap[2] = 2;
+    stream(3, shared, 1'b1, 0, 0);
+    stream_gap[3] = 5;
+    core_cycles(3000);
+    check(interrupts_by_vector[8] == 0, "masked vector 8 raised an interrupt");
+    masked_count = interrupts_by_vector[8];
+
+    // Unmask vector 8: its pending EQEs raise one interrupt
+    stream_on[1] = 1'b0;
+    core_cycles(200);
+    model.msix_word[8][16] = 1'b0;
+    ring_write(4'd9, 2'd0, 16'd8, 64'd0);
+    core_cycles(300);
+    check(interrupts_by_vector[8] == masked_count + 1, $sformatf("vector 8 raised %0d interrupts once unmasked",
+                                                                 interrupts_by_vector[8] - masked_count));
+    // Mask it again while its CQ runs
+    ring_write(4'd9, 2'd0, 16'd8, 64'h1_0000);
+    model.msix_word[8] = 64'h1_0000;
+    core_cycles(20);
+    masked_count = interrupts_by_vector[8];
+    stream_on[1] = 1'b1;
+    core_cycles(2000);
+    check(interrupts_by_vector[8] == masked_count, "masked vector 8 raised an interrupt");
+    model.msix_word[8] = 64'h8000_0000_0000_0000;
+    ring_write(4'd9, 2'd0, 16'd8, 64'h8000_0000_0000_0000);
+    ring_read(4'd9, 2'd0, 16'd8, word);
+    check(word == 64'h8000_0000_0000_0000, $sformatf("msix word 8 read %h", word));
+    stream_on = '0;
+    drain(30000);
+    for (int v = 4; v < 8; v++)
+      $display("vector %0d: %0d interrupts", v, interrupts_by_vector[v]);
+    check(interrupts_by_vector[10] > 0 && interrupts_by_vector[29] > 0, "crowded vectors raised nothing");
+  endtask
+
+  // Arm queue full, idle slices, and every ring table
+  task automatic test_arm_ring();
+    int five[$];
+    int idle_a;
+    int idle_b;
+    real rate[8];
+    bit [63:0] word;
+    bit [63:0] pattern;
+    bit done;
+    frame_t words;
+    frame_t frame;
+    bit ok;
+    int slot;
+    longint stalls;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 30;
+    model.arm_settle = 400;
+    power_up();
+    for (int eq = 0; eq < 8; eq++)
+      setup_eq(eq, 64'h100_0000 * (eq + 1), 5, eq);
+
+    // Every ring table
+    write_context(global_cq(7, 300), 64'hff80_1234_5600_0000 | context_word(2'd3, 6'd5, 8'd9, 7'd2));
+    read_context(global_cq(7, 300));
+    write_context(global_cq(7, 300), 64'd0);
+    read_context(global_cq(7, 300));
+    ring_write(4'd8, 2'd0, 16'd100, 64'h1234_5678_9abc_def0);
+    ring_read(4'd8, 2'd0, 16'd100, word);
+    check(word == 64'h1234_5678_9abc_def0, $sformatf("eq base read %h", word));
+    ring_write(4'd8, 2'd1, 16'd100, 64'hffff_fffc_0000_0000);
+    ring_read(4'd8, 2'd1, 16'd100, word);
+    check(word == 64'hffff_fffc_0000_0000, $sformatf("eq control read %h", word));
+    ring_write(4'd9, 2'd0, 16'd200, 64'hfffe_0000_0001_1234);
+    ring_read(4'd9, 2'd0, 16'd200, word);
+    check(word == 64'hfffe_0000_0001_1234, $sformatf("msix word read %h", word));
+    ring_write(4'd9, 2'd0, 16'd200, 64'd0);
+    ring_read(4'd10, 2'd0, 16'd0, word);
+    check(word[15:0] == 16'd999, $sformatf("tick register reads %0d after reset", word[15:0]));
+    ring_write(4'd10, 2'd0, 16'd0, 64'd1499);
+    ring_read(4'd10, 2'd0, 16'd0, word);
+    check(word[15:0] == 16'd1499, $sformatf("tick register reads %0d", word[15:0]));
+    ring_write(4'd10, 2'd0, 16'd0, 64'd999);
+    // Timer wheel: a slot about half a turn ahead of the scan
+    slot = int'((core_cycle / 1000 + 32) % 64);
+    pattern = 64'hdead_beef_0bad_f00d;
+    ring_write(4'(2), 2'd1, 16'(slot * 4 + 1), pattern);
+    ring_read(4'(2), 2'd1, 16'(slot * 4 + 1), word);
+    check(word == pattern, $sformatf("timer word read %h", word));
+    ring_write(4'(2), 2'd1, 16'(slot * 4 + 1), 64'd0);
+    ring_read(4'(2), 2'd1, 16'(slot * 4 + 1), word);
+    check(word == 0, $sformatf("timer word read %h after clearing", word));
+    // Targets and tables that do not exist
+    for (int t = 11; t < 16; t++) begin
+      ring_access(4'(t), 2'd0, 1'b0, 16'd0, 64'd0, done, word);
+      check(!done, $sformatf("target %0d served", t));
+    end
+    for (int t = 2; t < 4; t++) begin
+      ring_access(4'd3, 2'(t), 1'b0, 16'd1, 64'd0, done, word);
+      check(!done, $sformatf("slice table %0d served", t));
+      ring_access(4'd8, 2'(t), 1'b0, 16'd1, 64'd0, done, word);
+      check(!done, $sformatf("eq table %0d served", t));
+    end
+    // A frame sent while one is in flight is dropped and counted
+    ring_read(4'd10, 2'd0, 16'd2, word);
+    words = '0;
+    words[0] = {4'd10, 2'd0, 1'b0, 1'b0, 8'h51};
+    ring_send(words, 6);
+    words[0][7:0] = 8'h52;
+    ring_send(words, 6);
+    ring_wait(frame, ok);
+    check(ok && frame[0][7:0] == 8'h51, "first of two frames not served");
+    core_cycles(2000);
+    check(ring_frames.size() == 0, "frame sent while another was in flight came back");
+    ring_frames.delete();
+    ring_read(4'd10, 2'd0, 16'd2, pattern);
+    check(pattern == word + 1, $sformatf("register 2 went from %0d to %0d", word, pattern));
+    ring_write(4'd10, 2'd0, 16'd2, 64'd0);
+    ring_read(4'd10, 2'd0, 16'd2, word);
+    check(word == 0, $sformatf("register 2 reads %0d after a write", word));
+    // A frame bit inside a frame starts a new frame
+    words = '0;
+    words[0] = {4'd10, 2'd0, 1'b0, 1'b0, 8'h61};
+    ring_send(words, 3);
+    ring_access(4'd10, 2'd0, 1'b0, 16'd0, 64'd0, done, word);
+    check(done && word[15:0] == 16'd999, "frame after a cut frame not served");
+    core_cycles(500);
+    check(ring_frames.size() == 0, "cut frame came back");
+
+    // Arms and frames to idle slices: a few completions, then a long idle gap
+    idle_a = global_cq(6, 5);
+    idle_b = global_cq(6, 9);
+    setup_cq(idle_a, 2'd0, 0, 255, 6, 1'b0);
+    setup_cq(idle_b, 2'd0, 0, 255, 6, 1'b0);
+    repeat (3)
+      send(idle_a, 1'b0, 1'b0);
+    repeat (2)
+      send(idle_b, 1'b0, 1'b0);
+    core_cycles(600);
+    arm(idle_a, 1'b0, 16'd0);
+    core_cycles(600);
+    arm(idle_b, 1'b0, 16'd0);
+    core_cycles(600);
+    read_context(idle_a);
+    read_context(idle_b);
+    write_context(global_cq(7, 3), context_word(2'd1, 6'd0, 8'd4, 7'd7));
+    core_cycles(600);
+    read_context(global_cq(7, 3));
+
+    // Arm queue full: slice 3 reads bank 0 every cycle, and arms to other CQs of that bank wait
+    five = '{0, 4, 8, 12, 16};
+    foreach (five[i])
+      setup_cq(global_cq(3, five[i]), 2'd1, 0, 64, 3, 1'b1);
+    for (int c = 20; c < 80; c += 4) begin
+      setup_cq(global_cq(3, c), 2'd0, 0, 255, 3, 1'b0);
+      send(global_cq(3, c), 1'b0, 1'b0);
+    end
+    setup_cq(global_cq(5, 2), 2'd0, 0, 255, 5, 1'b0);
+    send(global_cq(5, 2), 1'b0, 1'b0);
+    core_cycles(100);
+    stream(3, five, 1'b0, 0, 0);
+    core_cycles(100);
+    stalls = arm_stall_cycles;
+    fork
+      measure(1000, rate);
+      begin
+        for (int c = 20; c < 80; c += 4)
+          arm(global_cq(3, c), 1'b0, 16'd0);
+        arm(global_cq(5, 2), 1'b0, 16'd0);
+      end
+    join
+    figure("arm_queue_full_stall_cycles", real'(arm_stall_cycles - stalls));
+    figure("bank_five_cqs_with_queued_arms", rate[3]);
+    check(arm_stall_cycles - stalls > 0, "arm_ready never fell while one slice's arm queue was full");
+    check(rate[3] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with queued arms: %0.4f per cycle",
+                                                   rate[3]));
+    stream_on = '0;
+    drain(20000);
+    check(events_by_kind[EVENT_ARM] >= 17, $sformatf("only %0d arm events", events_by_kind[EVENT_ARM]));
+  endtask
+
+  // Shared traffic for the reset runs: four slices busy, two idle
+  int busy_cqs[$];
+
+  task automatic reset_traffic_setup(bit program_msix);
+    int cq;
+    busy_cqs.delete();
+    for (int eq = 0; eq < 16; eq++) begin
+      setup_eq(eq, 64'h200_0000 * (eq + 1), 3, eq);
+      if (program_msix)
+        setup_msix(eq, (eq % 4) * 20, 1'b0);
+    end
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 4; i++) begin
+        cq = global_cq(s, i * 5);
+        busy_cqs.push_back(cq);
+        setup_cq(cq, 2'd1, (i == 3) ? 1 : 0, 4 + i, s * 4 + i, 1'b1);
+      end
+  endtask
+
+  task automatic reprogram_after_reset();
+    for (int eq = 0; eq < 16; eq++)
+      setup_eq(eq, 64'h200_0000 * (eq + 1), 3, eq);
+  endtask
+
+  task automatic reset_traffic_start();
+    int local_cqs[$];
+    for (int s = 0; s < 4; s++) begin
+      local_cqs.delete();
+      for (int i = 0; i < 4; i++)
+        local_cqs.push_back(i * 5);
+      stream(s, local_cqs, 1'b1, 20, 5);
+    end
+  endtask
+
+  // rst_core_n alone in mid-traffic
+  task automatic test_reset_core();
+    bit [63:0] word;
+    bit [63:0] msix_before;
+    longint fall_cycle;
+    int cq;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 20;
+    power_up();
+    reset_traffic_setup(1'b1);
+    ring_read(4'd9, 2'd0, 16'd3, msix_before);
+    reset_traffic_start();
+    arm(global_cq(7, 1), 1'b0, 16'd0);
+    core_cycles(1500);
+
+    // Assert between edges, with completions and arms waiting at every busy port
+    reset_checks = 1'b1;
+    for (int i = 0; i < 8; i++)
+      arm(busy_cqs[i], 1'b0, 16'd0);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    fall_cycle = core_cycle;
+    model.lose_events(fall_cycle + 24);
+    model.all_optional = 1'b1;
+    model.optional_stale = fall_cycle + 24;
+    model.clear_eqs(fall_cycle + 24);
+    first_ready_edge = 0;
+
+    // A ring write that arrives during the reset waits for the sweeps
+    fork
+      begin
+        core_cycles(30);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+        model.clear_contexts();
+        model.all_optional = 1'b0;
+      end
+      begin
+        core_cycles(10);
+        ring_write(4'd6, 2'd0, 16'd44, context_word(2'd1, 6'd0, 8'd1, 7'd1));
+      end
+    join
+    model.write_context(global_cq(6, 44), context_word(2'd1, 6'd0, 8'd1, 7'd1));
+
+    // Completions and arms waiting at the ports are taken at the first edge with ready high
+    wait_core_ready();
+    $display("FIGURE core_ready_edge_after_reset %0d", first_ready_edge);
+    check(first_ready_edge > min_sweep_edges, $sformatf("first completion taken at edge %0d after reset",
+                                                        first_ready_edge));
+    reset_checks = 1'b0;
+    stream_on = '0;
+    core_cycles(20);
+    read_context(global_cq(6, 44));
+    ring_read(4'd10, 2'd0, 16'd0, word);
+    check(word[15:0] == 16'd999, $sformatf("tick register reads %0d after rst_core_n", word[15:0]));
+    ring_read(4'd9, 2'd0, 16'd3, word);
+    check(word == msix_before, "MSI-X table changed by rst_core_n");
+    foreach (busy_cqs[i])
+      if (i % 3 == 0)
+        read_context(busy_cqs[i]);
+
+    // Traffic again, idle slice 7 included
+    reset_traffic_setup(1'b0);
+    cq = global_cq(7, 9);
+    setup_cq(cq, 2'd1, 0, 2, 15, 1'b1);
+    reset_traffic_start();
+    stream(7, '{9}, 1'b0, 0, 0);
+    stream_gap[7] = 7;
+    core_cycles(2000);
+    stream_on = '0;
+    drain(20000);
+    foreach (busy_cqs[i])
+      if (i % 5 == 0)
+        read_context(busy_cqs[i]);
+  endtask
+
+  // rst_dma_n alone in mid-traffic
+  task automatic test_reset_dma();
+    bit [63:0] word;
+    longint eqes_before;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 20;
+    power_up();
+    reset_traffic_setup(1'b1);
+    reset_traffic_start();
+    core_cycles(1500);
+
+    reset_checks = 1'b1;
+    @(negedge clk_dma);
+    rst_dma_n = 1'b0;
+    model.lose_events(NEVER);
+    model.clear_eqs(core_cycle + 4);
+    repeat (4) @(posedge clk_dma);
+    model.clear_msix();
+    clear_msix_state();
+    credits = 0;
+    credit_mode = 0;
+    repeat (20) @(posedge clk_dma);
+    @(negedge clk_dma);
+    rst_dma_n = 1'b1;
+
+    // A credit and an ack at edge 4 after the rise
+    repeat (3) @(posedge clk_dma);
+    @(negedge clk_dma);
+    force_credit_and_ack();
+    reset_checks = 1'b0;
+
+    // EQs are disabled, the MSI-X table is clear
+    for (int eq = 0; eq < 16; eq += 5) begin
+      ring_read(4'd8, 2'd1, 16'(eq), word);
+      check(word == 0, $sformatf("eq %0d control reads %h after rst_dma_n", eq, word));
+    end
+    ring_read(4'd9, 2'd0, 16'd1, word);
+    check(word == 0, $sformatf("msix word 1 reads %h after rst_dma_n", word));
+    ring_read(4'd10, 2'd0, 16'd1, word);
+    $display("events dropped for disabled EQs during the reset: %0d", word[15:0]);
+
+    // The edge-4 credit and one more carry exactly one EQE
+    stream_on = '0;
+    core_cycles(100);
+    reset_traffic_setup(1'b1);
+    eqes_before = eqes;
+    credits_one();
+    arm_again(busy_cqs);
+    send(busy_cqs[0], 1'b1, 1'b0);
+    repeat (400) @(posedge clk_dma);
+    check(eqes == eqes_before + 1, $sformatf("%0d EQEs sent on two credits after rst_dma_n", eqes - eqes_before));
+    credit_mode = 1;
+    reset_traffic_start();
+    core_cycles(2000);
+    stream_on = '0;
+    drain(20000);
+    foreach (busy_cqs[i])
+      if (i % 5 == 0)
+        read_context(busy_cqs[i]);
+  endtask
+
+  task automatic force_credit_and_ack();
+    eqe_credit = 1'b1;
+    msix_ack = 1'b1;
+    @(posedge clk_dma);
+    #0.01;
+    check(credits == 1, "credit at edge 4 after rst_dma_n rose was not counted by the bench");
+  endtask
+
+  task automatic credits_one();
+    @(negedge clk_dma);
+    eqe_credit = 1'b1;
+    @(posedge clk_dma);
+  endtask
+
+  // rst_ring_n alone, while frames are received, in flight and sent
+  task automatic test_reset_ring();
+    frame_t words;
+    frame_t frame;
+    bit ok;
+    int quiet_cq;
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 20;
+    power_up();
+    reset_traffic_setup(1'b1);
+    quiet_cq = global_cq(5, 100);
+    setup_cq(quiet_cq, 2'd2, 3, 7, 4, 1'b0);
+    reset_traffic_start();
+    core_cycles(500);
+    reset_checks = 1'b1;
+    words = '0;
+    words[0] = {4'd5, 2'd0, 1'b0, 1'b0, 8'h71};
+    words[1] = 16'd100;
+
+    // While the frame is being received
+    ring_send(words, 3);
+    ring_reset_pulse();
+    ring_read_at_edge4(words, 8'h72);
+
+    // While the frame is in flight inside the core part
+    words[0][7:0] = 8'h73;
+    ring_send(words, 6);
+    core_cycles(12);
+    ring_reset_pulse();
+    ring_read_at_edge4(words, 8'h74);
+
+    // While the frame is being sent on ring_out
+    words[0][7:0] = 8'h75;
+    ring_send(words, 6);
+    while (ring_out_frame !== 1'b1)
+      @(posedge clk_ring);
+    @(posedge clk_ring);
+    ring_reset_pulse();
+    ring_read_at_edge4(words, 8'h76);
+
+    reset_checks = 1'b0;
+    core_cycles(1000);
+    stream_on = '0;
+    drain(20000);
+    read_context(quiet_cq);
+    foreach (busy_cqs[i])
+      if (i % 5 == 0)
+        read_context(busy_cqs[i]);
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b0;
+    repeat (6) @(posedge clk_ring);
+    ring_frames.delete();
+    @(negedge clk_ring);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // Sends word 0 at edge 4 after rst_ring_n rose and expects only that frame back.
+  task automatic ring_read_at_edge4(frame_t words, bit [7:0] tag);
+    frame_t frame;
+    bit ok;
+    repeat (3) @(posedge clk_ring);
+    words[0][7:0] = tag;
+    for (int i = 0; i < 6; i++) begin
+      @(negedge clk_ring);
+      ring_in_frame = i == 0;
+      ring_in_data = words[i];
+      if (i == 0)
+        check(ring_high_edges == 3, $sformatf("word 0 driven after edge %0d", ring_high_edges));
+    end
+    @(negedge clk_ring);
+    ring_in_frame = 1'b0;
+    ring_in_data = 16'd0;
+    ring_wait(frame, ok);
+    check(ok && frame[0][7:0] == tag && frame[0][8], $sformatf("frame %h at edge 4 after rst_ring_n came back as %h",
+                                                              words[0], ok ? frame[0] : 16'd0));
+    if (ok)
+      void'(model.read_context(global_cq(5, 100), {frame[5], frame[4], frame[3], frame[2]}));
+    core_cycles(400);
+    check(ring_frames.size() == 0, "a frame lost in the ring reset came back");
+    ring_frames.delete();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "bank": test_bank();
+      "timer": test_timer();
+      "eq_credit": test_eq_credit();
+      "msix": test_msix();
+      "arm_ring": test_arm_ring();
+      "reset_core": test_reset_core();
+      "reset_dma": test_reset_dma();
+      "reset_ring": test_reset_ring();
+      default: fail($sformatf("no run named '%s'", name));
+    endcase
+  endtask
