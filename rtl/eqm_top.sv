@@ -66,15 +66,22 @@ module eqm_top (
   // Resets
   logic       core_port_rst;
   logic       core_rst;
-  logic       dma_port_rst;
   logic       dma_rst;
-  logic       ring_port_rst;
   logic       ring_rst;
   logic       dma_rst_in_core;
   logic       ring_rst_in_core;
   logic       core_rst_in_dma;
   logic       core_rst_in_ring;
   logic [7:0] slice_rst_n;
+
+  // Observation outputs, and port resets that no clk_dma or clk_ring unit needs
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         dma_port_rst;
+  logic         ring_port_rst;
+  logic [6:0]   credit_count;
+  logic         msix_swept;
+  logic [15:0]  dropped_frames;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   eqm_reset u_reset (
     .clk_core(clk_core),
@@ -210,9 +217,11 @@ module eqm_top (
   );
 
   // EQE FIFO, output and MSI-X
-  logic         read_valid;
-  logic [255:0] read_row;
-  logic         read_take;
+  logic         rd_available;
+  logic         rd_row_select;
+  logic         rd_request;
+  logic [255:0] rd_row;
+  logic         rd_flush;
   logic         eqe_sent;
   logic [7:0]   eqe_vector;
 
@@ -220,46 +229,41 @@ module eqm_top (
     .clk_core(clk_core),
     .core_rst(core_rst),
     .dma_rst_in_core(dma_rst_in_core),
-    .clk_dma(clk_dma),
-    .dma_rst(dma_rst),
-    .core_rst_in_dma(core_rst_in_dma),
     .fifo_space(fifo_space),
     .fifo_write(fifo_write),
     .fifo_row(fifo_row),
     .fifo_last(fifo_last),
-    .read_valid(read_valid),
-    .read_row(read_row),
-    .read_take(read_take)
+    .clk_dma(clk_dma),
+    .dma_rst(dma_rst),
+    .core_rst_in_dma(core_rst_in_dma),
+    .rd_available(rd_available),
+    .rd_row_select(rd_row_select),
+    .rd_request(rd_request),
+    .rd_row(rd_row),
+    .rd_flush(rd_flush)
   );
 
   eqm_eqe_out u_eqe_out (
     .clk_dma(clk_dma),
     .dma_rst(dma_rst),
-    .dma_port_rst(dma_port_rst),
-    .read_valid(read_valid),
-    .read_row(read_row),
-    .read_take(read_take),
+    .rd_available(rd_available),
+    .rd_row_select(rd_row_select),
+    .rd_request(rd_request),
+    .rd_row(rd_row),
+    .rd_flush(rd_flush),
+    .eqe_credit(eqe_credit),
     .eqe_valid(eqe_valid),
     .eqe_data(eqe_data),
     .eqe_addr(eqe_addr),
-    .eqe_credit(eqe_credit),
     .eqe_sent(eqe_sent),
-    .eqe_vector(eqe_vector)
+    .eqe_vector(eqe_vector),
+    .credit_count(credit_count)
   );
 
   eqm_msix u_msix (
-    .clk_dma(clk_dma),
-    .dma_rst(dma_rst),
-    .dma_port_rst(dma_port_rst),
-    .core_rst_in_dma(core_rst_in_dma),
     .clk_core(clk_core),
     .core_rst(core_rst),
     .dma_rst_in_core(dma_rst_in_core),
-    .eqe_sent(eqe_sent),
-    .eqe_vector(eqe_vector),
-    .msix_valid(msix_valid),
-    .msix_vector(msix_vector),
-    .msix_ack(msix_ack),
     .mgmt_valid(mgmt_valid),
     .mgmt_target(mgmt_target),
     .mgmt_table(mgmt_table),
@@ -268,7 +272,16 @@ module eqm_top (
     .mgmt_wdata(mgmt_wdata),
     .mgmt_done_msix(mgmt_done_msix),
     .mgmt_fail_msix(mgmt_fail_msix),
-    .mgmt_rdata_msix(mgmt_rdata_msix)
+    .mgmt_rdata_msix(mgmt_rdata_msix),
+    .clk_dma(clk_dma),
+    .dma_rst(dma_rst),
+    .core_rst_in_dma(core_rst_in_dma),
+    .eqe_sent(eqe_sent),
+    .eqe_vector(eqe_vector),
+    .msix_valid(msix_valid),
+    .msix_vector(msix_vector),
+    .msix_ack(msix_ack),
+    .sweep_done(msix_swept)
   );
 
   // Ring, from the node round slices 0 to 7 and back
@@ -280,23 +293,22 @@ module eqm_top (
   eqm_ring_node u_ring_node (
     .clk_ring(clk_ring),
     .ring_rst(ring_rst),
-    .ring_port_rst(ring_port_rst),
     .core_rst_in_ring(core_rst_in_ring),
-    .clk_core(clk_core),
-    .core_rst(core_rst),
-    .ring_rst_in_core(ring_rst_in_core),
     .ring_in_data(ring_in_data),
     .ring_in_frame(ring_in_frame),
     .ring_out_data(ring_out_data),
     .ring_out_frame(ring_out_frame),
-    .slice_out_valid(ring_valid[0]),
-    .slice_out_data(ring_data[0]),
-    .slice_out_frame(ring_frame[0]),
-    .slice_out_ready(ring_ready[0]),
-    .slice_in_valid(ring_valid[8]),
-    .slice_in_data(ring_data[8]),
-    .slice_in_frame(ring_frame[8]),
-    .slice_in_ready(ring_ready[8]),
+    .clk_core(clk_core),
+    .core_rst(core_rst),
+    .ring_rst_in_core(ring_rst_in_core),
+    .to_slice_valid(ring_valid[0]),
+    .to_slice_data(ring_data[0]),
+    .to_slice_frame(ring_frame[0]),
+    .to_slice_ready(ring_ready[0]),
+    .from_slice_valid(ring_valid[8]),
+    .from_slice_data(ring_data[8]),
+    .from_slice_frame(ring_frame[8]),
+    .from_slice_ready(ring_ready[8]),
     .mgmt_valid(mgmt_valid),
     .mgmt_target(mgmt_target),
     .mgmt_table(mgmt_table),
@@ -309,7 +321,8 @@ module eqm_top (
     .mgmt_rdata_tick(mgmt_rdata_tick),
     .mgmt_done_msix(mgmt_done_msix),
     .mgmt_fail_msix(mgmt_fail_msix),
-    .mgmt_rdata_msix(mgmt_rdata_msix)
+    .mgmt_rdata_msix(mgmt_rdata_msix),
+    .dropped_frames(dropped_frames)
   );
 
   // Slices
