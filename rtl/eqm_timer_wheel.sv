@@ -76,7 +76,6 @@ module eqm_timer_wheel (
   read_kind_t  read1_kind [2];
   read_kind_t  read2_kind [2];
   logic [7:0]  bank_address [2];
-  logic [63:0] set_mask [2];
   logic [63:0] read_data [2];
   logic [5:0]  read1_slot [2];
   logic [5:0]  read2_slot [2];
@@ -91,9 +90,16 @@ module eqm_timer_wheel (
   logic        start_scan [2];
   logic        start_set [2];
   logic        set_found [2];
+  logic        set_candidate [2];
   logic [INDEX_BITS-1:0] set_index [2];
-  logic [QUEUE_DEPTH-1:0] set_match [2];
-  logic [63:0] set_merge [2];
+  logic        set_bank;
+  logic        set_turn;
+  logic [INDEX_BITS-1:0] set_pick;
+  logic        set_writing;
+  logic        write_bank;
+  logic [QUEUE_DEPTH-1:0] set_match;
+  logic [63:0] set_merge;
+  logic        ring_bank;
   logic [7:0]  sweep_address;
 
   // Fire buffers, one word per bank
@@ -146,8 +152,9 @@ module eqm_timer_wheel (
     end
   end
 
-  // Set jobs take the lowest queued entry of their bank that is not due, and
-  // every other entry for the same word with it.
+  // A set job reads the word of the lowest queued entry of its bank that is
+  // not due. Two cycles later it writes the word back with every entry for
+  // that word still queued, including those that came in meanwhile.
   always_comb begin
     for (int bank = 0; bank < 2; bank++) begin
       set_found[bank] = 1'b0;
@@ -157,14 +164,6 @@ module eqm_timer_wheel (
           set_found[bank] = 1'b1;
           set_index[bank] = INDEX_BITS'(entry);
         end
-      end
-      set_merge[bank] = '0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        set_match[bank][entry] = queue_valid[entry] & !due[entry] &
-                                 (queue_cq[entry][8:6] == queue_cq[set_index[bank]][8:6]) &
-                                 (queue_slot[entry] == queue_slot[set_index[bank]]);
-        if (set_match[bank][entry])
-          set_merge[bank][queue_cq[entry][5:0]] = 1'b1;
       end
     end
   end
@@ -177,9 +176,36 @@ module eqm_timer_wheel (
       start_scan[bank] = swept & (bank_state[bank] == BANK_IDLE) & !start_ring[bank] &
                          (scan_word[bank] != 3'd4) & (fire_mask[bank] == '0) &
                          (read1_kind[bank] != READ_SCAN) & (read2_kind[bank] != READ_SCAN);
-      start_set[bank] = swept & (bank_state[bank] == BANK_IDLE) & !start_ring[bank] &
-                        !start_scan[bank] & set_found[bank];
+      set_candidate[bank] = swept & (bank_state[bank] == BANK_IDLE) & !start_ring[bank] &
+                            !start_scan[bank] & set_found[bank];
     end
+  end
+
+  // Set jobs start one per cycle, taking turns when both banks want one, so
+  // the two banks never write back in the same cycle and share one merge.
+  assign set_bank = (set_candidate[0] & set_candidate[1]) ? set_turn : set_candidate[1];
+  assign start_set[0] = set_candidate[0] & !set_bank;
+  assign start_set[1] = set_candidate[1] & set_bank;
+  assign set_pick = set_index[set_bank];
+  assign set_writing = (bank_state[0] == SET_WRITE) | (bank_state[1] == SET_WRITE);
+  assign write_bank = bank_state[1] == SET_WRITE;
+
+  always_comb begin
+    set_merge = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      set_match[entry] = set_writing & queue_valid[entry] & !due[entry] &
+                         ({queue_slot[entry], queue_cq[entry][8:6]} ==
+                          {bank_address[write_bank][7:2], write_bank, bank_address[write_bank][1:0]});
+      if (set_match[entry])
+        set_merge[queue_cq[entry][5:0]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      set_turn <= 1'b0;
+    else if (set_candidate[0] & set_candidate[1])
+      set_turn <= !set_turn;
   end
 
   assign ring_ready = start_ring[0] | start_ring[1];
@@ -205,14 +231,14 @@ module eqm_timer_wheel (
         memory_address[bank] = {scan_slot, scan_word[bank][1:0]};
       end else if (start_set[bank]) begin
         memory_enable[bank] = 1'b1;
-        memory_address[bank] = {queue_slot[set_index[bank]], queue_cq[set_index[bank]][7:6]};
+        memory_address[bank] = {queue_slot[set_pick], queue_cq[set_pick][7:6]};
       end else if (bank_state[bank] == SCAN_CLEAR) begin
         memory_enable[bank] = 1'b1;
         memory_write[bank] = 1'b1;
       end else if (bank_state[bank] == SET_WRITE) begin
         memory_enable[bank] = 1'b1;
         memory_write[bank] = 1'b1;
-        memory_wdata[bank] = read_data[bank] | set_mask[bank];
+        memory_wdata[bank] = read_data[bank] | set_merge;
       end
     end
   end
@@ -300,24 +326,22 @@ module eqm_timer_wheel (
       end
       if (start_ring[bank] | start_scan[bank] | start_set[bank])
         bank_address[bank] <= memory_address[bank];
-      if (start_set[bank])
-        set_mask[bank] <= set_merge[bank];
     end
   end
 
-  // Ring response
+  // Ring response, shown while the read word is in read_data
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_done <= 1'b0;
     end else begin
       ring_done <= (ring_ready & ring_write) |
-                   (read2_kind[0] == READ_RING) | (read2_kind[1] == READ_RING);
+                   (read1_kind[0] == READ_RING) | (read1_kind[1] == READ_RING);
     end
-    if (read2_kind[0] == READ_RING)
-      ring_rdata <= read_data[0];
-    else if (read2_kind[1] == READ_RING)
-      ring_rdata <= read_data[1];
+    if (ring_ready)
+      ring_bank <= ring_address[8];
   end
+
+  assign ring_rdata = read_data[ring_bank];
 
   // Fires: due queue entries first, then bank 0's word, then bank 1's
   assign fire_load = !fire_valid | fire_ready;
@@ -368,10 +392,7 @@ module eqm_timer_wheel (
     queue_valid_next = queue_valid;
     if (fire_load & (|due))
       queue_valid_next[due_index] = 1'b0;
-    for (int bank = 0; bank < 2; bank++) begin
-      if (start_set[bank])
-        queue_valid_next = queue_valid_next & ~set_match[bank];
-    end
+    queue_valid_next = queue_valid_next & ~set_match;
     if (tset_valid)
       queue_valid_next[free_index] = 1'b1;
   end
@@ -403,10 +424,14 @@ module eqm_timer_wheel (
                 (read2_kind[0] != READ_NONE) | (read2_kind[1] != READ_NONE) | ring_done;
 
   logic fire_overwrite;
+  logic double_write;
 
   assign fire_overwrite = ((read2_kind[0] == READ_SCAN) & (fire_mask[0] != '0)) |
                           ((read2_kind[1] == READ_SCAN) & (fire_mask[1] != '0));
 
+  assign double_write = (bank_state[0] == SET_WRITE) & (bank_state[1] == SET_WRITE);
+
+  one_write_back: assert property (@(posedge clk) disable iff (rst) !double_write);
   queue_never_full: assert property (@(posedge clk) disable iff (rst) !(tset_valid && (&queue_valid)));
   fire_buffer_free: assert property (@(posedge clk) disable iff (rst) !fire_overwrite);
 
