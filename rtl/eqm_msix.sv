@@ -109,7 +109,8 @@ module eqm_msix (
     end
   end
 
-  // Answer, or fail when clk_dma is clearing
+  // A request fails at once while clk_dma is in reset, and when a clear cuts
+  // it. In the few cycles after a clear it waits instead.
   always_ff @(posedge clk_core) begin
     if (core_rst) begin
       outstanding <= 1'b0;
@@ -125,10 +126,11 @@ module eqm_msix (
       end else if (outstanding && acknowledge_in_core == request_toggle) begin
         outstanding <= 1'b0;
         mgmt_done_msix <= 1'b1;
-      end else if (addressed && !outstanding && !mgmt_done_msix) begin
-        outstanding <= ~core_idle;
-        mgmt_done_msix <= core_idle;
-        mgmt_fail_msix <= core_idle;
+      end else if (addressed && !outstanding && !mgmt_done_msix && dma_rst_in_core) begin
+        mgmt_done_msix <= 1'b1;
+        mgmt_fail_msix <= 1'b1;
+      end else if (launch) begin
+        outstanding <= 1'b1;
       end
     end
   end
