@@ -52,9 +52,18 @@ module slice_smoke_tb;
   int             event_cycle [$];
   logic           ring_ready_seen = 1'b0;
 
+  logic evq_ready_seen = 1'b0;
+  logic ring_out_ready_seen = 1'b0;
+
   always @(posedge clk_core) begin
     cycle++;
     ring_ready_seen <= ring_in_ready;
+    evq_ready_seen <= evq_ready;
+    ring_out_ready_seen <= ring_out_ready;
+    if (evq_valid && !evq_ready_seen)
+      fail("evq_valid shown after an edge at which evq_ready was low");
+    if (ring_out_valid && !ring_out_ready_seen)
+      fail("ring_out_valid shown after an edge at which ring_out_ready was low");
     if (evq_valid) begin
       events.push_back(event_entry_t'(evq_data));
       event_cycle.push_back(cycle);
@@ -207,6 +216,37 @@ module slice_smoke_tb;
         fail("event later than six cycles after acceptance");
     end
 
+    // Eight CQs, one completion each, while evq_ready comes and goes
+    for (int cq = 8; cq < 16; cq++)
+      ring_access(header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b1, 8'(cq)), 16'(cq), 64'(context_word), reply);
+    events.delete();
+    cpl_wake = 1'b1;
+    @(negedge clk_core);
+    for (int cq = 8; cq < 16; cq++) begin
+      cpl_valid = 1'b1;
+      cpl_data = {112'(cq), 4'h0, 12'(cq)};
+      evq_ready = ($urandom % 3) != 0;
+      while (!cpl_ready) begin
+        @(negedge clk_core);
+        evq_ready = ($urandom % 3) != 0;
+      end
+      @(negedge clk_core);
+    end
+    cpl_valid = 1'b0;
+    cpl_wake = 1'b0;
+    for (int index = 0; index < 40; index++) begin
+      evq_ready = ($urandom % 3) != 0;
+      @(negedge clk_core);
+    end
+    evq_ready = 1'b1;
+    wait_cycles(10);
+    if (events.size() != 8)
+      fail($sformatf("%0d events for eight completions", events.size()));
+    for (int index = 0; index < events.size() && index < 8; index++) begin
+      if (events[index].cq != 9'(8 + index) || events[index].record[127:16] != 112'(8 + index))
+        fail($sformatf("event %0d is for CQ %0d", index, events[index].cq));
+    end
+
     // Arm to an idle slice: ready stays low until the gate opens
     wait_gate_closed();
     if (arm_ready || cpl_ready)
@@ -233,6 +273,38 @@ module slice_smoke_tb;
     context_word.producer = 16'd1;
     if (reply_data(reply) != 64'(context_word))
       fail($sformatf("context after the arm event %h", reply_data(reply)));
+
+    // Reset in mid-traffic: ready falls one edge before the logic resets
+    cpl_wake = 1'b1;
+    cpl_valid = 1'b1;
+    wait_cycles(6);
+    rst_n = 1'b0;
+    for (int edge_number = 1; edge_number <= 4; edge_number++) begin
+      #0.25;
+      if (edge_number >= 3 && cpl_ready)
+        fail($sformatf("cpl_ready high at edge %0d after rst_n fell", edge_number));
+      if ((edge_number >= 3) != dut.rst)
+        fail($sformatf("logic reset is %b at edge %0d after rst_n fell", dut.rst, edge_number));
+      @(negedge clk_core);
+    end
+    cpl_valid = 1'b0;
+    wait_cycles(5);
+    rst_n = 1'b1;
+
+    // First completion after the sweeps finds CQ 5 disabled again
+    events.delete();
+    while (!cpl_ready)
+      @(negedge clk_core);
+    cpl_valid = 1'b1;
+    @(negedge clk_core);
+    cpl_valid = 1'b0;
+    cpl_wake = 1'b0;
+    wait_cycles(12);
+    if (events.size() != 0)
+      fail("completion on a swept CQ raised an event");
+    ring_access(header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b0, 8'h41), 16'd5, 64'd0, reply);
+    if (reply_data(reply) != 64'd0)
+      fail($sformatf("context after reset %h", reply_data(reply)));
 
     wait_gate_closed();
     if (errors == 0)
