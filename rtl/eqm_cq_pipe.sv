@@ -221,18 +221,21 @@ module eqm_cq_pipe
   assign kr_leaving = kr_drop || kr_writes;
 
   // Event queue margin
-  // Every admitted completion, arm and fire may still add one event. A
-  // completion taken next cycle was promised a cycle earlier, so completions
-  // are held below a margin of three and control operations keep one spare.
+  // Every admitted completion, arm and fire may still add one event. At most
+  // two are admitted per cycle, and the completion of the next cycle was
+  // promised a cycle earlier. So completions are held below a margin of three,
+  // and control operations go on a registered margin of four, which leaves
+  // two after the worst cycle and keeps the adder off the issue path.
   logic [3:0] outstanding;
   logic [6:0] slack;
+  logic       room;
   logic       control_room;
 
   assign outstanding = 4'(s1.valid) + 4'(s2.valid) + 4'(s3.valid) + 4'(e0_valid)
                      + 4'(s2_rider_valid && !s2_rider.ring) + 4'(s3_rider_valid && !s3_rider.ring)
                      + 4'(k2_valid && !k2.ring) + 4'(k3_valid && !k3.ring) + 4'(e1_valid);
   assign slack = 7'(evq_free) - 7'(outstanding);
-  assign control_room = c1.ring || ($signed(slack) >= $signed(hold ? 7'sd1 : 7'sd2));
+  assign control_room = c1.ring || room;
 
   // Control issue
   logic kslot_free;
@@ -447,15 +450,17 @@ module eqm_cq_pipe
 
   assign sweeping = !swept;
 
+  // Write data follows the registered S4 intent, so that the late cancel
+  // only reaches the enable.
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
       logic s4_here;
       logic kr_here;
-      s4_here = s4_writes && (s4.cq[1:0] == 2'(bank));
+      s4_here = s4_write && (s4.cq[1:0] == 2'(bank));
       kr_here = kr_writes && (kr_cq[1:0] == 2'(bank));
       bank_rd_en[bank] = (s1_reads && (s1.cq[1:0] == 2'(bank))) || (c1_reads && (c1.cq[1:0] == 2'(bank)));
       bank_rd_addr[bank] = (s1_reads && (s1.cq[1:0] == 2'(bank))) ? s1.cq[8:2] : c1.cq[8:2];
-      bank_wr_en[bank] = sweeping || s4_here || kr_here;
+      bank_wr_en[bank] = sweeping || (s4_here && !s4_cancel) || kr_here;
       if (sweeping) begin
         bank_wr_addr[bank] = sweep_row;
         bank_wr_data[bank] = 64'd0;
@@ -625,6 +630,7 @@ module eqm_cq_pipe
       swept <= 1'b0;
       sweep_row <= 7'd0;
       hold <= 1'b1;
+      room <= 1'b0;
       busy <= 1'b1;
     end else begin
       if (sweeping) begin
@@ -632,6 +638,7 @@ module eqm_cq_pipe
         swept <= &sweep_row;
       end
       hold <= hold_next;
+      room <= $signed(slack) >= 7'sd4;
       busy <= sweeping || s1.valid || s2.valid || s3.valid || s4.valid || s5.valid || s6.valid
            || c1_valid || k2_valid || k3_valid || kr_valid
            || e0_valid || e1_valid || tset_valid || ring_done

@@ -28,73 +28,93 @@ module eqm_cq_step
 
   logic        enabled;
   logic        armed_any;
-  logic [7:0]  pending_next;
   logic        completion_hit;
+  logic [7:0]  pending_next;
   logic        count_reached;
   logic        fires;
   logic [5:0]  lag;
   logic        wraps;
+  logic        deadline_free;
+  cq_context_t middle_fired;
+  cq_context_t middle_quiet;
+  cq_context_t out_fired;
+  cq_context_t out_quiet;
+  logic        event_fired;
+  logic        event_quiet;
   logic        arm_fires;
-  logic        fire_live;
-  logic        timer_fires;
 
   assign enabled = context_in.enable;
   assign armed_any = context_in.arm[0];
   assign completion_hit = completion && enabled;
 
   // Completion
+  // The count compare is the latest signal of the step, so both outcomes
+  // below are built in parallel and it only selects between them.
   assign pending_next = (&context_in.pending) ? context_in.pending : context_in.pending + 8'd1;
-  assign count_reached = pending_next >= context_in.threshold;
-  assign fires = ((context_in.arm != ARM_OFF) && (solicited || error)) || (armed_any && count_reached);
+  assign count_reached = ({1'b0, context_in.pending} + 9'd1) >= {1'b0, context_in.threshold};
+  assign fires = completion_hit && (((context_in.arm != ARM_OFF) && (solicited || error)) || (armed_any && count_reached));
 
-  assign completion_event = completion_hit && fires;
+  assign completion_event = fires;
   assign completion_kind = error ? EVENT_ERROR : (solicited ? EVENT_SOLICITED : EVENT_COUNT);
 
   // Deadline D = T + P while the scan lag plus P stays within one turn, else S + 63
   assign lag = slot_now - slot_scan;
   assign wraps = (7'(lag) + 7'(context_in.period)) > 7'd63;
   assign deadline_slot = wraps ? slot_scan + 6'd63 : slot_now + context_in.period;
-  assign deadline_start = completion_hit && !fires && armed_any && (context_in.period != 6'd0) && !context_in.timer_set;
+  assign deadline_free = completion_hit && armed_any && (context_in.period != 6'd0) && !context_in.timer_set;
+  assign deadline_start = deadline_free && !fires;
 
   always_comb begin
-    context_middle = context_in;
+    middle_quiet = context_in;
     if (completion_hit) begin
-      context_middle.producer = context_in.producer + 16'd1;
-      context_middle.pending = pending_next;
-      if (fires) begin
-        context_middle.arm = ARM_OFF;
-        context_middle.pending = 8'd0;
-        context_middle.timer_set = 1'b0;
-      end else if (deadline_start) begin
-        context_middle.timer_set = 1'b1;
-        context_middle.deadline = deadline_slot;
+      middle_quiet.producer = context_in.producer + 16'd1;
+      middle_quiet.pending = pending_next;
+      if (deadline_free) begin
+        middle_quiet.timer_set = 1'b1;
+        middle_quiet.deadline = deadline_slot;
       end
     end
+    middle_fired = middle_quiet;
+    middle_fired.arm = ARM_OFF;
+    middle_fired.pending = 8'd0;
+    middle_fired.timer_set = 1'b0;
+    middle_fired.deadline = context_in.deadline;
   end
+
+  assign context_middle = fires ? middle_fired : middle_quiet;
 
   // Control operation on the completion's result. The caller passes the
   // consumer index less one when the arm rides on a completion, so that the
   // compare uses the producer before the increment and stays off the adder.
   assign arm_fires = control_arm && enabled && !arm_solicited && (context_in.producer != arm_compare);
-  assign fire_live = control_fire && enabled && context_middle.timer_set && (context_middle.deadline == fire_slot);
-  assign timer_fires = fire_live && context_middle.arm[0] && (context_middle.pending != 8'd0);
 
-  assign control_event = arm_fires || timer_fires;
-  assign control_kind = control_arm ? EVENT_ARM : EVENT_TIMER;
-
-  always_comb begin
-    context_out = context_middle;
+  function automatic cq_context_t apply_control(input cq_context_t middle, output logic fired);
+    cq_context_t result;
+    logic live;
+    result = middle;
+    live = control_fire && enabled && middle.timer_set && (middle.deadline == fire_slot);
+    fired = arm_fires || (live && middle.arm[0] && (middle.pending != 8'd0));
     if (control_arm && enabled)
-      context_out.arm = arm_solicited ? ARM_SOLICITED : ARM_ANY;
-    if (fire_live)
-      context_out.timer_set = 1'b0;
-    if (arm_fires || timer_fires) begin
-      context_out.arm = ARM_OFF;
-      context_out.pending = 8'd0;
-      context_out.timer_set = 1'b0;
+      result.arm = arm_solicited ? ARM_SOLICITED : ARM_ANY;
+    if (live)
+      result.timer_set = 1'b0;
+    if (fired) begin
+      result.arm = ARM_OFF;
+      result.pending = 8'd0;
+      result.timer_set = 1'b0;
     end
     if (control_ring && ring_write)
-      context_out = ring_wdata;
+      result = ring_wdata;
+    return result;
+  endfunction
+
+  always_comb begin
+    out_fired = apply_control(middle_fired, event_fired);
+    out_quiet = apply_control(middle_quiet, event_quiet);
   end
+
+  assign context_out = fires ? out_fired : out_quiet;
+  assign control_event = fires ? event_fired : event_quiet;
+  assign control_kind = control_arm ? EVENT_ARM : EVENT_TIMER;
 
 endmodule
