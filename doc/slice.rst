@@ -1,0 +1,325 @@
+Slice units
+===========
+
+A slice is the context pipeline (:doc:`cq_pipe`) with five small units around
+it. The intake holds completions from the port, the timer wheel turns deadlines
+into fires for the pipe's control lane, the event queue carries the pipe's
+events to the port, the ring node serves management frames for this slice, and
+the slice clock unit owns the regional clock gate and the reset stages. All of
+them run on the gated clock ``clk`` and the logic reset ``rst``, except the few
+registers named under `Clock gate and resets`_, which sit on the ungated branch
+of ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Contents
+   * - ``eqm_intake``
+     - ``u_intake``
+     - Two-entry skid buffer that doubles as the completion input register, and the ``cpl_ready`` register
+   * - ``eqm_timer_wheel``
+     - ``u_wheel``
+     - Time and scan pointers, set queue, two ``eqm_sp256x64_ram`` (``u_timer_bank0``, ``u_timer_bank1``)
+   * - ``eqm_evq``
+     - ``u_evq``
+     - ``EVQ_DEPTH`` entries with two write ports, and the output register
+   * - ``eqm_slice_ring``
+     - ``u_ring``
+     - Ring input register, one frame buffer, ring output register
+   * - ``eqm_slice_clock``
+     - ``u_clock``
+     - ``eqm_clock_gate`` (``u_gate``), request registers, reset stages
+   * - ``eqm_slice``
+     - top
+     - The arm register and ``arm_ready``, the ``slice_id`` register, and the wiring
+
+Intake
+------
+
+A completion accepted at the port goes straight into the skid buffer, and the
+head entry is what the pipe sees as ``cpl_valid``. ``cpl_ready`` is a register
+on the ungated branch. At every edge it is set for the next edge if ``cpl_wake``
+is high, the ports are open (see `Clock gate and resets`_), and the buffer will
+have at least one free entry after this edge. With the pipe taking one
+completion per cycle the buffer holds one entry and ``cpl_ready`` stays high.
+
+The pipe's ``cpl_hold`` is not used. As built, it stops the pipe in the same
+cycle in which it is shown, so it cannot tell the intake a cycle ahead. Each
+cycle in which the pipe holds therefore costs the port one cycle: the buffer
+fills to two, ``cpl_ready`` is low for one cycle, and the next completion
+follows.
+
+Timer wheel
+-----------
+
+Layout
+~~~~~~
+
+The wheel keeps one bit per CQ in each of 64 slots. A slot is eight 64-bit
+words, four in each bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Taken from
+   * - Bank
+     - CQ bit 8
+   * - Word address in the bank
+     - slot x 4 + CQ bits 7:6
+   * - Bit in the word
+     - CQ bits 5:0
+   * - Ring address (table 1)
+     - {bank, word address}, so CQ 0x1c5 in slot 10 is address 0x12b, bit 5
+
+Pointers and the scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The wheel counts owed slots rather than holding the time pointer T itself.
+Each tick adds one owed slot. Whenever slots are owed and the previous scan is
+finished, the scan pointer S moves to the next slot and one owed slot is paid.
+The pipe sees ``slot_scan`` = S and ``slot_now`` = S + owed, so T - S is always
+the lag. A tick that comes during a slow scan only raises the count, and the
+scan then works through the owed slots one after another. A lag of 64 owes
+every slot once, so the count stops there, and ``slot_now`` reads S + 63 from a
+lag of 63 on, which sends every new deadline to the clamp slot.
+
+Each bank scans its four words of slot S in turn. A word is read, cleared in the
+next cycle, and two cycles after the read it lands in the bank's fire buffer.
+The bank reads its next word only when that buffer has been emptied, so a slot
+with no bits takes 12 cycles and a busy fire path simply slows the scan down.
+
+Fires leave through one register towards the pipe, lowest bit first, in this
+order: sets that are due (below), then bank 0's buffer, then bank 1's. Each fire
+carries its slot, and the pipe drops the stale ones.
+
+Set queue and merging
+~~~~~~~~~~~~~~~~~~~~~
+
+A deadline from the pipe is queued as its CQ and slot, in one of 12 entries.
+A bank with nothing better to do picks its lowest queued entry, reads that word,
+waits a cycle for the read data, and writes the word back ORed with every
+queued entry for the same word, including entries that arrived during the read.
+All those entries leave the queue together, so a burst of sets to one word costs
+one read and one write. Set jobs start at most once per cycle, and when both
+banks want one they take turns, so a single merge serves both banks.
+
+``tset_room`` is high when at least six entries are free. The pipe can still
+deliver six sets after it last saw room: one per stage between its issue and
+the set register, and one more while its registered hold catches up. The queue
+is checked by an assertion (``queue_never_full``).
+
+Sets that are late
+~~~~~~~~~~~~~~~~~~
+
+A queued entry whose slot equals S is due. Due entries are never written to the
+banks; they fire straight from the queue, ahead of the fire buffers. This covers
+both cases of the specification:
+
+* the scan takes the queued sets for its own slot, because an entry for slot
+  S+1 becomes due the moment the scan moves to S+1;
+* a set for a slot that is being scanned or has just been scanned arrives with
+  slot = S and fires at once.
+
+S does not move on while any entry is due, nor in a cycle in which a set for S
+is arriving, so a due entry cannot fall behind the pointer. This relies on a
+set reaching the wheel within 12 cycles of the pipe reading the pointers, since
+S moves at most once in that time. The pipe as built takes one cycle.
+
+Example (the case of design review finding R10): T = S = 9 and a completion in
+cycle 999 starts a one-tick deadline, D = 10. The tick comes at the next edge.
+If the set reached the bank first, the scan of slot 10 reads it. If it was still
+queued, it becomes due when S moves to 10. If it arrived after S moved, it
+arrives due. In each case the CQ fires during the scan that follows the tick.
+
+Ring access and sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+A ring access to table 1 is taken by the addressed bank as soon as that bank is
+idle, ahead of scan words and sets. A write is done in the next cycle, a read
+two cycles after it is taken, with the word in ``ring_rdata`` during the done
+cycle. Because a set job keeps its bank from its read to its write, a ring
+write never lands between the two and is never lost.
+
+After reset both banks are written with zeros at 256 addresses in parallel.
+Until then the wheel takes no work and ``tset_room`` is low.
+
+Event queue
+-----------
+
+The event queue holds ``EVQ_DEPTH`` events in flops, plus the output register.
+The pipe writes up to two events per cycle, and the completion lane's event is
+stored ahead of the control lane's. ``evq_free`` is ``EVQ_DEPTH`` minus the
+stored entries, registered. An event that the pipe presents in cycle 4 after
+the completion was accepted is stored at the next edge and reaches the output
+register at the one after, which meets the six-cycle figure of the
+specification.
+
+The output follows the registered-ready rule. At each edge the queue moves its
+head into the output register only if ``evq_ready`` is high at that edge, and
+``evq_valid`` is high for exactly one cycle per event. An assertion
+(``no_overflow``) checks that the pipe never writes more than the queue can
+hold.
+
+Ring node
+---------
+
+The node holds one frame at a time. Its states are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Action
+   * - Collect
+     - Takes words from the input register. A word with ``ring_in_frame`` starts a frame, also in the middle of one. Words with no frame started are dropped.
+   * - Request
+     - For target = ``slice_id`` and table 0 or 1, presents the access to the pipe (table 0) or the wheel (table 1) until it is taken.
+   * - Response
+     - Waits for the done pulse, sets the done bit and, for a read, puts the word into data words 2 to 5. A write returns its own data.
+   * - Send
+     - Sends the six words under the registered-ready rule, ``ring_out_frame`` with word 0, and zero data between frames.
+
+A frame for this slice with table 2 or 3 goes on with its done bit cleared.
+Frames for other targets go on unchanged. Address bits 15:9 are ignored.
+
+``ring_in`` follows the registered-ready rule, so a word can be shown only after
+an edge at which ``ring_in_ready`` was high. The input register therefore sits
+on the ungated branch and captures every shown word, and its valid bit is the
+registered ``ring_in_valid`` that opens the gate. The collect logic takes the
+word at the next edge. ``ring_in_ready`` is high whenever the node has no frame
+and the ports are open, also while the gate is closed. A ready that fell with
+the gate could never rise again, since no word would come to open it. Words
+shown while a frame is held are dropped, which a sender that keeps one frame in
+flight never does.
+
+Clock gate and resets
+---------------------
+
+The gate's enable is an OR of registers on the ungated branch, so no port
+reaches it without a register and its path needs no exception.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register (ungated)
+     - Input
+     - Use
+   * - ``rst_q1``
+     - ``rst_n``
+     - Low: every ready is forced low, the gate opens
+   * - ``rst``
+     - ``!rst_q1``
+     - Logic reset of every other register, keeps the gate open
+   * - ``wake_q``
+     - ``cpl_wake``
+     - Opens the gate for the first completion
+   * - ``arm_q``
+     - ``arm_valid``
+     - Opens the gate for the arm transfer
+   * - ``in_valid`` (ring node)
+     - ``ring_in_valid``
+     - Opens the gate for the collect logic
+   * - ``tick_q``
+     - ``tick``
+     - Opens the gate, and is the wheel's tick
+   * - ``busy_q``
+     - busy of every unit, the four requests above, ``rst``
+     - Keeps the gate open while anything is held or in flight
+   * - ``cpl_ready``, ``arm_ready``, ``ring_in_ready``
+     - as above
+     - Port readies
+
+The enable is ``!rst_q1 | rst | busy_q | wake_q | arm_q | in_valid | tick_q``,
+and the gate's test enable is ``scan_en``. The requests go into ``busy_q`` too
+because a unit reports busy only from the edge at which it takes the request,
+and the gate must pass the edge after that.
+
+A wake in cycle N-1 is sampled at edge N by both ``wake_q`` and ``cpl_ready``.
+The gate then passes edge N+1, which takes the first completion. ``arm_ready``
+is set only after an edge that saw ``arm_valid`` and a free arm register, so the
+gate is always open for the transfer edge, and ``arm_ready`` is low while the
+gate is closed. Once the last unit is idle, the gate passes one more edge and
+closes.
+
+Counting edges of ``clk_core`` from the first one that samples ``rst_n`` low:
+``rst_q1`` falls at edge 1, every ready falls and ``rst`` rises at edge 2, and
+the logic resets at edge 3 and after. With the top's two synchronizer stages
+and its register stage in front, that is ``cplS_ready`` low from edge 6 after
+``rst_core_n`` falls. After ``rst_n`` rises, ``rst`` falls at edge 2, and the
+readies rise once the context sweep (128 cycles) and the timer sweep (256
+cycles) are done, 259 cycles after ``rst_n`` rose in the smoke bench.
+
+Size
+----
+
+Cell counts come from ``tests/units/slice/cells.sh``: Yosys with ``read_slang``,
+``synth -flatten``, ``dfflibmap`` and ``abc`` onto the ASAP7 RVT cells at SS,
+with the macros as black boxes. The flow's own synthesis will differ. The pipe
+is counted for the total and is described in :doc:`cq_pipe`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``eqm_intake``
+     - 1,178
+     - 259
+   * - ``eqm_timer_wheel``
+     - 4,651
+     - 579
+   * - ``eqm_slice_ring``
+     - 808
+     - 173
+   * - ``eqm_slice_clock``
+     - 20
+     - 6, and one clock gate
+   * - ``eqm_cq_pipe``
+     - 5,589
+     - 1,397
+   * - ``eqm_evq``, ``EVQ_DEPTH`` = 8, 16, 32
+     - 8,389, 16,522, 32,461
+     - 1,485, 2,791, 5,401
+   * - ``eqm_slice``, ``EVQ_DEPTH`` = 8, 16, 32
+     - 18,314, 25,590, 34,706
+     - 3,894, 5,200, 7,810
+
+Flattened into the slice the event queue costs about 910 cells per entry,
+because the control lane's events carry no record and their zero bits are
+optimized away. The event queue's flops need a hold multiplexer each, since the
+kit's flops have no enable.
+
+Verification
+------------
+
+``tests/units/slice/run.sh`` lints ``eqm_slice`` with ``verilator --lint-only
+-Wall`` at ``EVQ_DEPTH`` 8, 16 and 32 and runs two benches under Verilator with
+assertions on. Lint is clean apart from ``UNUSEDPARAM`` on constants of
+``eqm_pkg`` that only the top uses, which the script switches off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Covers
+     - Result
+   * - ``timer_wheel_tb``
+     - The wheel alone, with the bench as the pipe: eight sets to one word, a one-tick deadline set in the cycle before a tick, a set for the slot just scanned, 40 ticks with fires held back and sets taking the clamp, then 264 ticks of random sets and fire back-pressure. Every fire is checked for its slot, for coming no earlier than its slot's scan and no later than the scan after it, and for exactly one fire per set. The scan pointer must step by one and ``slot_now`` - ``slot_scan`` must equal the owed count.
+     - Pass: 2,724 fires, 309 scans, 3 writes for the eight merged sets
+   * - ``slice_smoke_tb``
+     - ``eqm_slice`` with the pipe: ring write and read of table 0 and table 1, a frame for another slice, a frame with an unknown table, one completion to its event with latency, eight completions under random ``evq_ready``, an arm to an idle slice, a ring frame to an idle slice, reset in the middle of a completion stream with the edges of ``cpl_ready`` and ``rst``, and the first completion after the sweeps. ``evq`` and ``ring_out`` are checked against the registered-ready rule throughout.
+     - Pass: ``cpl_ready`` rises 259 cycles after reset; event at the port 7 edges after the accepting edge (offered after edge N+6)
+
+Two deliberate mutations were run once to see the benches fail. A tick ignored
+while a scan is in progress made ``timer_wheel_tb`` fail with ``slot_now -
+slot_scan is 0, owed 38``. A reset stage taken out of ``eqm_slice_clock`` made
+``slice_smoke_tb`` fail with ``logic reset is 1 at edge 2 after rst_n fell``.
+
+Not covered here: throughput of the slice port (the top-level testbench measures
+it), scan shift, gate-level simulation, a frame bit in the middle of a frame, a
+lag of 64 or more slots, and ring accesses that collide with set jobs on the
+same word.
