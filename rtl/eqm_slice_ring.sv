@@ -97,8 +97,10 @@ module eqm_slice_ring (
     state_next = state;
     case (state)
       COLLECT: begin
-        if (frame_complete)
-          state_next = (served_here & known_table) ? REQUEST : SEND;
+        if (frame_complete & served_here & known_table)
+          state_next = REQUEST;
+        else if (frame_complete)
+          state_next = SEND;
       end
       REQUEST: begin
         if (timer_table ? timer_ready : cq_ready)
