@@ -261,6 +261,40 @@ module cq_pipe_tb;
     end
   end
 
+  // Stage trace for the directed cases
+  bit trace = 0;
+  int trace_origin = 0;
+
+  function automatic string stage(input logic valid, input logic [8:0] cq);
+    return valid ? $sformatf("%3d", cq) : "  .";
+  endfunction
+
+  function automatic string ports(input logic [3:0] enables, input logic [6:0] addresses [4], input string tag);
+    string text;
+    text = "";
+    for (int bank = 0; bank < 4; bank++)
+      if (enables[bank])
+        text = {text, $sformatf(" %s%0d:%0d", tag, bank, addresses[bank] * 4 + bank)};
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (trace && trace_origin < 0 && cpl_valid && cpl_take)
+      trace_origin = cycle;
+    if (trace && trace_origin >= 0 && (busy || cpl_valid)) begin
+      string kr;
+      kr = !dut.kr_valid ? "  ." : $sformatf("%3d%s", dut.kr_cq, dut.kr_pending ? "w" : "p");
+      $display("%4d %s | %s %s %s %s %s | %s %s %s %s |%s%s%s%s", cycle - trace_origin,
+               (cpl_valid && cpl_take) ? $sformatf("%3d", cpl_cq) : "  .",
+               stage(dut.s1.valid, dut.s1.cq), stage(dut.s2.valid, dut.s2.cq), stage(dut.s3.valid, dut.s3.cq),
+               stage(dut.s4.valid, dut.s4.cq), stage(dut.s5.valid, dut.s5.cq),
+               stage(dut.c1_valid, dut.c1.cq), stage(dut.k2_valid, dut.k2.cq), stage(dut.k3_valid, dut.k3.cq), kr,
+               ports(dut.bank_rd_en, dut.bank_rd_addr, "r"),
+               ports(dut.bank_wr_en & {4{swept}}, dut.bank_wr_addr, "w"),
+               dut.c1_ride ? " ride" : "", cpl_hold ? " hold" : "");
+    end
+  end
+
   // Output checks
   always @(posedge clk) begin
     if (!rst) begin
@@ -481,9 +515,14 @@ module cq_pipe_tb;
 
   initial begin
     int seed;
+    string name;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     restart();
+    if ($value$plusargs("case=%s", name)) begin
+      directed(name);
+      finish();
+    end
     for (int cq = 0; cq < 40; cq++)
       setup(cq, 4 + cq % 5, (cq % 3 == 0) ? 0 : 2 + cq % 4, 1);
     for (int cq = 100; cq < 104; cq++)
@@ -605,6 +644,10 @@ module cq_pipe_tb;
     $display("pressure: %s", window_figures());
     check_banks();
 
+    finish();
+  end
+
+  task automatic finish();
     $display("taken %0d, held cycles %0d, riders %0d, loops %0d, forwards %0d, bank reads %0d",
              taken, held, riders, loops, forwards, reads);
     $display("buffer wait cycles %0d, issue holds %0d, buffer holds %0d, events %0d, ring replies %0d",
@@ -614,7 +657,49 @@ module cq_pipe_tb;
     else
       $display("BENCH FAIL (%0d errors)", errors);
     $finish;
-  end
+  endtask
+
+  // Short directed cases with a stage trace: take, S1 to S5, C1, K2, K3, the
+  // write buffer (w waiting, p one cycle after its write), bank reads and
+  // writes as bank:CQ
+  task automatic directed(input string name);
+    for (int cq = 0; cq < 32; cq++)
+      setup(cq, 200, 0, 1);
+    drain();
+    trace = 1;
+    trace_origin = -1;
+    case (name)
+      "r1": begin
+        for (int i = 0; i < 10; i++)
+          completion(5);
+        arm(9, 0, 0, cycle + 9);
+      end
+      "r2": begin
+        for (int i = 0; i < 3; i++) begin
+          completion(1);
+          completion(5);
+          completion(9);
+        end
+      end
+      "review": begin
+        for (int i = 0; i < 6; i++) begin
+          completion(0);
+          completion(4);
+        end
+        arm(8, 0, 0, cycle + 2);
+      end
+      "rotation": begin
+        for (int i = 0; i < 5; i++)
+          for (int j = 0; j < 5; j++)
+            completion(4 * j);
+        arm(20, 0, 0, cycle + 2);
+      end
+      default: fail($sformatf("no case %s", name));
+    endcase
+    drain();
+    trace = 0;
+    check_banks();
+  endtask
 
   initial begin
     #2000000;
