@@ -311,7 +311,7 @@ assertions on. Lint is clean apart from ``UNUSEDPARAM`` on constants of
      - The wheel alone, with the bench as the pipe: eight sets to one word, a one-tick deadline set in the cycle before a tick, a set for the slot just scanned, 40 ticks with fires held back and sets taking the clamp, then 264 ticks of random sets and fire back-pressure. Every fire is checked for its slot, for coming no earlier than its slot's scan and no later than the scan after it, and for exactly one fire per set. The scan pointer must step by one and ``slot_now`` - ``slot_scan`` must equal the owed count.
      - Pass: 2,724 fires, 309 scans, 3 writes for the eight merged sets
    * - ``slice_smoke_tb``
-     - ``eqm_slice`` with the pipe: ring write and read of table 0 and table 1, a frame for another slice, a frame with an unknown table, one completion to its event with latency, eight completions under random ``evq_ready``, an arm to an idle slice, a ring frame to an idle slice, reset in the middle of a completion stream with the edges of ``cpl_ready`` and ``rst``, and the first completion after the sweeps. ``evq`` and ``ring_out`` are checked against the registered-ready rule throughout.
+     - ``eqm_slice`` with the pipe: ring write and read of table 0 and table 1, a frame for another slice, a frame with an unknown table, a frame bit in the middle of a frame, one completion to its event with latency, eight completions under random ``evq_ready``, an arm to an idle slice, a ring frame to an idle slice, reset in the middle of a completion stream with the edges of ``cpl_ready`` and ``rst``, and the first completion after the sweeps. ``evq`` and ``ring_out`` are checked against the registered-ready rule throughout.
      - Pass: ``cpl_ready`` rises 259 cycles after reset; event at the port 7 edges after the accepting edge (offered after edge N+6)
 
 Two deliberate mutations were run once to see the benches fail. A tick ignored
@@ -320,6 +320,5 @@ slot_scan is 0, owed 38``. A reset stage taken out of ``eqm_slice_clock`` made
 ``slice_smoke_tb`` fail with ``logic reset is 1 at edge 2 after rst_n fell``.
 
 Not covered here: throughput of the slice port (the top-level testbench measures
-it), scan shift, gate-level simulation, a frame bit in the middle of a frame, a
-lag of 64 or more slots, and ring accesses that collide with set jobs on the
+it), scan shift, gate-level simulation, a lag of 64 or more slots, and ring accesses that collide with set jobs on the
 same word.

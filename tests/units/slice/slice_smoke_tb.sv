@@ -48,6 +48,7 @@ module slice_smoke_tb;
   // Monitors
   logic [15:0]    out_words [6];
   int             out_count = 0;
+  int             frames_out = 0;
   event_entry_t   events [$];
   int             event_cycle [$];
   logic           ring_ready_seen = 1'b0;
@@ -69,8 +70,10 @@ module slice_smoke_tb;
       event_cycle.push_back(cycle);
     end
     if (ring_out_valid) begin
-      if (ring_out_frame)
+      if (ring_out_frame) begin
         out_count = 0;
+        frames_out++;
+      end
       if (out_count < 6)
         out_words[out_count] = ring_out_data;
       out_count++;
@@ -187,6 +190,22 @@ module slice_smoke_tb;
     ring_access(header_word({1'b0, SLICE}, 2'd2, 1'b0, 8'h22) | 16'h0100, 16'd5, 64'd0, reply);
     if (reply[0][8])
       fail("frame for an unknown table came back with done set");
+
+    // A frame bit in the middle of a frame drops the partial frame
+    frames_out = 0;
+    for (int index = 0; index < 2; index++) begin
+      while (!ring_ready_seen)
+        @(negedge clk_core);
+      ring_in_valid = 1'b1;
+      ring_in_data = (index == 0) ? header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b1, 8'h23) : 16'd5;
+      ring_in_frame = index == 0;
+      @(negedge clk_core);
+      ring_in_valid = 1'b0;
+      ring_in_frame = 1'b0;
+    end
+    ring_access(header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b0, 8'h24), 16'd5, 64'd0, reply);
+    if (frames_out != 1 || reply[0][7:0] != 8'h24 || reply_data(reply) != 64'(context_word))
+      fail($sformatf("%0d frames after a restarted frame, tag %h", frames_out, reply[0][7:0]));
 
     // One completion, armed with threshold 1, so it fires at once
     wait_cycles(5);
