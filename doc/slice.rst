@@ -115,7 +115,7 @@ Sets that are late
 ~~~~~~~~~~~~~~~~~~
 
 A queued entry whose slot equals S is due. Due entries are never written to the
-banks; they fire straight from the queue, ahead of the fire buffers. This covers
+banks. They fire straight from the queue, ahead of the fire buffers. This covers
 both cases of the specification:
 
 * the scan takes the queued sets for its own slot, because an entry for slot
