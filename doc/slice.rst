@@ -118,9 +118,9 @@ A queued entry whose slot equals S is due. Due entries are never written to the
 banks. They fire straight from the queue, ahead of the fire buffers. This covers
 both cases of the specification:
 
-* the scan takes the queued sets for its own slot, because an entry for slot
-  S+1 becomes due the moment the scan moves to S+1;
-* a set for a slot that is being scanned or has just been scanned arrives with
+* The scan takes the queued sets for its own slot, because an entry for slot
+  S+1 becomes due the moment the scan moves to S+1.
+* A set for a slot that is being scanned or has just been scanned arrives with
   slot = S and fires at once.
 
 S does not move on while any entry is due, nor in a cycle in which a set for S
@@ -309,10 +309,10 @@ assertions on. Lint is clean apart from ``UNUSEDPARAM`` on constants of
      - Result
    * - ``timer_wheel_tb``
      - The wheel alone, with the bench as the pipe: eight sets to one word, a one-tick deadline set in the cycle before a tick, a set for the slot just scanned, 40 ticks with fires held back and sets taking the clamp, then 264 ticks of random sets and fire back-pressure. Every fire is checked for its slot, for coming no earlier than its slot's scan and no later than the scan after it, and for exactly one fire per set. The scan pointer must step by one and ``slot_now`` - ``slot_scan`` must equal the owed count.
-     - Pass: 2,724 fires, 309 scans, 3 writes for the eight merged sets
+     - Pass, with 2,724 fires, 309 scans and 3 writes for the eight merged sets
    * - ``slice_smoke_tb``
      - ``eqm_slice`` with the pipe: ring write and read of table 0 and table 1, a frame for another slice, a frame with an unknown table, a frame bit in the middle of a frame, one completion to its event with latency, eight completions under random ``evq_ready``, an arm to an idle slice, a ring frame to an idle slice, reset in the middle of a completion stream with the edges of ``cpl_ready`` and ``rst``, and the first completion after the sweeps. ``evq`` and ``ring_out`` are checked against the registered-ready rule throughout.
-     - Pass: ``cpl_ready`` rises 259 cycles after reset; event at the port 7 edges after the accepting edge (offered after edge N+6)
+     - Pass. ``cpl_ready`` rises 259 cycles after reset, and the event is sampled at the port 7 edges after the accepting edge (offered after edge N+6).
 
 Two deliberate mutations were run once to see the benches fail. A tick ignored
 while a scan is in progress made ``timer_wheel_tb`` fail with ``slot_now -
