@@ -622,7 +622,9 @@ chained with a register at each end: the sender raises valid after edge E only
 if ready was high at edge E, and every word that it shows is transferred at the
 next edge. A receiver that lowers ready must therefore take one more word.
 
-While the slice's clock gate is closed, ``arm_ready`` and ``ring_in_ready`` are
-low; ``arm_valid``, ``ring_in_valid``, ``tick``, ``cpl_wake`` and ``rst_n`` are
-registered ahead of the gate and open it. ``cpl_ready`` follows the registered
+While the slice's clock gate is closed, ``arm_ready`` is low. ``arm_valid``,
+``tick``, ``cpl_wake`` and ``rst_n`` are registered ahead of the gate and open
+it. The ring input register also sits ahead of the gate, so ``ring_in_ready``
+stays high while the slice holds no frame, and a word that arrives opens the
+gate before anything behind the register uses it. ``cpl_ready`` follows the registered
 wake as described under Completion record.
