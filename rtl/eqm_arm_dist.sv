@@ -7,6 +7,7 @@ module eqm_arm_dist (
   input  logic                                   clk,
   input  logic                                   port_rst,
   input  logic                                   rst,
+  input  logic                                   scan_en,
   input  logic                                   swept,
   input  logic                                   arm_valid,
   // Bits 15:13 of the doorbell are reserved
@@ -100,12 +101,13 @@ module eqm_arm_dist (
   for (genvar slice = 0; slice < 8; slice++) begin : g_queue
     localparam int TAP = tap_of(slice);
 
-    eqm_shift_queue #(
+    eqm_queue #(
       .WIDTH(eqm_pkg::ARM_ENTRY_BITS),
       .DEPTH(DEPTH)
     ) u_queue (
       .clk(clk),
       .rst(rst),
+      .scan_en(scan_en),
       .push(bus[TAP].valid && bus[TAP].slice == 3'(slice)),
       .push_data(bus[TAP].entry),
       .pop(popped[slice]),

@@ -1,13 +1,15 @@
 // Event collection at the taps and the event bus east to the EQ producer.
 // Each slice's event port ends in a two-entry buffer at its tap, because the
 // slice may send one more word after evq_ready falls. A buffer reports every
-// word that it takes to the arbiter and pops its head onto the bus when the
-// arbiter's grant comes back. The bus has one register per tap, and a tap
-// loads its own word in place of the passing one, which the arbiter keeps
-// empty for it.
+// word that it takes to the arbiter and puts its oldest word on the bus when
+// the arbiter's grant comes back. The bus has one register per tap, and the
+// arbiter keeps the incoming register empty in the cycle that a tap adds its
+// word. Every buffer entry has its own clock gate, which saves the hold mux
+// that each of these 2,608 flops would otherwise need.
 module eqm_collect (
   input  logic                                      clk,
   input  logic                                      rst,
+  input  logic                                      scan_en,
   input  logic [7:0]                                evq_valid,
   input  logic [7:0][eqm_pkg::EVENT_ENTRY_BITS-1:0] evq_data,
   output logic [7:0]                                evq_ready,
@@ -21,8 +23,10 @@ module eqm_collect (
   localparam int BUS_BITS = eqm_pkg::EVENT_ENTRY_BITS + 3;
 
   logic [7:0][1:0]                                  held;
-  logic [7:0][eqm_pkg::EVENT_ENTRY_BITS-1:0]        head;
-  logic [7:0][eqm_pkg::EVENT_ENTRY_BITS-1:0]        second;
+  logic [7:0]                                       write_index;
+  logic [7:0]                                       read_index;
+  logic [7:0][1:0][eqm_pkg::EVENT_ENTRY_BITS-1:0]   entry;
+  logic [7:0][BUS_BITS-1:0]                         offered;
   logic [TAPS-1:0]                                  stage_valid;
   logic [TAPS-1:0][BUS_BITS-1:0]                    stage_data;
 
@@ -35,36 +39,46 @@ module eqm_collect (
     always_ff @(posedge clk) begin
       if (rst) begin
         held[slice] <= 2'd0;
+        write_index[slice] <= 1'b0;
+        read_index[slice] <= 1'b0;
         evq_ready[slice] <= 1'b0;
         arrived[slice] <= 1'b0;
       end else begin
         held[slice] <= held_next;
+        write_index[slice] <= write_index[slice] ^ evq_valid[slice];
+        read_index[slice] <= read_index[slice] ^ grant[slice];
         evq_ready[slice] <= {1'b0, held_next} + {2'd0, evq_ready[slice]} <= 3'd1;
         arrived[slice] <= evq_valid[slice];
       end
     end
 
-    // The head is entry 0, and a word goes into the first free entry
-    always_ff @(posedge clk) begin
-      if (grant[slice]) begin
-        if (held[slice] == 2'd2)
-          head[slice] <= second[slice];
-        else
-          head[slice] <= evq_data[slice];
-      end else if (held[slice] == 2'd0) begin
-        head[slice] <= evq_data[slice];
+    for (genvar position = 0; position < 2; position++) begin : g_entry
+      logic                                entry_clk;
+      logic [eqm_pkg::EVENT_ENTRY_BITS-1:0] value;
+
+      eqm_clock_gate u_gate (
+        .clk(clk),
+        .enable(evq_valid[slice] && write_index[slice] == 1'(position)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= evq_data[slice];
       end
-      if (evq_valid[slice])
-        second[slice] <= evq_data[slice];
+
+      assign entry[slice][position] = value;
     end
+
+    // Zero unless granted, so the bus can merge words with an OR
+    assign offered[slice] = grant[slice] ? {3'(slice), entry[slice][read_index[slice]]} : '0;
   end
 
   // Event bus
+  // The arbiter never grants a tap whose incoming bus register is busy, and an
+  // idle bus register holds zero, so each stage is the OR of its inputs.
   for (genvar tap = 0; tap < TAPS; tap++) begin : g_stage
-    localparam int WEST = tap;
-    localparam int EAST = 7 - tap;
-
-    logic             passing_valid;
+    logic                passing_valid;
     logic [BUS_BITS-1:0] passing_data;
 
     if (tap == 0) begin : g_first
@@ -79,13 +93,13 @@ module eqm_collect (
       if (rst)
         stage_valid[tap] <= 1'b0;
       else
-        stage_valid[tap] <= passing_valid || grant[WEST] || grant[EAST];
-      if (grant[WEST])
-        stage_data[tap] <= {3'(WEST), head[WEST]};
-      else if (grant[EAST])
-        stage_data[tap] <= {3'(EAST), head[EAST]};
-      else
-        stage_data[tap] <= passing_data;
+        stage_valid[tap] <= passing_valid || grant[tap] || grant[7-tap];
+    end
+
+    // No reset needed: grants are low in reset, so the bus is zero four
+    // cycles in, long before the slices can send their first event.
+    always_ff @(posedge clk) begin
+      stage_data[tap] <= passing_data | offered[tap] | offered[7-tap];
     end
   end
 

@@ -11,6 +11,7 @@ module eqm_eq_producer #(
   input  logic                                 clk,
   input  logic                                 rst,
   input  logic                                 dma_rst,
+  input  logic                                 scan_en,
   input  logic                                 bus_valid,
   input  logic [eqm_pkg::EVENT_ENTRY_BITS+2:0] bus_data,
   output logic                                 event_taken,
@@ -38,12 +39,13 @@ module eqm_eq_producer #(
   logic [2:0]          head_slice;
   logic                pop;
 
-  eqm_shift_queue #(
+  eqm_queue #(
     .WIDTH(BUS_BITS),
     .DEPTH(QUEUE_DEPTH)
   ) u_queue (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .push(bus_valid),
     .push_data(bus_data),
     .pop(pop),
@@ -138,21 +140,34 @@ module eqm_eq_producer #(
   end
 
   // RAM read data goes straight into these registers
-  always_ff @(posedge clk) begin
-    if (b_edge && (reading || management_reading)) begin
-      base_word <= base_read;
-      control_word <= eqm_pkg::eq_control_t'(control_read);
-    end
+  logic capture_clk;
+  logic row0_clk;
+
+  eqm_clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(b_edge && (reading || management_reading)),
+    .test_enable(scan_en),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    base_word <= base_read;
+    control_word <= eqm_pkg::eq_control_t'(control_read);
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      row0_record <= record_kept ? head.record : 128'd0;
-      row0_cq <= {head_slice, head.cq};
-      row0_kind <= head.kind;
-      row0_eq <= head.eq;
-      row0_producer <= head.producer;
-    end
+  eqm_clock_gate u_row0_gate (
+    .clk(clk),
+    .enable(pop),
+    .test_enable(scan_en),
+    .gated_clk(row0_clk)
+  );
+
+  always_ff @(posedge row0_clk) begin
+    row0_record <= record_kept ? head.record : 128'd0;
+    row0_cq <= {head_slice, head.cq};
+    row0_kind <= head.kind;
+    row0_eq <= head.eq;
+    row0_producer <= head.producer;
   end
 
   // Update of the EQ control word
@@ -173,14 +188,21 @@ module eqm_eq_producer #(
     updated.phase = current.phase ^ wrap;
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      control_next <= updated;
-      row1_index <= current.producer;
-      row1_address <= base_word[63:6] + {42'd0, current.producer};
-      row1_vector <= current.vector;
-      row1_owner <= current.phase;
-    end
+  logic result_clk;
+
+  eqm_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(accepted),
+    .test_enable(scan_en),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    control_next <= updated;
+    row1_index <= current.producer;
+    row1_address <= base_word[63:6] + {42'd0, current.producer};
+    row1_vector <= current.vector;
+    row1_owner <= current.phase;
   end
 
   // Rows to the FIFO

@@ -145,6 +145,7 @@ module eqm_top (
     .clk(clk_core),
     .port_rst(core_port_rst),
     .rst(core_rst),
+    .scan_en(scan_en),
     .swept(swept),
     .arm_valid(arm_valid),
     .arm_data(arm_data),
@@ -167,6 +168,7 @@ module eqm_top (
   eqm_collect u_collect (
     .clk(clk_core),
     .rst(core_rst),
+    .scan_en(scan_en),
     .evq_valid(evq_valid),
     .evq_data(evq_data),
     .evq_ready(evq_ready),
@@ -198,6 +200,7 @@ module eqm_top (
     .clk(clk_core),
     .rst(core_rst),
     .dma_rst(dma_rst_in_core),
+    .scan_en(scan_en),
     .bus_valid(event_valid),
     .bus_data(event_data),
     .event_taken(event_taken),

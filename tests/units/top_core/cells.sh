@@ -1,6 +1,6 @@
 #!/bin/sh
 # Cell counts of the top's units and of eqm_top with the slices as black boxes,
-# mapped onto ASAP7 RVT at SS
+# mapped onto ASAP7 RVT at SS with the flow's area script and cell exclusions
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/units/top_core/cells
@@ -13,6 +13,8 @@ for group in AO INVBUF OA SIMPLE; do
 done
 cp "$lib"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib "$out/SEQ.lib"
 
+libs="-liberty $out/AO.lib -liberty $out/INVBUF.lib -liberty $out/OA.lib -liberty $out/SIMPLE.lib"
+dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7*"
 sources=$(ls rtl/*.sv | grep -v -e eqm_pkg.sv -e eqm_clock_gate.sv)
 
 count() {
@@ -26,8 +28,8 @@ read_liberty -lib $lib/fakeregfile_128x64.lib
 read_liberty -lib $out/SEQ.lib
 read_slang --top $top --blackboxed-module eqm_slice rtl/eqm_pkg.sv $(echo $sources) flow/cells/eqm_clock_gate.v
 synth -flatten -top $top
-dfflibmap -liberty $out/SEQ.lib
-abc -liberty $out/AO.lib -liberty $out/INVBUF.lib -liberty $out/OA.lib -liberty $out/SIMPLE.lib
+dfflibmap -liberty $out/SEQ.lib -dont_use DFFHQx4_*
+abc -script $FLOW_HOME/scripts/abc_area.script -D 1000 $libs $dont_use
 opt_clean
 tee -o $out/$name.stat stat
 SCRIPT

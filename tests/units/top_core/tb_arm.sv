@@ -19,6 +19,7 @@ module tb_arm;
     .clk(clk),
     .port_rst(rst),
     .rst(rst),
+    .scan_en(1'b0),
     .swept(swept),
     .arm_valid(arm_valid),
     .arm_data(arm_data),
@@ -92,10 +93,10 @@ module tb_arm;
   for (genvar slice = 0; slice < 8; slice++) begin : g_check
     always @(posedge clk) begin
       if (!rst) begin
-        if (u_arm_dist.g_queue[slice].u_queue.push && u_arm_dist.g_queue[slice].u_queue.occupied[3]
+        if (u_arm_dist.g_queue[slice].u_queue.push && u_arm_dist.g_queue[slice].u_queue.count == 3'd4
             && !u_arm_dist.g_queue[slice].u_queue.pop)
           fail($sformatf("arm queue of slice %0d overflows", slice));
-        if (arm_ready && u_arm_dist.g_queue[slice].u_queue.occupied[2])
+        if (arm_ready && u_arm_dist.g_queue[slice].u_queue.count >= 3'd3)
           fail($sformatf("arm_ready high with slice %0d's queue at three entries", slice));
       end
     end

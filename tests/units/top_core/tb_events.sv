@@ -40,6 +40,7 @@ module tb_events;
   eqm_collect u_collect (
     .clk(clk),
     .rst(rst),
+    .scan_en(1'b0),
     .evq_valid(evq_valid),
     .evq_data(evq_data),
     .evq_ready(evq_ready),
@@ -65,6 +66,7 @@ module tb_events;
     .clk(clk),
     .rst(rst),
     .dma_rst(dma_rst),
+    .scan_en(1'b0),
     .bus_valid(bus_valid),
     .bus_data(bus_data),
     .event_taken(event_taken),
@@ -308,7 +310,7 @@ module tb_events;
       for (int tap = 1; tap < 4; tap++)
         if (u_collect.stage_valid[tap-1] && (grant[tap] || grant[7-tap]))
           fail($sformatf("bus collision at tap %0d", tap));
-      if (bus_valid && u_producer.u_queue.occupied[3] && !u_producer.pop)
+      if (bus_valid && u_producer.u_queue.count == 3'd4 && !u_producer.pop)
         fail("producer queue overflows");
     end
   end
