@@ -43,6 +43,7 @@ expect_pass() {
 # Benches
 expect_pass eqe_path tb_eqe_path $rtl $units $bench/bench_reset.sv $bench/tb_eqe_path.sv
 expect_pass msix tb_msix $rtl $units $bench/bench_reset.sv $bench/tb_msix.sv
+expect_pass ring tb_ring $rtl $units $bench/bench_reset.sv $bench/tb_ring.sv
 
 # Mutation: the vector turns pending at beat 0, so an interrupt can pass its
 # EQE while credits run out between the beats.
