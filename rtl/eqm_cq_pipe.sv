@@ -323,37 +323,20 @@ module eqm_cq_pipe
   cq_context_t s2_context_next;
   cq_context_t k2_context_next;
 
-  always_comb begin
-    s2_forward_hit = 1'b1;
-    if (same(s4.valid, s4.cq, s2.cq))
-      s2_forward_word = s4.word;
-    else if (same(kr_valid, kr_cq, s2.cq))
-      s2_forward_word = kr_word;
-    else if (same(s5.valid, s5.cq, s2.cq))
-      s2_forward_word = s5.word;
-    else if (same(s6.valid, s6.cq, s2.cq))
-      s2_forward_word = s6.word;
-    else begin
-      s2_forward_hit = 1'b0;
-      s2_forward_word = s6.word;
-    end
-  end
+  function automatic logic [64:0] newest(input logic [8:0] cq);
+    if (same(s4.valid, s4.cq, cq))
+      return {1'b1, s4.word};
+    if (same(kr_valid, kr_cq, cq))
+      return {1'b1, kr_word};
+    if (same(s5.valid, s5.cq, cq))
+      return {1'b1, s5.word};
+    if (same(s6.valid, s6.cq, cq))
+      return {1'b1, s6.word};
+    return {1'b0, s6.word};
+  endfunction
 
-  always_comb begin
-    k2_forward_hit = 1'b1;
-    if (same(s4.valid, s4.cq, k2.cq))
-      k2_forward_word = s4.word;
-    else if (same(kr_valid, kr_cq, k2.cq))
-      k2_forward_word = kr_word;
-    else if (same(s5.valid, s5.cq, k2.cq))
-      k2_forward_word = s5.word;
-    else if (same(s6.valid, s6.cq, k2.cq))
-      k2_forward_word = s6.word;
-    else begin
-      k2_forward_hit = 1'b0;
-      k2_forward_word = s6.word;
-    end
-  end
+  assign {s2_forward_hit, s2_forward_word} = newest(s2.cq);
+  assign {k2_forward_hit, k2_forward_word} = newest(k2.cq);
 
   assign s2_context_next = s2_forward_hit ? s2_forward_word : bank_rd_data[s2.cq[1:0]];
   assign k2_context_next = k2_forward_hit ? k2_forward_word : bank_rd_data[k2.cq[1:0]];
