@@ -259,10 +259,10 @@ module eqm_msix (
   logic [255:0] eligible;
   logic [255:0] sent_select;
   logic [255:0] service_select;
-  logic [255:0] ring_select;
+  logic [255:0] table_select;
   logic [255:0] end_select;
   logic         slot_free;
-  logic         ring_table_write;
+  logic         table_write;
 
   // Two-level decode, so that each vector costs one gate per use
   function automatic logic [255:0] one_hot(input logic [7:0] vector, input logic enable);
@@ -277,17 +277,15 @@ module eqm_msix (
     end
   endfunction
 
-  assign ring_table_write = ring_grant & ring_write;
+  assign table_write = ram_en & ram_wr;
   assign sent_select = one_hot(eqe_vector, eqe_sent);
-  assign ring_select = one_hot(ring_addr, ring_table_write);
+  assign table_select = one_hot(ram_addr, table_write);
 
+  // Mask and window flags follow every table write, the sweep included.
   always_ff @(posedge clk_dma) begin
-    if (dma_rst) begin
-      mask <= '0;
-      window_on <= '0;
-    end else if (ring_table_write) begin
-      mask <= (mask & ~ring_select) | (ring_select & {256{ring_wdata[16]}});
-      window_on <= (window_on & ~ring_select) | (ring_select & {256{ring_wdata[15:0] != 16'd0}});
+    if (table_write) begin
+      mask <= (mask & ~table_select) | (table_select & {256{ram_wdata[16]}});
+      window_on <= (window_on & ~table_select) | (table_select & {256{ram_wdata[15:0] != 16'd0}});
     end
   end
 

@@ -16,17 +16,16 @@ module tb_msix;
     forever #626 clk_dma = ~clk_dma;
   end
 
-  logic core_port_rst;
   logic core_rst;
-  logic dma_port_rst;
   logic dma_rst;
   logic dma_rst_in_core;
   logic core_rst_in_dma;
 
-  bench_reset u_core_reset (.clk(clk_core), .rst_n(rst_core_n), .port_rst(core_port_rst), .rst(core_rst));
-  bench_reset u_dma_reset (.clk(clk_dma), .rst_n(rst_dma_n), .port_rst(dma_port_rst), .rst(dma_rst));
-  bench_cross_reset u_dma_in_core (.clk(clk_core), .rst_n(rst_dma_n), .rst_in(dma_rst_in_core));
-  bench_cross_reset u_core_in_dma (.clk(clk_dma), .rst_n(rst_core_n), .rst_in(core_rst_in_dma));
+  bench_domain_resets u_resets (
+    .clk_core(clk_core), .clk_other(clk_dma), .rst_core_n(rst_core_n), .rst_other_n(rst_dma_n),
+    .core_rst(core_rst), .other_rst(dma_rst),
+    .other_rst_in_core(dma_rst_in_core), .core_rst_in_other(core_rst_in_dma)
+  );
 
   // Unit under test
   logic        mgmt_valid = 1'b0;

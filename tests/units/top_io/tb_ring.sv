@@ -17,17 +17,16 @@ module tb_ring;
     forever #5000 clk_ring = ~clk_ring;
   end
 
-  logic core_port_rst;
   logic core_rst;
-  logic ring_port_rst;
   logic ring_rst;
   logic ring_rst_in_core;
   logic core_rst_in_ring;
 
-  bench_reset u_core_reset (.clk(clk_core), .rst_n(rst_core_n), .port_rst(core_port_rst), .rst(core_rst));
-  bench_reset u_ring_reset (.clk(clk_ring), .rst_n(rst_ring_n), .port_rst(ring_port_rst), .rst(ring_rst));
-  bench_cross_reset u_ring_in_core (.clk(clk_core), .rst_n(rst_ring_n), .rst_in(ring_rst_in_core));
-  bench_cross_reset u_core_in_ring (.clk(clk_ring), .rst_n(rst_core_n), .rst_in(core_rst_in_ring));
+  bench_domain_resets u_resets (
+    .clk_core(clk_core), .clk_other(clk_ring), .rst_core_n(rst_core_n), .rst_other_n(rst_ring_n),
+    .core_rst(core_rst), .other_rst(ring_rst),
+    .other_rst_in_core(ring_rst_in_core), .core_rst_in_other(core_rst_in_ring)
+  );
 
   // Unit under test
   logic [15:0] ring_in_data = '0;
