@@ -156,6 +156,7 @@ package eqm_model_pkg;
     bit all_optional;
     longint optional_stale = NEVER;
     int errors;
+    int most_hypotheses;
 
     // CQ state, as hypotheses over free orders
     hypothesis_list_t cq_list[4096];
@@ -290,6 +291,8 @@ package eqm_model_pkg;
           kept.push_back(cq_list[cq][i]);
       end
       cq_list[cq] = kept;
+      if (kept.size() > most_hypotheses)
+        most_hypotheses = kept.size();
       if (kept.size() > MAX_HYPOTHESES)
         error($sformatf("cq %0d: %0d open orders, beyond what the model follows", cq, kept.size()));
     endfunction
@@ -473,6 +476,9 @@ package eqm_model_pkg;
                   kind_name(cq_list[cq][i].expected[j].kind),
                   $sformatf("@%0d", cq_list[cq][i].expected[j].producer),
                   cq_list[cq][i].expected[j].optional ? ")" : ""};
+        foreach (cq_list[cq][i].deferred[j])
+          text = {text, cq_list[cq][i].deferred[j].is_fire ? " +fire" : " +arm",
+                  $sformatf("<%0d", cq_list[cq][i].deferred[j].close)};
         text = {text, $sformatf(" state %h]", pack_context(cq_list[cq][i].state))};
         if (i >= 3) begin
           text = {text, " ..."};

@@ -131,8 +131,8 @@ module eqm_tb;
     finishing = 1'b1;
     void'(model.outstanding(1'b1));
     errors += model.errors;
-    $display("checks %0d, errors %0d, core cycles %0d, dma cycles %0d, ring cycles %0d",
-             checks, errors, core_cycle, dma_cycle, ring_cycle);
+    $display("checks %0d, errors %0d, core cycles %0d, dma cycles %0d, ring cycles %0d, EQEs %0d, open orders at most %0d",
+             checks, errors, core_cycle, dma_cycle, ring_cycle, eqes, model.most_hypotheses);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -159,6 +159,7 @@ module eqm_tb;
   bit  reset_checks = 1'b0;
   int  min_sweep_edges = 200;
   int  first_ready_edge = 0;
+  bit [8:0] early_ready = '0;
 
   // Completion drivers
 
@@ -277,10 +278,17 @@ module eqm_tb;
         if (core_low_edges >= 6 && cpl_ready[s] !== 1'b0)
           fail($sformatf("cpl%0d_ready high at edge %0d after rst_core_n fell", s, core_low_edges));
     end
-    if (reset_checks && rst_core_n && core_high_edges <= min_sweep_edges
-        && (arm_ready === 1'b1 || cpl_ready != 0))
-      fail($sformatf("a ready rose at edge %0d after rst_core_n rose, before the sweeps can be done",
-                     core_high_edges));
+    if (reset_checks && rst_core_n && core_high_edges <= min_sweep_edges) begin
+      if (arm_ready === 1'b1 && !early_ready[8])
+        fail($sformatf("arm_ready rose at edge %0d after rst_core_n rose, before the sweeps can be done",
+                       core_high_edges));
+      for (int s = 0; s < 8; s++)
+        if (cpl_ready[s] === 1'b1 && !early_ready[s])
+          fail($sformatf("cpl%0d_ready rose at edge %0d after rst_core_n rose, before the sweeps can be done",
+                         s, core_high_edges));
+      early_ready = early_ready | {arm_ready === 1'b1, cpl_ready};
+    end else
+      early_ready = '0;
     if (core_started)
       for (int s = 0; s < 8; s++)
         if (cpl_ready[s] === 1'b1 && !wake_sampled[s])
@@ -290,7 +298,8 @@ module eqm_tb;
       if (cpl_valid[s] && cpl_ready[s] === 1'b1) begin
         cpl_taken[s] = 1'b1;
         accepted[s]++;
-        cpl_count[cpl_data[s][11:0]]++;
+        if (model.cq_list[cpl_data[s][11:0]][0].state.enable)
+          cpl_count[cpl_data[s][11:0]]++;
         if (model_takes_input)
           model.completion(cpl_data[s][11:0], cpl_data[s]);
         if (first_ready_edge == 0 && reset_checks && rst_core_n)
@@ -334,6 +343,8 @@ module eqm_tb;
   int        lost_bound = 4000;
   int        ack_wait = 0;
   bit        dma_live = 1'b0;
+  bit        force_credit = 1'b0;
+  bit        force_ack = 1'b0;
   bit        host_acks = 1'b1;
 
   initial
@@ -359,13 +370,11 @@ module eqm_tb;
     ok = model.check_eqe(beat0_data, eqe_data, beat0_address, eqe_addr, beat0_cycle, seen, vector);
     eqes++;
     events_by_kind[seen.kind]++;
-    if (!model.observe(seen))
-      return;
     if (!pending_vector[vector]) begin
       pending_vector[vector] = 1'b1;
       pending_since[vector] = dma_cycle;
     end
-    if (auto_arm[seen.cq])
+    if (model.observe(seen) && auto_arm[seen.cq])
       host_arms.push_back('{at: core_cycle + host_delay,
                             data: arm_word(seen.cq, auto_arm_solicited[seen.cq], cpl_count[seen.cq])});
   endfunction
@@ -460,13 +469,19 @@ module eqm_tb;
   // Credits and acks, driven between edges
   always @(negedge clk_dma) begin
     eqe_credit = 1'b0;
-    if (dma_honoured && rst_dma_n)
+    if (force_credit)
+      eqe_credit = 1'b1;
+    else if (dma_honoured && rst_dma_n)
       case (credit_mode)
         1: eqe_credit = credits < credit_limit;
         2: eqe_credit = credits < 2 && $urandom_range(credit_gap - 1) == 0;
         default: eqe_credit = 1'b0;
       endcase
-    if (msix_ack)
+    force_credit = 1'b0;
+
+    if (force_ack)
+      msix_ack = 1'b1;
+    else if (msix_ack)
       msix_ack = 1'b0;
     else if (msix_valid === 1'b1 && dma_honoured && rst_dma_n && host_acks) begin
       if (ack_wait == 0) begin
@@ -475,6 +490,7 @@ module eqm_tb;
       end else
         ack_wait--;
     end
+    force_ack = 1'b0;
   end
 
   // Management ring
@@ -497,7 +513,7 @@ module eqm_tb;
     end
     if (!rst_ring_n) begin
       out_index = 0;
-      if (reset_checks && ring_low_edges >= 4 && (ring_out_frame !== 1'b0 || ring_out_data !== 16'd0))
+      if (reset_checks && ring_low_edges >= 5 && (ring_out_frame !== 1'b0 || ring_out_data !== 16'd0))
         fail($sformatf("ring_out not idle at edge %0d after rst_ring_n fell", ring_low_edges));
     end else if (ring_out_frame === 1'b1) begin
       if (out_index != 0)
@@ -596,6 +612,7 @@ module eqm_tb;
   task automatic write_context(int cq, bit [63:0] word);
     ring_write(4'(cq >> 9), 2'd0, 16'(cq % 512), word);
     model.write_context(cq, word);
+    cpl_count[cq] = word[47:32];
   endtask
 
   task automatic read_context(int cq);

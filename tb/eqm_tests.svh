@@ -136,6 +136,7 @@
     ring_period = 2.0;
     credit_mode = 1;
     host_delay = 40;
+    model.arm_settle = 250;
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h10_0000 * (eq + 1), 6, eq);
@@ -271,6 +272,7 @@
   // Owner bit at wrap, credits at zero and between beats, a disabled EQ
   task automatic test_eq_credit();
     int narrow[$];
+    int crowd[$];
     bit [63:0] word;
     bit [63:0] dropped;
     bit seen_stall;
@@ -296,6 +298,10 @@
       setup_cq(global_cq(s, 40), 2'd1, 0, 1, 5, 1'b1);
     lone = global_cq(6, 77);
     setup_cq(lone, 2'd1, 0, 1, 9, 1'b0);
+    for (int i = 0; i < 64; i++) begin
+      crowd.push_back(100 + i);
+      setup_cq(global_cq(0, 100 + i), 2'd1, 0, 1, i % 3, 1'b0);
+    end
 
     // Credits one at a time, so beats of one EQE are split
     stream(0, narrow, 1'b0, 0, 0);
@@ -305,7 +311,9 @@
 
     // No credits: the output stops, the slices fill and hold off completions
     credit_mode = 0;
+    stream_on = '0;
     core_cycles(200);
+    stream(0, crowd, 1'b0, 0, 0);
     beats = 0;
     wait_for_ready_drop(seen_stall, 3000);
     check(beats == 0, "beats sent with no credit returned");
@@ -431,7 +439,7 @@
     ring_period = 2.0;
     credit_mode = 1;
     host_delay = 30;
-    model.arm_settle = 400;
+    model.arm_settle = 250;
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h100_0000 * (eq + 1), 5, eq);
@@ -694,7 +702,6 @@
 
     // A credit and an ack at edge 4 after the rise
     repeat (3) @(posedge clk_dma);
-    @(negedge clk_dma);
     force_credit_and_ack();
     reset_checks = 1'b0;
 
@@ -729,16 +736,17 @@
   endtask
 
   task automatic force_credit_and_ack();
-    eqe_credit = 1'b1;
-    msix_ack = 1'b1;
+    force_credit = 1'b1;
+    force_ack = 1'b1;
     @(posedge clk_dma);
     #0.01;
+    check(dma_high_edges == 4, $sformatf("credit driven for edge %0d after rst_dma_n rose", dma_high_edges));
     check(credits == 1, "credit at edge 4 after rst_dma_n rose was not counted by the bench");
   endtask
 
   task automatic credits_one();
     @(negedge clk_dma);
-    eqe_credit = 1'b1;
+    force_credit = 1'b1;
     @(posedge clk_dma);
   endtask
 
