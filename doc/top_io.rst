@@ -1,0 +1,430 @@
+Top crossing and output units
+=============================
+
+Four units of the top sit where its clock domains meet. The EQE FIFO carries
+EQEs from the EQ producer on ``clk_core`` to the EQE output on ``clk_dma``. The
+EQE output sends them as beats on credits and tells the MSI-X unit when the
+last beat of an EQE has left. The MSI-X unit coalesces interrupts on
+``clk_dma`` and keeps the MSI-X table, which the ring reaches from ``clk_core``.
+The ring node joins the management ring on ``clk_ring`` to the slices and the
+top's own tables on ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Clocks
+     - Contents
+   * - ``eqm_eqe_fifo``
+     - ``u_eqe_fifo``
+     - ``clk_core``, ``clk_dma``
+     - Four ``eqm_rf64x64_ram`` (``u_fifo_ram0`` to ``u_fifo_ram3``), write and read pointers, clear flags
+   * - ``eqm_eqe_out``
+     - ``u_eqe_out``
+     - ``clk_dma``
+     - Two row registers, output registers, credit counter
+   * - ``eqm_msix``
+     - ``u_msix``
+     - ``clk_dma``, ``clk_core``
+     - ``eqm_sp256x64_ram`` (``u_msix_ram``), vector flags, 16 window slots, table access handshake
+   * - ``eqm_ring_node``
+     - ``u_ring_node``
+     - ``clk_ring``, ``clk_core``
+     - Ring input and output registers, one frame buffer per side, drop counter (top register 2)
+
+Every crossing is either a two-stage ``eqm_sync`` or data that is held still
+while a synchronized toggle or pointer says it may be taken. The data cases are
+the FIFO rows (inside the register files), the table access request and its
+read data in ``eqm_msix``, and the two frame buffers of the ring node.
+
+Clearing a crossing
+-------------------
+
+Each crossing has two ends, and either reset clears both. Each end keeps a
+clear flag, which is its own logic reset ORed with the other domain's reset
+synchronized into it (for example ``wr_clear`` = ``core_rst`` |
+``dma_rst_in_core`` at the FIFO's write end). The flag is a register, and it is
+synchronized into the other end as well. An end is idle while its own flag or
+the other end's synchronized flag is set. An idle end takes no work, and it
+leaves idle only after the other end has finished clearing.
+
+A pointer or toggle that the other end reads is never zeroed on the end's own
+reset. It holds its value until the other end's clear flag arrives, which shows
+that the reader is idle, and only then goes to zero. So a pointer never jumps by
+several bits while anyone is looking at it, and a toggle never presents a stale
+request after a one-sided reset.
+
+We take the case of design review finding R4. ``rst_dma_n`` falls while the
+FIFO holds EQEs 18 to 22 (rows 36 to 45). The read end clears at once and stops.
+The write end sees ``dma_rst_in_core`` and stops too, but keeps its published
+write pointer at 23 until the read end's clear flag reaches it, and then writes
+zero. The read end zeroes its own pointer when the write end's flag reaches it.
+Both ends leave idle only when neither flag is set any more, with both pointers
+at zero, so none of EQEs 18 to 22 is sent after the reset.
+
+This needs each reset pin to be seen by every domain that shares a crossing with
+it. A reset pin must therefore be held low for at least 40 ns (four
+``clk_ring`` cycles).
+
+EQE FIFO
+--------
+
+The FIFO has 64 rows of 256 bits, four register files side by side, and holds
+32 EQEs. EQE k uses rows 2k (beat 0) and 2k+1 (beat 1). Both pointers count
+whole EQEs, six bits with the wrap bit, and cross as Gray code through
+``eqm_sync``.
+
+Write end
+~~~~~~~~~
+
+The producer writes row 0 with ``fifo_last`` low and row 1 with ``fifo_last``
+high in the next cycle. The write pointer moves, and its Gray copy is
+published, at the edge that writes row 1, so the read end only ever sees whole
+EQEs. A row 1 that does not follow a row 0 is dropped. This can only happen
+after a clear cut an EQE between its rows.
+
+``fifo_space`` is a register. It is high when one more whole EQE fits, counting
+the rows written up to the edge that sets it and an EQE whose row 0 has been
+written. The producer may write a row 0 in any cycle in which ``fifo_space`` is
+high. The read pointer that it is compared with lags the read end by about
+three ``clk_core`` cycles, which only makes it cautious.
+
+Read end
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``rd_available``
+     - out
+     - A row can be read in this cycle (low while the read end is idle)
+   * - ``rd_row_select``
+     - out
+     - The row that the next read returns (0 or 1 of its EQE)
+   * - ``rd_request``
+     - in
+     - Read one row at this edge
+   * - ``rd_row[255:0]``
+     - out
+     - The register files' output, valid from the edge after the read and held until the next read
+   * - ``rd_flush``
+     - out
+     - The read end is idle: EQEs not yet started must be dropped
+
+The read pointer counts rows. An EQE's slot is freed, and the read pointer
+published, at the edge that reads its row 1. If the read end alone clears, it
+goes back to row 0 of the EQE it was reading, since that EQE has not started.
+
+EQE output
+----------
+
+The output takes rows from the FIFO into a row 0 register and a row 1 register.
+An EQE starts only when both are full, because beat 0 carries the address that
+the producer put in row 1, and a started EQE can then always finish. The
+register files' output holds its last row while the row registers are full, so
+it serves as one more stage and reads go on at one per cycle.
+
+With credits at hand, the rows of consecutive EQEs flow like this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Read
+     - Row 0 register
+     - Row 1 register
+     - Beat out
+   * - e
+     - EQE n row 0
+     -
+     -
+     -
+   * - e+1
+     - EQE n row 1
+     - n
+     -
+     -
+   * - e+2
+     - EQE n+1 row 0
+     - n
+     - n
+     -
+   * - e+3
+     - EQE n+1 row 1
+     - n+1
+     - n
+     - n beat 0
+   * - e+4
+     - EQE n+2 row 0
+     - n+1
+     - n+1
+     - n beat 1
+   * - e+5
+     - EQE n+2 row 1
+     - n+2
+     - n+1
+     - n+1 beat 0
+
+From e+3 on a beat leaves at every edge, which is one EQE per two ``clk_dma``
+cycles.
+
+Credits
+~~~~~~~
+
+``eqe_credit`` is registered first and then added to a seven-bit counter, which
+is zero after ``rst_dma_n``. A beat may leave when the counter is not zero or
+the registered credit is set. Since the credit register runs from edge 4 after
+``rst_dma_n`` rises, a credit at that edge is counted. The counter is observed
+on ``credit_count``. The receiver must not return more than 127 credits, and an
+assertion checks this.
+
+Beats
+~~~~~
+
+``eqe_valid``, ``eqe_data`` and ``eqe_addr`` come from registers. Beat 0 is row
+0 unchanged, with address bits 191:134 of row 1 and zeros below. Beat 1 is row 1
+with bits 199:128 (address and vector) cleared, and the same address with bit 5
+set. Base bits 5:0 are ignored, as the specification says, so no adder is
+needed. ``eqe_sent`` pulses with beat 1 and carries the vector from row 1 bits
+199:192 on ``eqe_vector``.
+
+Resets
+~~~~~~
+
+``rst_dma_n`` clears the whole unit at edge 4, so a beat 1 that has not left by
+then is not sent. ``rst_core_n`` reaches the unit only as ``rd_flush``. The row
+registers are then emptied, except the row 1 register of an EQE whose beat 0
+has left, and that beat 1 still goes out on a credit. The credits stay.
+
+MSI-X
+-----
+
+Each vector has four flags in flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Set
+     - Cleared
+   * - ``pending``
+     - ``eqe_sent`` for the vector
+     - The vector's acknowledge, unless ``eqe_sent`` for it comes at the same edge
+   * - ``running``
+     - The acknowledge, if the vector's window is not zero
+     - The end of its window
+   * - ``mask``
+     - Every table write, from bit 16 of the written word
+     - Every table write, and the sweep
+   * - ``window_on``
+     - Every table write whose window is not zero
+     - Every table write, and the sweep
+
+A vector is ready when it is pending, not masked and not running, and, if its
+window is on, a window slot is free. With no interrupt in service, a
+round-robin pick chooses the lowest ready vector at or above the pointer, else
+the lowest one, and the pointer moves past it. The pick is done in two levels
+of sixteen.
+
+The picked vector goes straight to ``msix_vector``. If its window is off,
+``msix_valid`` rises at the same edge. If it is on, the unit reads the table in
+the next cycle and raises ``msix_valid`` with the window length in a register
+two edges after the pick. This is the only table read the unit makes for itself,
+one per window. ``msix_valid`` and ``msix_vector`` hold until ``msix_ack`` is
+high at an edge. That edge clears ``pending`` and, for a window that is not
+zero, sets ``running`` and starts a slot with deadline = ``now`` + window, where
+``now`` is a free-running 16-bit cycle counter. The next pick is one edge later.
+
+Each of the 16 slots compares its deadline with ``now`` and marks itself
+expired when they match. One expired slot ends per cycle, lowest first, and
+clears its vector's ``running`` flag. A window W therefore ends between W + 1
+and W + 16 cycles after the acknowledge. The vector can be picked at the next
+edge, and its ``msix_valid`` rises two edges after the pick because its window
+is read again. For example, a vector with window 100 acknowledged at edge 1000,
+and set pending again during the window, raises ``msix_valid`` at edge 1104 at
+the earliest.
+
+Table port
+~~~~~~~~~~
+
+After ``rst_dma_n`` the unit writes zero to all 256 words, one per cycle, and
+``sweep_done`` rises. Until then it picks nothing and takes no ring access.
+After the sweep the window read has the port first and a ring access takes any
+other cycle, so neither can starve the other. Read data goes straight into a
+register.
+
+Ring access to the table
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit answers management requests for target 9, table 0, addresses 0 to 255,
+and takes bits 7:0 as the vector. The ``clk_core`` end copies the request into
+registers and flips a request toggle. The ``clk_dma`` end sees the toggle
+through ``eqm_sync``, copies the request, makes the access, and flips an
+acknowledge toggle, with the read data already in a register. The ``clk_core``
+end then takes the data and pulses ``mgmt_done_msix``.
+
+A request that arrives while ``dma_rst_in_core`` is set is answered at once with
+``mgmt_done_msix`` and ``mgmt_fail_msix`` both high. So is a request in flight
+when either end starts clearing. In the few cycles after a clear, while the ends
+come out of idle, a new request waits rather than fails. A write that was cut
+may or may not have reached the table.
+
+Ring node
+---------
+
+Front end on clk_ring
+~~~~~~~~~~~~~~~~~~~~~
+
+The ring input is registered, and from edge 4 after ``rst_ring_n`` rises the
+register takes every word, so a word 0 at that edge is taken. The front end
+collects a frame from its word 0 (``ring_in_frame`` high) and the five words
+that follow. A frame bit in the middle of a frame starts again from that word.
+A whole frame is in flight from its last word until its answer has left on
+``ring_out``. Any frame bit that arrives while a frame is in flight is dropped,
+and a drop toggle flips.
+
+The front end hands the frame to ``clk_core`` with a request toggle and waits
+for the acknowledge toggle. If the ``clk_core`` end is idle, a collected frame
+waits before its toggle flips and goes once the core is out of reset. The
+answer is copied from the core's frame buffer, which holds still until the next
+request, and leaves as six words in consecutive cycles with ``ring_out_frame``
+on word 0. Between frames ``ring_out_data`` is zero.
+
+Core part
+~~~~~~~~~
+
+The core part copies the frame from the front end's buffer and sends its six
+words to slice 0 under the registered-ready rule. It takes the six words that
+come back from slice 7 into the same buffer, so each word is replaced only
+after it has been sent. ``from_slice_ready`` is high whenever the core part is
+out of reset, since one buffer always has room for the one frame.
+
+Frames for slices are then handed back as they came. For targets 8 to 10 the
+node either serves the frame itself or puts a request on the management bus.
+It uses the bus only for requests that have an owner, and each owner must answer
+every one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Table
+     - Address
+     - Served by
+   * - 8
+     - 0 or 1
+     - 0 to 127
+     - EQ producer
+   * - 9
+     - 0
+     - 0 to 255
+     - MSI-X unit
+   * - 10
+     - 0
+     - 0
+     - Tick (register 0)
+   * - 10
+     - 0
+     - 1
+     - EQ producer (register 1)
+   * - 10
+     - 0
+     - 2
+     - Ring node (register 2), without the bus
+   * - anything else
+     -
+     -
+     - Ring node, with done clear
+
+``mgmt_valid`` holds until a done pulse and falls at the edge that samples it,
+so an owner must not answer again in its done cycle. The answer sets the done
+bit, except a done with ``mgmt_fail_msix``, and a read's data replaces words 2
+to 5.
+
+Top register 2 counts drop toggles seen on ``clk_core``, saturating at 65535. A
+write clears it. The toggle can flip at most once per ``clk_ring`` cycle, which
+``clk_core`` samples about ten times, so no drop is missed.
+
+Resets
+~~~~~~
+
+``rst_core_n`` loses a frame that has been handed to the core part. The front
+end sees the core's clear flag and goes back to collecting. A frame collected
+during the core reset waits in the front end, and reaches the slices once they
+are ready to take ring words after their sweeps.
+
+``rst_ring_n`` loses the frame being received or sent. A frame in the core part
+is carried on round the slices and through the management bus, so that no word
+is left in the ring, but its answer is dropped. A new frame from the ring waits
+until the core part has finished with the old one.
+
+Verification
+------------
+
+The unit benches are in ``tests/units/top_io`` and run with ``run.sh``
+(Verilator, ``--assert``, seed 7). Each drives the units directly and checks
+them against its own reference.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - What it does
+     - Result
+   * - ``tb_eqe_path``
+     - FIFO, EQE output and MSI-X on ``clk_core`` 1000 ps and ``clk_dma`` 1252 ps with an offset. Credit starvation between beats, a saturated window, ``rst_core_n`` alone while a beat 1 waits for its credit, ``rst_dma_n`` alone with a credit at edge 4, and both resets overlapping. Every beat is checked for order, data, address and staleness, every interrupt against the beats already sent, and the credits against the receiver's count.
+     - Pass. 1825 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 and 33 EQEs lost to the two single resets.
+   * - ``tb_msix``
+     - Table access right after reset, windows of 0, 1 to 7 and 290 to 510 cycles, four masked vectors then unmasked, 50 % EQE load on 32 and then 256 vectors, ``rst_core_n`` alone, and a table access cut by ``rst_dma_n``.
+     - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load.
+   * - ``tb_ring``
+     - Frames to every kind of target through a slice stub with a random ready and management stubs, a failed MSI-X access, a dropped frame read from register 2 and cleared, ``rst_ring_n`` alone with a frame in the core part and a new word 0 at edge 4, ``rst_core_n`` alone with a frame in the core part and another arriving during the reset.
+     - Pass. 88 answers.
+
+The benches also pass with seeds 1 to 6.
+
+One deliberate mutation is built by ``run.sh`` on every run: ``eqe_sent`` is
+moved from beat 1 to beat 0. ``tb_eqe_path`` catches it at 356.5 ns, where an
+interrupt for vector 0 comes before the last beat of its EQE while the credits
+run out between the beats (the case of review finding R13).
+
+The benches do not reach the race that the clear flags close, where one end
+clears a few cycles before the other sees the reset. With the bench's reset
+stages, both ends clear within a cycle or two of each other. A version that
+zeroes the write pointer on its own reset still passes, and so does one that
+zeroes the ring request toggle on its own clear. These rules rest on the
+reasoning under `Clearing a crossing`_. The benches do not run the four-state
+reset simulation or gate-level netlists either.
+
+Size
+----
+
+Each unit synthesized alone with Yosys onto ASAP7 RVT cells at SS
+(``tests/units/top_io/synth.sh``), macros as black boxes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``eqm_eqe_fifo``
+     - 215
+     - 68
+   * - ``eqm_eqe_out``
+     - 2694
+     - 844
+   * - ``eqm_msix``
+     - 9973
+     - 1793
+   * - ``eqm_ring_node``
+     - 1449
+     - 298
+
+Most of ``eqm_msix`` is the four flags of 256 vectors with their decoders and
+the pick, and the 16 window slots (384 flops). Most of ``eqm_eqe_out`` is the
+two row registers and the output registers.
