@@ -21,7 +21,7 @@ sdc = ["constraints/eqm_top.shift.sdc"]
 name = "eqm_slice"
 lef = "build/flow/eqm_slice/abstract/eqm_slice.lef"
 gds = "build/flow/eqm_slice/results/asap7/eqm_slice/base/6_final.gds"
-lib = { slow = "build/flow/eqm_slice/abstract/eqm_slice_slow.lib", fast = "build/flow/eqm_slice/abstract/eqm_slice_fast.lib" }
+lib = { slow = "build/flow/eqm_slice/abstract/eqm_slice_slow.lib", typical = "build/flow/eqm_slice/abstract/eqm_slice_typical.lib", fast = "build/flow/eqm_slice/abstract/eqm_slice_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -58,3 +58,52 @@ input_ns = [0.0, 0.450]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.400]
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_dma_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset pin is synchronized by two flops in its own domain and in every domain that shares a crossing with it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eqe_fifo.*"]
+to = ["u_eqe_fifo.u_wr_pointer_sync.stage1", "u_eqe_fifo.u_rd_pointer_sync.stage1"]
+reason = "Gray write and read pointers of the EQE FIFO, counted in whole EQEs, so one bit changes per published EQE"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_*"]
+to = ["*_clear_sync.stage1"]
+reason = "a side that enters reset tells the other side to clear its end of the crossing"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_msix.request_toggle", "u_msix.acknowledge_toggle", "u_ring_node.request_toggle", "u_ring_node.acknowledge_toggle", "u_ring_node.drop_toggle"]
+reason = "request and acknowledge toggles of the ring node and the MSI-X table access, and the ring node's drop count"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.ring_word"]
+to = ["mgmt_*", "u_ring_node.core_word"]
+reason = "frame words held on clk_ring from the request toggle until the acknowledge returns, taken on clk_core once the request has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["mgmt_*", "u_ring_node.core_word"]
+to = ["u_ring_node.ring_word"]
+reason = "the answered frame is held on clk_core and taken on clk_ring once the acknowledge toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_msix.request_addr", "u_msix.request_wdata", "u_msix.request_write"]
+to = ["u_msix.ring_*"]
+reason = "MSI-X table access held on clk_core with the request toggle, taken on clk_dma once the toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_msix.ring_rdata"]
+to = ["mgmt_rdata_msix"]
+reason = "MSI-X table read data held on clk_dma with the acknowledge toggle, taken on clk_core once the toggle has crossed"
