@@ -1,0 +1,272 @@
+Verification
+============
+
+The top-level testbench (``tb/eqm_tb.sv``) drives every port of ``eqm_top`` and
+checks what comes out against a reference model (``model/eqm_model_pkg.sv``).
+Both were written from the Interface specification, the plan and the review
+findings, not from the RTL. The slice has no bench of its own: it is tested
+where it stands, as ``dut.u_slice0`` to ``dut.u_slice7``, by the same runs.
+
+Bench
+-----
+
+Drivers and monitors work at the ports only. Inputs change on the falling edge
+of their clock and transfers are sampled on the rising edge, so the bench
+behaves the same on RTL and on a netlist with no delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - What it does
+   * - Completion drivers
+     - One per slice. Each sends a queue of directed records and then, if
+       enabled, a stream over a list of CQs (in rotation or at random, with an
+       optional gap and a share of solicited and error records). Wake rises one
+       cycle before the first valid and falls after the last transfer.
+   * - Host
+     - Returns credits (at full rate up to 64 outstanding, one at a time at
+       random, or none), acknowledges interrupts after 0 to 3 cycles, and arms a
+       CQ a set delay after each of its EQEs, with the consumer index at the
+       number of completions taken so far.
+   * - Ring driver
+     - Sends one frame at a time and waits for it on ``ring_out``. The ring
+       clock runs at 2 ns while tables are set up, which the specification
+       allows since the ring is asynchronous.
+   * - Monitors
+     - Check the port rules below in every cycle of every run, and hand each
+       completed EQE to the model.
+
+Port rules checked in every run:
+
+* ``cplS_ready`` is never high at an edge unless ``cplS_wake`` was high at the
+  edge before.
+* A beat is sent only against a credit, with at most 127 outstanding.
+* An EQE has its two beats in order, addresses ``base + 64 * index`` and 32 more,
+  the owner bit equal to its EQ's phase and every field that the specification
+  does not list at zero.
+* ``msix_valid`` rises for a vector only if an EQE of that vector finished its
+  last beat at an earlier edge than the rise and after the vector's last
+  acknowledge, only if the vector is unmasked, and not before its window has run
+  out. The vector holds until the acknowledge.
+* A pending, unmasked vector whose window has ended raises an interrupt within
+  3,000 ``clk_dma`` cycles (4,000 where the load is heavier, 20,000 and 60,000
+  in the saturated and credit-starved runs).
+* ``ring_out`` carries whole frames of six words, zero between frames, and each
+  frame returns its header, tag and address unchanged. A frame for a missing
+  target or table returns with done clear.
+
+Reference model
+---------------
+
+The model keeps the 64-bit context of all 4,096 CQs, the two words of every EQ
+and the MSI-X table. Completions and arms reach it at the edge at which the
+port took them, and ring writes once the frame has come back.
+
+The specification leaves the order of a completion and an arm or timer fire on
+one CQ free. The model therefore keeps, for each CQ, a set of possible
+histories. An arm is held back as a deferred operation from the edge at which
+``arm_ready`` took it. At each later completion on that CQ the history splits
+into one copy that applies the arm first and one that still holds it. After a
+settle time (64 cycles, 250 where the bench fills arm queues on purpose) the arm
+is applied in every copy. Each event that leaves the block removes the copies
+that did not predict it, and a ring read of the context removes the copies that
+disagree with it. A run fails when no copy is left. We take an arm as applied
+after every completion that was taken at the same or an earlier edge, since its
+path through the tap queue is longer than the completion's.
+
+A timer fire is handled the same way. A deadline started by a completion at
+cycle ``t`` with period ``P`` may fire from ``t + (P - 1) * tick - 8`` to
+``t + P * tick + 80`` (200 in the busier runs), where ``tick`` is the tick
+register plus one. Every event also has a due time. It must leave within 400
+cycles in the timer run, so a deadline that slips by a turn of the wheel fails
+there.
+
+Where the specification is silent we assumed:
+
+* Every fire, by count, solicited or error bit, timer or arm, leaves the CQ with
+  ``arm`` 0, ``pending`` 0 and ``timer_set`` 0.
+* ``ring_out`` is idle from edge 5 after ``rst_ring_n`` falls, since no edge is
+  given for it.
+* A ring write returns its own data words.
+
+Runs
+----
+
+Every run ends with a drain: the streams stop, and the run waits until the model
+owes no event, no interrupt is pending and no frame is in flight. Contexts and
+EQ control words are then read back over the ring and compared with the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 12 14
+
+   * - Run
+     - What it does and checks
+     - Review
+     - Figures
+   * - ``workload``
+     - 16 CQs per slice on 128 EQs and 128 vectors with windows of 8 to 39
+       cycles. All eight slices get one completion per cycle at random over
+       their CQs for 10,000 cycles at the real clock periods, threshold 32, with
+       host arms after every event and credits at full rate. Then every
+       completion is solicited and the host arms again after 10 cycles, which
+       keeps the EQE FIFO full for 3,200 ``clk_dma`` cycles.
+     - R1, R3
+     - ``completions_per_slice_cycle``, ``dma_cycles_per_eqe``,
+       ``workload_start_ns``, ``workload_end_ns``
+   * - ``idle``
+     - Every clock at its real period, no wake, no completion, no frame for
+       10,000 cycles. ``arm_ready`` must stay high, every ``cplS_ready`` low, and
+       nothing may come out.
+     - R12
+     - ``idle_start_ns``, ``idle_end_ns``
+   * - ``bank``
+     - One pattern per slice at once: one CQ back to back, CQs 1, 2, 3 in
+       rotation, CQs 1, 5, 9 of bank 1 in rotation, five CQs of bank 0 with arms
+       to three more of that bank, CQs 2 and 6 of bank 2 with timer fires on 10
+       and 14, and an arm and a completion on one CQ at the same edge. Each rate
+       is measured over 6,000 cycles.
+     - R1, R2
+     - ``bank_*``
+   * - ``timer``
+     - Tick at 20 cycles. Forty one-tick deadlines start on 40 consecutive
+       cycles, so one starts in the cycle before each tick phase, then again with
+       two and three ticks. Periods up to 63 run across two turns of the wheel,
+       some CQs also fire by count so that their wheel bits go stale, and
+       solicited-only arms start no deadline.
+     - R8, R10
+     -
+   * - ``eq_credit``
+     - EQs of 2, 4, 8 and 32,768 entries, bases with bits 5:0 set, four slices
+       into one EQ. Credits one at a time, so beat 1 waits, then none for 3,000
+       cycles (``cpl0_ready`` must fall and no beat may leave), then full rate.
+       A disabled EQ drops four events and counts them in register 1, which a
+       write clears.
+     - R13
+     -
+   * - ``msix``
+     - Vectors with no window, 300 and 500 cycle windows, a masked vector that
+       is later unmasked (one interrupt) and masked again, 20 vectors with 500
+       cycle windows so that more than 16 windows are wanted at once, and two
+       EQs on one vector.
+     - R3, R8
+     -
+   * - ``arm_ring``
+     - Reads and writes of every table (CQ context, timer wheel, EQ base and
+       control, MSI-X, the three top registers), missing targets and tables, a
+       frame sent while one is in flight (dropped, register 2 counts it), a frame
+       cut by a new frame bit. Arms and a frame to slices left idle for 600
+       cycles. Arms to 15 CQs of bank 0 of slice 3 while its completions read
+       that bank in every cycle, which fills its arm queue: ``arm_ready`` must
+       fall, and an arm for slice 5 waits with them.
+     - R1, R11, R15
+     - ``arm_queue_full_stall_cycles``, ``bank_five_cqs_with_queued_arms``
+   * - ``reset_core``
+     - ``rst_core_n`` for 30 cycles while four slices stream, arms wait and
+       slices 6 and 7 are idle. ``arm_ready`` must be low from edge 4 and
+       ``cplS_ready`` from edge 6, no ready may rise before edge 200 after the
+       release, and the waiting completions and arms go at the first edge with
+       ready high. A ring write sent during the reset must be served after the
+       sweeps. Events from before the reset may leave only within 24 cycles of
+       it. The tick register is back at 999 and the MSI-X table is kept.
+     - R4, R5, R12
+     - ``core_ready_edge_after_reset``
+   * - ``reset_dma``
+     - ``rst_dma_n`` for 20 ``clk_dma`` cycles in mid-traffic. ``eqe_valid`` and
+       ``msix_valid`` must be low from edge 4, a credit and an acknowledge are
+       driven at edge 4 after the release, EQ control words and the MSI-X table
+       read zero, and the edge-4 credit with one more must carry exactly one
+       EQE. No EQE may be sent twice.
+     - R4, R5
+     -
+   * - ``reset_ring``
+     - ``rst_ring_n`` for six cycles while a frame is received, while one is in
+       flight in the core part and while one is sent. Each time a frame is sent
+       with word 0 at edge 4 after the release. Only that frame may come back,
+       and traffic in the other domains goes on unchecked by the reset.
+     - R4, R5
+     -
+
+Results
+-------
+
+Built with Verilator 5.046 and run by
+``signoff run <config> --only lock,design,bench`` on the working tree of the
+RTL. Times are the run's own, without the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures
+   * - ``workload``
+     - pass
+     - 2.1
+     - 1.0000 completions per slice-cycle, 2.0006 ``clk_dma`` cycles per EQE
+   * - ``idle``
+     - pass
+     - 0.2
+     -
+   * - ``bank``
+     - pass
+     - 0.5
+     - 1.0 for the first three and the fifth pattern, 0.98 for five CQs of one bank with arms
+   * - ``timer``
+     - pass
+     - 0.6
+     -
+   * - ``eq_credit``
+     - pass
+     - 1.1
+     -
+   * - ``msix``
+     - fail
+     - 0.6
+     - vectors 24 to 30 starve
+   * - ``arm_ring``
+     - pass
+     - 0.3
+     - 177 stalled arm cycles, 0.985 for five CQs of one bank with queued arms
+   * - ``reset_core``
+     - fail
+     - 0.5
+     - ``arm_ready`` rises at edge 133
+   * - ``reset_dma``
+     - fail
+     - 0.6
+     - ``eqe_valid`` high at edge 4
+   * - ``reset_ring``
+     - pass
+     - 0.3
+     -
+
+The three failing runs are listed in ``tb/pending``:
+
+* ``msix``: while 16 windows run, only vectors with no window are eligible, and
+  their picks keep the round-robin pointer low. Each window that ends is then
+  given to the lowest waiting vector, so vectors 24 to 30 go more than 3,000
+  cycles without an interrupt. Over the whole run vectors 10 to 21 raise 9 to 11
+  interrupts and vectors 24 to 30 raise 2 or 3, most of them only in the drain.
+* ``reset_core``: ``arm_ready`` rises 133 edges after ``rst_core_n`` rises, when
+  the EQ context sweep ends. The specification has it rise after the CQ
+  context, timer wheel and EQ context sweeps (``cplS_ready`` rises at edge 263).
+  Arms taken early wait in the tap queues, so nothing is lost.
+* ``reset_dma``: ``eqe_valid`` and ``msix_valid`` clear at edge 4 after
+  ``rst_dma_n`` falls, so the port still sees them at edge 4.
+  ``arm_ready`` and ``cplS_ready`` meet the same wording at the sampled edge.
+
+Not covered
+-----------
+
+* The lagging scan (``D = S + 63``), since no run holds fires back long enough.
+* Saturation of the 16-bit counters in registers 1 and 2.
+* The slice's own ports, such as the six-cycle limit from a completion to
+  ``evq_valid``, which are not visible at the top.
+* A real acknowledge at edge 4 after ``rst_dma_n`` rises: the reset clears every
+  pending vector, so the acknowledge driven there meets no request.
+* An arm that starts a deadline: under the moderation rules only a completion
+  does, so the edge-of-tick case uses completions.
