@@ -142,10 +142,18 @@ for its CQ, in this order of priority:
 #. S6
 #. the bank word
 
+The select is worked out in cycle 1 from the registers that will hold these
+results in cycle 2, so only a registered one-hot select meets the bank data.
 If the CQ is still in S3 or K3 in cycle 2, its result is not ready yet. The
 execute stage then takes S4 or KR through the forward loop in cycle 3, and the
 loop select is registered in cycle 2. Two operations on one CQ never execute in
 the same cycle, so S4 and KR never both match.
+
+Each context word in the context registers, S4 and KR carries one more bit,
+``reach``: one more completion would bring ``pending`` up to ``threshold``. It is
+computed from the word when it is captured in cycle 2, and in the execute stage
+for its result, so the count compare never sits in the forward loop. An
+assertion checks in every execute step that the bit agrees with the word.
 
 Write-back. An S4 result is written only if no younger operation on its CQ is
 in S1, S2, S3 or K3, and no completion on it is being taken in this cycle. The
@@ -323,9 +331,11 @@ Timing estimate
 ---------------
 
 The pipe was mapped alone to the kit's RVT cells at the slow corner with yosys
-and ABC and then sized by OpenROAD without placement, so wires are not counted
-and the figures are rough. Inputs and outputs were given 300 ps of external
-delay.
+and ABC and then sized by OpenROAD's ``repair_timing`` without placement, asking
+for 150 ps of slack. Wires are not counted and the figures are rough. Inputs
+and outputs were given 300 ps of external delay. The mapped pipe has 5,153
+cells (891 um2 of standard cells) besides the four banks, 1,399 of them
+flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -334,22 +344,22 @@ delay.
      - Arrival
      - Required
    * - Execute, forward-loop select to the S4 register
-     - 992 ps
-     - 991 ps
-   * - Bank output to the context register
-     - 375 ps
-     - 992 ps
+     - 980 ps
+     - 990 ps
+   * - Bank output to the context register and its ``reach`` bit
+     - 733 ps
+     - 981 ps
    * - Hazard compare to a bank's read enable
-     - 730 ps
+     - 540 ps
      - 950 ps
-   * - Control issue to ``ring_ready``
-     - 696 ps
+   * - Control issue to ``arm_ready``
+     - 550 ps
      - 700 ps
 
-The execute stage is the critical one. About 300 ps of it is the fanout of the
-forward-loop select over the 64-bit word, which placement-aware buffering
-and faster cells should recover. The control issue path is set by the hazard
-compares of C1.
+The execute stage is the critical one, with the forward-loop select, the
+increments and the final select on the fire decision. Its 10 ps of slack leave
+nothing for wires or clock uncertainty, so the flow will have to use faster
+cells on it.
 
 Unit bench
 ----------
@@ -391,12 +401,13 @@ is an error. Before each reset the banks are filled with random words.
    * - 3,000 random completions over CQs 0 to 11 with arms, fires and ring writes
      - Model agrees
    * - 2,000 completions over 160 CQs with timers, slow event and set queues
-     - No overflow, 2,000 taken in 2,685 cycles, longest wait in C1 49 cycles
+     - No overflow, 2,000 taken in 2,687 cycles, longest wait in C1 36 cycles
 
 Runs with seeds 1 to 4 pass. The assertions in the RTL (one write per bank and
-cycle, no load of KR while it is busy, no rider together with K3, nothing
-taken during the sweep, ``evq_free`` within ``EVQ_DEPTH``) are checked by
-Verilator in every run.
+cycle, no load of KR while it is busy, no rider together with K3, the rider on
+the completion's CQ, ``reach`` in agreement with the word, nothing taken during
+the sweep, ``evq_free`` within ``EVQ_DEPTH``) are checked by Verilator in every
+run.
 
 The bench was run once on each of these changed copies of the pipe, and each
 run failed:
@@ -406,14 +417,18 @@ run failed:
 
    * - Change
      - First error
-   * - No forwarding into the context register
-     - Completion on CQ 1 sees a stale word (R2 rotation)
+   * - Bank word always replaced by S6 in the context register
+     - Ring write on CQ 2 sees a stale word (setup)
    * - No S5 forward source
      - Completion on CQ 1 sees a stale word (R2 rotation)
    * - No forward loop in execute
      - Completion on CQ 5 sees a stale word (back to back)
    * - KR never dropped
      - Completion on CQ 8 sees a stale word (five-CQ rotation)
+   * - KR writes even when S4 writes its bank
+     - Assertion of one write per bank and cycle
+   * - ``reach`` of a completion's result left unchanged
+     - Assertion that ``reach`` agrees with the word
 
 Not checked here: the pipe inside the slice, resets in mid-traffic, and any
 timing beyond the estimate above.

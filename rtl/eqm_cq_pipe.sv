@@ -80,6 +80,11 @@ module eqm_cq_pipe
     cq_context_t word;
   } result_t;
 
+  // One more completion reaches the threshold (0 behaves as 1)
+  function automatic logic reaches(input logic [7:0] pending, input logic [7:0] threshold);
+    return ({1'b0, pending} + 9'd1) >= {1'b0, threshold};
+  endfunction
+
   function automatic logic same(input logic valid, input logic [8:0] left, input logic [8:0] right);
     return valid && (left == right);
   endfunction
@@ -93,12 +98,14 @@ module eqm_cq_pipe
   logic        s3_rider_valid;
   control_t    s3_rider;
   cq_context_t s3_context;
+  logic        s3_reach;
   logic        s3_loop_s4;
   logic        s3_loop_kr;
   result_t     s4;
+  logic        s4_reach;
   logic        s4_write;
   result_t     s5;
-  result_t     s6;
+  cq_context_t s6_word;
 
   // Control lane
   logic        c1_valid;
@@ -109,11 +116,13 @@ module eqm_cq_pipe
   logic        k3_valid;
   control_t    k3;
   cq_context_t k3_context;
+  logic        k3_reach;
   logic        k3_loop_s4;
   logic        kr_valid;
   logic        kr_pending;
   logic [8:0]  kr_cq;
   cq_context_t kr_word;
+  logic        kr_reach;
   logic [3:0]  kr_wait;
 
   // Arbitration, sweep and flow control
@@ -315,31 +324,42 @@ module eqm_cq_pipe
   // Bank data stage
   // Bank data goes through one bank select and one forward select into the
   // context register. Priority is by age: S4 and the control result were
-  // executed last, then S5, then S6.
-  cq_context_t s2_forward_word;
-  logic        s2_forward_hit;
-  cq_context_t k2_forward_word;
-  logic        k2_forward_hit;
+  // executed last, then S5, then S6. The one-hot select is worked out a cycle
+  // ahead from the registers that will hold these results.
+  logic        kr_next_valid;
+  logic [8:0]  kr_next_cq;
+  logic [3:0]  s2_select;
+  logic [3:0]  k2_select;
   cq_context_t s2_context_next;
   cq_context_t k2_context_next;
 
-  function automatic logic [64:0] newest(input logic [8:0] cq);
+  assign kr_next_valid = k3_valid || (kr_pending && !kr_drop);
+  assign kr_next_cq = k3_valid ? k3.cq : kr_cq;
+
+  function automatic logic [3:0] newest(input logic [8:0] cq);
+    if (same(s3.valid, s3.cq, cq))
+      return 4'b0001;
+    if (same(kr_next_valid, kr_next_cq, cq))
+      return 4'b0010;
     if (same(s4.valid, s4.cq, cq))
-      return {1'b1, s4.word};
-    if (same(kr_valid, kr_cq, cq))
-      return {1'b1, kr_word};
+      return 4'b0100;
     if (same(s5.valid, s5.cq, cq))
-      return {1'b1, s5.word};
-    if (same(s6.valid, s6.cq, cq))
-      return {1'b1, s6.word};
-    return {1'b0, s6.word};
+      return 4'b1000;
+    return 4'b0000;
   endfunction
 
-  assign {s2_forward_hit, s2_forward_word} = newest(s2.cq);
-  assign {k2_forward_hit, k2_forward_word} = newest(k2.cq);
+  function automatic cq_context_t capture(input logic [3:0] select, input cq_context_t bank_word);
+    unique case (select)
+      4'b0001: return s4.word;
+      4'b0010: return kr_word;
+      4'b0100: return s5.word;
+      4'b1000: return s6_word;
+      default: return bank_word;
+    endcase
+  endfunction
 
-  assign s2_context_next = s2_forward_hit ? s2_forward_word : bank_rd_data[s2.cq[1:0]];
-  assign k2_context_next = k2_forward_hit ? k2_forward_word : bank_rd_data[k2.cq[1:0]];
+  assign s2_context_next = capture(s2_select, bank_rd_data[s2.cq[1:0]]);
+  assign k2_context_next = capture(k2_select, bank_rd_data[k2.cq[1:0]]);
 
   // Execute
   // The forward loop feeds the S4 or control result straight back when the
@@ -359,11 +379,19 @@ module eqm_cq_pipe
   logic        k3_event;
   logic [2:0]  k3_kind;
 
+  logic s3_input_reach;
+  logic k3_input_reach;
+  logic s3_output_reach;
+  logic k3_output_reach;
+
   assign s3_input = s3_loop_s4 ? s4.word : (s3_loop_kr ? kr_word : s3_context);
   assign k3_input = k3_loop_s4 ? s4.word : k3_context;
+  assign s3_input_reach = s3_loop_s4 ? s4_reach : (s3_loop_kr ? kr_reach : s3_reach);
+  assign k3_input_reach = k3_loop_s4 ? s4_reach : k3_reach;
 
   eqm_cq_step u_step_completion (
     .context_in(s3_input),
+    .reach_in(s3_input_reach),
     .completion(s3.valid),
     .solicited(s3.record[RECORD_SOLICITED]),
     .error(s3.record[RECORD_ERROR]),
@@ -384,7 +412,8 @@ module eqm_cq_pipe
     .deadline_start(s3_deadline),
     .deadline_slot(s3_deadline_slot),
     .control_event(s3_control_event),
-    .control_kind(s3_control_kind)
+    .control_kind(s3_control_kind),
+    .reach_out(s3_output_reach)
   );
 
   // Only the control operation is applied here, so the completion outputs
@@ -392,6 +421,7 @@ module eqm_cq_pipe
   /* verilator lint_off PINCONNECTEMPTY */
   eqm_cq_step u_step_control (
     .context_in(k3_input),
+    .reach_in(k3_input_reach),
     .completion(1'b0),
     .solicited(1'b0),
     .error(1'b0),
@@ -412,7 +442,8 @@ module eqm_cq_pipe
     .deadline_start(),
     .deadline_slot(),
     .control_event(k3_event),
-    .control_kind(k3_kind)
+    .control_kind(k3_kind),
+    .reach_out(k3_output_reach)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -484,7 +515,6 @@ module eqm_cq_pipe
       s3.valid <= 1'b0;
       s4.valid <= 1'b0;
       s5.valid <= 1'b0;
-      s6.valid <= 1'b0;
       s2_rider_valid <= 1'b0;
       s3_rider_valid <= 1'b0;
       s4_write <= 1'b0;
@@ -494,7 +524,6 @@ module eqm_cq_pipe
       s3.valid <= s2.valid;
       s4.valid <= s3.valid;
       s5.valid <= s4.valid;
-      s6.valid <= s5.valid;
       s2_rider_valid <= c1_ride;
       s3_rider_valid <= s2_rider_valid;
       s4_write <= s4_write_next;
@@ -507,18 +536,20 @@ module eqm_cq_pipe
     s2.cq <= s1.cq;
     s2.record <= s1.record;
     s2_rider <= rider_op;
+    s2_select <= newest(s1.cq);
     s3.cq <= s2.cq;
     s3.record <= s2.record;
     s3_rider <= s2_rider;
     s3_context <= s2_context_next;
+    s3_reach <= reaches(s2_context_next.pending, s2_context_next.threshold);
     s3_loop_s4 <= same(s3.valid, s3.cq, s2.cq);
     s3_loop_kr <= same(k3_valid, k3.cq, s2.cq);
     s4.cq <= s3.cq;
     s4.word <= s3_output;
+    s4_reach <= s3_output_reach;
     s5.cq <= s4.cq;
     s5.word <= s4.word;
-    s6.cq <= s5.cq;
-    s6.word <= s5.word;
+    s6_word <= s5.word;
   end
 
   // Control lane registers
@@ -564,12 +595,15 @@ module eqm_cq_pipe
     if (c1_load)
       c1 <= source_op;
     k2 <= c1;
+    k2_select <= newest(c1.cq);
     k3 <= k2;
     k3_context <= k2_context_next;
+    k3_reach <= reaches(k2_context_next.pending, k2_context_next.threshold);
     k3_loop_s4 <= same(s3.valid, s3.cq, k2.cq);
     if (k3_valid) begin
       kr_cq <= k3.cq;
       kr_word <= k3_output;
+      kr_reach <= k3_output_reach;
     end
   end
 
@@ -622,7 +656,7 @@ module eqm_cq_pipe
       end
       hold <= hold_next;
       room <= $signed(slack) >= 7'sd4;
-      busy <= sweeping || s1.valid || s2.valid || s3.valid || s4.valid || s5.valid || s6.valid
+      busy <= sweeping || s1.valid || s2.valid || s3.valid || s4.valid || s5.valid
            || c1_valid || k2_valid || k3_valid || kr_valid
            || e0_valid || e1_valid || tset_valid || ring_done
            || cpl_valid || arm_valid || fire_valid || ring_valid;
@@ -635,6 +669,8 @@ module eqm_cq_pipe
       !(s4_writes && kr_writes && (s4.cq[1:0] == 2'(bank)) && (kr_cq[1:0] == 2'(bank))));
   end
 
+  assert property (@(posedge clk) disable iff (rst) !s3.valid || (s3_input_reach == reaches(s3_input.pending, s3_input.threshold)));
+  assert property (@(posedge clk) disable iff (rst) !k3_valid || (k3_input_reach == reaches(k3_input.pending, k3_input.threshold)));
   assert property (@(posedge clk) disable iff (rst) !(k3_valid && kr_valid));
   assert property (@(posedge clk) disable iff (rst) !(s3_rider_live && k3_valid));
   assert property (@(posedge clk) disable iff (rst) !s3_rider_live || (s3_rider.cq == s3.cq));

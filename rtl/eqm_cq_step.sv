@@ -3,6 +3,7 @@ module eqm_cq_step
   import eqm_pkg::*;
 (
   input  cq_context_t  context_in,
+  input  logic         reach_in,
   input  logic         completion,
   input  logic         solicited,
   input  logic         error,
@@ -13,7 +14,7 @@ module eqm_cq_step
   input  logic [15:0]  arm_compare,
   input  logic [5:0]   fire_slot,
   input  logic         ring_write,
-  input  logic [63:0]  ring_wdata,
+  input  cq_context_t  ring_wdata,
   input  logic [5:0]   slot_now,
   input  logic [5:0]   slot_scan,
   output cq_context_t  context_middle,
@@ -23,14 +24,15 @@ module eqm_cq_step
   output logic         deadline_start,
   output logic [5:0]   deadline_slot,
   output logic         control_event,
-  output logic [2:0]   control_kind
+  output logic [2:0]   control_kind,
+  output logic         reach_out
 );
 
   logic        enabled;
   logic        armed_any;
   logic        completion_hit;
   logic [7:0]  pending_next;
-  logic        count_reached;
+  logic        reach_next;
   logic        fires;
   logic [5:0]  lag;
   logic        wraps;
@@ -48,11 +50,12 @@ module eqm_cq_step
   assign completion_hit = completion && enabled;
 
   // Completion
-  // The count compare is the latest signal of the step, so both outcomes
-  // below are built in parallel and it only selects between them.
+  // Whether one more completion reaches the threshold comes with the context
+  // word (reach_in), so the count compare is off the forward loop. The fire
+  // decision is still the latest signal of the step, so both outcomes below
+  // are built in parallel and it only selects between them.
   assign pending_next = (&context_in.pending) ? context_in.pending : context_in.pending + 8'd1;
-  assign count_reached = ({1'b0, context_in.pending} + 9'd1) >= {1'b0, context_in.threshold};
-  assign fires = completion_hit && (((context_in.arm != ARM_OFF) && (solicited || error)) || (armed_any && count_reached));
+  assign fires = completion_hit && (((context_in.arm != ARM_OFF) && (solicited || error)) || (armed_any && reach_in));
 
   assign completion_event = fires;
   assign completion_kind = error ? EVENT_ERROR : (solicited ? EVENT_SOLICITED : EVENT_COUNT);
@@ -116,5 +119,21 @@ module eqm_cq_step
   assign context_out = fires ? out_fired : out_quiet;
   assign control_event = fires ? event_fired : event_quiet;
   assign control_kind = control_arm ? EVENT_ARM : EVENT_TIMER;
+
+  // Reach of the result, for the next step on this CQ through the loop. A
+  // fire leaves pending at 0, a ring write brings its own word, and any other
+  // control operation leaves pending and threshold alone.
+  assign reach_next = ({2'b00, context_in.pending} + 10'd2) >= {2'b00, context_in.threshold};
+
+  always_comb begin
+    if (control_ring && ring_write)
+      reach_out = ({1'b0, ring_wdata.pending} + 9'd1) >= {1'b0, ring_wdata.threshold};
+    else if (fires || control_event)
+      reach_out = context_in.threshold <= 8'd1;
+    else if (completion_hit)
+      reach_out = reach_next;
+    else
+      reach_out = reach_in;
+  end
 
 endmodule

@@ -243,7 +243,7 @@ module cq_pipe_tb;
       end
       if (dut.s3.valid && (dut.s3_loop_s4 || dut.s3_loop_kr))
         loops++;
-      if (dut.s2.valid && dut.s2_forward_hit)
+      if (dut.s2.valid && dut.s2_select != 4'b0000)
         forwards++;
       reads += $countones(dut.bank_rd_en);
       if (dut.kr_blocked)

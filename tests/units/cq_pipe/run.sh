@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build="$root/build/units/cq_pipe/bench"
 mkdir -p "$build"
 cd "$root"
-verilator --binary --timing -j 4 --Mdir "$build" --top-module cq_pipe_tb \
+verilator --binary --timing --assert -j 4 --Mdir "$build" --top-module cq_pipe_tb \
   -Wno-fatal -Wno-lint -Wno-style \
   rtl/eqm_pkg.sv macros/models/fakeregfile_128x64.v rtl/eqm_rf128x64_ram.sv \
   rtl/eqm_cq_step.sv "${CQ_PIPE_RTL:-rtl/eqm_cq_pipe.sv}" tests/units/cq_pipe/cq_pipe_tb.sv \
