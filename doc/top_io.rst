@@ -225,10 +225,14 @@ Each vector has four flags in flops.
      - Every table write, and the sweep
 
 A vector is ready when it is pending, not masked and not running, and, if its
-window is on, a window slot is free. With no interrupt in service, a
-round-robin pick chooses the lowest ready vector at or above the pointer, else
-the lowest one, and the pointer moves past it. The pick is done in two levels
-of sixteen.
+window is on, a window slot is free. The vectors form 16 groups of 16, and the
+pick is round-robin in two steps. In every cycle the first group with a ready
+vector, at or after the group pointer, is chosen and registered. With no
+interrupt in service, the next cycle chooses the first ready member of that
+group at or after the group's own member pointer, from the live flags, so a
+group that has emptied in between picks nothing. Both pointers then move past
+the pick. Each group is served in turn and each member in turn within its
+group, so no ready vector waits for ever.
 
 The picked vector goes straight to ``msix_vector``. If its window is off,
 ``msix_valid`` rises at the same edge. If it is on, the unit reads the table in
@@ -377,7 +381,7 @@ them against its own reference.
      - Result
    * - ``tb_eqe_path``
      - FIFO, EQE output and MSI-X on ``clk_core`` 1000 ps and ``clk_dma`` 1252 ps with an offset. Credit starvation between beats, a saturated window, ``rst_core_n`` alone while a beat 1 waits for its credit, ``rst_dma_n`` alone with a credit at edge 4, and both resets overlapping. Every beat is checked for order, data, address and staleness, every interrupt against the beats already sent, and the credits against the receiver's count.
-     - Pass. 1825 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 and 33 EQEs lost to the two single resets.
+     - Pass. 1827 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 EQEs lost to each single reset.
    * - ``tb_msix``
      - Table access right after reset, windows of 0, 1 to 7 and 290 to 510 cycles, four masked vectors then unmasked, 50 % EQE load on 32 and then 256 vectors, ``rst_core_n`` alone, and a table access cut by ``rst_dma_n``.
      - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load.
@@ -388,8 +392,8 @@ them against its own reference.
 The benches also pass with seeds 1 to 6.
 
 One deliberate mutation is built by ``run.sh`` on every run: ``eqe_sent`` is
-moved from beat 1 to beat 0. ``tb_eqe_path`` catches it at 356.5 ns, where an
-interrupt for vector 0 comes before the last beat of its EQE while the credits
+moved from beat 1 to beat 0. ``tb_eqe_path`` catches it at 2727.8 ns, where an
+interrupt for vector 6 comes before the last beat of its EQE while the credits
 run out between the beats (the case of review finding R13).
 
 The benches do not reach the race that the clear flags close, where one end
@@ -400,11 +404,13 @@ zeroes the ring request toggle on its own clear. These rules rest on the
 reasoning under `Clearing a crossing`_. The benches do not run the four-state
 reset simulation or gate-level netlists either.
 
-Size
-----
+Size and timing
+---------------
 
-Each unit synthesized alone with Yosys onto ASAP7 RVT cells at SS
-(``tests/units/top_io/synth.sh``), macros as black boxes:
+Each unit is synthesized alone with Yosys onto ASAP7 RVT cells at SS, with the
+macros as black boxes, and timed unplaced in OpenROAD with drivers resized but
+no buffers (``tests/units/top_io/synth.sh``). The slack is the worst over the
+unit's clocks, with 35 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
@@ -412,19 +418,32 @@ Each unit synthesized alone with Yosys onto ASAP7 RVT cells at SS
    * - Unit
      - Cells
      - Flops
+     - Unbuffered slack (ps)
    * - ``eqm_eqe_fifo``
-     - 215
+     - 212
      - 68
+     - 492
    * - ``eqm_eqe_out``
-     - 2694
+     - 2697
      - 844
+     - -1623
    * - ``eqm_msix``
-     - 9973
-     - 1793
+     - 9009
+     - 1859
+     - -258
    * - ``eqm_ring_node``
-     - 1449
+     - 1440
      - 298
+     - -4
 
-Most of ``eqm_msix`` is the four flags of 256 vectors with their decoders and
-the pick, and the 16 window slots (384 flops). Most of ``eqm_eqe_out`` is the
-two row registers and the output registers.
+Without buffers, nets with hundreds of loads take most of the time. The worst
+path of ``eqm_eqe_out`` is six cells deep, with two such nets (the beat choice
+to the 256 output and row register selects) at about 1 ns each. The worst path
+of ``eqm_msix`` runs from the registered group through the member pick to the
+member pointers, 16 cells with a 330 ps fan-out of the group number. These
+figures are estimates only, and the placed design will show whether they
+close.
+
+Most of ``eqm_msix`` is the four flags of 256 vectors with their decoders, the
+pick, and the 16 window slots (384 flops). Most of ``eqm_eqe_out`` is the two
+row registers and the output registers.

@@ -300,18 +300,20 @@ module eqm_msix (
 
   assign eligible = pending & ~mask & ~running & (~window_on | {256{slot_free}});
 
-  // Round-robin pick, lowest index at or above the pointer first
-  logic [7:0]   pick_pointer;
-  logic [255:0] above_pointer;
-  logic [15:0]  group_after;
-  logic [15:0]  group_at;
-  logic [15:0]  member_from;
-  logic [255:0] candidates;
-  logic [15:0]  group_any;
-  logic [3:0]   pick_group;
-  logic [3:0]   pick_member;
-  logic [7:0]   pick;
-  logic         pick_valid;
+  // Round-robin pick in two steps. A group of sixteen vectors is chosen and
+  // registered, and in the next cycle a member of that group is chosen from
+  // the live flags, so a group that has emptied meanwhile picks nothing.
+  logic [15:0] group_any;
+  logic [3:0]  group_pointer;
+  logic [3:0]  member_pointer [16];
+  logic [3:0]  pick_group;
+  logic        pick_group_valid;
+  logic [15:0] members;
+  logic [15:0] members_window;
+  logic [3:0]  pick_member;
+  logic [7:0]  pick;
+  logic        pick_window;
+  logic        pick_valid;
 
   function automatic logic [3:0] first_set(input logic [15:0] bits);
     first_set = 4'd0;
@@ -321,42 +323,60 @@ module eqm_msix (
     end
   endfunction
 
-  always_comb begin
+  // Lowest set bit at or above the pointer, else the lowest
+  function automatic logic [3:0] next_from(input logic [15:0] bits, input logic [3:0] pointer);
+    logic [15:0] upper;
     for (int i = 0; i < 16; i++) begin
-      group_after[i] = i[3:0] > pick_pointer[7:4];
-      group_at[i] = i[3:0] == pick_pointer[7:4];
-      member_from[i] = i[3:0] >= pick_pointer[3:0];
+      upper[i] = bits[i] & (i[3:0] >= pointer);
     end
-    for (int i = 0; i < 256; i++) begin
-      above_pointer[i] = eligible[i] & (group_after[i / 16] | (group_at[i / 16] & member_from[i % 16]));
-    end
-  end
-
-  assign candidates = (above_pointer != '0) ? above_pointer : eligible;
+    next_from = (upper != 16'd0) ? first_set(upper) : first_set(bits);
+  endfunction
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = candidates[16*g +: 16] != 16'd0;
+      group_any[g] = eligible[16*g +: 16] != 16'd0;
     end
   end
 
-  assign pick_group = first_set(group_any);
-  assign pick_member = first_set(candidates[16*pick_group +: 16]);
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst) begin
+      pick_group <= '0;
+      pick_group_valid <= 1'b0;
+    end else begin
+      pick_group <= next_from(group_any, group_pointer);
+      pick_group_valid <= group_any != 16'd0;
+    end
+  end
+
+  assign members = eligible[16*pick_group +: 16];
+  assign members_window = window_on[16*pick_group +: 16];
+  assign pick_member = next_from(members, member_pointer[pick_group]);
   assign pick = {pick_group, pick_member};
-  assign pick_valid = (eligible != '0) & (service_state == SERVICE_IDLE) & sweep_done;
+  assign pick_window = members_window[pick_member];
+  assign pick_valid = pick_group_valid & (members != 16'd0) & (service_state == SERVICE_IDLE) & sweep_done;
+
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst) begin
+      group_pointer <= '0;
+      for (int g = 0; g < 16; g++) begin
+        member_pointer[g] <= '0;
+      end
+    end else if (pick_valid) begin
+      group_pointer <= pick_group + 4'd1;
+      member_pointer[pick_group] <= pick_member + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk_dma) begin
     if (dma_rst) begin
       service_state <= SERVICE_IDLE;
       msix_valid <= 1'b0;
-      pick_pointer <= '0;
     end else begin
       case (service_state)
         SERVICE_IDLE: begin
           if (pick_valid) begin
-            pick_pointer <= pick + 8'd1;
-            service_state <= window_on[pick] ? SERVICE_READ : SERVICE_RAISED;
-            msix_valid <= ~window_on[pick];
+            service_state <= pick_window ? SERVICE_READ : SERVICE_RAISED;
+            msix_valid <= ~pick_window;
           end
         end
         SERVICE_READ: begin
@@ -398,7 +418,6 @@ module eqm_msix (
   logic        window_start;
   logic        window_stop;
 
-  assign slot_free = slot_busy != 16'hffff;
   assign open_slot = first_set(~slot_busy);
   assign end_slot = first_set(slot_expired);
   assign window_start = acknowledged & (service_window != 16'd0);
@@ -411,22 +430,32 @@ module eqm_msix (
       now <= now + 16'd1;
   end
 
-  // Slots that reach their deadline together end one per cycle.
+  // Slots that reach their deadline together end one per cycle. The free
+  // flag is kept as a register because it reaches all 256 ready terms.
+  logic [15:0] slot_busy_next;
+
+  always_comb begin
+    slot_busy_next = slot_busy;
+    if (window_stop)
+      slot_busy_next[end_slot] = 1'b0;
+    if (window_start)
+      slot_busy_next[open_slot] = 1'b1;
+  end
+
   always_ff @(posedge clk_dma) begin
     if (dma_rst) begin
       slot_busy <= '0;
+      slot_free <= 1'b1;
       slot_expired <= '0;
     end else begin
+      slot_busy <= slot_busy_next;
+      slot_free <= slot_busy_next != 16'hffff;
       for (int s = 0; s < 16; s++) begin
         if (slot_busy[s] && slot_deadline[s] == now)
           slot_expired[s] <= 1'b1;
       end
-      if (window_stop) begin
-        slot_busy[end_slot] <= 1'b0;
+      if (window_stop)
         slot_expired[end_slot] <= 1'b0;
-      end
-      if (window_start)
-        slot_busy[open_slot] <= 1'b1;
     end
   end
 
