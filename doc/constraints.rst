@@ -371,7 +371,8 @@ The early run of signoff reads each level's SDC in both modes, on every corner,
 and checks what it names, the limits, the derates, that every endpoint is
 constrained and that every exception has a reason and matches a path. We ran
 it on our own quick synthesis of each level (Yosys with ``read_slang``, kit
-cells at SS, no scan yet) in ``build/constraints``:
+cells at SS, no scan yet) in ``build/constraints``, and on the slice as the
+flow placed it:
 
 .. list-table::
    :header-rows: 1
@@ -383,6 +384,11 @@ cells at SS, no scan yet) in ``build/constraints``:
      - exceptions
    * - ``eqm_slice``
      - 25,615 cells
+     - pass, 20 of 20
+     - pass, 19 of 19
+     - pass, 3 of 3
+   * - ``eqm_slice``
+     - the flow's placed database (``3_4_place_resized.odb``, scan stitched), 28,943 cells
      - pass, 20 of 20
      - pass, 19 of 19
      - pass, 3 of 3
@@ -411,8 +417,8 @@ functional SDC. The run failed in two places::
     FAIL  sdc          19 of 20 items passed
             fail read/func: bad_slice.func.sdc:42, bad_slice.func.sdc:43: port 'cpl_wakeup' not found
 
-Not run yet: the early run on the flow's placed databases, and the whole timing
-check with extracted parasitics. Slack, clock latencies, the reference pins and
+Not run yet: the early run on a placed top, and the whole timing check with
+extracted parasitics at either level. Slack, clock latencies, the reference pins and
 the port budgets counted from them are judged only there.
 
 Open items
