@@ -1,9 +1,9 @@
-// CQ context pipeline of one slice. Completions run down a fixed six-stage lane
-// (address, bank data, execute, write-back) at one per cycle, and arms, fires
-// and ring accesses share a control lane that either rides on a completion of
-// the same CQ or takes a free bank slot of its own. A CQ already in flight is
-// never read again: its context comes from the execute loop or from one of the
-// result registers, and only the last operation of a run writes the bank.
+// Context read-modify-write pipeline of one slice. Completions go through
+// address, bank data, execute and write-back stages at one per cycle, and
+// arms, fires and ring accesses share a control lane that either rides on a
+// completion of the same CQ or takes a free bank slot of its own. We never read
+// a CQ that is still in flight, because its context comes from the execute
+// loop or a result register, and only the last operation of a run writes back.
 module eqm_cq_pipe
   import eqm_pkg::*;
 #(

@@ -1,4 +1,4 @@
-// One execute step on a CQ context: a completion, then an arm, fire or ring access
+// One execute step on a CQ context, a completion followed by an arm, fire or ring access
 module eqm_cq_step
   import eqm_pkg::*;
 (
