@@ -527,13 +527,15 @@ edges of their own clock.
    * - ``cplS_ready`` low
      - from edge 6 after ``rst_core_n`` falls
    * - ``eqe_valid`` and ``msix_valid`` low
-     - from edge 4 after ``rst_dma_n`` falls
+     - from edge 4 after ``rst_dma_n`` falls (cleared at edge 3, one edge before the output logic enters reset)
    * - ``eqe_credit`` and ``msix_ack`` honoured
      - from edge 4 after ``rst_dma_n`` rises
    * - ``ring_in`` frame word 0 taken
      - from edge 4 after ``rst_ring_n`` rises
-   * - ``cplS_ready``, ``arm_ready`` high again
-     - after the CQ context, timer wheel and EQ context sweeps, about 300 ``clk_core`` cycles after ``rst_core_n`` rises
+   * - ``arm_ready`` high again
+     - after the EQ context sweep, about 130 ``clk_core`` cycles after ``rst_core_n`` rises; arms then wait in the arm queues until their slice is ready
+   * - ``cplS_ready`` high again
+     - after the slice's CQ context and timer wheel sweeps, about 260 ``clk_core`` cycles after ``rst_core_n`` rises
 
 A transfer accepted before its ready fell is lost in the reset. What each reset
 alone does:
