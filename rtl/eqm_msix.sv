@@ -374,9 +374,11 @@ module eqm_msix (
     end else begin
       case (service_state)
         SERVICE_IDLE: begin
-          if (pick_valid) begin
-            service_state <= pick_window ? SERVICE_READ : SERVICE_RAISED;
-            msix_valid <= ~pick_window;
+          if (pick_valid && pick_window) begin
+            service_state <= SERVICE_READ;
+          end else if (pick_valid) begin
+            service_state <= SERVICE_RAISED;
+            msix_valid <= 1'b1;
           end
         end
         SERVICE_READ: begin

@@ -174,7 +174,8 @@ module eqm_ring_node (
     else if (front_state == FRONT_COLLECT && collecting)
       ring_word[collect_index] <= in_data;
     else if (returned)
-      ring_word <= core_word;
+      for (int i = 0; i < RING_WORDS; i++)
+        ring_word[i] <= core_word[i];
   end
 
   // Toggles return to zero only while the other side is known to be clearing.
@@ -317,7 +318,8 @@ module eqm_ring_node (
   // then by the management answer for targets 8 to 10
   always_ff @(posedge clk_core) begin
     if (start) begin
-      core_word <= ring_word;
+      for (int i = 0; i < RING_WORDS; i++)
+        core_word[i] <= ring_word[i];
     end else if (core_state == CORE_CIRCULATE && from_slice_valid) begin
       if (from_slice_frame)
         core_word[0] <= from_slice_data;

@@ -40,6 +40,19 @@ expect_pass() {
   fi
 }
 
+# Lint, and elaboration on Icarus for the four-state reset run
+for unit in $units; do
+  name=$(basename "$unit" .sv)
+  if ! verilator --lint-only -Wall --top-module "$name" $bench/lint.vlt $rtl "$unit" > "$out/$name.lint" 2>&1; then
+    echo "$name: lint warnings, see $out/$name.lint"
+    failures=$((failures + 1))
+  fi
+  if ! iverilog -g2012 -o "$out/$name.vvp" -s "$name" $rtl "$unit" > "$out/$name.icarus" 2>&1; then
+    echo "$name: Icarus does not elaborate it, see $out/$name.icarus"
+    failures=$((failures + 1))
+  fi
+done
+
 # Benches
 expect_pass eqe_path tb_eqe_path $rtl $units $bench/bench_reset.sv $bench/tb_eqe_path.sv
 expect_pass msix tb_msix $rtl $units $bench/bench_reset.sv $bench/tb_msix.sv
