@@ -1,0 +1,236 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, before design
+work started, and again later by a second reading. Each row below is a case that
+broke the plan as it then stood, with the fix now in the design and the test or
+run that covers it. Bench runs are named by their ``+test=`` argument
+(:doc:`verification`).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A run of completions on one CQ reads its bank once but writes it every
+       cycle, so a control operation that found the read port free writes in the
+       same cycle as the run's last write-back and one write is lost. Counting the
+       write port as busy instead starves the control lane.
+     - Only the last operation in flight on a CQ writes back. A control operation
+       on a CQ with a completion in flight rides on it. Others issue on a free
+       read port and wait for a free write port in a one-entry write buffer.
+     - ``bank``, ``arm_ring`` (rates measured), cq_pipe unit bench with its
+       one-write-per-bank assertion
+   * - R2
+     - serious
+     - CQs 1, 2, 3, 1 in one bank: the second CQ 1 reads its row at the edge at
+       which the first writes it and gets the old word.
+     - The hazard compare covers every operation up to one cycle after
+       write-back; the bank models return the old word at a same-edge read and
+       write.
+     - ``bank`` (1, 2, 3 and 1, 5, 9 rotations), cq_pipe unit bench, model
+       benches in ``tests/models``
+   * - R3
+     - serious
+     - A read and a write of the single-port MSI-X table for every EQE use the
+       whole port, so output falls below one EQE per two cycles or interrupts
+       starve.
+     - Pending, running and mask bits of all 256 vectors are flops and window
+       timers are kept in flops; the table is read once per window.
+     - ``workload`` (``dma_cycles_per_eqe``), ``msix``
+   * - R4
+     - serious
+     - A one-sided reset of the EQE FIFO replays delivered EQEs or moves a Gray
+       pointer by several bits; a toggle handshake replays its last request.
+     - Each reset is synchronized into every domain of its crossings and clears
+       both ends; the reader stays empty until both sides are out of reset; the
+       write pointer is published once per whole EQE.
+     - ``reset_core``, ``reset_dma``, ``reset_ring``
+   * - R5
+     - serious
+     - ``cplS_ready`` stays high while the slice's registered reset arrives, and
+       an ``eqe_credit`` in the first cycle after reset is lost.
+     - Every ready falls at least one edge before the logic behind it enters
+       reset (see S5 for how it falls); the first honoured edge of
+       ``eqe_credit``, ``msix_ack`` and ``ring_in`` is specified.
+     - ``reset_core``, ``reset_dma``, ``reset_ring``
+   * - R6
+     - serious
+     - Every east-west net of the top runs in the middle channel, and 4 um give
+       fewer tracks than the nets at the busiest cut.
+     - An 8 um channel, one arbiter and one event bus, one arm bus with queues
+       at the taps, one narrow management bus, slices' scan ports on their own
+       edges.
+     - Global route of the top with the channel's overflow read from the
+       congestion map (not run yet)
+   * - R7
+     - serious
+     - The top's macro column, channel and strips take more area than 56%
+       utilization allows.
+     - Utilization at the top is the die's figure over both levels; the floorplan
+       keeps each overhead to its content and records the figure.
+     - ``scripts/utilization`` at every placement run
+   * - R8
+     - serious
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word, so a
+       cleared timer slot or MSI-X bit never clears.
+     - The project's own models of all four macro types.
+     - ``tests/models`` (zeros over ones; the kit's model is seen to fail),
+       ``timer``, ``msix``
+   * - R9
+     - serious
+     - The top's ``clk_ring`` domain is far smaller than its ``clk_core`` domain,
+       so chains held to one domain cannot all be within 10%.
+     - Chains of one domain at one level are balanced within 10%: two
+       ``clk_core`` chains, one ``clk_dma``, one ``clk_ring`` at the top.
+     - ``scripts/check_floorplan`` in CI
+   * - R10
+     - minor
+     - A set for slot k+1 queued in the cycle before the tick is written after
+       the scan of that slot, so the CQ fires 64 us late.
+     - The scan takes queued sets for its own slot; a set for a slot already
+       scanned fires at once.
+     - ``timer``, timer wheel unit bench
+   * - R11
+     - minor
+     - An arm reaches an idle slice whose ``arm_ready`` was left high and is taken
+       by a stopped register.
+     - Every slice ready but ``cpl_ready`` is low while the gate is closed, except
+       that the ring input register sits ahead of the gate (F1).
+     - ``arm_ring`` (arms and a frame to slices idle for 600 cycles)
+   * - R12
+     - minor
+     - ``rst_n`` registered behind the closed gate never reaches an idle slice,
+       and the gate's enable is unknown at power-up.
+     - ``rst_n`` is registered on the ungated branch and forces the enable.
+     - ``reset_core`` (slices 6 and 7 idle), ``idle``; the four-state reset
+       simulation is not written yet
+   * - R13
+     - minor
+     - Credits run out after beat 0 of an EQE, and an interrupt taken at beat 0
+       precedes beat 1 by many cycles.
+     - A vector becomes pending when the last beat of its EQE has been sent.
+     - ``eq_credit`` (credits one at a time, then none), port rule checked in
+       every run
+   * - R14
+     - minor
+     - Gate-level simulation starts SRAMs at random values, so the first tick
+       fires random CQs.
+     - Every SRAM whose contents drive control is swept to zero after reset
+       before its ports become ready.
+     - signoff's gatesim from random starts and all ones (not run yet)
+   * - R15
+     - minor
+     - ``arm_ready`` cannot depend on the target slice within its 550 ps budgets.
+     - A full arm queue stalls the arm port for every slice, as specified.
+     - ``arm_ring`` (slice 3's queue filled, an arm for slice 5 waits)
+   * - R16
+     - minor
+     - 20 ps of tap spread and 80 ps inside a slice leave no margin in the 100 ps
+       block skew.
+     - Budgets of 60 ps within a slice and 15 ps across the taps.
+     - The project's skew and tap scripts on the first clock tree (not run yet)
+   * - R17
+     - minor
+     - Every ``fakeregfile`` has separate read and write clock pins and was
+       counted as a single-port macro.
+     - Context banks and FIFO macros count at 2 mW, SRAMs at 3 mW.
+     - The locked limits and signoff's IR-drop check (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - ``rst_dma_n`` alone empties the EQE FIFO, but the EQ context keeps the
+       producer index that counted the lost EQEs, so the host waits for ever at
+       the first lost entry.
+     - A ``clk_dma`` reset also sweeps the EQ contexts, disabling every EQ until
+       software sets it up again.
+     - ``reset_dma`` (EQ control words read zero)
+   * - S2
+     - serious
+     - Completions alternate between CQs 0 and 4 of bank 0 while an arm for CQ 8
+       waits. Whether the completion lane writes bank 0 three cycles later
+       depends on completions not yet arrived, so the issue rule either loses a
+       write or stalls the stream.
+     - The control write waits in a one-entry write buffer that is part of the
+       hazard compare; the 16-cycle rule bounds the wait.
+     - cq_pipe unit bench (alternating case, 160 in 160 cycles), ``bank``
+   * - S3
+     - serious
+     - One slot's fires take several microseconds to hand out, and ticks that
+       arrive meanwhile are lost, so later slots fire a turn late.
+     - A scan pointer separate from the time pointer scans every owed slot in
+       order; late deadlines are clamped to the last slot before the scan wraps.
+     - Timer wheel unit bench (40 ticks with fires held back); not reached at the
+       top yet
+   * - S4
+     - serious
+     - Measured from the clock pin, ``cplS_ready`` has no time left after 570 ps
+       of insertion, and ``arm_ready`` less.
+     - Port delays count from the mean clock arrival at the port registers; the
+       neighbours' clock arrival range is recorded for integration.
+     - signoff's timing and clocks checks after the tree (not run yet);
+       :doc:`integration`
+   * - S5
+     - serious
+     - A ready cleared asynchronously from the reset pin falls inside a
+       neighbour's setup window, so its registers disagree on whether a transfer
+       happened.
+     - Readies are cleared from the reset synchronized to their own clock, one
+       edge ahead of the logic behind them.
+     - ``reset_core``, ``reset_dma`` (edge numbers at the ports)
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - With the registered-ready rule on the slice's ring input, a closed gate
+       that holds ``ring_in_ready`` low leaves an idle slice unreachable: no
+       word can come to open the gate.
+     - The ring input register sits ahead of the gate; ``ring_in_ready`` stays
+       high while the slice holds no frame.
+     - ``arm_ring`` (frame to an idle slice)
+   * - F2
+     - minor
+     - Finding expired MSI-X windows from deadlines stored in the table needs a
+       table read per running window per check, far more than four accesses per
+       window.
+     - Up to 16 window timers in flops; the table is read once per window.
+     - ``msix``
+   * - F3
+     - minor
+     - The EQE carries the 128-bit completion record, so the event bus is 166
+       bits wide, not the plan's estimate.
+     - The channel's net count is recomputed with it (about 250 nets against
+       about 380 tracks).
+     - Global route of the top (not run yet)
