@@ -33,6 +33,11 @@ top's own tables on ``clk_core``.
      - ``clk_ring``, ``clk_core``
      - Ring input and output registers, one frame buffer per side, drop counter (top register 2)
 
+Besides the ports that the units share with the top and with each other, three
+outputs are there for observation: ``credit_count`` of the EQE output,
+``sweep_done`` of the MSI-X unit and ``dropped_frames`` (register 2) of the ring
+node.
+
 Every crossing is either a two-stage ``eqm_sync`` or data that is held still
 while a synchronized toggle or pointer says it may be taken. The data cases are
 the FIFO rows (inside the register files), the table access request and its
@@ -371,7 +376,9 @@ Verification
 
 The unit benches are in ``tests/units/top_io`` and run with ``run.sh``
 (Verilator, ``--assert``, seed 7). Each drives the units directly and checks
-them against its own reference.
+them against its own reference. The script first lints each unit with
+``verilator --lint-only -Wall`` and elaborates it on Icarus, and all four are
+clean.
 
 .. list-table::
    :header-rows: 1
