@@ -200,8 +200,10 @@ needed. ``eqe_sent`` pulses with beat 1 and carries the vector from row 1 bits
 Resets
 ~~~~~~
 
-``rst_dma_n`` clears the whole unit at edge 4, so a beat 1 that has not left by
-then is not sent. ``rst_core_n`` reaches the unit only as ``rd_flush``. The row
+``dma_port_rst`` clears ``eqe_valid`` at edge 3 after ``rst_dma_n`` falls, one
+edge before ``dma_rst`` clears the rest of the unit, so the port is quiet from
+edge 4 on and a beat 1 that has not left by then is not sent. ``msix_valid`` is
+cleared the same way. ``rst_core_n`` reaches the unit only as ``rd_flush``. The row
 registers are then emptied, except the row 1 register of an EQE whose beat 0
 has left, and that beat 1 still goes out on a credit. The credits stay.
 
@@ -236,8 +238,14 @@ vector, at or after the group pointer, is chosen and registered. With no
 interrupt in service, the next cycle chooses the first ready member of that
 group at or after the group's own member pointer, from the live flags, so a
 group that has emptied in between picks nothing. Both pointers then move past
-the pick. Each group is served in turn and each member in turn within its
-group, so no ready vector waits for ever.
+the pick.
+
+Vectors with a window and vectors without one take turns, and each kind has its
+own pointers. With one set of pointers, the frequent picks of vectors without a
+window kept moving the pointer, so a slot that came free went to the same few
+low vectors with windows, and the others waited without bound. Now a freed slot
+goes round the vectors with windows in order, and vectors without a window get
+at least every other pick.
 
 The picked vector goes straight to ``msix_vector``. If its window is off,
 ``msix_valid`` rises at the same edge. If it is on, the unit reads the table in
@@ -390,8 +398,8 @@ clean.
      - FIFO, EQE output and MSI-X on ``clk_core`` 1000 ps and ``clk_dma`` 1252 ps with an offset. Credit starvation between beats, a saturated window, ``rst_core_n`` alone while a beat 1 waits for its credit, ``rst_dma_n`` alone with a credit at edge 4, and both resets overlapping. Every beat is checked for order, data, address and staleness, every interrupt against the beats already sent, and the credits against the receiver's count.
      - Pass. 1827 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 EQEs lost to each single reset.
    * - ``tb_msix``
-     - Table access right after reset, windows of 0, 1 to 7 and 290 to 510 cycles, four masked vectors then unmasked, 50 % EQE load on 32 and then 256 vectors, ``rst_core_n`` alone, and a table access cut by ``rst_dma_n``.
-     - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load.
+     - Table access right after reset, windows of 0, 1 to 7 and 290 to 510 cycles, four masked vectors then unmasked, 50 % EQE load on 32 and then 256 vectors, ``rst_core_n`` alone, a table access cut by ``rst_dma_n``, and 8 vectors without a window sharing the pick with 32 that have 200-cycle windows (twice as many as there are slots).
+     - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load. With shared slots each windowed vector got 19 to 20 interrupts in 6000 cycles. The single-pointer pick of the previous version fails this case, with vectors 12 to 15 at 1 to 3 interrupts.
    * - ``tb_ring``
      - Frames to every kind of target through a slice stub with a random ready and management stubs, a failed MSI-X access, a dropped frame read from register 2 and cleared, ``rst_ring_n`` alone with a frame in the core part and a new word 0 at edge 4, ``rst_core_n`` alone with a frame in the core part and another arriving during the reset.
      - Pass. 88 answers.
@@ -431,26 +439,26 @@ unit's clocks, with 35 ps of uncertainty.
      - 68
      - 492
    * - ``eqm_eqe_out``
-     - 2697
+     - 2698
      - 844
      - -1623
    * - ``eqm_msix``
-     - 9009
-     - 1859
-     - -258
+     - 9869
+     - 1929
+     - -181
    * - ``eqm_ring_node``
-     - 1440
+     - 1481
      - 298
-     - -4
+     - -13
 
 Without buffers, nets with hundreds of loads take most of the time. The worst
 path of ``eqm_eqe_out`` is six cells deep, with two such nets (the beat choice
 to the 256 output and row register selects) at about 1 ns each. The worst path
 of ``eqm_msix`` runs from the registered group through the member pick to the
-member pointers, 16 cells with a 330 ps fan-out of the group number. These
+member pointers, with the fan-out of the group number into the 256-bit select. These
 figures are estimates only, and the placed design will show whether they
 close.
 
 Most of ``eqm_msix`` is the four flags of 256 vectors with their decoders, the
-pick, and the 16 window slots (384 flops). Most of ``eqm_eqe_out`` is the two
+pick with its 136 pointer flops, and the 16 window slots (384 flops). Most of ``eqm_eqe_out`` is the two
 row registers and the output registers.

@@ -7,6 +7,7 @@
 module eqm_eqe_out (
   input  logic         clk_dma,
   input  logic         dma_rst,
+  input  logic         dma_port_rst = 1'b0,
 
   // FIFO read side
   input  logic         rd_available,
@@ -117,9 +118,9 @@ module eqm_eqe_out (
     end
   end
 
-  // Output registers
+  // Output registers, cleared by the port reset one edge before the logic
   always_ff @(posedge clk_dma) begin
-    if (dma_rst) begin
+    if (dma_rst || dma_port_rst) begin
       eqe_valid <= 1'b0;
       eqe_sent <= 1'b0;
     end else begin

@@ -23,6 +23,7 @@ module eqm_msix (
   // DMA side
   input  logic        clk_dma,
   input  logic        dma_rst,
+  input  logic        dma_port_rst = 1'b0,
   input  logic        core_rst_in_dma,
   input  logic        eqe_sent,
   input  logic [7:0]  eqe_vector,
@@ -213,7 +214,7 @@ module eqm_msix (
   logic [15:0]    service_window;
   logic           acknowledged;
 
-  assign acknowledged = (service_state == SERVICE_RAISED) & msix_ack;
+  assign acknowledged = msix_valid & msix_ack;
 
   // Table port: the sweep, then the window read, then the ring
   logic        ram_en;
@@ -256,7 +257,8 @@ module eqm_msix (
   logic [255:0] running;
   logic [255:0] mask;
   logic [255:0] window_on;
-  logic [255:0] eligible;
+  logic [255:0] ready_window;
+  logic [255:0] ready_plain;
   logic [255:0] sent_select;
   logic [255:0] service_select;
   logic [255:0] table_select;
@@ -298,21 +300,29 @@ module eqm_msix (
       pending <= (pending & ~(service_select & {256{acknowledged}})) | sent_select;
   end
 
-  assign eligible = pending & ~mask & ~running & (~window_on | {256{slot_free}});
+  // Vectors with a window compete only while a slot is free.
+  assign ready_window = pending & ~mask & ~running & window_on & {256{slot_free}};
+  assign ready_plain = pending & ~mask & ~running & ~window_on;
 
   // Round-robin pick in two steps. A group of sixteen vectors is chosen and
   // registered, and in the next cycle a member of that group is chosen from
   // the live flags, so a group that has emptied meanwhile picks nothing.
-  logic [15:0] group_any;
-  logic [3:0]  group_pointer;
-  logic [3:0]  member_pointer [16];
+  // Vectors with and without a window take turns and keep their own
+  // pointers. With one set of pointers, picks of vectors without a window
+  // kept moving the pointer, and a slot that came free always went to the
+  // same few low vectors.
+  logic [15:0] groups_window;
+  logic [15:0] groups_plain;
+  logic        choose_window;
+  logic        last_window;
+  logic [3:0]  group_pointer [2];
+  logic [3:0]  member_pointer [2][16];
   logic [3:0]  pick_group;
+  logic        pick_window;
   logic        pick_group_valid;
   logic [15:0] members;
-  logic [15:0] members_window;
   logic [3:0]  pick_member;
   logic [7:0]  pick;
-  logic        pick_window;
   logic        pick_valid;
 
   function automatic logic [3:0] first_set(input logic [15:0] bits);
@@ -334,68 +344,84 @@ module eqm_msix (
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      group_any[g] = eligible[16*g +: 16] != 16'd0;
+      groups_window[g] = ready_window[16*g +: 16] != 16'd0;
+      groups_plain[g] = ready_plain[16*g +: 16] != 16'd0;
     end
   end
+
+  assign choose_window = (groups_window != 16'd0) & ((groups_plain == 16'd0) | ~last_window);
 
   always_ff @(posedge clk_dma) begin
     if (dma_rst) begin
       pick_group <= '0;
+      pick_window <= 1'b0;
       pick_group_valid <= 1'b0;
     end else begin
-      pick_group <= next_from(group_any, group_pointer);
-      pick_group_valid <= group_any != 16'd0;
+      pick_window <= choose_window;
+      if (choose_window)
+        pick_group <= next_from(groups_window, group_pointer[1]);
+      else
+        pick_group <= next_from(groups_plain, group_pointer[0]);
+      pick_group_valid <= (groups_window | groups_plain) != 16'd0;
     end
   end
 
-  assign members = eligible[16*pick_group +: 16];
-  assign members_window = window_on[16*pick_group +: 16];
-  assign pick_member = next_from(members, member_pointer[pick_group]);
+  assign members = pick_window ? ready_window[16*pick_group +: 16] : ready_plain[16*pick_group +: 16];
+  assign pick_member = next_from(members, member_pointer[pick_window][pick_group]);
   assign pick = {pick_group, pick_member};
-  assign pick_window = members_window[pick_member];
   assign pick_valid = pick_group_valid & (members != 16'd0) & (service_state == SERVICE_IDLE) & sweep_done;
 
   always_ff @(posedge clk_dma) begin
     if (dma_rst) begin
-      group_pointer <= '0;
-      for (int g = 0; g < 16; g++) begin
-        member_pointer[g] <= '0;
+      last_window <= 1'b0;
+      for (int c = 0; c < 2; c++) begin
+        group_pointer[c] <= '0;
+        for (int g = 0; g < 16; g++) begin
+          member_pointer[c][g] <= '0;
+        end
       end
     end else if (pick_valid) begin
-      group_pointer <= pick_group + 4'd1;
-      member_pointer[pick_group] <= pick_member + 4'd1;
+      last_window <= pick_window;
+      group_pointer[pick_window] <= pick_group + 4'd1;
+      member_pointer[pick_window][pick_group] <= pick_member + 4'd1;
     end
   end
 
   always_ff @(posedge clk_dma) begin
     if (dma_rst) begin
       service_state <= SERVICE_IDLE;
-      msix_valid <= 1'b0;
     end else begin
       case (service_state)
         SERVICE_IDLE: begin
-          if (pick_valid && pick_window) begin
+          if (pick_valid && pick_window)
             service_state <= SERVICE_READ;
-          end else if (pick_valid) begin
+          else if (pick_valid)
             service_state <= SERVICE_RAISED;
-            msix_valid <= 1'b1;
-          end
         end
         SERVICE_READ: begin
           service_state <= SERVICE_CAPTURE;
         end
         SERVICE_CAPTURE: begin
           service_state <= SERVICE_RAISED;
-          msix_valid <= 1'b1;
         end
         default: begin
-          if (msix_ack) begin
+          if (msix_ack)
             service_state <= SERVICE_IDLE;
-            msix_valid <= 1'b0;
-          end
         end
       endcase
     end
+  end
+
+  // The port reset clears the request one edge before the logic reset.
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst || dma_port_rst)
+      msix_valid <= 1'b0;
+    else if (service_state == SERVICE_IDLE && pick_valid && !pick_window)
+      msix_valid <= 1'b1;
+    else if (service_state == SERVICE_CAPTURE)
+      msix_valid <= 1'b1;
+    else if (msix_ack)
+      msix_valid <= 1'b0;
   end
 
   assign service_select = one_hot(msix_vector, 1'b1);

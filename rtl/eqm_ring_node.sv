@@ -103,8 +103,8 @@ module eqm_ring_node (
   } front_state_t;
 
   front_state_t front_state;
-  logic [15:0]  ring_word [RING_WORDS];
-  logic [15:0]  core_word [RING_WORDS];
+  logic [RING_WORDS-1:0][15:0] ring_word;
+  logic [RING_WORDS-1:0][15:0] core_word;
   logic [2:0]   collect_index;
   logic         collecting;
   logic [2:0]   send_index;
@@ -174,8 +174,7 @@ module eqm_ring_node (
     else if (front_state == FRONT_COLLECT && collecting)
       ring_word[collect_index] <= in_data;
     else if (returned)
-      for (int i = 0; i < RING_WORDS; i++)
-        ring_word[i] <= core_word[i];
+      ring_word <= core_word;
   end
 
   // Toggles return to zero only while the other side is known to be clearing.
@@ -318,8 +317,7 @@ module eqm_ring_node (
   // then by the management answer for targets 8 to 10
   always_ff @(posedge clk_core) begin
     if (start) begin
-      for (int i = 0; i < RING_WORDS; i++)
-        core_word[i] <= ring_word[i];
+      core_word <= ring_word;
     end else if (core_state == CORE_CIRCULATE && from_slice_valid) begin
       if (from_slice_frame)
         core_word[0] <= from_slice_data;

@@ -39,13 +39,13 @@ module bench_domain_resets (
   input  logic rst_core_n,
   input  logic rst_other_n,
   output logic core_rst,
+  output logic other_port_rst,
   output logic other_rst,
   output logic other_rst_in_core,
   output logic core_rst_in_other
 );
 
   logic core_port_rst;
-  logic other_port_rst;
 
   bench_reset u_core_reset (.clk(clk_core), .rst_n(rst_core_n), .port_rst(core_port_rst), .rst(core_rst));
   bench_reset u_other_reset (.clk(clk_other), .rst_n(rst_other_n), .port_rst(other_port_rst), .rst(other_rst));

@@ -17,13 +17,14 @@ module tb_eqe_path;
   end
 
   logic core_rst;
+  logic dma_port_rst;
   logic dma_rst;
   logic dma_rst_in_core;
   logic core_rst_in_dma;
 
   bench_domain_resets u_resets (
     .clk_core(clk_core), .clk_other(clk_dma), .rst_core_n(rst_core_n), .rst_other_n(rst_dma_n),
-    .core_rst(core_rst), .other_rst(dma_rst),
+    .core_rst(core_rst), .other_port_rst(dma_port_rst), .other_rst(dma_rst),
     .other_rst_in_core(dma_rst_in_core), .core_rst_in_other(core_rst_in_dma)
   );
 
@@ -61,7 +62,7 @@ module tb_eqe_path;
   );
 
   eqm_eqe_out u_out (
-    .clk_dma(clk_dma), .dma_rst(dma_rst),
+    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst),
     .rd_available(rd_available), .rd_row_select(rd_row_select), .rd_request(rd_request),
     .rd_row(rd_row), .rd_flush(rd_flush),
     .eqe_credit(eqe_credit), .eqe_valid(eqe_valid), .eqe_data(eqe_data), .eqe_addr(eqe_addr),
@@ -73,7 +74,7 @@ module tb_eqe_path;
     .mgmt_valid(1'b0), .mgmt_target(4'd0), .mgmt_table(2'd0), .mgmt_write(1'b0),
     .mgmt_addr(16'd0), .mgmt_wdata(64'd0),
     .mgmt_done_msix(mgmt_done_msix), .mgmt_fail_msix(mgmt_fail_msix), .mgmt_rdata_msix(mgmt_rdata_msix),
-    .clk_dma(clk_dma), .dma_rst(dma_rst), .core_rst_in_dma(core_rst_in_dma),
+    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .core_rst_in_dma(core_rst_in_dma),
     .eqe_sent(eqe_sent), .eqe_vector(eqe_vector),
     .msix_valid(msix_valid), .msix_vector(msix_vector), .msix_ack(msix_ack),
     .sweep_done(sweep_done)
@@ -208,7 +209,7 @@ module tb_eqe_path;
 
     // Outputs are low from edge 4 after rst_dma_n falls, and a second beat
     // that has not left by then is dropped.
-    if (!rst_dma_n && dma_edges_low >= 5) begin
+    if (!rst_dma_n && dma_edges_low >= 4) begin
       expect_second = 1'b0;
       if (eqe_valid || msix_valid)
         fail("output valid during the dma reset");

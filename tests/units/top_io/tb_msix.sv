@@ -17,13 +17,14 @@ module tb_msix;
   end
 
   logic core_rst;
+  logic dma_port_rst;
   logic dma_rst;
   logic dma_rst_in_core;
   logic core_rst_in_dma;
 
   bench_domain_resets u_resets (
     .clk_core(clk_core), .clk_other(clk_dma), .rst_core_n(rst_core_n), .rst_other_n(rst_dma_n),
-    .core_rst(core_rst), .other_rst(dma_rst),
+    .core_rst(core_rst), .other_port_rst(dma_port_rst), .other_rst(dma_rst),
     .other_rst_in_core(dma_rst_in_core), .core_rst_in_other(core_rst_in_dma)
   );
 
@@ -49,7 +50,7 @@ module tb_msix;
     .mgmt_valid(mgmt_valid), .mgmt_target(mgmt_target), .mgmt_table(mgmt_table), .mgmt_write(mgmt_write),
     .mgmt_addr(mgmt_addr), .mgmt_wdata(mgmt_wdata),
     .mgmt_done_msix(mgmt_done_msix), .mgmt_fail_msix(mgmt_fail_msix), .mgmt_rdata_msix(mgmt_rdata_msix),
-    .clk_dma(clk_dma), .dma_rst(dma_rst), .core_rst_in_dma(core_rst_in_dma),
+    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .core_rst_in_dma(core_rst_in_dma),
     .eqe_sent(eqe_sent), .eqe_vector(eqe_vector),
     .msix_valid(msix_valid), .msix_vector(msix_vector), .msix_ack(msix_ack),
     .sweep_done(sweep_done)
@@ -248,6 +249,23 @@ module tb_msix;
     repeat (4) @(posedge clk_core);
     check_table(9, 64'd0);
     check_table(25, 64'd0);
+
+    // While all 16 slots run, vectors without a window must not keep the
+    // slots from the others: 8 plain vectors and 32 with 200-cycle windows
+    for (int v = 0; v < 40; v++)
+      set_vector(v, v < 8 ? 16'd0 : 16'd200, 1'b0);
+    foreach (interrupts[v])
+      interrupts[v] = 0;
+    traffic_vectors = 40;
+    traffic = 1'b1;
+    repeat (6000) @(posedge clk_dma);
+    settle();
+    for (int v = 8; v < 40; v++)
+      if (interrupts[v] < 6)
+        fail($sformatf("vector %0d got %0d interrupts while slots were shared", v, interrupts[v]));
+    $display("shared slots: vector 8 %0d, vector 39 %0d, vector 0 %0d interrupts", interrupts[8], interrupts[39], interrupts[0]);
+    for (int v = 0; v < 40; v++)
+      set_vector(v, 16'd0, 1'b0);
 
     // Every vector, windows of one and two cycles
     for (int v = 0; v < 256; v += 17)

@@ -18,13 +18,14 @@ module tb_ring;
   end
 
   logic core_rst;
+  logic ring_port_rst;
   logic ring_rst;
   logic ring_rst_in_core;
   logic core_rst_in_ring;
 
   bench_domain_resets u_resets (
     .clk_core(clk_core), .clk_other(clk_ring), .rst_core_n(rst_core_n), .rst_other_n(rst_ring_n),
-    .core_rst(core_rst), .other_rst(ring_rst),
+    .core_rst(core_rst), .other_port_rst(ring_port_rst), .other_rst(ring_rst),
     .other_rst_in_core(ring_rst_in_core), .core_rst_in_other(core_rst_in_ring)
   );
 
