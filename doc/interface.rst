@@ -537,6 +537,11 @@ edges of their own clock.
    * - ``cplS_ready`` high again
      - after the slice's CQ context and timer wheel sweeps, about 260 ``clk_core`` cycles after ``rst_core_n`` rises
 
+Each reset pin must stay asserted for at least four cycles of the slowest
+clock among its own domain and the domains that share a crossing with it, so
+that every end of its crossings sees it: 40 ns for ``rst_core_n`` and
+``rst_ring_n`` (``clk_ring``), 5 ns for ``rst_dma_n``.
+
 A transfer accepted before its ready fell is lost in the reset. What each reset
 alone does:
 
