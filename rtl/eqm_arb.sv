@@ -21,9 +21,10 @@ module eqm_arb #(
   logic [TAPS-2:0]         shadow;
   logic [TAPS-1:0]         tap_free;
   logic [7:0]              eligible;
+  logic [7:0]              above_last;
+  logic [7:0]              above_pick;
+  logic [7:0]              candidates;
   logic [7:0]              pick;
-  logic [2:0]              last;
-  logic [2:0]              pick_index;
   logic                    found;
   logic [TAPS-2:0]         tap_grant;
 
@@ -45,29 +46,25 @@ module eqm_arb #(
     assign eligible[slice] = waiting[slice] != 2'd0 && tap_free[TAP] && credit != '0;
   end
 
-  // Round-robin choice after the last grant
-  always_comb begin
-    found = 1'b0;
-    pick_index = 3'd0;
-    for (int offset = 1; offset <= 8; offset++) begin
-      if (!found && eligible[3'(last + 3'(offset))]) begin
-        found = 1'b1;
-        pick_index = 3'(last + 3'(offset));
-      end
-    end
-  end
+  // Round-robin choice: the lowest eligible slice above the last grant, else
+  // the lowest eligible slice
+  assign candidates = |(eligible & above_last) ? eligible & above_last : eligible;
+  assign pick = candidates & (~candidates + 8'd1);
+  assign found = |eligible;
 
-  assign pick = found ? 8'd1 << pick_index : 8'd0;
+  for (genvar slice = 0; slice < 8; slice++) begin : g_above
+    assign above_pick[slice] = |(pick & ((8'd1 << slice) - 8'd1));
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant <= 8'd0;
-      last <= 3'd7;
+      above_last <= 8'd0;
       credit <= CREDIT_BITS'(CREDITS);
     end else begin
       grant <= pick;
       if (found)
-        last <= pick_index;
+        above_last <= above_pick;
       credit <= credit - CREDIT_BITS'(found) + CREDIT_BITS'(event_taken);
     end
   end

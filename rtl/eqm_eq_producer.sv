@@ -66,9 +66,11 @@ module eqm_eq_producer #(
   logic computing;
   logic management_reading;
   logic sweeping;
+  logic control_write;
 
   assign a_edge = !step;
   assign b_edge = step && !(row0_pending && !fifo_space);
+  assign control_write = b_edge && row0_pending;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -197,13 +199,63 @@ module eqm_eq_producer #(
     .gated_clk(result_clk)
   );
 
+  // The 58-bit address add is split: the low 16 bits and their carry with the
+  // update, the upper 42 bits in the next cycle, loaded with row 0's write.
+  logic [41:0] row1_address_high;
+  logic [15:0] row1_address_low;
+  logic        address_carry;
+  logic        address_clk;
+
   always_ff @(posedge result_clk) begin
     control_next <= updated;
     row1_index <= current.producer;
-    row1_address <= base_word[63:6] + {42'd0, current.producer};
     row1_vector <= current.vector;
     row1_owner <= current.phase;
+    {address_carry, row1_address_low} <= {1'b0, base_word[21:6]} + {1'b0, current.producer};
   end
+
+  eqm_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(control_write),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  // Each upper bit flips when the carry passes every bit below it. The upper
+  // bits are taken in six groups of seven, and the all-ones flag of each group
+  // is registered with the update, so no AND in the next cycle is wider than
+  // seven bits. A plain increment maps to a serial chain of about 1.1 ns.
+  logic [4:0]  group_full;
+  logic [5:0]  group_carry;
+  logic [41:0] high_flip;
+
+  always_ff @(posedge result_clk) begin
+    for (int group = 0; group < 5; group++)
+      group_full[group] <= &base_word[22 + 7 * group +: 7];
+  end
+
+  for (genvar group = 0; group < 6; group++) begin : g_group
+    if (group == 0) begin : g_first
+      assign group_carry[group] = address_carry;
+    end else begin : g_next
+      assign group_carry[group] = address_carry && &group_full[group-1:0];
+    end
+
+    for (genvar position = 0; position < 7; position++) begin : g_bit
+      if (position == 0) begin : g_low
+        assign high_flip[7 * group] = group_carry[group];
+      end else begin : g_high
+        assign high_flip[7 * group + position] = group_carry[group]
+                                                 && &base_word[22 + 7 * group +: position];
+      end
+    end
+  end
+
+  always_ff @(posedge address_clk) begin
+    row1_address_high <= base_word[63:22] ^ high_flip;
+  end
+
+  assign row1_address = {row1_address_high, row1_address_low};
 
   // Rows to the FIFO
   always_ff @(posedge clk) begin
@@ -283,10 +335,8 @@ module eqm_eq_producer #(
   assign swept = !sweeping;
 
   // Context RAMs
-  logic       control_write;
   logic [6:0] access_addr;
 
-  assign control_write = b_edge && row0_pending;
   assign access_addr = management_start ? mgmt_addr[6:0] : head.eq;
 
   eqm_sp128x64_ram u_eq_base_ram (

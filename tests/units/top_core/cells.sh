@@ -1,6 +1,6 @@
 #!/bin/sh
 # Cell counts of the top's units and of eqm_top with the slices as black boxes,
-# mapped onto ASAP7 RVT at SS with the flow's area script and cell exclusions
+# mapped onto ASAP7 RVT at SS as the flow maps them (Kogge-Stone carries, speed script, cell exclusions)
 set -e
 cd "$(dirname "$0")/../../.."
 out=build/units/top_core/cells
@@ -27,9 +27,9 @@ read_liberty -lib $lib/fakeregfile_64x64.lib
 read_liberty -lib $lib/fakeregfile_128x64.lib
 read_liberty -lib $out/SEQ.lib
 read_slang --top $top --blackboxed-module eqm_slice rtl/eqm_pkg.sv $(echo $sources) flow/cells/eqm_clock_gate.v
-synth -flatten -top $top
+synth -flatten -top $top -extra-map $FLOW_HOME/platforms/common/lcu_kogge_stone.v
 dfflibmap -liberty $out/SEQ.lib -dont_use DFFHQx4_*
-abc -script $FLOW_HOME/scripts/abc_area.script -D 1000 $libs $dont_use
+abc -script $FLOW_HOME/scripts/abc_speed.script -D 1000 $libs $dont_use
 opt_clean
 tee -o $out/$name.stat stat
 SCRIPT

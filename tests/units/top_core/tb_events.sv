@@ -358,7 +358,7 @@ module tb_events;
       fail("sweep not finished when the first access was answered");
 
     set_eq(5, 4'd2, 1'b1, 64'h0000_1234_5678_0040);
-    set_eq(9, 4'd1, 1'b1, 64'h0000_0000_0010_003f);
+    set_eq(9, 4'd1, 1'b1, 64'h0000_0000_1fff_ffff);
     set_eq(20, 4'd3, 1'b0, 64'h0000_0000_0020_0000);
     set_eq(100, 4'd4, 1'b1, 64'hffff_ffff_ffff_ff80);
     access(eqm_pkg::TARGET_EQ_CONTEXT, 2'd0, 1'b0, 16'd5, 64'd0, word);
