@@ -1,0 +1,17 @@
+// Synthesis view of eqm_clock_gate: the kit's integrated clock gate
+module eqm_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  (* keep *)
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,51 @@
+# Completion slice, hardened once and placed eight times at the top
+
+PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = eqm_slice
+export DESIGN_NICKNAME = eqm_slice
+export PLATFORM = asap7
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out %/eqm_clock_gate.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+                       $(FLOW_DIR)/cells/eqm_clock_gate.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/eqm_slice.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Analysis corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Floorplan
+export DIE_AREA = 0 0 110.160 116.370
+export CORE_AREA = 1.08 1.08 109.080 115.290
+export EQM_BANK_GAP = 4.32
+export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/slice_pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
+export MACRO_ROWS_HALO_X = 1.8
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
+export EQM_SDC = $(SDC_FILE)
+export EQM_SCAN_PLAN = clk_core 0 1 2 3
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

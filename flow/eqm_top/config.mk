@@ -1,0 +1,70 @@
+# Pollino-EQM top: eight placed slices, the event path to the EQE output, and the ring
+
+PROJECT_DIR := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+SLICE_ABSTRACT := $(PROJECT_DIR)/build/flow/eqm_slice/abstract
+
+export DESIGN_NAME = eqm_top
+export DESIGN_NICKNAME = eqm_top
+export PLATFORM = asap7
+
+# Synthesis. The slices are hardened blocks, read through their abstract views.
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(filter-out %/eqm_clock_gate.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+                       $(FLOW_DIR)/cells/eqm_clock_gate.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/eqm_top.func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+             $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(SLICE_ABSTRACT)/eqm_slice.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Analysis corners for repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_fast.lib
+
+# Floorplan. The die follows from the slice outline in its abstract: a west end,
+# four slice columns with their gaps and the east macro column across, two slice
+# rows, the middle channel and the port-buffer strips up.
+export EQM_WEST_END = 6.48
+export EQM_SLICE_GAP = 2.16
+export EQM_EAST_COLUMN = 27.0
+export EQM_PORT_STRIP = 2.43
+export EQM_MIDDLE_CHANNEL = 8.1
+export EQM_MACRO_GAP = 2.16
+CORE_MARGIN_X = 0.54
+CORE_MARGIN_Y = 0.27
+SLICE_SIZE = $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(SLICE_ABSTRACT)/eqm_slice.lef)
+DIE_SIZE = $(shell echo $(SLICE_SIZE) | awk '{ \
+  w = 2 * $(CORE_MARGIN_X) + $(EQM_WEST_END) + 4 * $$1 + 4 * $(EQM_SLICE_GAP) + $(EQM_EAST_COLUMN); \
+  h = 2 * $(CORE_MARGIN_Y) + 2 * $(EQM_PORT_STRIP) + 2 * $$2 + $(EQM_MIDDLE_CHANNEL); \
+  printf "%.3f %.3f", int(w / 0.054 + 0.999) * 0.054, int(h / 0.27 + 0.999) * 0.27 }')
+export DIE_AREA = 0 0 $(DIE_SIZE)
+export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
+  $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f", $$1 - $(CORE_MARGIN_X), $$2 - $(CORE_MARGIN_Y)}')
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
+export EQM_TOP_M6_PITCH = 10.8
+export EQM_TOP_M6_OFFSET = 2.7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
+export EQM_SDC = $(SDC_FILE)
+export EQM_SCAN_PLAN = clk_core 32 33 clk_dma 34 clk_ring 35
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,47 @@
+# Placed timing at the slow corner: worst paths per clock and failing endpoints by unit
+
+proc unit_of {pin_name} {
+  set parts [split $pin_name ./]
+  return [expr {[llength $parts] > 2 ? [lindex $parts 0] : "(slice top)"}]
+}
+
+proc path_pin {path key} {
+  return [get_full_name [get_property $path $key]]
+}
+
+set corner_args [expr {[info exists ::env(CORNERS)] ? [list -corner slow] : {}}]
+estimate_parasitics -placement
+
+set lines {}
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+  set paths [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
+    -path_group $clock {*}$corner_args]
+  lappend lines "" "Worst paths on $clock (ps)"
+  lappend lines [format "%8s  %-18s %-18s %s" slack from_unit to_unit "startpoint -> endpoint"]
+  foreach path $paths {
+    set from [path_pin $path startpoint]
+    set to [path_pin $path endpoint]
+    lappend lines [format "%8.1f  %-18s %-18s %s -> %s" [get_property $path slack] \
+      [unit_of $from] [unit_of $to] $from $to]
+  }
+
+  set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max 0 -path_group $clock {*}$corner_args]
+  set by_unit [dict create]
+  foreach path $failing {
+    set unit [unit_of [path_pin $path endpoint]]
+    dict incr by_unit $unit
+  }
+  lappend lines "Failing endpoints on $clock by unit: [llength $failing]"
+  dict for {unit count} $by_unit {
+    lappend lines [format "  %-18s %6d" $unit $count]
+  }
+}
+
+set text [join $lines "\n"]
+puts $text
+if {[info exists ::env(REPORTS_DIR)]} {
+  set file [open [file join $::env(REPORTS_DIR) 3_placed_timing.rpt] w]
+  puts $file $text
+  close $file
+}

@@ -1,0 +1,102 @@
+# Scan chains stitched by placement
+#
+# EQM_SCAN_PLAN lists each clock port followed by the scan port bits of its chains,
+# for example "clk_core 32 33 clk_dma 34 clk_ring 35".
+
+set block [ord::get_db_block]
+
+source [file join [file dirname [info script]] scan_util.tcl]
+
+# Remove a tie cell and buffers left driving nothing
+proc remove_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^(BUF|TIE)} $master_name]} {
+      return
+    }
+    set input [$inst findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# Flops by clock domain
+set flops [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [driving_port [[$inst findITerm CLK] getNet]]
+  if {$port eq ""} {
+    utl::error FLW 720 "No clock port found for scan flop [$inst getName]"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend flops $port [list $inst $x $y]
+}
+
+# Chains of each domain: equal stripes in x, each run as a serpentine of 5 um rows from the north
+set plan [dict create]
+set domain ""
+foreach token $::env(EQM_SCAN_PLAN) {
+  if {[string is integer $token]} {
+    dict lappend plan $domain $token
+  } else {
+    set domain $token
+  }
+}
+foreach port [dict keys $flops] {
+  if {![dict exists $plan $port]} {
+    utl::error FLW 721 "Scan flops on $port have no chain in the scan plan"
+  }
+}
+
+set row_pitch [ord::microns_to_dbu 5.0]
+set summary {}
+dict for {port bits} $plan {
+  set members [lsort -integer -index 1 [dict get $flops $port]]
+  set chain_count [llength $bits]
+  set total [llength $members]
+  set index 0
+  foreach bit $bits {
+    set first [expr {$total * $index / $chain_count}]
+    set last [expr {$total * [incr index] / $chain_count - 1}]
+    set rows [dict create]
+    foreach member [lrange $members $first $last] {
+      dict lappend rows [expr {-[lindex $member 2] / $row_pitch}] $member
+    }
+    set order {}
+    set forward 1
+    foreach row [lsort -integer [dict keys $rows]] {
+      set sorted [lsort -integer -index 1 [dict get $rows $row]]
+      if {!$forward} {
+        set sorted [lreverse $sorted]
+      }
+      lappend order {*}[lmap member $sorted {lindex $member 0}]
+      set forward [expr {!$forward}]
+    }
+
+    # A chain must not end on the first stage of a synchronizer
+    if {[string match {*.stage1*} [[lindex $order end] getName]]} {
+      set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    }
+
+    set previous [[$block findBTerm "scan_in\[$bit\]"] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set scan_out [$block findBTerm "scan_out\[$bit\]"]
+    set old_net [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    remove_dead_driver $old_net
+    lappend summary "scan_in\[$bit\] $port [llength $order]"
+  }
+}
+
+foreach line $summary {
+  utl::info FLW 722 "Chain $line flops"
+}

@@ -1,0 +1,29 @@
+# Slice power grid: rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps
+
+# global_connect skips dont_touch instances, which would leave the clock gates unpowered
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+unset_dont_touch $clock_gates
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_dont_touch $clock_gates
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cells
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.5 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Macros: their supply pins are M4 bars, reached by M5 straps across each macro
+define_pdn_grid -name banks -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeram_256x64} -halo {1.8 1.08 1.8 1.08}
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}

@@ -1,0 +1,90 @@
+# Top floorplan: slices, east column macros, then the ports beside what they feed
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set centre_y [expr {$die_height / 2.0}]
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc instances_of {master_name} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend pairs [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $pairs] {lindex $pair 1}]
+}
+
+# Slices: 0 to 3 west to east along the north edge, 4 to 7 east to west along the
+# south edge turned R180, so the ring runs round the die and every intake faces its edge
+set slices [instances_of eqm_slice]
+if {[llength $slices] != 8} {
+  utl::error FLW 730 "Expected 8 slices, found [llength $slices]"
+}
+set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+set slice_height [microns [[[lindex $slices 0] getMaster] getHeight]]
+set strip $::env(EQM_PORT_STRIP)
+set gap $::env(EQM_SLICE_GAP)
+set north_y [expr {$core_top - $strip - $slice_height}]
+set south_y [expr {$core_bottom + $strip}]
+if {$north_y - ($south_y + $slice_height) < $::env(EQM_MIDDLE_CHANNEL) - 0.01} {
+  utl::error FLW 731 "The die is too low for two slice rows and the middle channel"
+}
+foreach inst $slices {
+  regexp {u_slice(\d+)} [$inst getName] -> index
+  set column [expr {$index < 4 ? $index : 7 - $index}]
+  set x [expr {$core_left + $::env(EQM_WEST_END) + $column * ($slice_width + $gap)}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation R180
+  }
+}
+set slices_right [expr {$core_left + $::env(EQM_WEST_END) + 4 * $slice_width + 3 * $gap}]
+
+# East column: EQ context above the EQE FIFO, which straddles the middle channel,
+# and the MSI-X table below it, all flush with the east edge and pins facing west
+set eq_context [instances_of fakeram7_128x64]
+set fifo [instances_of fakeregfile_64x64]
+set msix [instances_of fakeram_256x64]
+set macro_gap $::env(EQM_MACRO_GAP)
+set fifo_height [expr {[llength $fifo] * [microns [[[lindex $fifo 0] getMaster] getHeight]] \
+  + ([llength $fifo] - 1) * $macro_gap}]
+set y [expr {$centre_y - $fifo_height / 2.0}]
+foreach inst $fifo {
+  lappend column_plan $inst $y
+  set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_gap}]
+}
+foreach inst [lreverse $eq_context] {
+  lappend column_plan $inst $y
+  set y [expr {$y + [microns [[$inst getMaster] getHeight]] + $macro_gap}]
+}
+set y [expr {$centre_y - $fifo_height / 2.0 - $macro_gap}]
+foreach inst $msix {
+  set y [expr {$y - [microns [[$inst getMaster] getHeight]]}]
+  lappend column_plan $inst $y
+}
+foreach {inst y} $column_plan {
+  set x [expr {$core_right - [microns [[$inst getMaster] getWidth]]}]
+  if {$x < $slices_right + $gap || $y < $core_bottom || $y + [microns [[$inst getMaster] getHeight]] > $core_top} {
+    utl::error FLW 732 "[$inst getName] does not fit in the east column"
+  }
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+}
+
+foreach inst [concat $slices $eq_context $fifo $msix] {
+  $inst setPlacementStatus FIRM
+}
+
+# Ports
+source [file join [file dirname [info script]] top_pins.tcl]

@@ -1,0 +1,75 @@
+# Utilization of the slice and of the whole die, at the start of placement and placed
+#
+# usage: openroad -no_init -exit scripts/utilization.tcl
+# EQM_SLICE_RESULTS and EQM_TOP_RESULTS override the results folders of the two flows.
+
+proc results_folder {level} {
+  set variable "EQM_[string toupper $level]_RESULTS"
+  if {[info exists ::env($variable)]} {
+    return $::env($variable)
+  }
+  return [file normalize [file join [file dirname [info script]] .. \
+    build flow eqm_$level results asap7 eqm_$level base]]
+}
+
+# Core, standard-cell (taps included) and macro areas of one database in um2, with
+# the macro area kept apart for the slices at the top
+proc block_areas {odb_file} {
+  if {![file readable $odb_file]} {
+    error "cannot read $odb_file"
+  }
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb_file
+  set block [[$db getChip] getBlock]
+  set to_um2 [expr {1.0 / double([$block getDbUnitsPerMicron]) ** 2}]
+  set areas [dict create core [expr {[[$block getCoreArea] area] * $to_um2}] \
+    cells 0.0 macros 0.0 slices 0 slice_outline 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] * $to_um2}]
+    if {[$master getName] eq "eqm_slice"} {
+      dict incr areas slices
+      dict set areas slice_outline $area
+    } elseif {[$master isBlock]} {
+      dict set areas macros [expr {[dict get $areas macros] + $area}]
+    } else {
+      dict set areas cells [expr {[dict get $areas cells] + $area}]
+    }
+  }
+  if {[dict get $areas core] <= 0 || [dict get $areas cells] <= 0} {
+    error "$odb_file has no core area or no standard cells"
+  }
+  return $areas
+}
+
+# The slice over its own core, and the die over the top's core with each slice
+# counted as its cells and macros
+proc utilization {stage} {
+  set slice [block_areas [file join [results_folder slice] $stage.odb]]
+  set top [block_areas [file join [results_folder top] $stage.odb]]
+  if {[dict get $top slices] != 8} {
+    error "the top at $stage holds [dict get $top slices] slices, not 8"
+  }
+  set slice_content [expr {[dict get $slice cells] + [dict get $slice macros]}]
+  set die_content [expr {[dict get $top cells] + [dict get $top macros] + 8 * $slice_content}]
+  return [dict create \
+    slice_pct [expr {100.0 * $slice_content / [dict get $slice core]}] \
+    die_pct [expr {100.0 * $die_content / [dict get $top core]}] \
+    slice $slice top $top]
+}
+
+if {[info exists ::env(EQM_UTILIZATION_LIBRARY)]} {
+  return
+}
+
+puts [format "%-12s %-6s %10s %10s %10s %8s" stage level core_um2 cells_um2 macros_um2 util_pct]
+foreach stage {2_floorplan 3_place} {
+  set figures [utilization $stage]
+  set slice [dict get $figures slice]
+  set top [dict get $figures top]
+  puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f" $stage slice [dict get $slice core] \
+    [dict get $slice cells] [dict get $slice macros] [dict get $figures slice_pct]]
+  puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f" $stage die [dict get $top core] \
+    [expr {[dict get $top cells] + 8 * [dict get $slice cells]}] \
+    [expr {[dict get $top macros] + 8 * [dict get $slice macros]}] [dict get $figures die_pct]]
+}
