@@ -74,9 +74,10 @@ module eqm_top (
   logic       core_rst_in_ring;
   logic [7:0] slice_rst_n;
 
-  // Observation outputs, and port resets that no clk_dma or clk_ring unit needs
+  logic       dma_port_rst;
+
+  // Observation outputs, and the clk_ring port reset that no unit needs
   /* verilator lint_off UNUSEDSIGNAL */
-  logic         dma_port_rst;
   logic         ring_port_rst;
   logic [6:0]   credit_count;
   logic         msix_swept;
@@ -249,6 +250,7 @@ module eqm_top (
   eqm_eqe_out u_eqe_out (
     .clk_dma(clk_dma),
     .dma_rst(dma_rst),
+    .dma_port_rst(dma_port_rst),
     .rd_available(rd_available),
     .rd_row_select(rd_row_select),
     .rd_request(rd_request),
@@ -278,6 +280,7 @@ module eqm_top (
     .mgmt_rdata_msix(mgmt_rdata_msix),
     .clk_dma(clk_dma),
     .dma_rst(dma_rst),
+    .dma_port_rst(dma_port_rst),
     .core_rst_in_dma(core_rst_in_dma),
     .eqe_sent(eqe_sent),
     .eqe_vector(eqe_vector),
