@@ -61,7 +61,7 @@ run_bench() {
   rm -rf "$work/obj"
   mkdir -p "$work"
   if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
-      --top-module "$bench" -Mdir "$work/obj" -o sim \
+      -I"$here" --top-module "$bench" -Mdir "$work/obj" -o sim \
       "${sources[@]}" "$here/$bench.sv" > "$work.build.log" 2>&1; then
     echo "$1: build failed, see $work.build.log"
     return 1

@@ -29,15 +29,11 @@ module tb_arm;
     .slice_arm_ready(slice_arm_ready)
   );
 
-  int errors = 0;
   int cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  task automatic fail(input string text);
-    errors++;
-    $display("ERROR at cycle %0d: %s", cycle, text);
-  endtask
+  `include "bench.svh"
 
   // Doorbells to send, and what each slice should see
   logic [31:0]                  doorbells [$];
@@ -169,11 +165,7 @@ module tb_arm;
     wait_delivered(400);
 
     $display("%0d arms accepted, %0d delivered in %0d cycles", accepted, delivered, cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    finish_bench();
   end
 
   initial begin

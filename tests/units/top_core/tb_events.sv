@@ -85,15 +85,11 @@ module tb_events;
     .swept(swept)
   );
 
-  int errors = 0;
   int cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  task automatic fail(input string text);
-    errors++;
-    $display("ERROR at cycle %0d: %s", cycle, text);
-  endtask
+  `include "bench.svh"
 
   // Events waiting in each slice, and every event sent by its number
   event_t  outbox [8][$];
@@ -437,11 +433,7 @@ module tb_events;
     end
 
     $display("%0d events sent, %0d EQEs written in %0d cycles", next_number, eqes, cycle);
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    finish_bench();
   end
 
   initial begin

@@ -122,12 +122,8 @@ module tb_reset;
     .slice_arm_ready(8'h00)
   );
 
-  int errors = 0;
 
-  task automatic fail(input string text);
-    errors++;
-    $display("ERROR at %0t: %s", $time, text);
-  endtask
+  `include "bench.svh"
 
   task automatic expect_bit(input string what, input logic seen, input logic expected);
     if (seen !== expected)
@@ -326,11 +322,7 @@ module tb_reset;
     if (word != 64'd999)
       fail($sformatf("register 0 reads %0d after a core reset", word));
 
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL (%0d errors)", errors);
-    $finish;
+    finish_bench();
   end
 
   initial begin
