@@ -1,0 +1,350 @@
+Top core-side units
+===================
+
+Six units of the top run on ``clk_core`` between the slices and the EQE FIFO.
+The reset unit synchronizes the three reset pins and drives each slice's
+``rst_n``. The tick unit counts out the microsecond tick. Arm doorbells enter at
+the west end and travel east on one arm bus to a four-entry queue per slice.
+Events leave each slice into a two-entry buffer at its tap, one round-robin
+arbiter grants them onto a single event bus, and the EQ producer turns each
+event into an EQE of two FIFO rows. All of them sit in the middle channel,
+except the producer and its two context RAMs, which sit in the east column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instance
+     - Contents
+   * - ``eqm_reset``
+     - ``u_reset``
+     - Seven ``eqm_sync``, three logic reset registers, the slices' reset stage
+   * - ``eqm_tick``
+     - ``u_tick``
+     - Period register (top register 0), counter, one tick register per tap
+   * - ``eqm_arm_dist``
+     - ``u_arm_dist``
+     - Port register, arm bus (one stage per tap), eight ``eqm_queue`` of four arms, free counts per slice
+   * - ``eqm_collect``
+     - ``u_collect``
+     - Eight two-entry event buffers, event bus (one stage per tap)
+   * - ``eqm_arb``
+     - ``u_arb``
+     - Word counts per slice, producer credits, bus shadow, round-robin pointer
+   * - ``eqm_eq_producer``
+     - ``u_eq_producer``
+     - Input queue of four events, ``u_eq_base_ram`` and ``u_eq_control_ram`` (``eqm_sp128x64_ram``), update and row registers, drop counter (top register 1)
+
+``eqm_queue`` is the small circular queue used by the arm distribution and the
+producer. Taps are numbered 0 to 3 from west to east, and tap p serves slices p
+and 7 - p.
+
+Resets
+------
+
+Each pin goes through a two-stage ``eqm_sync`` in its own domain, which gives
+the port reset, and one more register, which gives the logic reset. It is also
+synchronized into each domain that shares a crossing with it. Edge 1 is the
+first rising edge of the named clock that samples the pin at its new level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Clock
+     - Follows the pin after edge
+   * - ``core_port_rst``, ``dma_port_rst``, ``ring_port_rst``
+     - own
+     - 2
+   * - ``core_rst``, ``dma_rst``, ``ring_rst``
+     - own
+     - 3
+   * - ``dma_rst_in_core``, ``ring_rst_in_core``
+     - ``clk_core``
+     - 2
+   * - ``core_rst_in_dma``
+     - ``clk_dma``
+     - 2
+   * - ``core_rst_in_ring``
+     - ``clk_ring``
+     - 2
+   * - slice ``rst_n`` (low while in reset)
+     - ``clk_core``
+     - 3
+
+So the logic registers reset at edge 4 after the pin falls and run again from
+edge 4 after it rises. ``arm_ready`` is cleared by ``core_port_rst`` at edge 3,
+so no arm is taken from edge 4 on. The slice samples ``rst_n`` at edge 4 and
+clears its ready register at edge 5, so no completion is taken from edge 6 on.
+
+The slices' reset stage is written as one register per slice. The eight have
+the same input, so synthesis merges them into one flop, and the flow buffers
+its net out to the taps. The edge numbers stay the same.
+
+Tick
+----
+
+The counter runs from 0 to the period register's value and then restarts, and
+a register marks the tick, so a tick comes every period + 1 cycles (1,000 after
+a core reset). The tick then passes one register per tap from west to east, so
+slices 0 and 7 see it one cycle after the mark and slices 3 and 4 four cycles
+after it. A period written below the running count ends the current interval
+in the next cycle. Register 0 is read and written over the management bus and
+answered in the cycle after the request.
+
+Arm distribution
+----------------
+
+An arm accepted at edge E is held in the port register at the west end, which
+is also the arm bus stage of tap 0. The bus moves one tap east per cycle, so
+the queue of a slice at tap p takes the arm at edge E + 1 + p. The queue drives
+the slice's ``arm_valid`` and ``arm_data`` (CQ bits 8:0, solicited-only bit,
+consumer index), and pops when the slice's ``arm_ready`` is high.
+
+``arm_ready`` has to come from a register and cannot wait for the taps, so the
+west end keeps a count of free entries for each slice. The count drops when an
+arm for that slice leaves the port register and rises when the slice pops one,
+which the tap reports back west through one register per tap (p + 1 cycles for
+tap p). The arm in the port register is not yet counted, and the arm taken at
+the current edge is not known at all, so the rule is:
+
+``arm_ready`` is high in the next cycle only if, for every slice, its free count
+less any arm for it in the port register is at least 2, and the EQ context
+sweep has finished since the last core reset.
+
+A later sweep after a ``clk_dma`` reset does not close the port. With the rule,
+a slice that stops taking arms holds four of them in its queue, after which
+``arm_ready`` stays low for every slice until that slice takes one. For
+example, after four arms to slice 3 with slice 3 stalled, an arm waiting for
+slice 0 is not taken either.
+
+Event collection and arbitration
+--------------------------------
+
+Each slice's event port ends in a two-entry buffer at its tap. The port uses
+the registered-ready rule, so a word can arrive in the cycle after
+``evq_ready`` falls. The buffer therefore sets ``evq_ready`` for the next cycle
+only when the words it holds after this edge plus the current ``evq_ready`` are
+at most 1. Every word that arrives is reported to the arbiter by a one-cycle
+pulse (``arrived``).
+
+The arbiter counts the reported words of each slice and grants one slice per
+cycle, the lowest eligible slice above the last grant, or else the lowest
+eligible slice. A slice is eligible when it has a reported word, the producer's
+input queue has a credit, and its tap can use the bus in the next cycle. The
+grant is a register that goes straight to the taps. The granted buffer puts its
+oldest word, with the 3-bit slice number, on the event bus at the next edge.
+
+The event bus has one register per tap. A stage takes the OR of the stage west
+of it and the words of its own two slices, which are zero unless granted. This
+works because the arbiter keeps a shadow of the bus one cycle ahead and never
+grants a tap whose incoming stage will hold a word. The bus is zero when idle,
+and it is flushed by the grants being low during reset, so its data registers
+have no reset.
+
+A word taken from a slice at edge E reaches the producer's input queue at edge
+E + 7 - p at the earliest (arrival pulse, count, grant, bus stage p, the stages
+east of p, queue). The producer returns a credit when it takes an event from
+its queue. The loop from a grant to its returned credit is up to nine cycles
+for tap 0, so four credits allow about 0.44 events per cycle. The bench
+measured 0.438 with all eight slices busy, which is above the 0.4 per
+``clk_core`` cycle that the EQE output can take.
+
+EQ producer
+-----------
+
+The producer alternates two kinds of edges, A and B. An event takes one of
+each to be read and captured, and one of each to be written out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Work
+   * - A
+     - Read both context RAMs at the head event's EQ (or start a management access). Update the control word of the captured event, and register row 1's index, vector, owner, the low 16 bits of the address and their carry. Write row 1 of the previous EQE to the FIFO.
+   * - B
+     - Capture both RAM read words, pop the head event and register its row 0. Write row 0 of the updated event to the FIFO, write its control word back, and register the upper 42 address bits.
+
+The address is ``base + 64 * index`` with the base's bits 5:0 ignored. Its add
+is split so that the carry from the low 16 bits reaches the upper 42 bits only
+in the next cycle, through flags that mark groups of seven upper base bits as
+all ones. Row 0 carries the completion record only for count, solicited and
+error events, and zero for timer and arm events. The rows follow the EQE layout
+of the interface, with the host address in bits 191:128 and the vector in bits
+199:192 of row 1.
+
+When the producer index wraps from ``2^log_size - 1``, it returns to 0 and the
+phase flips. An event for a disabled EQ writes nothing and increments top
+register 1, which saturates at 65,535 and is cleared by a write.
+
+The read of the next event happens at the same A edge as the update of the
+one before, so it misses that event's control write at the following B edge.
+When both are on the same EQ, a flag set at the capture selects the updated
+word instead of the RAM word. For example, with two events on EQ 5 back to
+back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - First event
+     - Second event
+   * - A1
+     - Read EQ 5
+     -
+   * - B2
+     - Capture, pop
+     -
+   * - A3
+     - Update (producer 7 to 8)
+     - Read EQ 5, still producer 7
+   * - B4
+     - Row 0, control write
+     - Capture, forward flag set
+   * - A5
+     - Row 1
+     - Update from the forwarded word (8 to 9)
+   * - B6
+     -
+     - Row 0, control write
+   * - A7
+     -
+     - Row 1
+
+Row 0 is written only when ``fifo_space`` is high. If it is low, the B edge
+waits and nothing in the producer moves until it rises. Row 1 always follows in
+the next cycle, because ``fifo_space`` counts an EQE from its row 0. The RAMs
+are not enabled while the producer waits, so their read data stays valid.
+
+A table access from the management bus (target 8, table 0 for the base, table
+1 for the control word, address bits 6:0) stops new event reads and starts at
+an A edge once no event is being read, captured, updated or written out. A
+write is done at that edge. A read captures both words at the next B edge. The
+access therefore never meets an event on its EQ, and it sees the table after
+every earlier event. Each request is answered once, with a one-cycle
+``mgmt_done_eq``, and the producer answers again only after ``mgmt_valid`` has
+been low. Register 1 (target 10, table 0, address 1) is answered in the cycle
+after the request.
+
+Sweep
+-----
+
+Both context RAMs are written with zeros, one row per cycle and both RAMs in
+parallel, after ``core_rst`` and after ``dma_rst_in_core``. After a core reset
+the rows are written at edges 4 to 131 after the pin rises. ``arm_ready`` rises
+after edge 132, so the first arm can be taken at edge 133. Management accesses
+and events wait during a sweep.
+
+A ``clk_dma`` reset alone also clears the producer's pipeline. An event that
+has been captured, updated or partly written to the FIFO at that moment is lost
+and not counted (two events at most), like the EQEs lost in the FIFO. Events in
+the input queue and further upstream are kept, and after the sweep they are
+dropped and counted because every EQ is now disabled.
+
+Clock gates
+-----------
+
+The wide registers that hold a value for many cycles sit behind their own
+``eqm_clock_gate``, with ``scan_en`` on the test enable, instead of a hold mux
+on every flop. A hold mux costs three cells per bit with the flow's cell set,
+so the gates save about 11,000 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Gates
+     - Enable
+   * - Event buffer entries (163 bits)
+     - 16
+     - ``evq_valid`` and the write index
+   * - Arm queue entries (26 bits)
+     - 32
+     - push and the write index
+   * - Producer input queue entries (166 bits)
+     - 4
+     - push and the write index
+   * - Producer capture registers (128 bits)
+     - 1
+     - B edge with a read in flight
+   * - Row 0 registers (166 bits)
+     - 1
+     - pop
+   * - Update and row 1 registers (111 bits)
+     - 1
+     - an event on an enabled EQ at an A edge
+   * - Upper address bits (42 bits)
+     - 1
+     - row 0 written
+
+Verification
+------------
+
+``tests/units/top_core/run.sh`` builds and runs the unit benches with Verilator
+(``--binary --timing``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Checks
+     - Result
+   * - ``tb_reset``
+     - Edge by edge: the core reset falling and rising, the ``clk_dma`` and ``clk_ring`` resets falling, and the other domains' copies. ``arm_ready`` low at edge 4, an arm taken at the first ready edge, tick spacing at each tap for the reset period and a written one, the period restored by a core reset
+     - pass, first arm at edge 133
+   * - ``tb_arm``
+     - 412 arms to random slices with free and randomly stalling slices, each delivered once and in order, no queue overflow, ``arm_ready`` never high with a queue at three entries, slice 3 stalled stopping arms to slice 0
+     - pass
+   * - ``tb_events``
+     - Slices that obey the registered-ready rule, a FIFO model with its registered space flag, every EQE checked against a model of the EQ contexts: 13 events back to back on one EQ through three wraps, eight slices on one EQ, 300 mixed events with a disabled EQ and a slow FIFO, a management read in mid traffic, drop counter read and clear, a ``clk_dma`` reset sweep with 16 later events counted
+     - pass, 0.438 events per cycle
+   * - ``mutant_no_forward``
+     - ``tb_events`` against a copy of the producer whose forward flag is never set
+     - caught: 523 errors, the first on the second event on EQ 5 (index 0, expected 1)
+
+The benches also check that no event buffer, bus stage or producer queue
+overflows and that no grant reaches an empty buffer. They do not cover scan
+shift, gate-level simulation or the real ring node, which the top-level
+testbench drives.
+
+``tests/units/top_core/cells.sh`` synthesizes each unit and ``eqm_top`` with the
+slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
+(Kogge-Stone carries, the speed script, the flow's excluded cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - ``eqm_reset``
+     - 40
+     - 18
+   * - ``eqm_tick``
+     - 209
+     - 39
+   * - ``eqm_arm_dist``
+     - 3,234
+     - 1,054
+   * - ``eqm_collect``
+     - 8,800
+     - 3,321
+   * - ``eqm_arb``
+     - 250
+     - 37
+   * - ``eqm_eq_producer``
+     - 3,786
+     - 1,144
+   * - ``eqm_top`` (all top units, without the slices)
+     - 31,777
+     - 8,746
+
+The requirements estimate 12,000 cells for the top's own logic. The event
+buffers alone hold 2,608 flops, so that figure cannot be reached with two
+entries per slice.
+
+``tests/units/top_core/timing.sh`` times that netlist before placement at SS
+with ideal clocks, no wires and fanout repaired. The worst ``clk_core`` path is
+804 ps (136 ps of slack), from the forward flag through the low address add.
+Wire delay along the middle channel is not in this figure.
