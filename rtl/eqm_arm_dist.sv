@@ -23,47 +23,40 @@ module eqm_arm_dist (
   localparam int DEPTH = 4;
   localparam int TAPS = 4;
 
-  typedef struct packed {
-    logic                valid;
-    logic [2:0]          slice;
-    eqm_pkg::arm_entry_t entry;
-  } bus_word_t;
-
-  bus_word_t                      bus [TAPS];
-  logic [7:0][2:0]                free;
-  logic [7:0]                     taken;
-  logic [7:0]                     room;
-  logic [7:0]                     popped;
-  logic [TAPS-1:0][7:0]           returned;
+  logic [TAPS-1:0]                       bus_valid;
+  logic [TAPS-1:0][2:0]                  bus_slice;
+  eqm_pkg::arm_entry_t [TAPS-1:0]        bus_entry;
+  logic [7:0][2:0]                       free;
+  logic [7:0]                            taken;
+  logic [7:0]                            room;
+  logic [7:0]                            popped;
+  logic [TAPS-1:0][7:0]                  returned;
 
   function automatic int tap_of(input int slice);
     return slice < 4 ? slice : 7 - slice;
   endfunction
 
-  // Port register
+  // Port register, which is also the bus stage of tap 0
   always_ff @(posedge clk) begin
-    if (rst) begin
-      bus[0].valid <= 1'b0;
-    end else begin
-      bus[0].valid <= arm_valid && arm_ready;
-    end
-    if (arm_valid && arm_ready) begin
-      bus[0].slice <= arm_data[11:9];
-      bus[0].entry.consumer <= arm_data[31:16];
-      bus[0].entry.solicited <= arm_data[12];
-      bus[0].entry.cq <= arm_data[8:0];
-    end
+    if (rst)
+      bus_valid[0] <= 1'b0;
+    else
+      bus_valid[0] <= arm_valid && arm_ready;
+    bus_slice[0] <= arm_data[11:9];
+    bus_entry[0].consumer <= arm_data[31:16];
+    bus_entry[0].solicited <= arm_data[12];
+    bus_entry[0].cq <= arm_data[8:0];
   end
 
   // Arm bus, one stage per tap
   for (genvar tap = 1; tap < TAPS; tap++) begin : g_bus
     always_ff @(posedge clk) begin
       if (rst)
-        bus[tap].valid <= 1'b0;
+        bus_valid[tap] <= 1'b0;
       else
-        bus[tap].valid <= bus[tap-1].valid;
-      bus[tap].slice <= bus[tap-1].slice;
-      bus[tap].entry <= bus[tap-1].entry;
+        bus_valid[tap] <= bus_valid[tap-1];
+      bus_slice[tap] <= bus_slice[tap-1];
+      bus_entry[tap] <= bus_entry[tap-1];
     end
   end
 
@@ -72,7 +65,7 @@ module eqm_arm_dist (
   // accepted at this edge is not known at all, so ready needs two free entries
   // beyond the port register's arm.
   for (genvar slice = 0; slice < 8; slice++) begin : g_free
-    assign taken[slice] = bus[0].valid && bus[0].slice == 3'(slice);
+    assign taken[slice] = bus_valid[0] && bus_slice[0] == 3'(slice);
     assign room[slice] = taken[slice] ? free[slice] >= 3'd3 : free[slice] >= 3'd2;
 
     always_ff @(posedge clk) begin
@@ -108,8 +101,8 @@ module eqm_arm_dist (
       .clk(clk),
       .rst(rst),
       .scan_en(scan_en),
-      .push(bus[TAP].valid && bus[TAP].slice == 3'(slice)),
-      .push_data(bus[TAP].entry),
+      .push(bus_valid[TAP] && bus_slice[TAP] == 3'(slice)),
+      .push_data(bus_entry[TAP]),
       .pop(popped[slice]),
       .head_valid(slice_arm_valid[slice]),
       .head_data(slice_arm_data[slice])
