@@ -38,10 +38,17 @@ package eqm_model_pkg;
   } cq_state_t;
 
   // An arm or a timer fire whose place among the CQ's completions is not yet known
+  typedef enum bit [1:0] {
+    OP_ARM,
+    OP_FIRE,
+    OP_WRITE
+  } op_kind_t;
+
   typedef struct {
-    bit        is_fire;
+    op_kind_t  kind;
     bit        solicited;
     bit [15:0] consumer;
+    bit [63:0] word;
     longint    start;
     longint    close;
   } control_op_t;
@@ -152,6 +159,7 @@ package eqm_model_pkg;
     int tick_cycles = 1000;
     int fire_latency = 200;
     int event_latency = 4000;
+    int min_event_latency = 0;
     int arm_settle = 64;
     bit all_optional;
     longint optional_stale = NEVER;
@@ -233,7 +241,7 @@ package eqm_model_pkg;
           return;
       w.cq = cq;
       w.start = now;
-      w.open = now + longint'(h.state.period - 1) * tick_cycles - 8;
+      w.open = now + longint'(h.state.period - 1) * tick_cycles - 8 + min_event_latency;
       w.close = now + longint'(h.state.period) * tick_cycles + fire_latency;
       w.opened = 1'b0;
       windows.push_back(w);
@@ -260,7 +268,11 @@ package eqm_model_pkg;
     endfunction
 
     function void apply_control(cq_hypothesis h, int cq, control_op_t op);
-      if (op.is_fire) begin
+      if (op.kind == OP_WRITE) begin
+        h.state = unpack_context(op.word);
+        return;
+      end
+      if (op.kind == OP_FIRE) begin
         if (!h.state.timer_set || h.state.deadline_start != op.start)
           return;
         h.state.timer_set = 1'b0;
@@ -348,9 +360,10 @@ package eqm_model_pkg;
     function void arm(int cq, bit solicited, bit [15:0] consumer);
       control_op_t op;
       settle_t s;
-      op.is_fire = 1'b0;
+      op.kind = OP_ARM;
       op.solicited = solicited;
       op.consumer = consumer;
+      op.word = 64'd0;
       op.start = -1;
       op.close = now + arm_settle;
       defer(cq, op);
@@ -368,9 +381,10 @@ package eqm_model_pkg;
       foreach (windows[i])
         if (!windows[i].opened && windows[i].open <= now) begin
           windows[i].opened = 1'b1;
-          op.is_fire = 1'b1;
+          op.kind = OP_FIRE;
           op.solicited = 1'b0;
           op.consumer = 16'd0;
+          op.word = 64'd0;
           op.start = windows[i].start;
           op.close = windows[i].close;
           defer(windows[i].cq, op);
@@ -477,7 +491,7 @@ package eqm_model_pkg;
                   $sformatf("@%0d", cq_list[cq][i].expected[j].producer),
                   cq_list[cq][i].expected[j].optional ? ")" : ""};
         foreach (cq_list[cq][i].deferred[j])
-          text = {text, cq_list[cq][i].deferred[j].is_fire ? " +fire" : " +arm",
+          text = {text, " +", cq_list[cq][i].deferred[j].kind.name(),
                   $sformatf("<%0d", cq_list[cq][i].deferred[j].close)};
         text = {text, $sformatf(" state %h]", pack_context(cq_list[cq][i].state))};
         if (i >= 3) begin
@@ -497,6 +511,27 @@ package eqm_model_pkg;
         cq_list[cq][i].deferred.delete();
       end
       dedup(cq);
+    endfunction
+
+    // A ring write to a CQ that may have completions in flight lands somewhere
+    // between the frame's start and its return.
+    function void start_write(int cq, bit [63:0] word);
+      control_op_t op;
+      op.kind = OP_WRITE;
+      op.solicited = 1'b0;
+      op.consumer = 16'd0;
+      op.word = word;
+      op.start = -1;
+      op.close = NEVER;
+      defer(cq, op);
+    endfunction
+
+    function void finish_write(int cq);
+      foreach (cq_list[cq][i])
+        foreach (cq_list[cq][i].deferred[j])
+          if (cq_list[cq][i].deferred[j].kind == OP_WRITE)
+            cq_list[cq][i].deferred[j].close = now;
+      settle(cq);
     endfunction
 
     function bit read_context(int cq, bit [63:0] word);

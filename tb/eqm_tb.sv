@@ -157,8 +157,21 @@ module eqm_tb;
   bit  dma_honoured = 1'b0;
   bit  ring_honoured = 1'b0;
   bit  reset_checks = 1'b0;
-  int  min_sweep_edges = 200;
-  int  first_ready_edge = 0;
+  // A sweep clears one row per cycle: 128 rows of EQ context, 256 of each timer bank
+  int  min_eq_sweep = 128;
+  int  min_slice_sweep = 256;
+
+  function automatic void count_edges(logic level, inout int low_edges, inout int high_edges);
+    if (level) begin
+      high_edges++;
+      low_edges = 0;
+    end else begin
+      low_edges++;
+      high_edges = 0;
+    end
+  endfunction
+  int  first_cpl_edge = 0;
+  int  first_arm_edge = 0;
   bit [8:0] early_ready = '0;
 
   // Completion drivers
@@ -175,11 +188,9 @@ module eqm_tb;
   bit [7:0]   cpl_taken = '0;
   bit [7:0]   wake_sampled = '0;
   longint     accepted[8] = '{default: 0};
-  bit [15:0]  cpl_count[4096];
   bit [31:0]  record_sequence = 0;
   bit         model_takes_input = 1'b1;
 
-  initial foreach (cpl_count[i]) cpl_count[i] = 16'd0;
 
   function automatic bit [127:0] make_record(int slice, int local_cq, bit solicited, bit failed);
     bit [127:0] record;
@@ -229,8 +240,9 @@ module eqm_tb;
   // Arm driver and host arms
 
   typedef struct {
-    longint    at;
-    bit [31:0] data;
+    longint at;
+    int     cq;
+    bit     solicited;
   } arm_request_t;
 
   bit [31:0]    arm_queue[$];
@@ -242,13 +254,27 @@ module eqm_tb;
   longint       arms_accepted = 0;
   longint       arm_stall_cycles = 0;
 
+  function automatic bit host_arm_pending(int cq);
+    foreach (host_arms[i])
+      if (host_arms[i].cq == cq)
+        return 1'b1;
+    foreach (arm_queue[i])
+      if (arm_queue[i][11:0] == 12'(cq))
+        return 1'b1;
+    return arm_valid && arm_data[11:0] == 12'(cq);
+  endfunction
+
   function automatic bit [31:0] arm_word(int cq, bit solicited, bit [15:0] consumer);
     return {consumer, 3'd0, solicited, 12'(cq)};
   endfunction
 
   always @(negedge clk_core) begin
-    while (host_arms.size() > 0 && host_arms[0].at <= core_cycle)
-      arm_queue.push_back(host_arms.pop_front().data);
+    arm_request_t request;
+    // The host arms at the producer index that it knows from the model
+    while (host_arms.size() > 0 && host_arms[0].at <= core_cycle) begin
+      request = host_arms.pop_front();
+      arm_queue.push_back(arm_word(request.cq, request.solicited, model.producer_of(request.cq)));
+    end
     if (arm_taken) begin
       arm_valid = 1'b0;
       arm_taken = 1'b0;
@@ -263,13 +289,7 @@ module eqm_tb;
   always @(posedge clk_core) begin
     core_cycle++;
     model.now = core_cycle;
-    if (!rst_core_n) begin
-      core_low_edges++;
-      core_high_edges = 0;
-    end else begin
-      core_high_edges++;
-      core_low_edges = 0;
-    end
+    count_edges(rst_core_n, core_low_edges, core_high_edges);
 
     if (reset_checks && !rst_core_n) begin
       if (core_low_edges >= 4 && arm_ready !== 1'b0)
@@ -278,13 +298,13 @@ module eqm_tb;
         if (core_low_edges >= 6 && cpl_ready[s] !== 1'b0)
           fail($sformatf("cpl%0d_ready high at edge %0d after rst_core_n fell", s, core_low_edges));
     end
-    if (reset_checks && rst_core_n && core_high_edges <= min_sweep_edges) begin
-      if (arm_ready === 1'b1 && !early_ready[8])
-        fail($sformatf("arm_ready rose at edge %0d after rst_core_n rose, before the sweeps can be done",
+    if (reset_checks && rst_core_n && core_high_edges <= min_slice_sweep) begin
+      if (arm_ready === 1'b1 && !early_ready[8] && core_high_edges <= min_eq_sweep)
+        fail($sformatf("arm_ready rose at edge %0d after rst_core_n rose, before the EQ context sweep can be done",
                        core_high_edges));
       for (int s = 0; s < 8; s++)
         if (cpl_ready[s] === 1'b1 && !early_ready[s])
-          fail($sformatf("cpl%0d_ready rose at edge %0d after rst_core_n rose, before the sweeps can be done",
+          fail($sformatf("cpl%0d_ready rose at edge %0d after rst_core_n rose, before the timer wheel sweep can be done",
                          s, core_high_edges));
       early_ready = early_ready | {arm_ready === 1'b1, cpl_ready};
     end else
@@ -298,14 +318,14 @@ module eqm_tb;
       if (cpl_valid[s] && cpl_ready[s] === 1'b1) begin
         cpl_taken[s] = 1'b1;
         accepted[s]++;
-        if (model.cq_list[cpl_data[s][11:0]][0].state.enable)
-          cpl_count[cpl_data[s][11:0]]++;
         if (model_takes_input)
           model.completion(cpl_data[s][11:0], cpl_data[s]);
-        if (first_ready_edge == 0 && reset_checks && rst_core_n)
-          first_ready_edge = core_high_edges;
+        if (first_cpl_edge == 0 && reset_checks && rst_core_n)
+          first_cpl_edge = core_high_edges;
       end
     if (arm_valid && arm_ready === 1'b1) begin
+      if (first_arm_edge == 0 && reset_checks && rst_core_n)
+        first_arm_edge = core_high_edges;
       arm_taken = 1'b1;
       arms_accepted++;
       if (model_takes_input)
@@ -375,20 +395,13 @@ module eqm_tb;
       pending_since[vector] = dma_cycle;
     end
     if (model.observe(seen) && auto_arm[seen.cq])
-      host_arms.push_back('{at: core_cycle + host_delay,
-                            data: arm_word(seen.cq, auto_arm_solicited[seen.cq], cpl_count[seen.cq])});
+      host_arms.push_back('{at: core_cycle + host_delay, cq: seen.cq, solicited: auto_arm_solicited[seen.cq]});
   endfunction
 
   always @(posedge clk_dma) begin
     bit [7:0] vector;
     dma_cycle++;
-    if (!rst_dma_n) begin
-      dma_low_edges++;
-      dma_high_edges = 0;
-    end else begin
-      dma_high_edges++;
-      dma_low_edges = 0;
-    end
+    count_edges(rst_dma_n, dma_low_edges, dma_high_edges);
 
     if (reset_checks && !rst_dma_n && dma_low_edges >= 4) begin
       if (eqe_valid !== 1'b0)
@@ -504,13 +517,7 @@ module eqm_tb;
 
   always @(posedge clk_ring) begin
     ring_cycle++;
-    if (!rst_ring_n) begin
-      ring_low_edges++;
-      ring_high_edges = 0;
-    end else begin
-      ring_high_edges++;
-      ring_low_edges = 0;
-    end
+    count_edges(rst_ring_n, ring_low_edges, ring_high_edges);
     if (!rst_ring_n) begin
       out_index = 0;
       if (reset_checks && ring_low_edges >= 5 && (ring_out_frame !== 1'b0 || ring_out_data !== 16'd0))
@@ -612,7 +619,6 @@ module eqm_tb;
   task automatic write_context(int cq, bit [63:0] word);
     ring_write(4'(cq >> 9), 2'd0, 16'(cq % 512), word);
     model.write_context(cq, word);
-    cpl_count[cq] = word[47:32];
   endtask
 
   task automatic read_context(int cq);
@@ -679,7 +685,7 @@ module eqm_tb;
     rst_core_n = 1'b0;
     rst_dma_n = 1'b0;
     rst_ring_n = 1'b0;
-    repeat (4) @(posedge clk_ring);
+    repeat (8) @(posedge clk_ring);
     @(negedge clk_ring);
     rst_ring_n = 1'b1;
     @(negedge clk_dma);
@@ -702,7 +708,9 @@ module eqm_tb;
       waited += 64;
     end
     if (waited >= limit)
-      fail($sformatf("traffic did not drain in %0d cycles", limit));
+      fail($sformatf("traffic did not drain in %0d cycles: valid %b, arms %0d, settles %0d, windows %0d, CQs owed %0d, half EQE %0d, interrupt %0d",
+                     limit, cpl_valid, host_arms.size() + arm_queue.size() + arm_valid, model.settles.size(),
+                     model.windows.size(), model.outstanding(1'b0), have_beat0, raised));
   endtask
 
   function automatic bit any_pending_vector();

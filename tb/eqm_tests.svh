@@ -11,7 +11,7 @@
 
   task automatic arm_again(int cqs[$]);
     foreach (cqs[i])
-      arm(cqs[i], 1'b0, cpl_count[cqs[i]]);
+      arm(cqs[i], 1'b0, model.producer_of(cqs[i]));
   endtask
 
   // Accepted completions per cycle of each slice over a window
@@ -123,16 +123,103 @@
     check(beats == 0 && interrupts == 0 && frames_out == 0, "output seen while idle");
   endtask
 
-  // Bank patterns, one per slice, all at once
-  task automatic test_bank();
-    int one[$];
-    int three_banks[$];
-    int one_bank[$];
-    int five[$];
-    int two_busy[$];
-    int race[$];
+  // Bank patterns. Every slice runs each of the eight patterns once, in turn.
+  localparam int PATTERNS = 8;
+  int controls_running = 0;
+
+  function automatic void pattern_cqs(int pattern, output int cqs[$]);
+    cqs.delete();
+    case (pattern)
+      0: cqs = '{7};
+      1: cqs = '{1, 2, 3};
+      2: cqs = '{33, 37, 41};
+      3: cqs = '{64, 68, 72, 76, 80};
+      4: begin
+        for (int i = 0; i < 48; i++) begin
+          cqs.push_back(98);
+          cqs.push_back(102);
+        end
+        cqs.push_back(106);
+        cqs.push_back(110);
+      end
+      5: cqs = '{140, 141};
+      6: for (int c = 160; c < 172; c++) cqs.push_back(c);
+      default: begin
+        for (int i = 0; i < 20; i++)
+          cqs = {cqs, 192, 196, 200, 204, 208};
+        cqs.push_back(212);
+        cqs.push_back(216);
+      end
+    endcase
+  endfunction
+
+  task automatic pattern_setup(int slice);
+    int eq;
+    int group[$];
+    int thresholds[4];
+    eq = slice;
+    thresholds = '{0, 1, 2, 5};
+    setup_cq(global_cq(slice, 7), 2'd1, 0, 8, eq, 1'b1);
+    group = '{1, 2, 3, 33, 37, 41};
+    foreach (group[i])
+      setup_cq(global_cq(slice, group[i]), 2'd1, 0, 16, eq, 1'b1);
+    group = '{64, 68, 72, 76, 80, 192, 196, 200, 204, 208};
+    foreach (group[i])
+      setup_cq(global_cq(slice, group[i]), 2'd1, 0, 64, eq, 1'b1);
+    for (int c = 84; c <= 92; c += 4) begin
+      setup_cq(global_cq(slice, c), 2'd0, 0, 1, eq, 1'b0);
+      send(global_cq(slice, c), 1'b0, 1'b0);
+    end
+    setup_cq(global_cq(slice, 98), 2'd1, 0, 16, eq, 1'b1);
+    setup_cq(global_cq(slice, 102), 2'd1, 0, 16, eq, 1'b1);
+    setup_cq(global_cq(slice, 106), 2'd1, 1, 255, eq, 1'b1);
+    setup_cq(global_cq(slice, 110), 2'd1, 2, 255, eq, 1'b1);
+    setup_cq(global_cq(slice, 133), 2'd0, 0, 255, eq, 1'b0);
+    setup_cq(global_cq(slice, 140), 2'd1, 0, 16, eq, 1'b1);
+    setup_cq(global_cq(slice, 141), 2'd1, 0, 16, eq, 1'b1);
+    for (int c = 160; c < 172; c++)
+      setup_cq(global_cq(slice, c), (c % 4 == 1) ? 2'd3 : 2'd1, 0, thresholds[c % 4], eq, 1'b1);
+    setup_cq(global_cq(slice, 212), 2'd1, 1, 255, eq, 1'b1);
+    setup_cq(global_cq(slice, 216), 2'd1, 1, 255, eq, 1'b1);
+  endtask
+
+  // Control traffic that goes with a pattern while it runs
+  task automatic pattern_control(int slice, int pattern, int cycles);
     int lone;
+    bit [63:0] word;
+    lone = global_cq(slice, 133);
+    controls_running++;
+    for (int elapsed = 0; elapsed < cycles; elapsed += 140) begin
+      if (pattern == 3)
+        for (int c = 84; c <= 92; c += 4)
+          arm(global_cq(slice, c), 1'b0, 16'd0);
+      if (pattern == 5) begin
+        @(negedge clk_core);
+        arm_queue.push_front(arm_word(lone, 1'b0, model.producer_of(lone)));
+        send(lone, 1'b0, 1'b0);
+      end
+      core_cycles(140);
+    end
+    controls_running--;
+  endtask
+
+  // A ring write that lands among the completions of a busy CQ. Host arms on
+  // that CQ stop first, since the order between ring accesses and arms is free.
+  task automatic write_busy_context(int cq, bit [63:0] word);
+    auto_arm[cq] = 1'b0;
+    while (model.busy(cq) || host_arm_pending(cq))
+      core_cycles(4);
+    model.start_write(cq, word);
+    ring_write(4'(cq >> 9), 2'd0, 16'(cq % 512), word);
+    model.finish_write(cq);
+    auto_arm[cq] = 1'b1;
+  endtask
+
+  task automatic test_bank();
+    int cqs[$];
+    int pattern;
     real rate[8];
+    real lowest[PATTERNS];
     ring_period = 2.0;
     credit_mode = 1;
     host_delay = 40;
@@ -140,80 +227,65 @@
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h10_0000 * (eq + 1), 6, eq);
-
-    // Slice 0: one CQ back to back
-    one = '{7};
-    setup_cq(global_cq(0, 7), 2'd1, 0, 8, 0, 1'b1);
-    // Slice 1: CQs 1, 2, 3 in rotation, one per bank
-    three_banks = '{1, 2, 3};
-    foreach (three_banks[i])
-      setup_cq(global_cq(1, three_banks[i]), 2'd1, 0, 16, 1, 1'b1);
-    // Slice 2: three CQs of bank 1 in rotation
-    one_bank = '{1, 5, 9};
-    foreach (one_bank[i])
-      setup_cq(global_cq(2, one_bank[i]), 2'd1, 0, 16, 2, 1'b1);
-    // Slice 3: five CQs of bank 0, with arms to three more of that bank
-    five = '{0, 4, 8, 12, 16};
-    foreach (five[i])
-      setup_cq(global_cq(3, five[i]), 2'd1, 0, 64, 3, 1'b1);
-    for (int c = 20; c <= 28; c += 4) begin
-      setup_cq(global_cq(3, c), 2'd0, 0, 1, 3, 1'b0);
-      send(global_cq(3, c), 1'b0, 1'b0);
-    end
-    // Slice 4: CQs 2 and 6 busy, with timer fires and arms on 10 and 14 of the same bank
-    for (int i = 0; i < 48; i++) begin
-      two_busy.push_back(2);
-      two_busy.push_back(6);
-    end
-    two_busy.push_back(10);
-    two_busy.push_back(14);
-    setup_cq(global_cq(4, 2), 2'd1, 0, 16, 4, 1'b1);
-    setup_cq(global_cq(4, 6), 2'd1, 0, 16, 4, 1'b1);
-    setup_cq(global_cq(4, 10), 2'd1, 1, 255, 4, 1'b1);
-    setup_cq(global_cq(4, 14), 2'd1, 2, 255, 4, 1'b1);
-    // Slice 5: a completion and an arm on one CQ at the same edge
-    lone = global_cq(5, 33);
-    setup_cq(lone, 2'd0, 0, 255, 5, 1'b0);
+    for (int slice = 0; slice < 8; slice++)
+      pattern_setup(slice);
+    foreach (lowest[p])
+      lowest[p] = 1.0;
     core_cycles(50);
 
-    stream(0, one, 1'b0, 4, 1);
-    stream(1, three_banks, 1'b0, 4, 1);
-    stream(2, one_bank, 1'b0, 4, 1);
-    stream(3, five, 1'b0, 0, 0);
-    stream(4, two_busy, 1'b0, 0, 0);
-    core_cycles(300);
-    fork
-      measure(6000, rate);
-      begin
-        for (int round = 0; round < 40; round++) begin
-          for (int c = 20; c <= 28; c += 4)
-            arm(global_cq(3, c), 1'b0, 16'd0);
-          @(negedge clk_core);
-          arm_queue.push_front(arm_word(lone, 1'b0, cpl_count[lone]));
-          send(lone, 1'b0, 1'b0);
-          core_cycles(140);
-        end
+    for (int turn = 0; turn < PATTERNS; turn++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        pattern = (slice + turn) % PATTERNS;
+        pattern_cqs(pattern, cqs);
+        stream(slice, cqs, pattern == 6, (pattern == 6) ? 20 : 4, (pattern == 6) ? 5 : 1);
       end
-    join
-    figure("bank_one_cq", rate[0]);
-    figure("bank_rotation_three_banks", rate[1]);
-    figure("bank_rotation_one_bank", rate[2]);
-    figure("bank_five_cqs_with_arms", rate[3]);
-    figure("bank_two_busy_with_fires", rate[4]);
-    check(rate[0] == 1.0, $sformatf("one CQ back to back: %0.4f per cycle", rate[0]));
-    check(rate[1] == 1.0, $sformatf("CQs 1, 2, 3 in rotation: %0.4f per cycle", rate[1]));
-    check(rate[2] == 1.0, $sformatf("three CQs of one bank: %0.4f per cycle", rate[2]));
-    check(rate[3] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with arms: %0.4f per cycle", rate[3]));
-    check(rate[4] == 1.0, $sformatf("two busy CQs of one bank with fires: %0.4f per cycle", rate[4]));
-    stream_on = '0;
-    drain(20000);
+      core_cycles(200);
+      for (int slice = 0; slice < 8; slice++)
+        fork
+          automatic int s = slice;
+          pattern_control(s, (s + turn) % PATTERNS, 1400);
+        join_none
+      fork
+        measure(1400, rate);
+        begin
+          core_cycles(300);
+          write_busy_context(global_cq((13 - turn) % 8, 140),
+                             context_word(2'd1, 6'd0, 8'd16, 7'((13 - turn) % 8)) | 64'h0000_4000_0000_0000);
+        end
+      join
+      wait (controls_running == 0);
+      for (int slice = 0; slice < 8; slice++) begin
+        pattern = (slice + turn) % PATTERNS;
+        if (rate[slice] < lowest[pattern])
+          lowest[pattern] = rate[slice];
+      end
+      stream_on = '0;
+      drain(20000);
+    end
+
+    figure("bank_one_cq", lowest[0]);
+    figure("bank_rotation_three_banks", lowest[1]);
+    figure("bank_rotation_one_bank", lowest[2]);
+    figure("bank_five_cqs_with_arms", lowest[3]);
+    figure("bank_two_busy_with_fires", lowest[4]);
+    figure("bank_ring_write_on_busy_cq", lowest[5]);
+    figure("bank_mixed", lowest[6]);
+    figure("bank_five_cqs_with_fires", lowest[7]);
+    check(lowest[0] == 1.0, $sformatf("one CQ back to back: %0.4f per cycle", lowest[0]));
+    check(lowest[1] == 1.0, $sformatf("CQs 1, 2, 3 in rotation: %0.4f per cycle", lowest[1]));
+    check(lowest[2] == 1.0, $sformatf("three CQs of one bank: %0.4f per cycle", lowest[2]));
+    check(lowest[3] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with arms: %0.4f per cycle", lowest[3]));
+    check(lowest[4] == 1.0, $sformatf("two busy CQs of one bank with fires: %0.4f per cycle", lowest[4]));
+    check(lowest[5] == 1.0, $sformatf("two busy CQs with a ring write: %0.4f per cycle", lowest[5]));
+    check(lowest[7] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with fires: %0.4f per cycle", lowest[7]));
     check(events_by_kind[EVENT_TIMER] > 0, "no timer event in the bank run");
     check(events_by_kind[EVENT_ARM] > 0, "no arm event in the bank run");
-    foreach (five[i])
-      read_context(global_cq(3, five[i]));
-    read_context(global_cq(0, 7));
-    read_context(global_cq(2, 5));
-    read_context(lone);
+    for (int slice = 0; slice < 8; slice++) begin
+      read_context(global_cq(slice, 7));
+      read_context(global_cq(slice, 64));
+      read_context(global_cq(slice, 133));
+      read_context(global_cq(slice, 140));
+    end
   endtask
 
   // Deadlines at every phase of a short tick, and the wheel wrapping
@@ -624,12 +696,13 @@
     model.all_optional = 1'b1;
     model.optional_stale = fall_cycle + 24;
     model.clear_eqs(fall_cycle + 24);
-    first_ready_edge = 0;
+    first_cpl_edge = 0;
+    first_arm_edge = 0;
 
     // A ring write that arrives during the reset waits for the sweeps
     fork
       begin
-        core_cycles(30);
+        repeat (6) @(posedge clk_ring);
         @(negedge clk_core);
         rst_core_n = 1'b1;
         model.clear_contexts();
@@ -644,9 +717,11 @@
 
     // Completions and arms waiting at the ports are taken at the first edge with ready high
     wait_core_ready();
-    $display("FIGURE core_ready_edge_after_reset %0d", first_ready_edge);
-    check(first_ready_edge > min_sweep_edges, $sformatf("first completion taken at edge %0d after reset",
-                                                        first_ready_edge));
+    $display("FIGURE first_completion_edge_after_reset %0d", first_cpl_edge);
+    $display("FIGURE first_arm_edge_after_reset %0d", first_arm_edge);
+    check(first_cpl_edge > min_slice_sweep && first_arm_edge > min_eq_sweep,
+          $sformatf("first completion and arm taken at edges %0d and %0d after reset", first_cpl_edge,
+                    first_arm_edge));
     reset_checks = 1'b0;
     stream_on = '0;
     core_cycles(20);
