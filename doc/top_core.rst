@@ -325,7 +325,7 @@ slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
      - 209
      - 39
    * - ``eqm_arm_dist``
-     - 3,234
+     - 3,171
      - 1,054
    * - ``eqm_collect``
      - 8,800
@@ -337,7 +337,7 @@ slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
      - 3,786
      - 1,144
    * - ``eqm_top`` (all top units, without the slices)
-     - 31,777
+     - 31,669
      - 8,746
 
 The requirements estimate 12,000 cells for the top's own logic. The event
