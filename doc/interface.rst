@@ -556,7 +556,7 @@ alone does:
      - An EQE whose first beat has left (its second beat follows), credits, MSI-X state and table
    * - ``rst_dma_n``
      - The EQE FIFO and output (a second beat not yet sent is not sent), credits, MSI-X pending and window state, the MSI-X table, and every EQ context (see below)
-     - CQ contexts, timer wheels, event queues; events produced meanwhile for a cleared EQ are dropped and counted
+     - CQ contexts, timer wheels, event queues; events produced meanwhile for a cleared EQ are dropped and counted, except at most two events inside the EQ producer at the reset, which are lost without being counted
    * - ``rst_ring_n``
      - The frame being received or sent, and the frame in flight
      - Everything else
