@@ -91,9 +91,12 @@ module eqm_cq_step
   // compare uses the producer before the increment and stays off the adder.
   assign arm_fires = control_arm && enabled && !arm_solicited && (context_in.producer != arm_compare);
 
-  function automatic cq_context_t apply_control(input cq_context_t middle, output logic fired);
+  // The fire flag comes back above the context word, because Icarus takes
+  // only input arguments on a function.
+  function automatic logic [$bits(cq_context_t):0] apply_control(input cq_context_t middle);
     cq_context_t result;
     logic live;
+    logic fired;
     result = middle;
     live = control_fire && enabled && middle.timer_set && (middle.deadline == fire_slot);
     fired = arm_fires || (live && middle.arm[0] && (middle.pending != 8'd0));
@@ -108,12 +111,12 @@ module eqm_cq_step
     end
     if (control_ring && ring_write)
       result = ring_wdata;
-    return result;
+    return {fired, result};
   endfunction
 
   always_comb begin
-    out_fired = apply_control(middle_fired, event_fired);
-    out_quiet = apply_control(middle_quiet, event_quiet);
+    {event_fired, out_fired} = apply_control(middle_fired);
+    {event_quiet, out_quiet} = apply_control(middle_quiet);
   end
 
   assign context_out = fires ? out_fired : out_quiet;
