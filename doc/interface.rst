@@ -427,7 +427,9 @@ Addresses: CQ context, the local CQ number (bits 8:0); timer wheel, bits
 {bit 8, bits 7:6, i}; EQ context, the EQ number (6:0); MSI-X table, the vector
 (7:0); top registers, the register number. A read returns the word in the data
 words, a write replaces the word. The served frame has its done bit set; a frame
-for a target or table that does not exist returns with done clear.
+for a target or table that does not exist, or with an address beyond its table
+(any address bit set above the ones listed), returns with done clear and
+changes nothing.
 
 The management complex keeps at most one frame in flight: it sends the next
 frame only after the previous one has come out on ``ring_out``. A frame that
@@ -575,7 +577,11 @@ Slice ports
 -----------
 
 The slice runs on ``clk_core`` alone. Every input is registered inside the
-slice and every output comes from a register. The top ties ``slice_id`` to the
+slice and every output comes from a register, with two exceptions: ``evq_ready``
+and ``ring_out_ready`` go straight into the output control of the event queue
+and the ring node, because under the registered-ready rule below a register on
+them would cost a third buffer entry at every receiver. Their input budgets are
+set for that (:doc:`constraints`). The top ties ``slice_id`` to the
 slice's number.
 
 .. list-table::
