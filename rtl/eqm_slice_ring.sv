@@ -59,6 +59,7 @@ module eqm_slice_ring (
   logic         frame_complete;
   logic         served_here;
   logic         known_table;
+  logic         address_in_table;
   logic         timer_table;
   logic [63:0]  response;
   logic         response_done;
@@ -86,6 +87,7 @@ module eqm_slice_ring (
   assign frame_complete = in_valid & in_ready & !in_frame & (count == 3'd5);
   assign known_table = (header.table_select == TABLE_CQ_CONTEXT) | (header.table_select == TABLE_TIMER);
   assign timer_table = header.table_select == TABLE_TIMER;
+  assign address_in_table = words[1][15:9] == 7'd0;
 
   always_comb begin
     served_here = header.target == {1'b0, slice_id};
@@ -97,7 +99,7 @@ module eqm_slice_ring (
     state_next = state;
     case (state)
       COLLECT: begin
-        if (frame_complete & served_here & known_table)
+        if (frame_complete & served_here & known_table & address_in_table)
           state_next = REQUEST;
         else if (frame_complete)
           state_next = SEND;
@@ -135,7 +137,8 @@ module eqm_slice_ring (
     end
   end
 
-  // A frame for this slice but an unknown table goes on with done clear.
+  // A frame for this slice with an unknown table or an address beyond the
+  // table goes on with done clear.
   always_ff @(posedge clk) begin
     if (in_valid & in_ready & (in_frame | (count != 3'd0)))
       words[in_frame ? 3'd0 : count] <= in_data;

@@ -181,6 +181,23 @@ module slice_smoke_tb;
     ring_access(header_word({1'b0, SLICE}, TABLE_TIMER, 1'b0, 8'h12), 16'h0129, 64'd0, reply);
     if (reply_data(reply) != 64'ha5a5_0000_1234_0001 || !reply[0][8])
       fail($sformatf("timer read %h, done %b", reply_data(reply), reply[0][8]));
+
+    // Addresses beyond the table come back with done clear and change nothing
+    ring_access(header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b1, 8'h14), 16'h0205, 64'h0123_4567_89ab_cdef, reply);
+    if (reply[0][8] || reply_data(reply) != 64'h0123_4567_89ab_cdef)
+      fail($sformatf("context write to 0205 done %b", reply[0][8]));
+    ring_access(header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b0, 8'h15), 16'h8005, 64'h5555_6666_7777_8888, reply);
+    if (reply[0][8] || reply_data(reply) != 64'h5555_6666_7777_8888)
+      fail($sformatf("context read of 8005 done %b, data %h", reply[0][8], reply_data(reply)));
+    ring_access(header_word({1'b0, SLICE}, TABLE_TIMER, 1'b1, 8'h16), 16'h0329, 64'd0, reply);
+    if (reply[0][8])
+      fail("timer write to 0329 came back with done set");
+    ring_access(header_word({1'b0, SLICE}, TABLE_CQ_CONTEXT, 1'b0, 8'h17), 16'd5, 64'd0, reply);
+    if (reply_data(reply) != 64'(context_word))
+      fail($sformatf("CQ 5 context %h after a write beyond the table", reply_data(reply)));
+    ring_access(header_word({1'b0, SLICE}, TABLE_TIMER, 1'b0, 8'h18), 16'h0129, 64'd0, reply);
+    if (reply_data(reply) != 64'ha5a5_0000_1234_0001)
+      fail($sformatf("timer word %h after a write beyond the table", reply_data(reply)));
     ring_access(header_word({1'b0, SLICE}, TABLE_TIMER, 1'b1, 8'h13), 16'h0129, 64'd0, reply);
 
     // Other targets pass, an unknown table comes back with done clear

@@ -324,6 +324,13 @@ module tb_ring;
       random_frame(1'b1);
     transact(make_frame(4'd9, 2'd0, 1'b0, 16'h55), 1'b1);
     transact(make_frame(4'd12, 2'd0, 1'b0, 16'd1), 1'b1);
+
+    // Writes with an address bit set above each table come back with done clear
+    transact(make_frame(4'd8, 2'd0, 1'b1, 16'h8005), 1'b1);
+    transact(make_frame(4'd8, 2'd1, 1'b1, 16'h0085), 1'b1);
+    transact(make_frame(4'd9, 2'd0, 1'b1, 16'h0105), 1'b1);
+    transact(make_frame(4'd10, 2'd0, 1'b1, 16'h0100), 1'b1);
+    transact(make_frame(4'd10, 2'd0, 1'b1, 16'd3), 1'b1);
     $display("%0d answers", answers);
 
     // A frame while one is in flight is dropped and counted
