@@ -3,7 +3,8 @@
 // EQE and 32 EQEs, and each side publishes a Gray pointer counted in whole
 // EQEs. A side that clears holds its pointers until it sees the other side
 // clearing too, and only then zeroes them, so a pointer never jumps while the
-// side that reads it is live.
+// side that reads it is live. Each side keeps its copy of the other side's
+// pointer at zero while it is idle.
 module eqm_eqe_fifo (
   // Write side
   input  logic         clk_core,
@@ -33,8 +34,12 @@ module eqm_eqe_fifo (
   logic wr_idle;
   logic rd_idle;
 
+  // The write flag also stays up while the read flag is seen, so it falls
+  // only after the last edge that zeroes the write pointer. Without this a
+  // short rst_dma_n let the read side leave idle while its copy of the write
+  // pointer still held the count from before the reset.
   always_ff @(posedge clk_core) begin
-    wr_clear <= core_rst | dma_rst_in_core;
+    wr_clear <= core_rst | dma_rst_in_core | rd_clear_in_core;
   end
 
   always_ff @(posedge clk_dma) begin
@@ -97,14 +102,14 @@ module eqm_eqe_fifo (
 
   eqm_sync #(.WIDTH(6)) u_rd_pointer_sync (
     .clk(clk_core),
-    .clear(1'b0),
+    .clear(wr_idle),
     .d(rd_gray),
     .q(rd_gray_in_core)
   );
 
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < 6; i++) begin
-      rd_eqe_in_core[i] <= ^(rd_gray_in_core >> i);
+      rd_eqe_in_core[i] <= ~wr_idle & ^(rd_gray_in_core >> i);
     end
   end
 
@@ -177,14 +182,14 @@ module eqm_eqe_fifo (
 
   eqm_sync #(.WIDTH(6)) u_wr_pointer_sync (
     .clk(clk_dma),
-    .clear(1'b0),
+    .clear(rd_idle),
     .d(wr_gray),
     .q(wr_gray_in_dma)
   );
 
   always_ff @(posedge clk_dma) begin
     for (int i = 0; i < 6; i++) begin
-      wr_eqe_in_dma[i] <= ^(wr_gray_in_dma >> i);
+      wr_eqe_in_dma[i] <= ~rd_idle & ^(wr_gray_in_dma >> i);
     end
   end
 

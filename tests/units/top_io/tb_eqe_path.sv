@@ -254,6 +254,10 @@ module tb_eqe_path;
     repeat (count) @(posedge clk_dma);
   endtask
 
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
   task automatic drain;
     produce_percent = 0;
     credit_percent = 100;
@@ -270,6 +274,7 @@ module tb_eqe_path;
   endtask
 
   int window_start_beats;
+  int errors_before;
   real cycles_per_eqe;
 
   initial begin
@@ -338,6 +343,37 @@ module tb_eqe_path;
     wait (sweep_done);
     dma_cycles(600);
     drain();
+
+    // Shortest dma reset with EQEs waiting in the FIFO, at ten phases of
+    // clk_core. The first EQE written afterwards must leave whole.
+    for (int offset = 0; offset < 1000; offset += 100) begin
+      errors_before = errors;
+      lost = 0;
+      credit_percent = 0;
+      produce_percent = 100;
+      core_cycles(80);
+      produce_percent = 0;
+      wait (!second_row);
+      wait (credit_count == 0);
+      dma_cycles(8);
+      if (!rd_available)
+        fail("FIFO empty before the short dma reset");
+      @(posedge clk_core);
+      #(offset);
+      rst_dma_n = 1'b0;
+      #5000;
+      rst_dma_n = 1'b1;
+      dma_cycles(8);
+      expect_second = 1'b0;
+      stale_limit = write_seq;
+      wait (sweep_done);
+      produce_percent = 100;
+      core_cycles(8);
+      drain();
+      if (lost == 0)
+        fail($sformatf("no EQE lost to the dma reset at offset %0d ps", offset));
+      $display("short dma reset %0d ps after a clk_core edge: %0d EQEs lost, %0d errors", offset, lost, errors - errors_before);
+    end
 
     $display("%0d EQEs, %0d beats", eqes, beats);
     if (errors == 0)
