@@ -1,8 +1,8 @@
 # Pollino-EQM build
 #
-# Flow targets: slice-synth, slice-floorplan, slice-place, slice-abstract,
-# top-synth, top-floorplan, top-place, ci-place (slice through placement with
-# the CI checks), flow-checks (utilization and floorplan targets on both levels).
+# Flow: slice-synth, slice-floorplan, slice-place, slice-abstract, top-synth,
+# top-floorplan, top-place; ci-place runs the slice through placement and holds it
+# to the floorplan targets; flow-checks and flow-pictures cover both placed levels.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -21,10 +21,12 @@ TOP_RESULTS := $(FLOW_BUILD)/eqm_top/results/asap7/eqm_top/base
 SLICE_ABSTRACT := $(FLOW_BUILD)/eqm_slice/abstract
 
 RTL := $(wildcard rtl/*.sv) flow/cells/eqm_clock_gate.v
-SCAN_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/flow_checks.tcl
+FLOORPLAN_SCRIPTS := flow/scripts/pin_util.tcl flow/scripts/scan_util.tcl flow/scripts/scan_swap.tcl
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
+	flow/scripts/flow_checks.tcl flow/scripts/placed_timing.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
-.PHONY: top-synth top-floorplan top-place ci-place flow-checks
+.PHONY: top-synth top-floorplan top-place ci-place flow-checks flow-pictures
 
 # Slice
 
@@ -36,11 +38,11 @@ slice-abstract: $(SLICE_ABSTRACT)/eqm_slice.lef
 $(SLICE_RESULTS)/1_synth.odb: $(RTL) flow/eqm_slice/config.mk
 	$(call orfs,eqm_slice) clean_synth synth
 
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SCAN_SCRIPTS) \
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
 		flow/scripts/slice_pins.tcl flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl
 	$(call orfs,eqm_slice) clean_floorplan floorplan
 
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(call orfs,eqm_slice) clean_place place
 
 # The top reads the placed slice through one Liberty view per corner, each
@@ -61,18 +63,24 @@ top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/1_synth.odb: $(RTL) flow/eqm_top/config.mk $(SLICE_ABSTRACT)/eqm_slice.lef
 	$(call orfs,eqm_top) clean_synth synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(SCAN_SCRIPTS) \
-		flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
+		flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 	$(call orfs,eqm_top) clean_floorplan floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(call orfs,eqm_top) clean_place place
 
-# CI: the slice through placement, then its floorplan targets
+# Checks and pictures of the placed levels
 
 ci-place: slice-place
-	openroad -no_init -exit scripts/check_floorplan.tcl -slice-only
+	EQM_LEVELS=slice openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 flow-checks: slice-place top-place
-	openroad -no_init -exit scripts/utilization.tcl
-	openroad -no_init -exit scripts/check_floorplan.tcl
+	openroad -no_init -no_splash -exit scripts/utilization.tcl
+	openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+flow-pictures: slice-place top-place
+	EQM_ODB=$(SLICE_RESULTS)/3_place.odb EQM_PNG=runs/eqm_slice_placed.png \
+		openroad -python -exit flow/scripts/layout_image.py
+	EQM_ODB=$(TOP_RESULTS)/3_place.odb EQM_PNG=runs/eqm_top_placed.png \
+		openroad -python -exit flow/scripts/layout_image.py

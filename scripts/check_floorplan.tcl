@@ -18,6 +18,10 @@ proc verdict {ok name detail} {
   puts [format "%-4s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
 }
 
+proc centre {box axis} {
+  return [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2.0 : ([$box yMin] + [$box yMax]) / 2.0}]
+}
+
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
@@ -65,7 +69,7 @@ proc check_side {block pattern edge {low -1e9} {high 1e9}} {
     if {![string match $pattern [$bterm getName]]} continue
     incr matched
     set box [$bterm getBBox]
-    set along [um [expr {$edge in {north south} ? [$box xCenter] : [$box yCenter]}]]
+    set along [um [centre $box [expr {$edge in {north south} ? "x" : "y"}]]]
     if {[pin_edge $block $bterm] ne $edge || $along < $low || $along > $high} {
       lappend wrong [$bterm getName]
     }
@@ -88,11 +92,11 @@ proc pins_face {inst x} {
   set count 0
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set sum [expr {$sum + [[$iterm getBBox] xCenter]}]
+    set sum [expr {$sum + [centre [$iterm getBBox] x]}]
     incr count
   }
   set pins_x [expr {$sum / $count}]
-  return [expr {($pins_x - [$box xCenter]) * ($x - [$box xCenter]) > 0}]
+  return [expr {($pins_x - [centre $box x]) * ($x - [centre $box x]) > 0}]
 }
 
 # Standard cells inside the keep-out ring of any macro
@@ -237,7 +241,7 @@ if {"slice" in $levels} {
     if {[um [$box xMax]] > $width / 3.0 && [um [$box xMin]] < 2.0 * $width / 3.0} {
       lappend in_middle [$inst getName]
     }
-    if {![pins_face $inst [expr {[$core xCenter]}]]} {
+    if {![pins_face $inst [centre $core x]]} {
       lappend facing_out [$inst getName]
     }
     if {[$box xMin] != [$core xMin] && [$box xMax] != [$core xMax]} {
@@ -254,7 +258,8 @@ if {"slice" in $levels} {
   verdict [expr {$intruders == 0}] "macro keep-outs slice" "$intruders cells inside"
 
   check_side $block cpl_* north [expr {$width / 3.0}] [expr {2.0 * $width / 3.0}]
-  check_side $block scan_* north
+  check_side $block scan_in* north
+  check_side $block scan_out* north
   check_side $block clk_core south [expr {$width / 2.0 - 0.5}] [expr {$width / 2.0 + 0.5}]
   foreach pattern {evq_* arm_* tick rst_n scan_en slice_id*} {
     check_side $block $pattern south
@@ -272,7 +277,7 @@ if {"top" in $levels} {
   set block [open_block top 3_place]
   set die [$block getDieArea]
   set core [$block getCoreArea]
-  set centre_y [um [$die yCenter]]
+  set centre_y [um [centre $die y]]
 
   set slices [dict create]
   foreach inst [macros_of $block] {
@@ -288,7 +293,7 @@ if {"top" in $levels} {
     set inst [dict get $slices $index]
     set north [expr {$index < 4}]
     if {[$inst getOrient] ne [expr {$north ? "R0" : "R180"}]
-        || ([um [[$inst getBBox] yCenter]] > $centre_y) != $north} {
+        || ([um [centre [$inst getBBox] y]] > $centre_y) != $north} {
       lappend wrong u_slice$index
     }
     if {$index in {1 2 3} && [[$inst getBBox] xMin] <= [[dict get $slices [expr {$index - 1}]] getBBox] xMin]} {

@@ -1,19 +1,21 @@
-# Utilization of the slice and of the whole die, at the start of placement and placed
+# Utilization and SLVT share of the slice and of the whole die, at the start of placement and placed
 #
 # usage: openroad -no_init -exit scripts/utilization.tcl
 # EQM_SLICE_RESULTS and EQM_TOP_RESULTS override the results folders of the two flows.
+
+set build_folder [file normalize [file join [file dirname [info script]] .. build flow]]
 
 proc results_folder {level} {
   set variable "EQM_[string toupper $level]_RESULTS"
   if {[info exists ::env($variable)]} {
     return $::env($variable)
   }
-  return [file normalize [file join [file dirname [info script]] .. \
-    build flow eqm_$level results asap7 eqm_$level base]]
+  return [file join $::build_folder eqm_$level results asap7 eqm_$level base]
 }
 
 # Core, standard-cell (taps included) and macro areas of one database in um2, with
-# the macro area kept apart for the slices at the top
+# the macro area kept apart for the slices at the top, and the count of cells and
+# of SLVT cells
 proc block_areas {odb_file} {
   if {![file readable $odb_file]} {
     error "cannot read $odb_file"
@@ -23,7 +25,7 @@ proc block_areas {odb_file} {
   set block [[$db getChip] getBlock]
   set to_um2 [expr {1.0 / double([$block getDbUnitsPerMicron]) ** 2}]
   set areas [dict create core [expr {[[$block getCoreArea] area] * $to_um2}] \
-    cells 0.0 macros 0.0 slices 0 slice_outline 0.0]
+    cells 0.0 macros 0.0 slices 0 slice_outline 0.0 cell_count 0 slvt_count 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] * $to_um2}]
@@ -34,6 +36,10 @@ proc block_areas {odb_file} {
       dict set areas macros [expr {[dict get $areas macros] + $area}]
     } else {
       dict set areas cells [expr {[dict get $areas cells] + $area}]
+      dict incr areas cell_count
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        dict incr areas slvt_count
+      }
     }
   }
   if {[dict get $areas core] <= 0 || [dict get $areas cells] <= 0} {
@@ -62,14 +68,18 @@ if {[info exists ::env(EQM_UTILIZATION_LIBRARY)]} {
   return
 }
 
-puts [format "%-12s %-6s %10s %10s %10s %8s" stage level core_um2 cells_um2 macros_um2 util_pct]
+puts [format "%-12s %-6s %10s %10s %10s %8s %8s" stage level core_um2 cells_um2 macros_um2 util_pct slvt_pct]
 foreach stage {2_floorplan 3_place} {
   set figures [utilization $stage]
   set slice [dict get $figures slice]
   set top [dict get $figures top]
-  puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f" $stage slice [dict get $slice core] \
-    [dict get $slice cells] [dict get $slice macros] [dict get $figures slice_pct]]
-  puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f" $stage die [dict get $top core] \
+  set slice_cells [dict get $slice cell_count]
+  set slice_slvt [dict get $slice slvt_count]
+  puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f %8.1f" $stage slice [dict get $slice core] \
+    [dict get $slice cells] [dict get $slice macros] [dict get $figures slice_pct] \
+    [expr {100.0 * $slice_slvt / $slice_cells}]]
+  puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f %8.1f" $stage die [dict get $top core] \
     [expr {[dict get $top cells] + 8 * [dict get $slice cells]}] \
-    [expr {[dict get $top macros] + 8 * [dict get $slice macros]}] [dict get $figures die_pct]]
+    [expr {[dict get $top macros] + 8 * [dict get $slice macros]}] [dict get $figures die_pct] \
+    [expr {100.0 * ([dict get $top slvt_count] + 8 * $slice_slvt) / ([dict get $top cell_count] + 8 * $slice_cells)}]]
 }

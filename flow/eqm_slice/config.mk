@@ -29,8 +29,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-export DIE_AREA = 0 0 110.160 116.370
-export CORE_AREA = 1.08 1.08 109.080 115.290
+export DIE_AREA = 0 0 108.000 116.370
+export CORE_AREA = 1.08 1.08 106.920 115.290
 export EQM_BANK_GAP = 4.32
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl

@@ -8,9 +8,10 @@ export DESIGN_NAME = eqm_top
 export DESIGN_NICKNAME = eqm_top
 export PLATFORM = asap7
 
-# Synthesis. The slices are hardened blocks, read through their abstract views.
+# Synthesis. The slices are hardened blocks, read through their abstract views, so
+# eqm_slice.sv is left out and yosys takes the module from the slice's Liberty.
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(filter-out %/eqm_clock_gate.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+export VERILOG_FILES = $(filter-out %/eqm_clock_gate.sv %/eqm_slice.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
                        $(FLOW_DIR)/cells/eqm_clock_gate.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/eqm_top.func.sdc
 export CORNER = WC
@@ -23,7 +24,10 @@ MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakereg
 MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS = $(MACRO_LEFS) $(SLICE_ABSTRACT)/eqm_slice.lef
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_slow.lib
+# The slice's context-bank view is read as well, only so that the slice-side RAM wrapper,
+# which is among the RTL files, elaborates.
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
 # Analysis corners for repair
@@ -36,9 +40,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm
 # rows, the middle channel and the port-buffer strips up.
 export EQM_WEST_END = 6.48
 export EQM_SLICE_GAP = 2.16
-export EQM_EAST_COLUMN = 27.0
+export EQM_EAST_COLUMN = 34.0
 export EQM_PORT_STRIP = 2.43
-export EQM_MIDDLE_CHANNEL = 8.1
+export EQM_MIDDLE_CHANNEL = 9.99
 export EQM_MACRO_GAP = 2.16
 CORE_MARGIN_X = 0.54
 CORE_MARGIN_Y = 0.27
@@ -52,14 +56,18 @@ export CORE_AREA = $(CORE_MARGIN_X) $(CORE_MARGIN_Y) \
   $(shell echo $(DIE_SIZE) | awk '{printf "%.3f %.3f", $$1 - $(CORE_MARGIN_X), $$2 - $(CORE_MARGIN_Y)}')
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/top_floorplan.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 export EQM_TOP_M6_PITCH = 10.8
 export EQM_TOP_M6_OFFSET = 2.7
 
-# Placement
-export PLACE_DENSITY = 0.62
+# Placement. Timing-driven global placement diverged here (wirelength from 0.38 to
+# 13 m after its first repair at iteration 256, overflow held at 0.95), because the
+# top's cells live in narrow strips between fixed slices. The top's long paths are
+# channel wires, which the repair after global placement buffers anyway.
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)

@@ -13,24 +13,34 @@ set corner_args [expr {[info exists ::env(CORNERS)] ? [list -corner slow] : {}}]
 estimate_parasitics -placement
 
 set lines {}
-foreach clock [lmap item [all_clocks] {get_name $item}] {
-  set paths [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1 \
-    -path_group $clock {*}$corner_args]
-  lappend lines "" "Worst paths on $clock (ps)"
-  lappend lines [format "%8s  %-18s %-18s %s" slack from_unit to_unit "startpoint -> endpoint"]
+foreach {name command} {setup {report_worst_slack -max -digits 1} hold {report_worst_slack -min -digits 1} tns {report_tns -digits 1}} {
+  tee -quiet -variable text $command
+  lappend lines "All corners, $name: [string trim $text]"
+}
+
+proc path_lines {title paths} {
+  set lines [list "" $title [format "%8s  %-18s %-18s %s" slack from_unit to_unit "startpoint -> endpoint"]]
   foreach path $paths {
     set from [path_pin $path startpoint]
     set to [path_pin $path endpoint]
     lappend lines [format "%8.1f  %-18s %-18s %s -> %s" [get_property $path slack] \
       [unit_of $from] [unit_of $to] $from $to]
   }
+  return $lines
+}
+
+set registers [all_registers]
+foreach clock [lmap item [all_clocks] {get_name $item}] {
+  set common [list -path_delay max -group_path_count 5 -endpoint_path_count 1 -path_group $clock {*}$corner_args]
+  lappend lines {*}[path_lines "Worst paths on $clock (ps)" [find_timing_paths {*}$common]]
+  lappend lines {*}[path_lines "Worst register-to-register paths on $clock (ps)" \
+    [find_timing_paths {*}$common -from $registers -to $registers]]
 
   set failing [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0 -path_group $clock {*}$corner_args]
   set by_unit [dict create]
   foreach path $failing {
-    set unit [unit_of [path_pin $path endpoint]]
-    dict incr by_unit $unit
+    dict incr by_unit [unit_of [path_pin $path endpoint]]
   }
   lappend lines "Failing endpoints on $clock by unit: [llength $failing]"
   dict for {unit count} $by_unit {
