@@ -182,8 +182,10 @@ The node holds one frame at a time. Its states are:
    * - Send
      - Sends the six words under the registered-ready rule, ``ring_out_frame`` with word 0, and zero data between frames.
 
-A frame for this slice with table 2 or 3 goes on with its done bit cleared.
-Frames for other targets go on unchanged. Address bits 15:9 are ignored.
+A frame for this slice goes on with its done bit cleared and reaches no table
+when its table is 2 or 3, or when any of address bits 15:9 is set. Both tables
+use address bits 8:0 alone, so 0x0205 in table 0 is beyond the table, not CQ 5.
+Frames for other targets go on unchanged.
 
 ``ring_in`` follows the registered-ready rule, so a word can be shown only after
 an edge at which ``ring_in_ready`` was high. The input register therefore sits
@@ -311,8 +313,13 @@ assertions on. Lint is clean apart from ``UNUSEDPARAM`` on constants of
      - The wheel alone, with the bench as the pipe: eight sets to one word, a one-tick deadline set in the cycle before a tick, a set for the slot just scanned, 40 ticks with fires held back and sets taking the clamp, then 264 ticks of random sets and fire back-pressure. Every fire is checked for its slot, for coming no earlier than its slot's scan and no later than the scan after it, and for exactly one fire per set. The scan pointer must step by one and ``slot_now`` - ``slot_scan`` must equal the owed count.
      - Pass, with 2,724 fires, 309 scans and 3 writes for the eight merged sets
    * - ``slice_smoke_tb``
-     - ``eqm_slice`` with the pipe: ring write and read of table 0 and table 1, a frame for another slice, a frame with an unknown table, a frame bit in the middle of a frame, one completion to its event with latency, eight completions under random ``evq_ready``, an arm to an idle slice, a ring frame to an idle slice, reset in the middle of a completion stream with the edges of ``cpl_ready`` and ``rst``, and the first completion after the sweeps. ``evq`` and ``ring_out`` are checked against the registered-ready rule throughout.
+     - ``eqm_slice`` with the pipe: ring write and read of table 0 and table 1, writes and a read beyond each table (addresses 0x0205, 0x8005 and 0x0329) followed by reads of the words they would have hit, a frame for another slice, a frame with an unknown table, a frame bit in the middle of a frame, one completion to its event with latency, eight completions under random ``evq_ready``, an arm to an idle slice, a ring frame to an idle slice, reset in the middle of a completion stream with the edges of ``cpl_ready`` and ``rst``, and the first completion after the sweeps. ``evq`` and ``ring_out`` are checked against the registered-ready rule throughout.
      - Pass. ``cpl_ready`` rises 259 cycles after reset, and the event is sampled at the port 7 edges after the accepting edge (offered after edge N+6).
+
+The accesses beyond the tables were added with the address check. Before it,
+``slice_smoke_tb`` failed with ``context write to 0205 done 1`` and ``CQ 5
+context 0123456789abcdef after a write beyond the table``, since the node
+used bits 8:0 and served the frame.
 
 Two deliberate mutations were run once to see the benches fail. A tick ignored
 while a scan is in progress made ``timer_wheel_tb`` fail with ``slot_now -

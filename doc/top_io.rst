@@ -69,8 +69,9 @@ Both ends leave idle only when neither flag is set any more, with both pointers
 at zero, so none of EQEs 18 to 22 is sent after the reset.
 
 This needs each reset pin to be seen by every domain that shares a crossing with
-it. A reset pin must therefore be held low for at least 40 ns (four
-``clk_ring`` cycles).
+it, which is what the specification's minimum reset widths are for: 40 ns for
+``rst_core_n`` and ``rst_ring_n`` (four ``clk_ring`` cycles), and 5 ns for
+``rst_dma_n``, whose crossings are all with ``clk_core``.
 
 EQE FIFO
 --------
@@ -123,6 +124,38 @@ Read end
 The read pointer counts rows. An EQE's slot is freed, and the read pointer
 published, at the edge that reads its row 1. If the read end alone clears, it
 goes back to row 0 of the EQE it was reading, since that EQE has not started.
+
+Clearing the FIFO
+~~~~~~~~~~~~~~~~~
+
+The FIFO adds two rules to the ones above. The write end's flag is
+``wr_clear`` = ``core_rst`` | ``dma_rst_in_core`` | ``rd_clear_in_core``, so it
+stays set for as long as the write end sees the read end clearing, which is
+when it zeroes its pointer. And each end holds its copy of the other end's
+pointer at zero while it is idle, in both ``eqm_sync`` stages and in the
+converted register (``wr_eqe_in_dma``, ``rd_eqe_in_core``).
+
+Together they fix the order at the read end. The last edge that zeroes the
+write pointer comes one ``clk_core`` edge before ``wr_clear`` falls. The read
+end leaves idle two ``clk_dma`` edges after it samples that fall, and only
+then starts to sample the write pointer, so the first value it takes is zero
+or a count of EQEs written after the clear. This does not depend on the reset's
+width or phase, as long as the write end sees ``rd_clear`` at all, and the
+shortest ``rst_dma_n`` keeps ``rd_clear`` high for about four ``clk_dma``
+cycles.
+
+Before these rules a short ``rst_dma_n`` could break that order. With ten EQEs
+waiting and a 5 ns pulse, ``wr_clear`` fell at about the edge that zeroed the
+write pointer, and the read end left idle one ``clk_dma`` cycle before
+``wr_eqe_in_dma`` went from 10 to 0. It read the old row 0, and later sent it
+as beat 0 of the first new EQE, together with that EQE's own beat 1.
+
+The write end's copy of the read pointer rests on timing instead. The read end
+zeroes its pointer about two ``clk_dma`` edges after ``wr_clear`` rises, and
+``wr_clear`` stays up at least as long as ``rd_clear``, so the zero arrives
+well before the write end leaves idle. A copy that came late would only hold
+the producer back, because with the write pointer at zero any other read
+pointer shows less space than there is.
 
 EQE output
 ----------
@@ -395,8 +428,8 @@ clean.
      - What it does
      - Result
    * - ``tb_eqe_path``
-     - FIFO, EQE output and MSI-X on ``clk_core`` 1000 ps and ``clk_dma`` 1252 ps with an offset. Credit starvation between beats, a saturated window, ``rst_core_n`` alone while a beat 1 waits for its credit, ``rst_dma_n`` alone with a credit at edge 4, and both resets overlapping. Every beat is checked for order, data, address and staleness, every interrupt against the beats already sent, and the credits against the receiver's count.
-     - Pass. 1827 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 EQEs lost to each single reset.
+     - FIFO, EQE output and MSI-X on ``clk_core`` 1000 ps and ``clk_dma`` 1252 ps with an offset. Credit starvation between beats, a saturated window, ``rst_core_n`` alone while a beat 1 waits for its credit, ``rst_dma_n`` alone with a credit at edge 4, both resets overlapping, and the shortest ``rst_dma_n`` (5 ns) with the FIFO full and no credits, at ten phases from 0 to 900 ps after a ``clk_core`` edge. Every beat is checked for order, data, address and staleness, every interrupt against the beats already sent, and the credits against the receiver's count.
+     - Pass. 1946 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 EQEs lost to each single reset, short ones included. Before the FIFO's clearing rules the short reset failed at 3 of the 10 phases (0, 300 and 800 ps), for example with ``stale EQE 1959`` and then ``beat 1 data``.
    * - ``tb_msix``
      - Table access right after reset, windows of 0, 1 to 7 and 290 to 510 cycles, four masked vectors then unmasked, 50 % EQE load on 32 and then 256 vectors, ``rst_core_n`` alone, a table access cut by ``rst_dma_n``, and 8 vectors without a window sharing the pick with 32 that have 200-cycle windows (twice as many as there are slots).
      - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load. With shared slots each windowed vector got 19 to 20 interrupts in 6000 cycles. The single-pointer pick of the previous version fails this case, with vectors 12 to 15 at 1 to 3 interrupts.
@@ -407,13 +440,15 @@ clean.
 The benches also pass with seeds 1 to 6.
 
 One deliberate mutation is built by ``run.sh`` on every run: ``eqe_sent`` is
-moved from beat 1 to beat 0. ``tb_eqe_path`` catches it at 2727.8 ns, where an
-interrupt for vector 6 comes before the last beat of its EQE while the credits
+moved from beat 1 to beat 0. ``tb_eqe_path`` first catches it at 354.0 ns, where an
+interrupt for vector 0 comes before the last beat of its EQE while the credits
 run out between the beats (the case of review finding R13).
 
-The benches do not reach the race that the clear flags close, where one end
-clears a few cycles before the other sees the reset. With the bench's reset
-stages, both ends clear within a cycle or two of each other. A version that
+Apart from the short ``rst_dma_n``, the benches do not reach the race that the
+clear flags close, where one end clears a few cycles before the other sees the
+reset. With the bench's reset stages, both ends clear within a cycle or two of
+each other. Either of the FIFO's two clearing rules alone also passes the short
+reset case, so the bench does not tell them apart. A version that
 zeroes the write pointer on its own reset still passes, and so does one that
 zeroes the ring request toggle on its own clear. These rules rest on the
 reasoning under `Clearing a crossing`_. The benches do not run the four-state
