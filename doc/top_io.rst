@@ -470,9 +470,9 @@ unit's clocks, with 35 ps of uncertainty.
      - Flops
      - Unbuffered slack (ps)
    * - ``eqm_eqe_fifo``
-     - 212
+     - 248
      - 68
-     - 492
+     - 437
    * - ``eqm_eqe_out``
      - 2698
      - 844
