@@ -160,6 +160,7 @@ package eqm_model_pkg;
     int fire_latency = 200;
     int event_latency = 4000;
     int min_event_latency = 0;
+    bit scan_may_lag;
     int arm_settle = 64;
     bit all_optional;
     longint optional_stale = NEVER;
@@ -243,6 +244,11 @@ package eqm_model_pkg;
       w.start = now;
       w.open = now + longint'(h.state.period - 1) * tick_cycles - 8 + min_event_latency;
       w.close = now + longint'(h.state.period) * tick_cycles + fire_latency;
+      // A lagging scan may clamp the deadline to S + 63, which can come sooner than P - 1 ticks
+      if (scan_may_lag) begin
+        w.open = now;
+        w.close = now + fire_latency;
+      end
       w.opened = 1'b0;
       windows.push_back(w);
     endfunction
@@ -402,6 +408,19 @@ package eqm_model_pkg;
         end
       foreach (due[i])
         settle(due[i]);
+    endfunction
+
+    // Settles whose operation is still open in some history
+    function int open_settles();
+      int count;
+      count = 0;
+      foreach (settles[i])
+        foreach (cq_list[settles[i].cq][j])
+          if (cq_list[settles[i].cq][j].deferred.size() > 0) begin
+            count++;
+            break;
+          end
+      return count;
     endfunction
 
     function bit busy(int cq);

@@ -702,14 +702,14 @@ module eqm_tb;
     stream_on = '0;
     waited = 0;
     while (waited < limit && (cpl_valid != 0 || arm_valid || host_arms.size() > 0
-           || arm_queue.size() > 0 || model.settles.size() > 0 || model.windows.size() > 0
+           || arm_queue.size() > 0 || model.open_settles() > 0 || model.windows.size() > 0
            || model.outstanding(1'b0) > 0 || have_beat0 || raised || any_pending_vector())) begin
       core_cycles(64);
       waited += 64;
     end
     if (waited >= limit)
       fail($sformatf("traffic did not drain in %0d cycles: valid %b, arms %0d, settles %0d, windows %0d, CQs owed %0d, half EQE %0d, interrupt %0d",
-                     limit, cpl_valid, host_arms.size() + arm_queue.size() + arm_valid, model.settles.size(),
+                     limit, cpl_valid, host_arms.size() + arm_queue.size() + arm_valid, model.open_settles(),
                      model.windows.size(), model.outstanding(1'b0), have_beat0, raised));
   endtask
 

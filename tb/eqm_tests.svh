@@ -24,12 +24,14 @@
       rate[s] = real'(accepted[s] - start[s]) / cycles;
   endtask
 
-  task automatic wait_for_ready_drop(output bit seen, input int limit);
-    seen = 1'b0;
+  // Marks each slice whose cplS_ready is low while it has a completion waiting
+  task automatic wait_for_ready_drop(output bit [7:0] seen, input int limit);
+    seen = '0;
     repeat (limit) begin
       @(posedge clk_core);
-      if (cpl_valid[0] && cpl_ready[0] !== 1'b1 && cpl_wake[0] && wake_sampled[0])
-        seen = 1'b1;
+      for (int slice = 0; slice < 8; slice++)
+        if (cpl_valid[slice] && cpl_ready[slice] !== 1'b1 && wake_sampled[slice])
+          seen[slice] = 1'b1;
     end
   endtask
 
@@ -288,7 +290,13 @@
     end
   endtask
 
-  // Deadlines at every phase of a short tick, and the wheel wrapping
+  // Deadlines started at every phase of the tick, and the wheel wrapping, on every slice
+  task automatic send_round(int first, int count);
+    for (int i = 0; i < count; i++)
+      for (int slice = 0; slice < 8; slice++)
+        send(global_cq(slice, first + i), 1'b0, 1'b0);
+  endtask
+
   task automatic test_timer();
     int wrap[$];
     int cq;
@@ -297,58 +305,82 @@
     host_delay = 30;
     model.fire_latency = 80;
     model.event_latency = 400;
+    model.min_event_latency = 10;
     power_up();
-    for (int eq = 0; eq < 4; eq++)
+    for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h20_0000 * (eq + 1), 5, eq);
-    set_tick(20);
-
-    // Slice 0: one-tick deadlines started on 40 consecutive cycles, so one starts just before a tick
-    for (int i = 0; i < 40; i++)
-      setup_cq(global_cq(0, 64 + i), (i % 5 == 0) ? 2'd3 : 2'd1, 1, 255, 0, 1'b0);
-    // Slice 1: long periods that cross the wheel's wrap, some moderated by count as well
-    for (int i = 0; i < 10; i++) begin
-      cq = global_cq(1, 200 + i);
-      wrap.push_back(200 + i);
-      setup_cq(cq, 2'd1, (i < 3) ? 63 - i : (i < 6) ? 33 + i : 1 + i, (i % 3 == 0) ? 4 : 255, 1, i % 4 != 3);
+    for (int slice = 0; slice < 8; slice++) begin
+      // One tick, for the phase sweep
+      for (int i = 0; i < 20; i++)
+        setup_cq(global_cq(slice, 64 + i), (i % 5 == 0) ? 2'd3 : 2'd1, 1, 255, slice, 1'b1);
+      // Two and three ticks
+      for (int i = 0; i < 10; i++)
+        setup_cq(global_cq(slice, 84 + i), 2'd1, 2 + i % 2, 255, slice, 1'b1);
+      // Long periods across the wrap, some also moderated by count
+      for (int i = 0; i < 10; i++)
+        setup_cq(global_cq(slice, 200 + i), 2'd1, (i < 3) ? 63 - i : (i < 6) ? 33 + i : 1 + i,
+                 (i % 3 == 0) ? 4 : 255, slice, i % 4 != 3);
+      // Solicited-only arms start no deadline
+      for (int i = 0; i < 3; i++) begin
+        cq = global_cq(slice, 300 + i);
+        setup_cq(cq, 2'd2, 2, 255, slice, 1'b1);
+        auto_arm_solicited[cq] = 1'b1;
+      end
     end
-    // Slice 2: solicited-only arms start no deadline
-    for (int i = 0; i < 4; i++)
-      setup_cq(global_cq(2, 10 + i), 2'd2, 2, 255, 2, 1'b1);
-    for (int i = 0; i < 4; i++)
-      auto_arm_solicited[global_cq(2, 10 + i)] = 1'b1;
-    core_cycles(20);
 
-    for (int i = 0; i < 40; i++)
-      send(global_cq(0, 64 + i), 1'b0, 1'b0);
-    stream(1, wrap, 1'b0, 0, 0);
-    stream_gap[1] = 29;
-    stream(2, '{10, 11, 12, 13}, 1'b0, 100, 0);
-    stream_gap[2] = 50;
-    core_cycles(400);
+    // Tick of 200 cycles and few deadlines at once, so that the fire time is measured closely
+    for (int slice = 0; slice < 8; slice++)
+      setup_cq(global_cq(slice, 400), 2'd1, 2, 255, slice, 1'b1);
+    set_tick(200);
+    model.fire_latency = 30;
+    model.event_latency = 60;
+    for (int round = 0; round < 6; round++) begin
+      send_round(400, 1);
+      core_cycles(700 + $urandom_range(199));
+    end
+    model.fire_latency = 80;
+    model.event_latency = 400;
 
-    // Two and three ticks from every phase
-    for (int i = 0; i < 40; i++)
-      setup_cq(global_cq(0, 64 + i), 2'd1, 2 + i % 2, 255, 0, 1'b0);
-    for (int i = 0; i < 40; i++)
-      send(global_cq(0, 64 + i), 1'b0, 1'b0);
-    core_cycles(2600);
+    // Tick of 100 cycles: five rounds of 20 starts on consecutive cycles, each
+    // round 20 cycles later in the tick, so every slice starts a deadline in
+    // every cycle of the tick, the one just before it included.
+    set_tick(100);
+    for (int round = 0; round < 5; round++) begin
+      send_round(64, 20);
+      core_cycles(1020 - 20);
+    end
+    send_round(84, 10);
+    core_cycles(1000);
+
+    // Tick of 20 cycles: 64 slots pass in 1,280 cycles
+    set_tick(20);
+    for (int i = 0; i < 10; i++)
+      wrap.push_back(200 + i);
+    for (int i = 0; i < 3; i++)
+      wrap.push_back(300 + i);
+    for (int slice = 0; slice < 8; slice++) begin
+      stream(slice, wrap, 1'b0, 60, 0);
+      stream_gap[slice] = 29;
+    end
+    core_cycles(3000);
     stream_on = '0;
     drain(8000);
-    check(events_by_kind[EVENT_TIMER] >= 80, $sformatf("only %0d timer events", events_by_kind[EVENT_TIMER]));
-    for (int i = 0; i < 40; i += 7)
-      read_context(global_cq(0, 64 + i));
-    foreach (wrap[i])
-      read_context(global_cq(1, wrap[i]));
+    check(events_by_kind[EVENT_TIMER] >= 8 * 110, $sformatf("only %0d timer events", events_by_kind[EVENT_TIMER]));
+    for (int slice = 0; slice < 8; slice++) begin
+      read_context(global_cq(slice, 64 + slice));
+      read_context(global_cq(slice, 200 + slice));
+    end
   endtask
 
-  // Owner bit at wrap, credits at zero and between beats, a disabled EQ
+  // Owner bit at wrap, credits at zero and between beats, a lagging timer scan, a disabled EQ
   task automatic test_eq_credit();
     int narrow[$];
     int crowd[$];
     bit [63:0] word;
     bit [63:0] dropped;
-    bit seen_stall;
+    bit [7:0] seen_stall;
     int lone;
+    int periods[6];
     ring_period = 2.0;
     credit_mode = 2;
     credit_gap = 6;
@@ -361,46 +393,69 @@
     setup_eq(2, 64'h0000_00ff_fff0_0000, 15, 2);
     setup_eq(5, 64'h0000_0001_0000_0000, 3, 5);
     setup_eq(9, 64'h0000_0002_0000_0000, 3, 9);
-    for (int i = 0; i < 4; i++) begin
+    // Slices 0 to 3 on three small EQs, slices 4 to 7 back to back into EQ 5
+    for (int i = 0; i < 4; i++)
       narrow.push_back(i);
-      setup_cq(global_cq(0, i), 2'd1, 0, 1, i % 3, 1'b1);
+    for (int slice = 0; slice < 8; slice++)
+      if (slice < 4)
+        for (int i = 0; i < 4; i++)
+          setup_cq(global_cq(slice, i), 2'd1, 0, 1, i % 3, 1'b1);
+      else
+        setup_cq(global_cq(slice, 40), 2'd1, 0, 1, 5, 1'b1);
+    // Armed CQs that fill every slice's event queue, and deadlines that start while the scan lags
+    periods = '{1, 5, 30, 60, 63, 2};
+    for (int i = 0; i < 24; i++)
+      crowd.push_back(100 + i);
+    for (int slice = 0; slice < 8; slice++) begin
+      foreach (crowd[i])
+        setup_cq(global_cq(slice, crowd[i]), 2'd1, 0, 1, crowd[i] % 3, 1'b0);
+      for (int i = 0; i < 12; i++)
+        setup_cq(global_cq(slice, 450 + i), 2'd1, periods[i % 6], 255, 5, 1'b0);
     end
-    // Four slices into EQ 5, back to back on one EQ
-    for (int s = 1; s < 5; s++)
-      setup_cq(global_cq(s, 40), 2'd1, 0, 1, 5, 1'b1);
     lone = global_cq(6, 77);
     setup_cq(lone, 2'd1, 0, 1, 9, 1'b0);
-    for (int i = 0; i < 64; i++) begin
-      crowd.push_back(100 + i);
-      setup_cq(global_cq(0, 100 + i), 2'd1, 0, 1, i % 3, 1'b0);
-    end
 
     // Credits one at a time, so beats of one EQE are split
-    stream(0, narrow, 1'b0, 0, 0);
-    for (int s = 1; s < 5; s++)
-      stream(s, '{40}, 1'b0, 0, 0);
+    for (int slice = 0; slice < 8; slice++)
+      if (slice < 4)
+        stream(slice, narrow, 1'b0, 0, 0);
+      else
+        stream(slice, '{40}, 1'b0, 0, 0);
     core_cycles(4000);
 
-    // No credits: the output stops, the slices fill and hold off completions
+    // No credits: the output stops, every slice fills and holds off completions,
+    // fires are held up and the timer scan falls behind, more than a turn at the end
     credit_mode = 0;
     stream_on = '0;
     core_cycles(200);
-    stream(0, crowd, 1'b0, 0, 0);
+    set_tick(20);
+    model.scan_may_lag = 1'b1;
+    model.fire_latency = 60000;
+    send_round(450, 6);
+    for (int slice = 0; slice < 8; slice++)
+      stream(slice, crowd, 1'b0, 0, 0);
     beats = 0;
-    wait_for_ready_drop(seen_stall, 3000);
+    wait_for_ready_drop(seen_stall, 1200);
+    send_round(456, 6);
+    core_cycles(1600);
     check(beats == 0, "beats sent with no credit returned");
-    check(seen_stall, "cpl0_ready never fell while the EQE output had no credits");
+    check(seen_stall == 8'hff, $sformatf("cplS_ready fell only in slices %b while the EQE output had no credits",
+                                         seen_stall));
 
     // Full rate again
     credit_mode = 1;
     core_cycles(3000);
     stream_on = '0;
     drain(30000);
+    model.scan_may_lag = 1'b0;
+    model.fire_latency = 200;
     for (int e = 0; e < 10; e++)
       if (e < 3 || e == 5 || e == 9)
         check_eq_control(e);
     ring_read(4'd8, 2'd0, 16'd0, word);
     check(word == 64'hffff_0000_0000_003f, $sformatf("eq 0 base read %h", word));
+    for (int slice = 0; slice < 8; slice++)
+      read_context(global_cq(slice, 450 + slice));
 
     // A disabled EQ drops events and counts them
     ring_read(4'd10, 2'd0, 16'd1, dropped);
