@@ -552,8 +552,6 @@
   // Arm queue full, idle slices, and every ring table
   task automatic test_arm_ring();
     int five[$];
-    int idle_a;
-    int idle_b;
     real rate[8];
     bit [63:0] word;
     bit [63:0] pattern;
@@ -563,6 +561,7 @@
     bit ok;
     int slot;
     longint stalls;
+    real lowest;
     ring_period = 2.0;
     credit_mode = 1;
     host_delay = 30;
@@ -571,11 +570,26 @@
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h100_0000 * (eq + 1), 5, eq);
 
-    // Every ring table
-    write_context(global_cq(7, 300), 64'hff80_1234_5600_0000 | context_word(2'd3, 6'd5, 8'd9, 7'd2));
-    read_context(global_cq(7, 300));
-    write_context(global_cq(7, 300), 64'd0);
-    read_context(global_cq(7, 300));
+    // Every ring table: CQ context and both timer banks of every slice
+    for (int slice = 0; slice < 8; slice++) begin
+      write_context(global_cq(slice, 300 + slice),
+                    64'hff80_1234_5600_0000 | context_word(2'd3, 6'(5 + slice), 8'd9, 7'(slice)));
+      read_context(global_cq(slice, 300 + slice));
+      write_context(global_cq(slice, 300 + slice), 64'd0);
+      read_context(global_cq(slice, 300 + slice));
+    end
+    // A slot about half a turn ahead of the scan
+    slot = int'((core_cycle / 1000 + 32) % 64);
+    for (int slice = 0; slice < 8; slice++)
+      for (int bank = 0; bank < 2; bank++) begin
+        pattern = 64'hdead_beef_0bad_f00d ^ 64'(slice * 2 + bank);
+        ring_write(4'(slice), 2'd1, 16'(bank * 256 + slot * 4 + slice % 4), pattern);
+        ring_read(4'(slice), 2'd1, 16'(bank * 256 + slot * 4 + slice % 4), word);
+        check(word == pattern, $sformatf("slice %0d timer word read %h", slice, word));
+        ring_write(4'(slice), 2'd1, 16'(bank * 256 + slot * 4 + slice % 4), 64'd0);
+        ring_read(4'(slice), 2'd1, 16'(bank * 256 + slot * 4 + slice % 4), word);
+        check(word == 0, $sformatf("slice %0d timer word read %h after clearing", slice, word));
+      end
     ring_write(4'd8, 2'd0, 16'd100, 64'h1234_5678_9abc_def0);
     ring_read(4'd8, 2'd0, 16'd100, word);
     check(word == 64'h1234_5678_9abc_def0, $sformatf("eq base read %h", word));
@@ -592,22 +606,13 @@
     ring_read(4'd10, 2'd0, 16'd0, word);
     check(word[15:0] == 16'd1499, $sformatf("tick register reads %0d", word[15:0]));
     ring_write(4'd10, 2'd0, 16'd0, 64'd999);
-    // Timer wheel: a slot about half a turn ahead of the scan
-    slot = int'((core_cycle / 1000 + 32) % 64);
-    pattern = 64'hdead_beef_0bad_f00d;
-    ring_write(4'(2), 2'd1, 16'(slot * 4 + 1), pattern);
-    ring_read(4'(2), 2'd1, 16'(slot * 4 + 1), word);
-    check(word == pattern, $sformatf("timer word read %h", word));
-    ring_write(4'(2), 2'd1, 16'(slot * 4 + 1), 64'd0);
-    ring_read(4'(2), 2'd1, 16'(slot * 4 + 1), word);
-    check(word == 0, $sformatf("timer word read %h after clearing", word));
     // Targets and tables that do not exist
     for (int t = 11; t < 16; t++) begin
       ring_access(4'(t), 2'd0, 1'b0, 16'd0, 64'd0, done, word);
       check(!done, $sformatf("target %0d served", t));
     end
     for (int t = 2; t < 4; t++) begin
-      ring_access(4'd3, 2'(t), 1'b0, 16'd1, 64'd0, done, word);
+      ring_access(4'(t + 1), 2'(t), 1'b0, 16'd1, 64'd0, done, word);
       check(!done, $sformatf("slice table %0d served", t));
       ring_access(4'd8, 2'(t), 1'b0, 16'd1, 64'd0, done, word);
       check(!done, $sformatf("eq table %0d served", t));
@@ -639,105 +644,107 @@
     check(ring_frames.size() == 0, "cut frame came back");
 
     // Arms and frames to idle slices: a few completions, then a long idle gap
-    idle_a = global_cq(6, 5);
-    idle_b = global_cq(6, 9);
-    setup_cq(idle_a, 2'd0, 0, 255, 6, 1'b0);
-    setup_cq(idle_b, 2'd0, 0, 255, 6, 1'b0);
-    repeat (3)
-      send(idle_a, 1'b0, 1'b0);
-    repeat (2)
-      send(idle_b, 1'b0, 1'b0);
+    for (int slice = 0; slice < 8; slice++) begin
+      setup_cq(global_cq(slice, 5), 2'd0, 0, 255, slice, 1'b0);
+      setup_cq(global_cq(slice, 9), 2'd0, 0, 255, slice, 1'b0);
+      repeat (3)
+        send(global_cq(slice, 5), 1'b0, 1'b0);
+      repeat (2)
+        send(global_cq(slice, 9), 1'b0, 1'b0);
+    end
     core_cycles(600);
-    arm(idle_a, 1'b0, 16'd0);
+    for (int slice = 0; slice < 8; slice++)
+      arm(global_cq(slice, 5), 1'b0, 16'd0);
     core_cycles(600);
-    arm(idle_b, 1'b0, 16'd0);
+    for (int slice = 0; slice < 8; slice++)
+      arm(global_cq(slice, 9), 1'b0, 16'd0);
     core_cycles(600);
-    read_context(idle_a);
-    read_context(idle_b);
+    for (int slice = 0; slice < 8; slice++) begin
+      read_context(global_cq(slice, 5));
+      read_context(global_cq(slice, 9));
+    end
+    core_cycles(600);
     write_context(global_cq(7, 3), context_word(2'd1, 6'd0, 8'd4, 7'd7));
     core_cycles(600);
     read_context(global_cq(7, 3));
 
-    // Arm queue full: slice 3 reads bank 0 every cycle, and arms to other CQs of that bank wait
+    // Arm queue full: one slice at a time reads bank 0 in every cycle, and arms
+    // to other CQs of that bank wait, with one arm for the next slice behind them
     five = '{0, 4, 8, 12, 16};
-    foreach (five[i])
-      setup_cq(global_cq(3, five[i]), 2'd1, 0, 64, 3, 1'b1);
-    for (int c = 20; c < 80; c += 4) begin
-      setup_cq(global_cq(3, c), 2'd0, 0, 255, 3, 1'b0);
-      send(global_cq(3, c), 1'b0, 1'b0);
-    end
-    setup_cq(global_cq(5, 2), 2'd0, 0, 255, 5, 1'b0);
-    send(global_cq(5, 2), 1'b0, 1'b0);
-    core_cycles(100);
-    stream(3, five, 1'b0, 0, 0);
-    core_cycles(100);
-    stalls = arm_stall_cycles;
-    fork
-      measure(1000, rate);
-      begin
-        for (int c = 20; c < 80; c += 4)
-          arm(global_cq(3, c), 1'b0, 16'd0);
-        arm(global_cq(5, 2), 1'b0, 16'd0);
+    for (int slice = 0; slice < 8; slice++) begin
+      foreach (five[i])
+        setup_cq(global_cq(slice, five[i]), 2'd1, 0, 64, slice, 1'b1);
+      for (int c = 20; c < 80; c += 4) begin
+        setup_cq(global_cq(slice, c), 2'd0, 0, 255, slice, 1'b0);
+        send(global_cq(slice, c), 1'b0, 1'b0);
       end
-    join
-    figure("arm_queue_full_stall_cycles", real'(arm_stall_cycles - stalls));
-    figure("bank_five_cqs_with_queued_arms", rate[3]);
-    check(arm_stall_cycles - stalls > 0, "arm_ready never fell while one slice's arm queue was full");
-    check(rate[3] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with queued arms: %0.4f per cycle",
-                                                   rate[3]));
-    stream_on = '0;
-    drain(20000);
-    check(events_by_kind[EVENT_ARM] >= 17, $sformatf("only %0d arm events", events_by_kind[EVENT_ARM]));
+      setup_cq(global_cq(slice, 2), 2'd0, 0, 255, slice, 1'b0);
+      send(global_cq(slice, 2), 1'b0, 1'b0);
+    end
+    lowest = 1.0;
+    for (int slice = 0; slice < 8; slice++) begin
+      core_cycles(100);
+      stream(slice, five, 1'b0, 0, 0);
+      core_cycles(100);
+      stalls = arm_stall_cycles;
+      fork
+        measure(1000, rate);
+        begin
+          for (int c = 20; c < 80; c += 4)
+            arm(global_cq(slice, c), 1'b0, 16'd0);
+          arm(global_cq((slice + 1) % 8, 2), 1'b0, 16'd0);
+        end
+      join
+      check(arm_stall_cycles - stalls > 0, $sformatf("arm_ready never fell while slice %0d's arm queue was full", slice));
+      if (rate[slice] < lowest)
+        lowest = rate[slice];
+      $display("slice %0d: %0d stalled arm cycles, %0.4f completions per cycle", slice, arm_stall_cycles - stalls,
+               rate[slice]);
+      stream_on = '0;
+      drain(20000);
+    end
+    figure("bank_five_cqs_with_queued_arms", lowest);
+    check(lowest >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with queued arms: %0.4f per cycle", lowest));
+    check(events_by_kind[EVENT_ARM] >= 8 * 18, $sformatf("only %0d arm events", events_by_kind[EVENT_ARM]));
   endtask
 
-  // Shared traffic for the reset runs: four slices busy, two idle
+  // Shared traffic for the reset runs: four slices busy, the other four idle
   int busy_cqs[$];
 
-  task automatic reset_traffic_setup(bit program_msix);
+  task automatic reset_traffic_setup(int first, bit program_eqs, bit program_msix);
     int cq;
     busy_cqs.delete();
     for (int eq = 0; eq < 16; eq++) begin
-      setup_eq(eq, 64'h200_0000 * (eq + 1), 3, eq);
+      if (program_eqs)
+        setup_eq(eq, 64'h200_0000 * (eq + 1), 3, eq);
       if (program_msix)
         setup_msix(eq, (eq % 4) * 20, 1'b0);
     end
-    for (int s = 0; s < 4; s++)
+    for (int s = first; s < first + 4; s++)
       for (int i = 0; i < 4; i++) begin
         cq = global_cq(s, i * 5);
         busy_cqs.push_back(cq);
-        setup_cq(cq, 2'd1, (i == 3) ? 1 : 0, 4 + i, s * 4 + i, 1'b1);
+        setup_cq(cq, 2'd1, (i == 3) ? 1 : 0, 4 + i, (s % 4) * 4 + i, 1'b1);
       end
   endtask
 
-  task automatic reprogram_after_reset();
-    for (int eq = 0; eq < 16; eq++)
-      setup_eq(eq, 64'h200_0000 * (eq + 1), 3, eq);
-  endtask
-
-  task automatic reset_traffic_start();
+  task automatic reset_traffic_start(int first);
     int local_cqs[$];
-    for (int s = 0; s < 4; s++) begin
-      local_cqs.delete();
-      for (int i = 0; i < 4; i++)
-        local_cqs.push_back(i * 5);
+    for (int i = 0; i < 4; i++)
+      local_cqs.push_back(i * 5);
+    for (int s = first; s < first + 4; s++)
       stream(s, local_cqs, 1'b1, 20, 5);
-    end
   endtask
 
-  // rst_core_n alone in mid-traffic
-  task automatic test_reset_core();
+  // One rst_core_n pulse while slices first to first + 3 stream and the others are idle
+  task automatic core_reset_pulse(int first);
     bit [63:0] word;
     bit [63:0] msix_before;
     longint fall_cycle;
-    int cq;
-    ring_period = 2.0;
-    credit_mode = 1;
-    host_delay = 20;
-    power_up();
-    reset_traffic_setup(1'b1);
+    int waiting;
+    waiting = global_cq((first + 6) % 8, 44);
     ring_read(4'd9, 2'd0, 16'd3, msix_before);
-    reset_traffic_start();
-    arm(global_cq(7, 1), 1'b0, 16'd0);
+    arm(global_cq((first + 7) % 8, 1), 1'b0, 16'd0);
     core_cycles(1500);
 
     // Assert between edges, with completions and arms waiting at every busy port
@@ -765,10 +772,10 @@
       end
       begin
         core_cycles(10);
-        ring_write(4'd6, 2'd0, 16'd44, context_word(2'd1, 6'd0, 8'd1, 7'd1));
+        ring_write(4'(waiting >> 9), 2'd0, 16'd44, context_word(2'd1, 6'd0, 8'd1, 7'd1));
       end
     join
-    model.write_context(global_cq(6, 44), context_word(2'd1, 6'd0, 8'd1, 7'd1));
+    model.write_context(waiting, context_word(2'd1, 6'd0, 8'd1, 7'd1));
 
     // Completions and arms waiting at the ports are taken at the first edge with ready high
     wait_core_ready();
@@ -780,7 +787,7 @@
     reset_checks = 1'b0;
     stream_on = '0;
     core_cycles(20);
-    read_context(global_cq(6, 44));
+    read_context(waiting);
     ring_read(4'd10, 2'd0, 16'd0, word);
     check(word[15:0] == 16'd999, $sformatf("tick register reads %0d after rst_core_n", word[15:0]));
     ring_read(4'd9, 2'd0, 16'd3, word);
@@ -788,14 +795,27 @@
     foreach (busy_cqs[i])
       if (i % 3 == 0)
         read_context(busy_cqs[i]);
+  endtask
 
-    // Traffic again, idle slice 7 included
-    reset_traffic_setup(1'b0);
-    cq = global_cq(7, 9);
-    setup_cq(cq, 2'd1, 0, 2, 15, 1'b1);
-    reset_traffic_start();
-    stream(7, '{9}, 1'b0, 0, 0);
-    stream_gap[7] = 7;
+  // rst_core_n alone in mid-traffic, twice, so that every slice is reset once busy and once idle
+  task automatic test_reset_core();
+    ring_period = 2.0;
+    credit_mode = 1;
+    host_delay = 20;
+    power_up();
+    reset_traffic_setup(0, 1'b1, 1'b1);
+    reset_traffic_start(0);
+    core_reset_pulse(0);
+    reset_traffic_setup(4, 1'b1, 1'b0);
+    reset_traffic_start(4);
+    core_reset_pulse(4);
+
+    // Traffic again on all slices
+    reset_traffic_setup(0, 1'b1, 1'b0);
+    reset_traffic_start(0);
+    core_cycles(1000);
+    reset_traffic_setup(4, 1'b0, 1'b0);
+    reset_traffic_start(4);
     core_cycles(2000);
     stream_on = '0;
     drain(20000);
@@ -812,8 +832,8 @@
     credit_mode = 1;
     host_delay = 20;
     power_up();
-    reset_traffic_setup(1'b1);
-    reset_traffic_start();
+    reset_traffic_setup(0, 1'b1, 1'b1);
+    reset_traffic_start(0);
     core_cycles(1500);
 
     reset_checks = 1'b1;
@@ -848,7 +868,7 @@
     // The edge-4 credit and one more carry exactly one EQE
     stream_on = '0;
     core_cycles(100);
-    reset_traffic_setup(1'b1);
+    reset_traffic_setup(0, 1'b1, 1'b1);
     eqes_before = eqes;
     credits_one();
     arm_again(busy_cqs);
@@ -856,7 +876,7 @@
     repeat (400) @(posedge clk_dma);
     check(eqes == eqes_before + 1, $sformatf("%0d EQEs sent on two credits after rst_dma_n", eqes - eqes_before));
     credit_mode = 1;
-    reset_traffic_start();
+    reset_traffic_start(0);
     core_cycles(2000);
     stream_on = '0;
     drain(20000);
@@ -890,10 +910,10 @@
     credit_mode = 1;
     host_delay = 20;
     power_up();
-    reset_traffic_setup(1'b1);
+    reset_traffic_setup(0, 1'b1, 1'b1);
     quiet_cq = global_cq(5, 100);
     setup_cq(quiet_cq, 2'd2, 3, 7, 4, 1'b0);
-    reset_traffic_start();
+    reset_traffic_start(0);
     core_cycles(500);
     reset_checks = 1'b1;
     words = '0;
