@@ -1,4 +1,15 @@
-# Pin placement helpers shared by both levels
+# Floorplan helpers shared by both levels
+
+# Instances of one master, in the order of their hierarchical names
+proc instances_of {master_name} {
+  set pairs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend pairs [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $pairs] {lindex $pair 1}]
+}
 
 # Ports matching each pattern in turn, buses in bit order
 proc ports_matching {patterns} {
@@ -32,14 +43,21 @@ proc place_pin_on_edge {name edge position layer} {
     -force_to_die_boundary
 }
 
+proc inside_any {position intervals} {
+  foreach {low high} $intervals {
+    if {$position >= $low && $position <= $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pins at a fixed pitch along one edge. Positions inside any of the keep-out
 # intervals (pairs of low and high ends) are passed over.
 proc place_pin_row {names edge start pitch layer {keep_out {}}} {
   set position $start
   foreach name $names {
-    while {[lsearch -exact [lmap {low high} $keep_out {
-      expr {$position >= $low && $position <= $high}
-    }] 1] >= 0} {
+    while {[inside_any $position $keep_out]} {
       set position [expr {$position + $pitch}]
     }
     place_pin_on_edge $name $edge $position $layer

@@ -1,5 +1,7 @@
 # Slice macro placement
 
+source [file join [file dirname [info script]] floorplan_util.tcl]
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
@@ -7,23 +9,12 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
-# Instances of one master, in the order of their hierarchical names
-proc macros_of {master_name} {
-  set pairs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend pairs [list [$inst getName] $inst]
-    }
-  }
-  return [lmap pair [lsort -dictionary -index 0 $pairs] {lindex $pair 1}]
-}
-
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 
-set timers [macros_of fakeram_256x64]
-set banks [macros_of fakeregfile_128x64]
+set timers [instances_of fakeram_256x64]
+set banks [instances_of fakeregfile_128x64]
 if {[llength $timers] != 2 || [llength $banks] != 4} {
   utl::error FLW 702 "Expected 2 timer banks and 4 context banks, found [llength $timers] and [llength $banks]"
 }

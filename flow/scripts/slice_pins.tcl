@@ -1,6 +1,6 @@
 # Slice pin plan
 
-source [file join [file dirname [info script]] pin_util.tcl]
+source [file join [file dirname [info script]] floorplan_util.tcl]
 
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -1,5 +1,7 @@
 # Top floorplan: slices, east column macros, then the ports beside what they feed
 
+source [file join [file dirname [info script]] floorplan_util.tcl]
+
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -13,16 +15,6 @@ set centre_y [expr {$die_height / 2.0}]
 
 proc microns {value} {
   return [ord::dbu_to_microns $value]
-}
-
-proc instances_of {master_name} {
-  set pairs {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend pairs [list [$inst getName] $inst]
-    }
-  }
-  return [lmap pair [lsort -dictionary -index 0 $pairs] {lindex $pair 1}]
 }
 
 # Slices: 0 to 3 west to east along the north edge, 4 to 7 east to west along the

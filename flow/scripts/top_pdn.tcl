@@ -1,14 +1,6 @@
 # Top power grid: rails on M1 and M2, straps on M5 to M7, supply pins on the M7 straps
 
-# global_connect skips dont_touch instances, which would leave the clock gates unpowered
-set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-unset_dont_touch $clock_gates
-add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
-global_connect
-set_dont_touch $clock_gates
-
-set_voltage_domain -name CORE -power VDD -ground VSS
+source [file join [file dirname [info script]] supply_connect.tcl]
 
 # V6 cuts at the default pitch stand 34 nm apart, and the deck wants 45
 set v6_pitch {0.08 0.08}

@@ -1,6 +1,6 @@
 # Top pin plan
 
-source [file join [file dirname [info script]] pin_util.tcl]
+source [file join [file dirname [info script]] floorplan_util.tcl]
 
 set block [ord::get_db_block]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]

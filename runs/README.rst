@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one flow run that decided something; its record has the tool's
+lines, the cause and the fix. Timing is at placement: slow corner for setup,
+ideal clocks, placement parasitics, 5% derates and the SDC's uncertainty. Hold
+is the worst over the corners that the run loaded, before any hold repair. The
+overflow is global placement's routing estimate (RUDY), since no run has been
+routed yet, so no run has a DRC count. Area is the placed standard-cell area
+without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`001 <001-slice-first-placement>`
+     - Slice, 110.16 um wide
+     - Placed
+     - -29.2
+     - -671.5
+     - -16.4
+     - 7.1
+     - not routed
+     - 4,149
+   * - :doc:`002 <002-synthesis-mapping>`
+     - Slice, stock mapping
+     - Placed
+     - -278.4
+     - -25,915
+     - -17.6
+     - 8.2
+     - not routed
+     - 4,185
+   * - :doc:`003 <003-top-first-placement>` attempt 1
+     - Top
+     - Global placement, no convergence
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - :doc:`003 <003-top-first-placement>` attempt 2
+     - Top
+     - Global placement, diverged
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - :doc:`003 <003-top-first-placement>` attempt 3
+     - Top
+     - Placed
+     - -329.2
+     - -4,432
+     - -0.9
+     - 1,141
+     - not routed
+     - 5,784
+
+Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`.
