@@ -1,6 +1,6 @@
 // Completion slice: 512 CQs behind one regional clock gate
 module eqm_slice #(
-  parameter int EVQ_DEPTH = 16
+  parameter int EVQ_DEPTH = 10
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
