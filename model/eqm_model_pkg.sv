@@ -161,7 +161,7 @@ package eqm_model_pkg;
     int event_latency = 4000;
     int min_event_latency = 0;
     bit scan_may_lag;
-    int arm_settle = 64;
+    int arm_settle = 48;
     bit all_optional;
     longint optional_stale = NEVER;
     int errors;

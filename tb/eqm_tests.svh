@@ -144,7 +144,7 @@
         cqs.push_back(106);
         cqs.push_back(110);
       end
-      5: cqs = '{140, 141};
+      5: cqs = '{140};
       6: for (int c = 160; c < 172; c++) cqs.push_back(c);
       default: begin
         for (int i = 0; i < 20; i++)
