@@ -7,6 +7,7 @@ module eqm_arm_dist (
   input  logic                                   clk,
   input  logic                                   port_rst,
   input  logic                                   rst,
+  input  logic [3:0]                             tap_rst,
   input  logic                                   scan_en,
   input  logic                                   swept,
   input  logic                                   arm_valid,
@@ -51,7 +52,7 @@ module eqm_arm_dist (
   // Arm bus, one stage per tap
   for (genvar tap = 1; tap < TAPS; tap++) begin : g_bus
     always_ff @(posedge clk) begin
-      if (rst)
+      if (tap_rst[tap])
         bus_valid[tap] <= 1'b0;
       else
         bus_valid[tap] <= bus_valid[tap-1];
@@ -99,7 +100,7 @@ module eqm_arm_dist (
       .DEPTH(DEPTH)
     ) u_queue (
       .clk(clk),
-      .rst(rst),
+      .rst(tap_rst[TAP]),
       .scan_en(scan_en),
       .push(bus_valid[TAP] && bus_slice[TAP] == 3'(slice)),
       .push_data(bus_entry[TAP]),
@@ -125,7 +126,7 @@ module eqm_arm_dist (
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (tap_rst[tap])
         returned[tap] <= 8'd0;
       else
         returned[tap] <= local_pops | from_east;

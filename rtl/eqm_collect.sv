@@ -8,7 +8,7 @@
 // that each of these 2,608 flops would otherwise need.
 module eqm_collect (
   input  logic                                      clk,
-  input  logic                                      rst,
+  input  logic [3:0]                                tap_rst,
   input  logic                                      scan_en,
   input  logic [7:0]                                evq_valid,
   input  logic [7:0][eqm_pkg::EVENT_ENTRY_BITS-1:0] evq_data,
@@ -32,12 +32,14 @@ module eqm_collect (
 
   // Receivers
   for (genvar slice = 0; slice < 8; slice++) begin : g_receiver
+    localparam int TAP = slice < 4 ? slice : 7 - slice;
+
     logic [1:0] held_next;
 
     assign held_next = held[slice] + {1'b0, evq_valid[slice]} - {1'b0, grant[slice]};
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (tap_rst[TAP]) begin
         held[slice] <= 2'd0;
         write_index[slice] <= 1'b0;
         read_index[slice] <= 1'b0;
@@ -90,7 +92,7 @@ module eqm_collect (
     end
 
     always_ff @(posedge clk) begin
-      if (rst)
+      if (tap_rst[tap])
         stage_valid[tap] <= 1'b0;
       else
         stage_valid[tap] <= passing_valid || grant[tap] || grant[7-tap];

@@ -2,9 +2,10 @@
 // of all 256 vectors are flops, so an EQE marks its vector pending without
 // waiting for the table. One vector at a time is picked round-robin among
 // those ready, its window length is read from the table (only if it has one),
-// and the interrupt is held until acknowledged, which clears pending and
-// starts the window in one of 16 deadline slots. Ring accesses reach the
-// table from clk_core through a toggle handshake that either reset cuts.
+// and the interrupt is held until acknowledged. A registered copy of the ack
+// then clears pending and starts the window in one of 16 deadline slots, and
+// only after that is the next vector picked. Ring accesses reach the table
+// from clk_core through a toggle handshake that either reset cuts.
 module eqm_msix (
   // Core side
   input  logic        clk_core,
@@ -81,6 +82,7 @@ module eqm_msix (
   logic [63:0] request_wdata;
   logic [63:0] ring_rdata;
   logic        addressed;
+  logic        answered;
   logic        launch;
 
   eqm_sync #(.WIDTH(1)) u_acknowledge_sync (
@@ -91,7 +93,7 @@ module eqm_msix (
   );
 
   assign addressed = mgmt_valid & (mgmt_target == TARGET_MSIX) & (mgmt_table == 2'd0) & (mgmt_addr[15:8] == 8'd0);
-  assign launch = addressed & ~outstanding & ~mgmt_done_msix & ~core_idle;
+  assign launch = addressed & ~outstanding & ~mgmt_done_msix & ~answered & ~core_idle;
 
   // The toggle returns to zero only while the clk_dma side is known to be
   // clearing, so that side never sees a stale request.
@@ -127,13 +129,22 @@ module eqm_msix (
       end else if (outstanding && acknowledge_in_core == request_toggle) begin
         outstanding <= 1'b0;
         mgmt_done_msix <= 1'b1;
-      end else if (addressed && !outstanding && !mgmt_done_msix && dma_rst_in_core) begin
+      end else if (addressed && !outstanding && !mgmt_done_msix && !answered && dma_rst_in_core) begin
         mgmt_done_msix <= 1'b1;
         mgmt_fail_msix <= 1'b1;
       end else if (launch) begin
         outstanding <= 1'b1;
       end
     end
+  end
+
+  // The bus passes a register stage each way, so the request stays up for a
+  // few cycles after done. It is answered once and then ignored until it falls.
+  always_ff @(posedge clk_core) begin
+    if (core_rst)
+      answered <= 1'b0;
+    else
+      answered <= mgmt_valid && (answered || mgmt_done_msix);
   end
 
   always_ff @(posedge clk_core) begin
@@ -213,8 +224,19 @@ module eqm_msix (
   service_state_t service_state;
   logic [15:0]    service_window;
   logic           acknowledged;
+  logic           resent;
 
-  assign acknowledged = msix_valid & msix_ack;
+  // msix_ack arrives late in the cycle, so it reaches only msix_valid and
+  // this register. Pending, running and slot state change one edge later,
+  // and the service stays raised until then, so the next pick already sees
+  // them. resent remembers an EQE of the same vector at the ack's edge.
+  always_ff @(posedge clk_dma) begin
+    if (dma_rst)
+      acknowledged <= 1'b0;
+    else
+      acknowledged <= msix_valid & msix_ack;
+    resent <= eqe_sent & (eqe_vector == msix_vector);
+  end
 
   // Table port: the sweep, then the window read, then the ring
   logic        ram_en;
@@ -291,13 +313,12 @@ module eqm_msix (
     end
   end
 
-  // An EQE whose last beat leaves at the edge of the acknowledge sets the
-  // vector pending again.
+  // An EQE whose last beat leaves at the edge of the ack keeps the vector pending.
   always_ff @(posedge clk_dma) begin
     if (dma_rst)
       pending <= '0;
     else
-      pending <= (pending & ~(service_select & {256{acknowledged}})) | sent_select;
+      pending <= (pending & ~(service_select & {256{acknowledged & ~resent}})) | sent_select;
   end
 
   // Vectors with a window compete only while a slot is free.
@@ -405,7 +426,7 @@ module eqm_msix (
           service_state <= SERVICE_RAISED;
         end
         default: begin
-          if (msix_ack)
+          if (acknowledged)
             service_state <= SERVICE_IDLE;
         end
       endcase

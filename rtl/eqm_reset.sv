@@ -1,4 +1,4 @@
-// Reset synchronizers of the three domains and the slices' reset stage
+// Reset synchronizers of the three domains and the copies of the core reset
 module eqm_reset (
   input  logic       clk_core,
   input  logic       clk_dma,
@@ -8,6 +8,8 @@ module eqm_reset (
   input  logic       rst_ring_n,
   output logic       core_port_rst,
   output logic       core_rst,
+  output logic [3:0] core_tap_rst,
+  output logic       core_east_rst,
   output logic       dma_port_rst,
   output logic       dma_rst,
   output logic       ring_port_rst,
@@ -41,11 +43,36 @@ module eqm_reset (
     .q(ring_port_rst)
   );
 
-  // Logic resets, one edge after the port resets
+  // Core logic reset copies
+  // Each copy is placed near its loads (west end, taps, east column). They are
+  // marked keep because synthesis would otherwise merge the equal flops into
+  // one, which then drives the whole die again.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     core_rst <= core_port_rst;
   end
 
+  for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      core_tap_rst[tap] <= core_port_rst;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    core_east_rst <= core_port_rst;
+  end
+
+  // Slices' rst_n, one per slice at its tap
+  for (genvar slice = 0; slice < 8; slice++) begin : g_slice
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      slice_rst_n[slice] <= ~core_port_rst;
+    end
+  end
+
+  // Other logic resets, one edge after the port resets
   always_ff @(posedge clk_dma) begin
     dma_rst <= dma_port_rst;
   end
@@ -82,10 +109,5 @@ module eqm_reset (
     .d(~rst_core_n),
     .q(core_rst_in_ring)
   );
-
-  // One register per slice, placed at its tap
-  always_ff @(posedge clk_core) begin
-    slice_rst_n <= {8{~core_port_rst}};
-  end
 
 endmodule

@@ -2,6 +2,7 @@
 module eqm_tick (
   input  logic        clk,
   input  logic        rst,
+  input  logic [3:0]  tap_rst,
   input  logic        mgmt_valid,
   input  logic [3:0]  mgmt_target,
   input  logic [1:0]  mgmt_table,
@@ -57,11 +58,17 @@ module eqm_tick (
   end
 
   // Copies along the channel, one per tap
-  always_ff @(posedge clk) begin
-    if (rst)
-      tap_tick <= 4'd0;
-    else
-      tap_tick <= {tap_tick[2:0], pulse};
+  logic [3:0] tick_from_west;
+
+  assign tick_from_west = {tap_tick[2:0], pulse};
+
+  for (genvar tap = 0; tap < 4; tap++) begin : g_tap
+    always_ff @(posedge clk) begin
+      if (tap_rst[tap])
+        tap_tick[tap] <= 1'b0;
+      else
+        tap_tick[tap] <= tick_from_west[tap];
+    end
   end
 
   assign tick = {tap_tick[0], tap_tick[1], tap_tick[2], tap_tick[3],

@@ -66,6 +66,8 @@ module eqm_top (
   // Resets
   logic       core_port_rst;
   logic       core_rst;
+  logic [3:0] core_tap_rst;
+  logic       core_east_rst;
   logic       dma_rst;
   logic       ring_rst;
   logic       dma_rst_in_core;
@@ -93,6 +95,8 @@ module eqm_top (
     .rst_ring_n(rst_ring_n),
     .core_port_rst(core_port_rst),
     .core_rst(core_rst),
+    .core_tap_rst(core_tap_rst),
+    .core_east_rst(core_east_rst),
     .dma_port_rst(dma_port_rst),
     .dma_rst(dma_rst),
     .ring_port_rst(ring_port_rst),
@@ -104,20 +108,60 @@ module eqm_top (
     .slice_rst_n(slice_rst_n)
   );
 
-  // Management bus
+  // Management bus, from the ring node at the west end
   logic        mgmt_valid;
   logic [3:0]  mgmt_target;
   logic [1:0]  mgmt_table;
   logic        mgmt_write;
   logic [15:0] mgmt_addr;
   logic [63:0] mgmt_wdata;
-  logic        mgmt_done_eq;
-  logic [63:0] mgmt_rdata_eq;
   logic        mgmt_done_tick;
   logic [63:0] mgmt_rdata_tick;
+
+  // The same bus in the east column
+  logic        mgmt_east_valid;
+  logic [3:0]  mgmt_east_target;
+  logic [1:0]  mgmt_east_table;
+  logic        mgmt_east_write;
+  logic [15:0] mgmt_east_addr;
+  logic [63:0] mgmt_east_wdata;
+  logic        mgmt_done_eq;
+  logic [63:0] mgmt_rdata_eq;
   logic        mgmt_done_msix;
   logic        mgmt_fail_msix;
   logic [63:0] mgmt_rdata_msix;
+
+  // Answers from the east column, back at the west end
+  logic        mgmt_west_done_eq;
+  logic        mgmt_west_done_msix;
+  logic        mgmt_west_fail_msix;
+  logic [63:0] mgmt_west_rdata;
+
+  // One register stage each way at the middle of the channel, so that neither
+  // direction crosses the die in one cycle. A request now stays up for two
+  // edges after its done pulse, and every owner ignores it until it falls.
+  always_ff @(posedge clk_core) begin
+    if (core_tap_rst[2]) begin
+      mgmt_east_valid <= 1'b0;
+      mgmt_west_done_eq <= 1'b0;
+      mgmt_west_done_msix <= 1'b0;
+      mgmt_west_fail_msix <= 1'b0;
+    end else begin
+      mgmt_east_valid <= mgmt_valid;
+      mgmt_west_done_eq <= mgmt_done_eq;
+      mgmt_west_done_msix <= mgmt_done_msix;
+      mgmt_west_fail_msix <= mgmt_fail_msix;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    mgmt_east_target <= mgmt_target;
+    mgmt_east_table <= mgmt_table;
+    mgmt_east_write <= mgmt_write;
+    mgmt_east_addr <= mgmt_addr;
+    mgmt_east_wdata <= mgmt_wdata;
+    mgmt_west_rdata <= mgmt_done_msix ? mgmt_rdata_msix : mgmt_rdata_eq;
+  end
 
   // Tick
   logic [7:0] tick;
@@ -125,6 +169,7 @@ module eqm_top (
   eqm_tick u_tick (
     .clk(clk_core),
     .rst(core_rst),
+    .tap_rst(core_tap_rst),
     .mgmt_valid(mgmt_valid),
     .mgmt_target(mgmt_target),
     .mgmt_table(mgmt_table),
@@ -146,6 +191,7 @@ module eqm_top (
     .clk(clk_core),
     .port_rst(core_port_rst),
     .rst(core_rst),
+    .tap_rst(core_tap_rst),
     .scan_en(scan_en),
     .swept(swept),
     .arm_valid(arm_valid),
@@ -168,7 +214,7 @@ module eqm_top (
 
   eqm_collect u_collect (
     .clk(clk_core),
-    .rst(core_rst),
+    .tap_rst(core_tap_rst),
     .scan_en(scan_en),
     .evq_valid(evq_valid),
     .evq_data(evq_data),
@@ -183,7 +229,7 @@ module eqm_top (
     .CREDITS(EVENT_CREDITS)
   ) u_arb (
     .clk(clk_core),
-    .rst(core_rst),
+    .rst(core_tap_rst[1]),
     .arrived(arrived),
     .event_taken(event_taken),
     .grant(grant)
@@ -199,7 +245,7 @@ module eqm_top (
     .QUEUE_DEPTH(EVENT_CREDITS)
   ) u_eq_producer (
     .clk(clk_core),
-    .rst(core_rst),
+    .rst(core_east_rst),
     .dma_rst(dma_rst_in_core),
     .scan_en(scan_en),
     .bus_valid(event_valid),
@@ -209,12 +255,12 @@ module eqm_top (
     .fifo_write(fifo_write),
     .fifo_row(fifo_row),
     .fifo_last(fifo_last),
-    .mgmt_valid(mgmt_valid),
-    .mgmt_target(mgmt_target),
-    .mgmt_table(mgmt_table),
-    .mgmt_write(mgmt_write),
-    .mgmt_addr(mgmt_addr),
-    .mgmt_wdata(mgmt_wdata),
+    .mgmt_valid(mgmt_east_valid),
+    .mgmt_target(mgmt_east_target),
+    .mgmt_table(mgmt_east_table),
+    .mgmt_write(mgmt_east_write),
+    .mgmt_addr(mgmt_east_addr),
+    .mgmt_wdata(mgmt_east_wdata),
     .mgmt_done_eq(mgmt_done_eq),
     .mgmt_rdata_eq(mgmt_rdata_eq),
     .swept(swept)
@@ -231,7 +277,7 @@ module eqm_top (
 
   eqm_eqe_fifo u_eqe_fifo (
     .clk_core(clk_core),
-    .core_rst(core_rst),
+    .core_rst(core_east_rst),
     .dma_rst_in_core(dma_rst_in_core),
     .fifo_space(fifo_space),
     .fifo_write(fifo_write),
@@ -267,14 +313,14 @@ module eqm_top (
 
   eqm_msix u_msix (
     .clk_core(clk_core),
-    .core_rst(core_rst),
+    .core_rst(core_east_rst),
     .dma_rst_in_core(dma_rst_in_core),
-    .mgmt_valid(mgmt_valid),
-    .mgmt_target(mgmt_target),
-    .mgmt_table(mgmt_table),
-    .mgmt_write(mgmt_write),
-    .mgmt_addr(mgmt_addr),
-    .mgmt_wdata(mgmt_wdata),
+    .mgmt_valid(mgmt_east_valid),
+    .mgmt_target(mgmt_east_target),
+    .mgmt_table(mgmt_east_table),
+    .mgmt_write(mgmt_east_write),
+    .mgmt_addr(mgmt_east_addr),
+    .mgmt_wdata(mgmt_east_wdata),
     .mgmt_done_msix(mgmt_done_msix),
     .mgmt_fail_msix(mgmt_fail_msix),
     .mgmt_rdata_msix(mgmt_rdata_msix),
@@ -321,13 +367,13 @@ module eqm_top (
     .mgmt_write(mgmt_write),
     .mgmt_addr(mgmt_addr),
     .mgmt_wdata(mgmt_wdata),
-    .mgmt_done_eq(mgmt_done_eq),
-    .mgmt_rdata_eq(mgmt_rdata_eq),
+    .mgmt_done_eq(mgmt_west_done_eq),
+    .mgmt_rdata_eq(mgmt_west_rdata),
     .mgmt_done_tick(mgmt_done_tick),
     .mgmt_rdata_tick(mgmt_rdata_tick),
-    .mgmt_done_msix(mgmt_done_msix),
-    .mgmt_fail_msix(mgmt_fail_msix),
-    .mgmt_rdata_msix(mgmt_rdata_msix),
+    .mgmt_done_msix(mgmt_west_done_msix),
+    .mgmt_fail_msix(mgmt_west_fail_msix),
+    .mgmt_rdata_msix(mgmt_west_rdata),
     .dropped_frames(dropped_frames)
   );
 

@@ -19,6 +19,7 @@ module tb_arm;
     .clk(clk),
     .port_rst(rst),
     .rst(rst),
+    .tap_rst({4{rst}}),
     .scan_en(1'b0),
     .swept(swept),
     .arm_valid(arm_valid),

@@ -39,7 +39,7 @@ module tb_events;
 
   eqm_collect u_collect (
     .clk(clk),
-    .rst(rst),
+    .tap_rst({4{rst}}),
     .scan_en(1'b0),
     .evq_valid(evq_valid),
     .evq_data(evq_data),

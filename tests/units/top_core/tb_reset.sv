@@ -15,6 +15,8 @@ module tb_reset;
 
   logic       core_port_rst;
   logic       core_rst;
+  logic [3:0] core_tap_rst;
+  logic       core_east_rst;
   logic       dma_port_rst;
   logic       dma_rst;
   logic       ring_port_rst;
@@ -34,6 +36,8 @@ module tb_reset;
     .rst_ring_n(rst_ring_n),
     .core_port_rst(core_port_rst),
     .core_rst(core_rst),
+    .core_tap_rst(core_tap_rst),
+    .core_east_rst(core_east_rst),
     .dma_port_rst(dma_port_rst),
     .dma_rst(dma_rst),
     .ring_port_rst(ring_port_rst),
@@ -59,6 +63,7 @@ module tb_reset;
   eqm_tick u_tick (
     .clk(clk_core),
     .rst(core_rst),
+    .tap_rst(core_tap_rst),
     .mgmt_valid(mgmt_valid),
     .mgmt_target(mgmt_target),
     .mgmt_table(mgmt_table),
@@ -81,7 +86,7 @@ module tb_reset;
 
   eqm_eq_producer u_producer (
     .clk(clk_core),
-    .rst(core_rst),
+    .rst(core_east_rst),
     .dma_rst(dma_rst_in_core),
     .scan_en(1'b0),
     .bus_valid(1'b0),
@@ -112,6 +117,7 @@ module tb_reset;
     .clk(clk_core),
     .port_rst(core_port_rst),
     .rst(core_rst),
+    .tap_rst(core_tap_rst),
     .scan_en(1'b0),
     .swept(swept),
     .arm_valid(arm_valid),
@@ -219,10 +225,14 @@ module tb_reset;
     core_edge(2);
     expect_bit("core_port_rst after edge 2", core_port_rst, 1'b1);
     expect_bit("core_rst after edge 2", core_rst, 1'b0);
+    expect_bit("tap copies after edge 2", |core_tap_rst, 1'b0);
+    expect_bit("east copy after edge 2", core_east_rst, 1'b0);
     expect_bit("arm_ready after edge 2 (taken at edge 3)", arm_ready, 1'b1);
     expect_bit("slice rst_n after edge 2", &slice_rst_n, 1'b1);
     core_edge(3);
     expect_bit("core_rst after edge 3", core_rst, 1'b1);
+    expect_bit("tap copies after edge 3", &core_tap_rst, 1'b1);
+    expect_bit("east copy after edge 3", core_east_rst, 1'b1);
     expect_bit("arm_ready after edge 3 (low at edge 4)", arm_ready, 1'b0);
     expect_bit("slice rst_n after edge 3", |slice_rst_n, 1'b0);
     expect_bit("dma_rst_in_core during the core reset", dma_rst_in_core, 1'b0);
@@ -240,8 +250,12 @@ module tb_reset;
     core_edge(2);
     expect_bit("core_port_rst after edge 2 of the release", core_port_rst, 1'b0);
     expect_bit("core_rst after edge 2 of the release", core_rst, 1'b1);
+    expect_bit("tap copies after edge 2 of the release", &core_tap_rst, 1'b1);
+    expect_bit("east copy after edge 2 of the release", core_east_rst, 1'b1);
     core_edge(3);
     expect_bit("core_rst after edge 3 of the release", core_rst, 1'b0);
+    expect_bit("tap copies after edge 3 of the release", |core_tap_rst, 1'b0);
+    expect_bit("east copy after edge 3 of the release", core_east_rst, 1'b0);
     expect_bit("slice rst_n after edge 3 of the release", &slice_rst_n, 1'b1);
     ready_edge = 0;
     for (int number = 4; number < 200; number++) begin

@@ -58,21 +58,35 @@ expect_pass eqe_path tb_eqe_path $rtl $units $bench/bench_reset.sv $bench/tb_eqe
 expect_pass msix tb_msix $rtl $units $bench/bench_reset.sv $bench/tb_msix.sv
 expect_pass ring tb_ring $rtl $units $bench/bench_reset.sv $bench/tb_ring.sv
 
-# Mutation: the vector turns pending at beat 0, so an interrupt can pass its
-# EQE while credits run out between the beats.
-mutant=$out/mutant
-mkdir -p "$mutant"
-sed 's/eqe_sent <= send_second;/eqe_sent <= send_first;/' rtl/eqm_eqe_out.sv > "$mutant/eqm_eqe_out.sv"
-if cmp -s rtl/eqm_eqe_out.sv "$mutant/eqm_eqe_out.sv"; then
-  echo "mutant: the patch no longer applies"
-  failures=$((failures + 1))
-elif run_bench mutant_beat0 tb_eqe_path $rtl rtl/eqm_eqe_fifo.sv "$mutant/eqm_eqe_out.sv" rtl/eqm_msix.sv \
-       $bench/bench_reset.sv $bench/tb_eqe_path.sv; then
-  echo "mutant_beat0: not detected"
-  failures=$((failures + 1))
-else
-  echo "mutant_beat0: detected ($(grep -m1 -E 'FAIL|Assertion' "$out/mutant_beat0/run.log"))"
-fi
+# Mutations, each of which its bench must catch. A copy of the unit with the
+# sed expression applied replaces the unit.
+expect_caught() {
+  local name=$1 unit=$2 expression=$3 top=$4
+  local copy=$out/mutant/$name
+  mkdir -p "$copy"
+  sed "$expression" "rtl/$unit.sv" > "$copy/$unit.sv"
+  if cmp -s "rtl/$unit.sv" "$copy/$unit.sv"; then
+    echo "$name: the patch no longer applies"
+    failures=$((failures + 1))
+  elif run_bench "$name" "$top" $rtl ${units/rtl\/$unit.sv/$copy/$unit.sv} $bench/bench_reset.sv $bench/$top.sv; then
+    echo "$name: not detected"
+    failures=$((failures + 1))
+  else
+    echo "$name: detected ($(grep -m1 -E 'FAIL|Assertion' "$out/$name/run.log"))"
+  fi
+}
+
+# The vector turns pending at beat 0, so an interrupt can pass its EQE while
+# credits run out between the beats.
+expect_caught mutant_beat0 eqm_eqe_out 's/eqe_sent <= send_second;/eqe_sent <= send_first;/' tb_eqe_path
+
+# The service ends at the ack itself while pending and running change one edge
+# later, so a vector can be raised again from its stale pending bit.
+expect_caught mutant_stale_ack eqm_msix 's/if (acknowledged)$/if (msix_ack)/' tb_msix
+
+# An EQE at the ack's edge is forgotten, and its vector is left pending with no
+# interrupt.
+expect_caught mutant_resent eqm_msix 's/acknowledged \& ~resent/acknowledged/' tb_msix
 
 echo "failures: $failures"
 [ "$failures" -eq 0 ]
