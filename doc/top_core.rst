@@ -18,7 +18,7 @@ except the producer and its two context RAMs, which sit in the east column.
      - Contents
    * - ``eqm_reset``
      - ``u_reset``
-     - Seven ``eqm_sync``, three logic reset registers, the slices' reset stage
+     - Seven ``eqm_sync``, six copies of the core logic reset, the ``clk_dma`` and ``clk_ring`` logic resets, eight slice ``rst_n`` registers
    * - ``eqm_tick``
      - ``u_tick``
      - Period register (top register 0), counter, one tick register per tap
@@ -56,7 +56,7 @@ first rising edge of the named clock that samples the pin at its new level.
    * - ``core_port_rst``, ``dma_port_rst``, ``ring_port_rst``
      - own
      - 2
-   * - ``core_rst``, ``dma_rst``, ``ring_rst``
+   * - ``core_rst``, ``core_tap_rst[3:0]``, ``core_east_rst``, ``dma_rst``, ``ring_rst``
      - own
      - 3
    * - ``dma_rst_in_core``, ``ring_rst_in_core``
@@ -77,9 +77,50 @@ edge 4 after it rises. ``arm_ready`` is cleared by ``core_port_rst`` at edge 3,
 so no arm is taken from edge 4 on. The slice samples ``rst_n`` at edge 4 and
 clears its ready register at edge 5, so no completion is taken from edge 6 on.
 
-The slices' reset stage is written as one register per slice. The eight have
-the same input, so synthesis merges them into one flop, and the flow buffers
-its net out to the taps. The edge numbers stay the same.
+Core reset copies
+~~~~~~~~~~~~~~~~~
+
+The core logic reset is held in six flops rather than one. A single flop at the
+west end would reset registers along the whole 480 um channel and in the east
+column, and at the first placement of the top every failing ``clk_core`` path
+started at it. Each copy is loaded from ``core_port_rst`` and is placed among
+the registers that it resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Place
+     - Resets
+   * - ``core_rst``
+     - west end
+     - Ring node core side, tick counter and register 0, arm port register, free counts and ``arm_ready``
+   * - ``core_tap_rst[p]``
+     - tap p
+     - Arm bus stage, arm queues and pop return stage of tap p, event buffers of slices p and 7 - p, event bus stage p, tick copy p
+   * - ``core_tap_rst[1]``, ``core_tap_rst[2]``
+     - middle of the channel
+     - Also the arbiter (tap 1) and the management bus stages (tap 2)
+   * - ``core_east_rst``
+     - east column
+     - EQ producer, EQE FIFO write side, MSI-X core side
+   * - ``slice_rst_n[s]``
+     - tap of slice s
+     - Slice s, one flop per slice
+
+All copies follow the pin at the same edge, so the edge numbers above and the
+crossing clears are as they were with one flop. Yosys merges flops that have
+the same input, and it had turned the eight ``slice_rst_n`` registers into one.
+Every copy therefore carries a ``keep`` attribute, which ``read_slang`` passes
+on to the flop. In a netlist of the top mapped the way
+``tests/units/top_core/cells.sh`` maps it, all 14 stay separate.
+
+The net from ``core_port_rst`` to ``core_east_rst`` still crosses the die in one
+cycle, but it has only the copies as loads. If it cannot be timed, the east
+copy can be loaded from ``core_tap_rst[3]`` instead. The east column then
+enters and leaves reset one edge later, which every port edge allows. The ten
+runs of the top-level testbench passed in that form, with an event request
+queue depth of 16.
 
 Tick
 ----
@@ -291,7 +332,7 @@ Verification
      - Checks
      - Result
    * - ``tb_reset``
-     - Edge by edge: the core reset falling and rising, the ``clk_dma`` and ``clk_ring`` resets falling, and the other domains' copies. ``arm_ready`` low at edge 4, an arm taken at the first ready edge, tick spacing at each tap for the reset period and a written one, the period restored by a core reset
+     - Edge by edge: the core reset falling and rising with all its copies, the ``clk_dma`` and ``clk_ring`` resets falling, and the other domains' copies. ``arm_ready`` low at edge 4, an arm taken at the first ready edge, tick spacing at each tap for the reset period and a written one, the period restored by a core reset
      - pass, first arm at edge 133
    * - ``tb_arm``
      - 412 arms to random slices with free and randomly stalling slices, each delivered once and in order, no queue overflow, ``arm_ready`` never high with a queue at three entries, slice 3 stalled stopping arms to slice 0
@@ -319,13 +360,13 @@ slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
      - Cells
      - Flops
    * - ``eqm_reset``
-     - 40
-     - 18
+     - 64
+     - 30
    * - ``eqm_tick``
-     - 209
+     - 217
      - 39
    * - ``eqm_arm_dist``
-     - 3,171
+     - 3,175
      - 1,054
    * - ``eqm_collect``
      - 8,800
@@ -337,8 +378,12 @@ slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
      - 3,786
      - 1,144
    * - ``eqm_top`` (all top units, without the slices)
-     - 31,669
-     - 8,746
+     - 32,114
+     - 8,919
+
+The reset copies and the management bus stages added 517 cells and 170 flops
+to ``eqm_top`` (31,597 cells and 8,749 flops before): 155 flops in the bus
+stages, 12 in the reset unit and three in the MSI-X unit.
 
 The requirements estimate 12,000 cells for the top's own logic. The event
 buffers alone hold 2,608 flops, so that figure cannot be reached with two
@@ -346,5 +391,8 @@ entries per slice.
 
 ``tests/units/top_core/timing.sh`` times that netlist before placement at SS
 with ideal clocks, no wires and fanout repaired. The worst ``clk_core`` path is
-804 ps (136 ps of slack), from the forward flag through the low address add.
-Wire delay along the middle channel is not in this figure.
+843 ps (97 ps of slack), from the forward flag through the low address add.
+The same path took 715 ps in the netlist from before the reset copies. The
+producer's logic is the same in both, and ABC maps the add to a longer carry
+chain in the newer one. Wire delay along the middle channel is not in these
+figures.

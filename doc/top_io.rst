@@ -253,9 +253,9 @@ Each vector has four flags in flops.
      - Cleared
    * - ``pending``
      - ``eqe_sent`` for the vector
-     - The vector's acknowledge, unless ``eqe_sent`` for it comes at the same edge
+     - The edge after the vector's acknowledge, unless ``eqe_sent`` for it came at the acknowledge's edge
    * - ``running``
-     - The acknowledge, if the vector's window is not zero
+     - The edge after the acknowledge, if the vector's window is not zero
      - The end of its window
    * - ``mask``
      - Every table write, from bit 16 of the written word
@@ -285,18 +285,29 @@ The picked vector goes straight to ``msix_vector``. If its window is off,
 the next cycle and raises ``msix_valid`` with the window length in a register
 two edges after the pick. This is the only table read the unit makes for itself,
 one per window. ``msix_valid`` and ``msix_vector`` hold until ``msix_ack`` is
-high at an edge. That edge clears ``pending`` and, for a window that is not
-zero, sets ``running`` and starts a slot with deadline = ``now`` + window, where
-``now`` is a free-running 16-bit cycle counter. The next pick is one edge later.
+high at an edge, and that edge clears ``msix_valid``.
+
+``msix_ack`` arrives 500 ps into the 1,250 ps cycle, too late to reach the 256
+``pending`` and ``running`` flags and the slot logic. It goes only into
+``msix_valid`` and a register (``acknowledged``), and the flags change at the
+next edge. That edge clears ``pending``, unless an EQE for the vector finished
+at the acknowledge's edge, which a second register (``resent``) records. For a
+window that is not zero it also sets ``running`` and starts a slot with
+deadline = ``now`` + window, where ``now`` is a free-running 16-bit cycle
+counter. The service stays raised until then, so the next pick, one edge later
+again, sees the updated flags, and the acknowledged vector cannot be picked
+from its old ``pending`` bit. A vector without a window that is pending again
+raises ``msix_valid`` two edges after its acknowledge at the earliest, so the
+port gives at most one interrupt per three cycles.
 
 Each of the 16 slots compares its deadline with ``now`` and marks itself
 expired when they match. One expired slot ends per cycle, lowest first, and
-clears its vector's ``running`` flag. A window W therefore ends between W + 1
-and W + 16 cycles after the acknowledge. The vector can be picked at the next
-edge, and its ``msix_valid`` rises two edges after the pick because its window
-is read again. For example, a vector with window 100 acknowledged at edge 1000,
-and set pending again during the window, raises ``msix_valid`` at edge 1104 at
-the earliest.
+clears its vector's ``running`` flag. A window W therefore ends between W + 2
+and W + 17 cycles after the acknowledge. The vector can be picked after that,
+and its ``msix_valid`` rises two edges after the pick because its window is read
+again. For example, a vector with window 100 acknowledged at edge 1000, and set
+pending again during the window, raises ``msix_valid`` at edge 1106 at the
+earliest.
 
 Table port
 ~~~~~~~~~~
@@ -390,10 +401,19 @@ every one of them.
      -
      - Ring node, with done clear
 
-``mgmt_valid`` holds until a done pulse and falls at the edge that samples it,
-so an owner must not answer again in its done cycle. The answer sets the done
-bit, except a done with ``mgmt_fail_msix``, and a read's data replaces words 2
-to 5.
+``mgmt_valid`` holds until a done pulse and falls at the edge that samples it.
+The answer sets the done bit, except a done with ``mgmt_fail_msix``, and a
+read's data replaces words 2 to 5.
+
+The EQ producer and the MSI-X unit sit in the east column, and a read reaches
+them and comes back across the die, so the bus passes one register stage each
+way at the middle of the channel. The tick, at the west end, takes the bus
+directly. An owner in the east column sees a request one edge after the ring
+node raises it, and the ring node sees its done one edge after the owner gives
+it. The request therefore stays up for two edges after the owner's done pulse,
+and every owner ignores it until it has fallen. The read data of both east
+owners returns in one 64-bit register, which takes the MSI-X unit's data when
+its done is set.
 
 Top register 2 counts drop toggles seen on ``clk_core``, saturating at 65535. A
 write clears it. The toggle can flip at most once per ``clk_ring`` cycle, which
@@ -432,17 +452,27 @@ clean.
      - Pass. 1946 EQEs, ``dma_cycles_per_eqe`` 2.000 in the saturated window, 32 EQEs lost to each single reset, short ones included. Before the FIFO's clearing rules the short reset failed at 3 of the 10 phases (0, 300 and 800 ps), for example with ``stale EQE 1959`` and then ``beat 1 data``.
    * - ``tb_msix``
      - Table access right after reset, windows of 0, 1 to 7 and 290 to 510 cycles, four masked vectors then unmasked, 50 % EQE load on 32 and then 256 vectors, ``rst_core_n`` alone, a table access cut by ``rst_dma_n``, and 8 vectors without a window sharing the pick with 32 that have 200-cycle windows (twice as many as there are slots).
-     - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load. With shared slots each windowed vector got 19 to 20 interrupts in 6000 cycles. The single-pointer pick of the previous version fails this case, with vectors 12 to 15 at 1 to 3 interrupts.
+     - Pass. Vector 31 (window 510) got 9 interrupts in 4000 cycles of load. With shared slots each windowed vector got 19 to 20 interrupts in 6000 cycles, and vector 0 (no window) 51. The single-pointer pick of the previous version fails this case, with vectors 12 to 15 at 1 to 3 interrupts.
    * - ``tb_ring``
      - Frames to every kind of target through a slice stub with a random ready and management stubs, a failed MSI-X access, a dropped frame read from register 2 and cleared, ``rst_ring_n`` alone with a frame in the core part and a new word 0 at edge 4, ``rst_core_n`` alone with a frame in the core part and another arriving during the reset.
      - Pass. 88 answers.
 
 The benches also pass with seeds 1 to 6.
 
-One deliberate mutation is built by ``run.sh`` on every run: ``eqe_sent`` is
-moved from beat 1 to beat 0. ``tb_eqe_path`` first catches it at 354.0 ns, where an
-interrupt for vector 0 comes before the last beat of its EQE while the credits
-run out between the beats (the case of review finding R13).
+Three deliberate mutations are built by ``run.sh`` on every run, and each must
+be caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation
+     - Caught by
+   * - ``eqe_sent`` moved from beat 1 to beat 0
+     - ``tb_eqe_path`` at 355.3 ns, an interrupt for vector 0 before the last beat of its EQE while the credits run out between the beats (the case of review finding R13)
+   * - The MSI-X service ends at the acknowledge itself rather than at the registered copy
+     - ``tb_msix`` at 893.5 ns, the unit's assertion that ``msix_valid`` shows a pending vector, because the vector was raised again from its old ``pending`` bit
+   * - The EQE at the acknowledge's edge is forgotten (``resent`` ignored)
+     - ``tb_msix`` at 9403.4 ns, vector 5 left pending and unmasked with no interrupt
 
 Apart from the short ``rst_dma_n``, the benches do not reach the race that the
 clear flags close, where one end clears a few cycles before the other sees the
@@ -478,8 +508,8 @@ unit's clocks, with 35 ps of uncertainty.
      - 844
      - -1623
    * - ``eqm_msix``
-     - 9869
-     - 1929
+     - 9865
+     - 1932
      - -181
    * - ``eqm_ring_node``
      - 1481
@@ -493,6 +523,14 @@ of ``eqm_msix`` runs from the registered group through the member pick to the
 member pointers, with the fan-out of the group number into the 256-bit select. These
 figures are estimates only, and the placed design will show whether they
 close.
+
+The estimate gives the ports no external delay. Timed once more with
+``msix_ack`` at its 500 ps input delay, the ack reaches two endpoints
+(``msix_valid`` and ``acknowledged``) with 601 ps of slack. Before the ack was
+registered it reached 916 endpoints, the worst at -489 ps. The registered
+``acknowledged`` has a whole cycle to the 256 ``pending`` bits, -78 ps in the
+same unbuffered estimate, which is within the -181 ps of the unit's worst
+path.
 
 Most of ``eqm_msix`` is the four flags of 256 vectors with their decoders, the
 pick with its 136 pointer flops, and the 16 window slots (384 flops). Most of ``eqm_eqe_out`` is the two
