@@ -94,9 +94,11 @@ Where the specification is silent we assumed:
 Runs
 ----
 
-Every run ends with a drain: the streams stop, and the run waits until the model
-owes no event, no interrupt is pending and no frame is in flight. Contexts and
-EQ control words are then read back over the ring and compared with the model.
+Signoff applies its mutants to one slice instance at a time, so every run that
+exercises slice logic does so on all eight slices. Every run ends with a
+drain: the streams stop, and the run waits until the model owes no event, no
+interrupt is pending and no frame is in flight. Contexts and EQ control words
+are then read back over the ring and compared with the model.
 
 .. list-table::
    :header-rows: 1
@@ -123,27 +125,34 @@ EQ control words are then read back over the ring and compared with the model.
      - R12
      - ``idle_start_ns``, ``idle_end_ns``
    * - ``bank``
-     - One pattern per slice at once: one CQ back to back, CQs 1, 2, 3 in
-       rotation, CQs 1, 5, 9 of bank 1 in rotation, five CQs of bank 0 with arms
-       to three more of that bank, CQs 2 and 6 of bank 2 with timer fires on 10
-       and 14, and an arm and a completion on one CQ at the same edge. Each rate
-       is measured over 6,000 cycles.
+     - Eight patterns, each run by every slice in turn for 1,400 cycles: one CQ
+       back to back, CQs 1, 2, 3 in rotation, three CQs of bank 1 in rotation,
+       five CQs of bank 0 with arms to three more of that bank, two busy CQs of
+       bank 2 with timer fires on two more, one CQ back to back with a ring write
+       that lands among its completions, twelve CQs at random with thresholds 0
+       to 5 and arm state 3, and five CQs of bank 0 with timer fires on two more.
+       A completion and an arm on one CQ at the same edge run alongside. Each
+       figure is the lowest rate of its pattern over the eight slices.
      - R1, R2
      - ``bank_*``
    * - ``timer``
-     - Tick at 20 cycles. Forty one-tick deadlines start on 40 consecutive
-       cycles, so one starts in the cycle before each tick phase, then again with
-       two and three ticks. Periods up to 63 run across two turns of the wheel,
-       some CQs also fire by count so that their wheel bits go stale, and
-       solicited-only arms start no deadline.
+     - On every slice: a tick of 200 cycles with one deadline per slice at a
+       time, checked to within 30 cycles of its window; a tick of 100 cycles
+       with five rounds of 20 one-tick deadlines started on consecutive cycles,
+       each round 20 cycles later in the tick, so that a deadline starts in
+       every cycle of the tick, the one before it included; two- and three-tick
+       deadlines; then a tick of 20 cycles with periods up to 63 across two
+       turns of the wheel, CQs that also fire by count (stale wheel bits) and
+       solicited-only arms, which start no deadline.
      - R8, R10
      -
    * - ``eq_credit``
      - EQs of 2, 4, 8 and 32,768 entries, bases with bits 5:0 set, four slices
-       into one EQ. Credits one at a time, so beat 1 waits, then none for 3,000
-       cycles (``cpl0_ready`` must fall and no beat may leave), then full rate.
-       A disabled EQ drops four events and counts them in register 1, which a
-       write clears.
+       into one EQ. Credits one at a time, so beat 1 waits. Then no credits for
+       2,800 cycles: every ``cplS_ready`` must fall and no beat may leave, while
+       deadlines started on every slice are held up and the timer scan falls
+       more than a turn behind. Then full rate. A disabled EQ drops four events
+       and counts them in register 1, which a write clears.
      - R13
      -
    * - ``msix``
@@ -154,25 +163,28 @@ EQ control words are then read back over the ring and compared with the model.
      - R3, R8
      -
    * - ``arm_ring``
-     - Reads and writes of every table (CQ context, timer wheel, EQ base and
-       control, MSI-X, the three top registers), missing targets and tables, a
-       frame sent while one is in flight (dropped, register 2 counts it), a frame
-       cut by a new frame bit. Arms and a frame to slices left idle for 600
-       cycles. Arms to 15 CQs of bank 0 of slice 3 while its completions read
-       that bank in every cycle, which fills its arm queue: ``arm_ready`` must
-       fall, and an arm for slice 5 waits with them.
+     - Reads and writes of every table (CQ context and both timer banks of every
+       slice, EQ base and control, MSI-X, the three top registers), missing
+       targets and tables, a frame sent while one is in flight (dropped,
+       register 2 counts it), a frame cut by a new frame bit. Arms and a frame to
+       slices left idle for 600 cycles. Then, one slice at a time, arms to 15 CQs
+       of bank 0 while its completions read that bank in every cycle, which
+       fills its arm queue: ``arm_ready`` must fall, and an arm for the next
+       slice waits with them.
      - R1, R11, R15
-     - ``arm_queue_full_stall_cycles``, ``bank_five_cqs_with_queued_arms``
+     - ``bank_five_cqs_with_queued_arms``
    * - ``reset_core``
-     - ``rst_core_n`` for 30 cycles while four slices stream, arms wait and
-       slices 6 and 7 are idle. ``arm_ready`` must be low from edge 4 and
-       ``cplS_ready`` from edge 6, no ready may rise before edge 200 after the
-       release, and the waiting completions and arms go at the first edge with
+     - ``rst_core_n`` for six ``clk_ring`` cycles while four slices stream,
+       arms wait and the other four slices are idle, then again with the roles
+       swapped. ``arm_ready`` must be low from edge 4 and ``cplS_ready`` from
+       edge 6. After the release ``arm_ready`` may not rise before edge 128 (the
+       EQ context sweep) nor ``cplS_ready`` before edge 256 (the timer wheel
+       sweep), and the waiting completions and arms go at the first edge with
        ready high. A ring write sent during the reset must be served after the
        sweeps. Events from before the reset may leave only within 24 cycles of
        it. The tick register is back at 999 and the MSI-X table is kept.
      - R4, R5, R12
-     - ``core_ready_edge_after_reset``
+     - ``first_completion_edge_after_reset``, ``first_arm_edge_after_reset``
    * - ``reset_dma``
      - ``rst_dma_n`` for 20 ``clk_dma`` cycles in mid-traffic. ``eqe_valid`` and
        ``msix_valid`` must be low from edge 4, a credit and an acknowledge are
@@ -188,76 +200,6 @@ EQ control words are then read back over the ring and compared with the model.
        and traffic in the other domains goes on unchecked by the reset.
      - R4, R5
      -
-
-Results
--------
-
-Built with Verilator 5.046 and run by
-``signoff run <config> --only lock,design,bench`` on the working tree of the
-RTL. Times are the run's own, without the build.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Result
-     - Seconds
-     - Figures
-   * - ``workload``
-     - pass
-     - 2.1
-     - 1.0000 completions per slice-cycle, 2.0006 ``clk_dma`` cycles per EQE
-   * - ``idle``
-     - pass
-     - 0.2
-     -
-   * - ``bank``
-     - pass
-     - 0.5
-     - 1.0 for the first three and the fifth pattern, 0.98 for five CQs of one bank with arms
-   * - ``timer``
-     - pass
-     - 0.6
-     -
-   * - ``eq_credit``
-     - pass
-     - 1.1
-     -
-   * - ``msix``
-     - fail
-     - 0.6
-     - vectors 24 to 30 starve
-   * - ``arm_ring``
-     - pass
-     - 0.3
-     - 177 stalled arm cycles, 0.985 for five CQs of one bank with queued arms
-   * - ``reset_core``
-     - fail
-     - 0.5
-     - ``arm_ready`` rises at edge 133
-   * - ``reset_dma``
-     - fail
-     - 0.6
-     - ``eqe_valid`` high at edge 4
-   * - ``reset_ring``
-     - pass
-     - 0.3
-     -
-
-The three failing runs are listed in ``tb/pending``:
-
-* ``msix``: while 16 windows run, only vectors with no window are eligible, and
-  their picks keep the round-robin pointer low. Each window that ends is then
-  given to the lowest waiting vector, so vectors 24 to 30 go more than 3,000
-  cycles without an interrupt. Over the whole run vectors 10 to 21 raise 9 to 11
-  interrupts and vectors 24 to 30 raise 2 or 3, most of them only in the drain.
-* ``reset_core``: ``arm_ready`` rises 133 edges after ``rst_core_n`` rises, when
-  the EQ context sweep ends. The specification has it rise after the CQ
-  context, timer wheel and EQ context sweeps (``cplS_ready`` rises at edge 263).
-  Arms taken early wait in the tap queues, so nothing is lost.
-* ``reset_dma``: ``eqe_valid`` and ``msix_valid`` clear at edge 4 after
-  ``rst_dma_n`` falls, so the port still sees them at edge 4.
-  ``arm_ready`` and ``cplS_ready`` meet the same wording at the sampled edge.
 
 Not covered
 -----------

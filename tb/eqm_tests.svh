@@ -84,8 +84,10 @@
              events_by_kind[0], events_by_kind[1], events_by_kind[2], events_by_kind[3],
              events_by_kind[4]);
 
-    // Every completion solicited: each armed CQ fires at once and the host arms it again quickly
+    // Every completion solicited: each armed CQ fires at once and the host arms it again quickly.
+    // Arms then wait behind full event queues, so they settle late.
     host_delay = 10;
+    model.arm_settle = 4000;
     for (int s = 0; s < 8; s++)
       stream_solicited[s] = 1000;
     core_cycles(1500);
@@ -385,6 +387,7 @@
     credit_mode = 2;
     credit_gap = 6;
     host_delay = 20;
+    model.arm_settle = 4000;
     model.event_latency = 60000;
     lost_bound = 60000;
     power_up();
@@ -415,18 +418,22 @@
     lone = global_cq(6, 77);
     setup_cq(lone, 2'd1, 0, 1, 9, 1'b0);
 
-    // Credits one at a time, so beats of one EQE are split
-    for (int slice = 0; slice < 8; slice++)
+    // Credits one at a time, so beats of one EQE are split. Events queue up, so
+    // back-to-back events meet on each EQ.
+    for (int slice = 0; slice < 8; slice++) begin
       if (slice < 4)
         stream(slice, narrow, 1'b0, 0, 0);
       else
         stream(slice, '{40}, 1'b0, 0, 0);
+      stream_gap[slice] = 8;
+    end
     core_cycles(4000);
 
     // No credits: the output stops, every slice fills and holds off completions,
     // fires are held up and the timer scan falls behind, more than a turn at the end
     credit_mode = 0;
     stream_on = '0;
+    stream_gap = '{default: 0};
     core_cycles(200);
     set_tick(20);
     model.scan_may_lag = 1'b1;
@@ -724,7 +731,7 @@
       for (int i = 0; i < 4; i++) begin
         cq = global_cq(s, i * 5);
         busy_cqs.push_back(cq);
-        setup_cq(cq, 2'd1, (i == 3) ? 1 : 0, 4 + i, (s % 4) * 4 + i, 1'b1);
+        setup_cq(cq, 2'd1, (i == 3) ? 1 : 0, 16 + i, (s % 4) * 4 + i, 1'b1);
       end
   endtask
 
@@ -733,7 +740,7 @@
     for (int i = 0; i < 4; i++)
       local_cqs.push_back(i * 5);
     for (int s = first; s < first + 4; s++)
-      stream(s, local_cqs, 1'b1, 20, 5);
+      stream(s, local_cqs, 1'b1, 10, 2);
   endtask
 
   // One rst_core_n pulse while slices first to first + 3 stream and the others are idle
