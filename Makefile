@@ -22,6 +22,7 @@ SLICE_ABSTRACT := $(FLOW_BUILD)/eqm_slice/abstract
 
 RTL := $(wildcard rtl/*.sv) flow/cells/eqm_clock_gate.v
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan_util.tcl flow/scripts/supply_connect.tcl \
+	flow/scripts/post_floorplan.tcl flow/scripts/flow_constraints.tcl \
 	flow/scripts/scan_util.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
 	flow/scripts/flow_checks.tcl flow/scripts/placed_timing.tcl

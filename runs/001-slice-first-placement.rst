@@ -23,8 +23,9 @@ Two of the gate's findings were faults of the flow, not of the design:
 - ``global_connect`` skips ``dont_touch`` instances
   (``[WARNING ODB-0383] u_clock.u_gate.u_icg is marked do not touch and will be
   skipped in global connections``), so the clock gate would have had no supply.
-  The grid scripts now lift ``dont_touch`` from the clock gates around
-  ``global_connect``.
+  The grid scripts lifted ``dont_touch`` from the clock gates around
+  ``global_connect``. Run 006 later dropped ``dont_touch`` on the gates
+  altogether.
 - Buffers that repair adds during placement come without supply connections, so
   ``check_power_grid`` failed (``[ERROR PSM-0069] Check connectivity failed on
   VDD``, 3,559 findings). The gate runs ``global_connect`` before its supply

@@ -22,6 +22,12 @@ by setting ``VERILOG_TOP_PARAMS`` on the command line, from the same RTL.
      - 5,325
      - 20,000, 11% over
    * - Slice
+     - 10
+     - 23,693
+     - 4,224
+     - 5,553
+     - 20,000, 18% over
+   * - Slice
      - 12
      - 25,911
      - 4,550
@@ -42,7 +48,9 @@ by setting ``VERILOG_TOP_PARAMS`` on the command line, from the same RTL.
 
 Each step of four entries costs about 3,700 cells, most of them the 163-bit
 entries and their read multiplexer. Depth 8 comes nearest 20,000 cells and is
-inside the accepted range (8 to 32).
+inside the accepted range (8 to 32). The RTL's default became 10, the smallest
+depth at which the sustained workload keeps one completion per slice-cycle; the
+count at 10 was taken later, from the RTL with that default.
 
 The top's own cells are nearly three times the estimate. By area at the start of
 placement, the event collection registers take 1,215 um2, the MSI-X unit 703,

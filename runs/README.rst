@@ -26,7 +26,7 @@ without macros.
      - Placed
      - -29.2
      - -671.5
-     - -16.4
+     - -16.4 (slow only)
      - 7.1
      - not routed
      - 4,149
@@ -35,7 +35,7 @@ without macros.
      - Placed
      - -278.4
      - -25,915
-     - -17.6
+     - -17.6 (slow only)
      - 8.2
      - not routed
      - 4,185
@@ -66,5 +66,14 @@ without macros.
      - 1,141
      - not routed
      - 5,784
+   * - :doc:`005 <005-slice-placement>`
+     - Slice, 108.0 um wide
+     - Placed
+     - -7.6
+     - -175.3
+     - -25.1
+     - 5.1
+     - not routed
+     - 4,154
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`.

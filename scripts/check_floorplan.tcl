@@ -296,10 +296,10 @@ if {"top" in $levels} {
         || ([um [centre [$inst getBBox] y]] > $centre_y) != $north} {
       lappend wrong u_slice$index
     }
-    if {$index in {1 2 3} && [[$inst getBBox] xMin] <= [[dict get $slices [expr {$index - 1}]] getBBox] xMin]} {
+    if {$index in {1 2 3} && [[$inst getBBox] xMin] <= [[[dict get $slices [expr {$index - 1}]] getBBox] xMin]} {
       lappend wrong u_slice$index
     }
-    if {$index in {5 6 7} && [[$inst getBBox] xMin] >= [[dict get $slices [expr {$index - 1}]] getBBox] xMin]} {
+    if {$index in {5 6 7} && [[$inst getBBox] xMin] >= [[[dict get $slices [expr {$index - 1}]] getBBox] xMin]} {
       lappend wrong u_slice$index
     }
   }
@@ -310,7 +310,7 @@ if {"top" in $levels} {
   set south_row [[dict get $slices 7] getBBox]
   set gaps {}
   foreach {left right} {0 1 1 2 2 3 7 6 6 5 5 4} {
-    lappend gaps [um [expr {[[dict get $slices $right] getBBox] xMin] - [[dict get $slices $left] getBBox] xMax]}]]
+    lappend gaps [um [expr {[[[dict get $slices $right] getBBox] xMin] - [[[dict get $slices $left] getBBox] xMax]}]]
   }
   set figures [dict create \
     "neighbour gap" [list [tcl::mathfunc::max {*}$gaps] 2.5] \
@@ -318,7 +318,7 @@ if {"top" in $levels} {
     "north strip" [list [um [expr {[$die yMax] - [$north_row yMax]}]] 3.0] \
     "south strip" [list [um [expr {[$south_row yMin] - [$die yMin]}]] 3.0] \
     "west end" [list [um [expr {[$north_row xMin] - [$die xMin]}]] 7.5] \
-    "east column" [list [um [expr {[$die xMax] - [[[dict get $slices 3] getBBox] xMax]}]] 30.0]]
+    "east column" [list [um [expr {[$die xMax] - [[[dict get $slices 3] getBBox] xMax]}]] 37.0]]
   dict for {name pair} $figures {
     lassign $pair value limit
     verdict [expr {$value <= $limit}] $name [format "%.2f um, at most %.1f" $value $limit]

@@ -29,14 +29,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-export DIE_AREA = 0 0 108.000 116.370
-export CORE_AREA = 1.08 1.08 106.920 115.290
+export DIE_AREA = 0 0 95.472 116.370
+export CORE_AREA = 1.08 1.08 94.392 115.290
 export EQM_BANK_GAP = 4.32
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/slice_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 1.8
 export MACRO_ROWS_HALO_Y = 1.08
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
 
 # Placement

@@ -1,8 +1,13 @@
 # Placed timing at the slow corner: worst paths per clock and failing endpoints by unit
 
+# Unit instance (u_*) at the first level of the name; "(port)" for a port and
+# "(level)" for a cell of the level itself
 proc unit_of {pin_name} {
   set parts [split $pin_name ./]
-  return [expr {[llength $parts] > 2 ? [lindex $parts 0] : "(slice top)"}]
+  if {[llength $parts] == 1} {
+    return "(port)"
+  }
+  return [expr {[string match u_* [lindex $parts 0]] ? [lindex $parts 0] : "(level)"}]
 }
 
 proc path_pin {path key} {

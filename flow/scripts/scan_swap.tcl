@@ -47,13 +47,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock gates keep their cells and their test enable
+# Every clock gate takes scan_en on its test enable. The gates are not set
+# dont_touch here: repair then could not buffer scan_en (RSZ-3006 on the gate's SE
+# pin). They stay as they are because ICG* is in DONT_USE_CELLS.
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set_dont_touch [$inst getName]
-    if {[driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
-      utl::error FLW 714 "Clock gate [$inst getName] has its SE pin off scan_en"
-    }
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && [driving_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
+    utl::error FLW 714 "Clock gate [$inst getName] has its SE pin off scan_en"
   }
 }
 

@@ -78,5 +78,19 @@ foreach inst [concat $slices $eq_context $fifo $msix] {
   $inst setPlacementStatus FIRM
 }
 
+# West end: the ring node is fenced there, beside the ring ports and the ring's
+# first and last slices. Left free, the placer pulled it 440 um east towards the
+# management bus, and its nets to the west edge came out unbuffered.
+set west_end [odb::dbRegion_create $block west_end]
+$west_end setRegionType EXCLUSIVE
+odb::dbBox_create $west_end [$core xMin] [$core yMin] \
+  [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_END)]}] [$core yMax]
+set ring_node [odb::dbGroup_create $west_end ring_node]
+foreach inst [$block getInsts] {
+  if {[string match u_ring_node.* [$inst getName]]} {
+    $ring_node addInst $inst
+  }
+}
+
 # Ports
 source [file join [file dirname [info script]] top_pins.tcl]
