@@ -186,6 +186,8 @@ module eqm_tb;
   int         stream_wait[8] = '{default: 0};
   bit [127:0] cpl_queue[8][$];
   bit [7:0]   cpl_taken = '0;
+  int         cpl_waits[8] = '{default: 0};
+  int         stall_bound = 1000000;
   bit [7:0]   wake_sampled = '0;
   longint     accepted[8] = '{default: 0};
   bit [31:0]  record_sequence = 0;
@@ -314,6 +316,11 @@ module eqm_tb;
         if (cpl_ready[s] === 1'b1 && !wake_sampled[s])
           fail($sformatf("cpl%0d_ready high without cpl%0d_wake at the edge before", s, s));
 
+    for (int s = 0; s < 8; s++) begin
+      cpl_waits[s] = (cpl_valid[s] && cpl_ready[s] !== 1'b1) ? cpl_waits[s] + 1 : 0;
+      if (cpl_waits[s] == stall_bound)
+        fail($sformatf("completion on slice %0d waited %0d cycles", s, stall_bound));
+    end
     for (int s = 0; s < 8; s++)
       if (cpl_valid[s] && cpl_ready[s] === 1'b1) begin
         cpl_taken[s] = 1'b1;

@@ -128,7 +128,7 @@
   endtask
 
   // Bank patterns. Every slice runs each of the eight patterns once, in turn.
-  localparam int PATTERNS = 8;
+  localparam int PATTERNS = 10;
   int controls_running = 0;
 
   function automatic void pattern_cqs(int pattern, output int cqs[$]);
@@ -148,12 +148,19 @@
       end
       5: cqs = '{140};
       6: for (int c = 160; c < 172; c++) cqs.push_back(c);
-      default: begin
+      7: begin
         for (int i = 0; i < 20; i++)
           cqs = {cqs, 192, 196, 200, 204, 208};
         cqs.push_back(212);
         cqs.push_back(216);
       end
+      // Each CQ comes back after 4, 5, 6 and 7 cycles, around the end of its write-back
+      8: for (int length = 4; length <= 7; length++)
+        for (int i = 0; i < 80 / length; i++)
+          for (int c = 0; c < length; c++)
+            cqs.push_back(240 + c);
+      // Pattern 9 has no stream: its completions and arms come from pattern_control
+      default: cqs.delete();
     endcase
   endfunction
 
@@ -185,6 +192,16 @@
       setup_cq(global_cq(slice, c), (c % 4 == 1) ? 2'd3 : 2'd1, 0, thresholds[c % 4], eq, 1'b1);
     setup_cq(global_cq(slice, 212), 2'd1, 1, 255, eq, 1'b1);
     setup_cq(global_cq(slice, 216), 2'd1, 1, 255, eq, 1'b1);
+    for (int c = 11; c <= 15; c += 4) begin
+      setup_cq(global_cq(slice, c), 2'd0, 0, 1, eq, 1'b0);
+      send(global_cq(slice, c), 1'b0, 1'b0);
+    end
+    for (int c = 240; c < 247; c++)
+      setup_cq(global_cq(slice, c), 2'd1, 0, 16, eq, 1'b1);
+    // Pending above 63, so that bit 6 of pending passes the control lane's forward
+    setup_cq(global_cq(slice, 250), 2'd0, 0, 255, eq, 1'b0);
+    repeat (70)
+      send(global_cq(slice, 250), 1'b0, 1'b0);
   endtask
 
   // Control traffic that goes with a pattern while it runs
@@ -197,6 +214,18 @@
       if (pattern == 3)
         for (int c = 84; c <= 92; c += 4)
           arm(global_cq(slice, c), 1'b0, 16'd0);
+      if (pattern == 0)
+        for (int c = 11; c <= 15; c += 4)
+          arm(global_cq(slice, c), 1'b0, 16'd0);
+      // A solicited-only arm, then a completion on the same CQ 0 to 13 cycles later
+      if (pattern == 9)
+        for (int offset = 0; offset < 14; offset += 3) begin
+          @(negedge clk_core);
+          arm_queue.push_front(arm_word(global_cq(slice, 250), 1'b1, 16'd0));
+          core_cycles(offset);
+          send(global_cq(slice, 250), 1'b0, 1'b0);
+          core_cycles(20);
+        end
       if (pattern == 5) begin
         @(negedge clk_core);
         arm_queue.push_front(arm_word(lone, 1'b0, model.producer_of(lone)));
@@ -228,6 +257,7 @@
     credit_mode = 1;
     host_delay = 40;
     model.arm_settle = 250;
+    stall_bound = 200;
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h10_0000 * (eq + 1), 6, eq);
@@ -253,8 +283,9 @@
         measure(1400, rate);
         begin
           core_cycles(300);
-          write_busy_context(global_cq((13 - turn) % 8, 140),
-                             context_word(2'd1, 6'd0, 8'd16, 7'((13 - turn) % 8)) | 64'h0000_4000_0000_0000);
+          if ((15 - turn) % PATTERNS < 8)
+            write_busy_context(global_cq((15 - turn) % PATTERNS, 140),
+                               context_word(2'd1, 6'd0, 8'd16, 7'((15 - turn) % PATTERNS)) | 64'h0000_4000_0000_0000);
         end
       join
       wait (controls_running == 0);
@@ -275,6 +306,7 @@
     figure("bank_ring_write_on_busy_cq", lowest[5]);
     figure("bank_mixed", lowest[6]);
     figure("bank_five_cqs_with_fires", lowest[7]);
+    figure("bank_rotation_four_to_seven", lowest[8]);
     check(lowest[0] == 1.0, $sformatf("one CQ back to back: %0.4f per cycle", lowest[0]));
     check(lowest[1] == 1.0, $sformatf("CQs 1, 2, 3 in rotation: %0.4f per cycle", lowest[1]));
     check(lowest[2] == 1.0, $sformatf("three CQs of one bank: %0.4f per cycle", lowest[2]));
@@ -282,6 +314,7 @@
     check(lowest[4] == 1.0, $sformatf("two busy CQs of one bank with fires: %0.4f per cycle", lowest[4]));
     check(lowest[5] == 1.0, $sformatf("two busy CQs with a ring write: %0.4f per cycle", lowest[5]));
     check(lowest[7] >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with fires: %0.4f per cycle", lowest[7]));
+    check(lowest[8] == 1.0, $sformatf("rotations of four to seven CQs: %0.4f per cycle", lowest[8]));
     check(events_by_kind[EVENT_TIMER] > 0, "no timer event in the bank run");
     check(events_by_kind[EVENT_ARM] > 0, "no arm event in the bank run");
     for (int slice = 0; slice < 8; slice++) begin
@@ -289,18 +322,38 @@
       read_context(global_cq(slice, 64));
       read_context(global_cq(slice, 133));
       read_context(global_cq(slice, 140));
+      read_context(global_cq(slice, 250));
     end
   endtask
 
   // Deadlines started at every phase of the tick, and the wheel wrapping, on every slice
   task automatic send_round(int first, int count);
+    int cqs[$];
     for (int i = 0; i < count; i++)
-      for (int slice = 0; slice < 8; slice++)
-        send(global_cq(slice, first + i), 1'b0, 1'b0);
+      cqs.push_back(first + i);
+    send_list(cqs);
   endtask
 
+  // Sends one completion to each listed CQ of every slice, on consecutive cycles
+  task automatic send_list(int cqs[$]);
+    foreach (cqs[i])
+      for (int slice = 0; slice < 8; slice++)
+        send(global_cq(slice, cqs[i]), 1'b0, 1'b0);
+  endtask
+
+  // CQs of the timer run sit in word group 3 of each bank, apart from the lone-bit
+  // CQs, which use groups 0 to 2 and one bit of each pair of neighbours.
+  function automatic int lone_cq(int index);
+    int word;
+    word = index % 6;
+    return (word / 3) * 256 + (word % 3) * 64 + 2 * index;
+  endfunction
+
   task automatic test_timer();
+    int sweep[$];
+    int longer[$];
     int wrap[$];
+    int lone[$];
     int cq;
     ring_period = 2.0;
     credit_mode = 1;
@@ -308,36 +361,47 @@
     model.fire_latency = 80;
     model.event_latency = 400;
     model.min_event_latency = 10;
+    stall_bound = 200;
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h20_0000 * (eq + 1), 5, eq);
+    for (int i = 0; i < 10; i++) begin
+      sweep.push_back(192 + i);
+      sweep.push_back(448 + i);
+      longer.push_back(202 + i);
+      wrap.push_back(212 + i);
+    end
+    for (int i = 0; i < 3; i++)
+      wrap.push_back(458 + i);
     for (int slice = 0; slice < 8; slice++) begin
-      // One tick, for the phase sweep
-      for (int i = 0; i < 20; i++)
-        setup_cq(global_cq(slice, 64 + i), (i % 5 == 0) ? 2'd3 : 2'd1, 1, 255, slice, 1'b1);
+      // One tick, for the phase sweep, in both banks
+      foreach (sweep[i])
+        setup_cq(global_cq(slice, sweep[i]), (i % 5 == 0) ? 2'd3 : 2'd1, 1, 255, slice, 1'b1);
       // Two and three ticks
-      for (int i = 0; i < 10; i++)
-        setup_cq(global_cq(slice, 84 + i), 2'd1, 2 + i % 2, 255, slice, 1'b1);
+      foreach (longer[i])
+        setup_cq(global_cq(slice, longer[i]), 2'd1, 2 + i % 2, 255, slice, 1'b1);
       // Long periods across the wrap, some also moderated by count
       for (int i = 0; i < 10; i++)
-        setup_cq(global_cq(slice, 200 + i), 2'd1, (i < 3) ? 63 - i : (i < 6) ? 33 + i : 1 + i,
+        setup_cq(global_cq(slice, wrap[i]), 2'd1, (i < 3) ? 63 - i : (i < 6) ? 33 + i : 1 + i,
                  (i % 3 == 0) ? 4 : 255, slice, i % 4 != 3);
       // Solicited-only arms start no deadline
-      for (int i = 0; i < 3; i++) begin
-        cq = global_cq(slice, 300 + i);
+      for (int i = 10; i < 13; i++) begin
+        cq = global_cq(slice, wrap[i]);
         setup_cq(cq, 2'd2, 2, 255, slice, 1'b1);
         auto_arm_solicited[cq] = 1'b1;
       end
+      // Lone bits: each deadline alone in its wheel word
+      for (int i = 0; i < 32; i++)
+        setup_cq(global_cq(slice, lone_cq(i)), 2'd1, 1 + (i / 6) % 2, 255, slice, 1'b1);
+      setup_cq(global_cq(slice, 508), 2'd1, 2, 255, slice, 1'b1);
     end
 
     // Tick of 200 cycles and few deadlines at once, so that the fire time is measured closely
-    for (int slice = 0; slice < 8; slice++)
-      setup_cq(global_cq(slice, 400), 2'd1, 2, 255, slice, 1'b1);
     set_tick(200);
     model.fire_latency = 30;
     model.event_latency = 60;
     for (int round = 0; round < 6; round++) begin
-      send_round(400, 1);
+      send_list('{508});
       core_cycles(700 + $urandom_range(199));
     end
     model.fire_latency = 80;
@@ -348,18 +412,24 @@
     // every cycle of the tick, the one just before it included.
     set_tick(100);
     for (int round = 0; round < 5; round++) begin
-      send_round(64, 20);
+      send_list(sweep);
       core_cycles(1020 - 20);
     end
-    send_round(84, 10);
+    send_list(longer);
     core_cycles(1000);
+
+    // Twelve deadlines to twelve different wheel words on consecutive cycles
+    // fill the set queue. Each bit stands alone in its word.
+    for (int round = 0; round < 3; round++) begin
+      lone.delete();
+      for (int i = round * 12; i < round * 12 + 12 && i < 32; i++)
+        lone.push_back(lone_cq(i));
+      send_list(lone);
+      core_cycles(600);
+    end
 
     // Tick of 20 cycles: 64 slots pass in 1,280 cycles
     set_tick(20);
-    for (int i = 0; i < 10; i++)
-      wrap.push_back(200 + i);
-    for (int i = 0; i < 3; i++)
-      wrap.push_back(300 + i);
     for (int slice = 0; slice < 8; slice++) begin
       stream(slice, wrap, 1'b0, 60, 0);
       stream_gap[slice] = 29;
@@ -367,10 +437,11 @@
     core_cycles(3000);
     stream_on = '0;
     drain(8000);
-    check(events_by_kind[EVENT_TIMER] >= 8 * 110, $sformatf("only %0d timer events", events_by_kind[EVENT_TIMER]));
+    check(events_by_kind[EVENT_TIMER] >= 8 * 140, $sformatf("only %0d timer events", events_by_kind[EVENT_TIMER]));
     for (int slice = 0; slice < 8; slice++) begin
-      read_context(global_cq(slice, 64 + slice));
-      read_context(global_cq(slice, 200 + slice));
+      read_context(global_cq(slice, sweep[slice]));
+      read_context(global_cq(slice, wrap[slice]));
+      read_context(global_cq(slice, lone_cq(slice * 4)));
     end
   endtask
 
