@@ -75,5 +75,41 @@ without macros.
      - 5.1
      - not routed
      - 4,154
+   * - :doc:`006 <006-scan-enable-and-depth>`
+     - Slice, ``EVQ_DEPTH`` 10, 95.47 um wide
+     - Placed
+     - -4.4
+     - -4.4
+     - -28.6
+     - 5.0
+     - not routed
+     - 3,392
+   * - :doc:`007 <007-top-placement>` attempts 1 and 2
+     - Top, fence over the west end
+     - Detailed placement failed (DPL-0036)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - :doc:`007 <007-top-placement>` attempt 3
+     - Top, 432.11 um wide
+     - Global placement diverged (GPL-0305)
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - :doc:`007 <007-top-placement>` attempt 4
+     - Top, 438.10 um wide
+     - Placed
+     - -318.2
+     - -9,156
+     - -5.0
+     - not estimated
+     - not routed
+     - 5,962
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`.

@@ -318,7 +318,7 @@ if {"top" in $levels} {
     "north strip" [list [um [expr {[$die yMax] - [$north_row yMax]}]] 3.0] \
     "south strip" [list [um [expr {[$south_row yMin] - [$die yMin]}]] 3.0] \
     "west end" [list [um [expr {[$north_row xMin] - [$die xMin]}]] 7.5] \
-    "east column" [list [um [expr {[$die xMax] - [[[dict get $slices 3] getBBox] xMax]}]] 37.0]]
+    "east column" [list [um [expr {[$die xMax] - [[[dict get $slices 3] getBBox] xMax]}]] 43.0]]
   dict for {name pair} $figures {
     lassign $pair value limit
     verdict [expr {$value <= $limit}] $name [format "%.2f um, at most %.1f" $value $limit]

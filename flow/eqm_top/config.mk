@@ -40,7 +40,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm
 # rows, the middle channel and the port-buffer strips up.
 export EQM_WEST_END = 6.48
 export EQM_SLICE_GAP = 2.16
-export EQM_EAST_COLUMN = 34.0
+export EQM_EAST_COLUMN = 40.0
 export EQM_PORT_STRIP = 2.43
 export EQM_MIDDLE_CHANNEL = 9.99
 export EQM_MACRO_GAP = 2.16
@@ -68,6 +68,10 @@ export EQM_TOP_M6_OFFSET = 2.7
 # channel wires, which the repair after global placement buffers anyway.
 export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 0
+
+# Routability-driven placement inflated the cells by 19% in these strips and then
+# diverged (GPL-0305). Congestion in the middle channel is read from global routing.
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)

@@ -80,11 +80,16 @@ foreach inst [concat $slices $eq_context $fifo $msix] {
 
 # West end: the ring node is fenced there, beside the ring ports and the ring's
 # first and last slices. Left free, the placer pulled it 440 um east towards the
-# management bus, and its nets to the west edge came out unbuffered.
+# management bus, and its nets to the west edge crossed the die. The fence spans
+# 50 um around the ring ports only: the detailed placer keeps every other cell out
+# of a region, and a fence over the whole west end left 1,315 cells that the
+# global placer had put there without a legal site (DPL-0036).
 set west_end [odb::dbRegion_create $block west_end]
-$west_end setRegionType EXCLUSIVE
-odb::dbBox_create $west_end [$core xMin] [$core yMin] \
-  [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_END)]}] [$core yMax]
+$west_end setRegionType INCLUSIVE
+set fence_centre [expr {[$core yMin] + [$core dy] / 2 - [ord::microns_to_dbu 5.0]}]
+odb::dbBox_create $west_end [$core xMin] [expr {$fence_centre - [ord::microns_to_dbu 25.0]}] \
+  [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_END)]}] \
+  [expr {$fence_centre + [ord::microns_to_dbu 25.0]}]
 set ring_node [odb::dbGroup_create $west_end ring_node]
 foreach inst [$block getInsts] {
   if {[string match u_ring_node.* [$inst getName]]} {
