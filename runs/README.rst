@@ -112,4 +112,5 @@ without macros.
      - not routed
      - 5,962
 
-Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`.
+Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
+checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
