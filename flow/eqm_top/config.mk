@@ -72,6 +72,8 @@ export GPL_TIMING_DRIVEN = 0
 # Routability-driven placement inflated the cells by 19% in these strips and then
 # diverged (GPL-0305). Congestion in the middle channel is read from global routing.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan stitch and the placement gate
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)
