@@ -3,6 +3,7 @@
 # Flow: slice-synth, slice-floorplan, slice-place, slice-abstract, top-synth,
 # top-floorplan, top-place; ci-place runs the slice through placement and holds it
 # to the floorplan targets; flow-checks and flow-pictures cover both placed levels.
+# ci runs every check of a landing (scripts/ci.sh).
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -86,3 +87,9 @@ flow-pictures: slice-place top-place
 		openroad -python -exit flow/scripts/layout_image.py
 	EQM_ODB=$(TOP_RESULTS)/3_place.odb EQM_PNG=runs/eqm_top_placed.png \
 		openroad -python -exit flow/scripts/layout_image.py
+
+# Checks of every landing
+
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
