@@ -64,24 +64,41 @@ The model keeps the 64-bit context of all 4,096 CQs, the two words of every EQ
 and the MSI-X table. Completions and arms reach it at the edge at which the
 port took them, and ring writes once the frame has come back.
 
-The specification leaves the order of a completion and an arm or timer fire on
-one CQ free. The model therefore keeps, for each CQ, a set of possible
-histories. An arm is held back as a deferred operation from the edge at which
-``arm_ready`` took it. At each later completion on that CQ the history splits
-into one copy that applies the arm first and one that still holds it. After a
-settle time (64 cycles, 250 where the bench fills arm queues on purpose) the arm
-is applied in every copy. Each event that leaves the block removes the copies
-that did not predict it, and a ring read of the context removes the copies that
-disagree with it. A run fails when no copy is left. We take an arm as applied
-after every completion that was taken at the same or an earlier edge, since its
-path through the tap queue is longer than the completion's.
+The specification leaves the order of a completion and an arm, timer fire or
+ring access on one CQ free. The model therefore keeps, for each CQ, a set of
+possible histories. An arm is held back as a deferred operation from the edge
+at which ``arm_ready`` took it. At each later completion on that CQ the history
+splits into one copy that applies the arm first and one that still holds it.
+After a settle time the arm is applied in every copy. Each event that leaves
+the block removes the copies that did not predict it, and a ring read of the
+context removes the copies that disagree with it. A run fails when no copy is
+left. We take an arm as applied after every completion that was taken at the
+same or an earlier edge, since its path through the tap queue is longer than
+the completion's. A ring write to a busy CQ is held back in the same way from
+the cycle at which its frame starts until the frame comes back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settle time of an arm
+     - Where
+   * - 48 cycles
+     - Ordinary traffic
+   * - 250 cycles
+     - ``bank`` and ``arm_ring``, which fill arm queues on purpose
+   * - 4,000 cycles
+     - The EQE-saturated phase of ``workload`` and all of ``eq_credit``, where
+       arms wait behind full event queues
 
 A timer fire is handled the same way. A deadline started by a completion at
 cycle ``t`` with period ``P`` may fire from ``t + (P - 1) * tick - 8`` to
-``t + P * tick + 80`` (200 in the busier runs), where ``tick`` is the tick
-register plus one. Every event also has a due time. It must leave within 400
-cycles in the timer run, so a deadline that slips by a turn of the wheel fails
-there.
+``t + P * tick + 200``, where ``tick`` is the tick register plus one. The
+timer run narrows this to ``t + (P - 1) * tick + 2`` (the shortest path from a
+decision to the port is 10 cycles) and ``t + P * tick + 80``, or ``+ 30`` while
+one deadline per slice runs on a 200-cycle tick. While the scan may lag, a
+deadline may fire from ``t`` on, because the clamp to ``S + 63`` can bring it
+forward. Every event also has a due time, 60 to 400 cycles after it became
+certain in the timer run, so a fire that comes a tick late fails there.
 
 Where the specification is silent we assumed:
 
@@ -90,6 +107,8 @@ Where the specification is silent we assumed:
 * ``ring_out`` is idle from edge 5 after ``rst_ring_n`` falls, since no edge is
   given for it.
 * A ring write returns its own data words.
+* A set costs one read and one write, so in the ``timer``, ``bank`` and
+  ``arm_ring`` runs no completion waits more than 50, 200 and 200 cycles.
 
 Runs
 ----

@@ -44,7 +44,7 @@
     longint eqe_start;
     longint dma_start;
     int eq;
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 200;
     model.event_latency = 20000;
@@ -253,7 +253,7 @@
     int pattern;
     real rate[8];
     real lowest[PATTERNS];
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 40;
     model.arm_settle = 250;
@@ -355,13 +355,13 @@
     int wrap[$];
     int lone[$];
     int cq;
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 30;
     model.fire_latency = 80;
     model.event_latency = 400;
     model.min_event_latency = 10;
-    stall_bound = 200;
+    stall_bound = 50;
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h20_0000 * (eq + 1), 5, eq);
@@ -454,7 +454,7 @@
     bit [7:0] seen_stall;
     int lone;
     int periods[6];
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 2;
     credit_gap = 6;
     host_delay = 20;
@@ -560,7 +560,7 @@
     int shared[$];
     bit [63:0] word;
     longint masked_count;
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 20;
     lost_bound = 3000;
@@ -640,10 +640,11 @@
     int slot;
     longint stalls;
     real lowest;
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 30;
     model.arm_settle = 250;
+    stall_bound = 200;
     power_up();
     for (int eq = 0; eq < 8; eq++)
       setup_eq(eq, 64'h100_0000 * (eq + 1), 5, eq);
@@ -877,7 +878,7 @@
 
   // rst_core_n alone in mid-traffic, twice, so that every slice is reset once busy and once idle
   task automatic test_reset_core();
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 20;
     power_up();
@@ -906,7 +907,7 @@
   task automatic test_reset_dma();
     bit [63:0] word;
     longint eqes_before;
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 20;
     power_up();
@@ -984,7 +985,7 @@
     frame_t frame;
     bit ok;
     int quiet_cq;
-    ring_period = 2.0;
+    ring_period = 1.1;
     credit_mode = 1;
     host_delay = 20;
     power_up();
