@@ -98,12 +98,12 @@ the registers that it resets:
    * - ``core_tap_rst[p]``
      - tap p
      - Arm bus stage, arm queues and pop return stage of tap p, event buffers of slices p and 7 - p, event bus stage p, tick copy p
-   * - ``core_tap_rst[1]``, ``core_tap_rst[2]``
-     - middle of the channel
-     - Also the arbiter (tap 1) and the management bus stages (tap 2)
+   * - ``core_tap_rst[1]`` to ``core_tap_rst[3]``
+     - taps 1 to 3
+     - Also management bus stage p in both directions, and the arbiter (tap 1)
    * - ``core_east_rst``
      - east column
-     - EQ producer, EQE FIFO write side, MSI-X core side
+     - EQ producer, EQE FIFO write side, MSI-X core side, the management bus registers of the east column
    * - ``slice_rst_n[s]``
      - tap of slice s
      - Slice s, one flop per slice
@@ -381,9 +381,12 @@ slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
      - 32,114
      - 8,919
 
-The reset copies and the management bus stages added 517 cells and 170 flops
-to ``eqm_top`` (31,597 cells and 8,749 flops before): 155 flops in the bus
-stages, 12 in the reset unit and three in the MSI-X unit.
+The reset copies and the first management bus stages added 517 cells and 170
+flops to ``eqm_top`` (31,597 cells and 8,749 flops before): 155 flops in the bus
+stages, 12 in the reset unit and three in the MSI-X unit. The table is from
+before the bus got three stages each way and its east column registers. The
+flow's own synthesis of the top counts 434 more flops for that change (8,919 to
+9,353) and 549 more cells (33,009 to 33,558).
 
 The requirements estimate 12,000 cells for the top's own logic. The event
 buffers alone hold 2,608 flops, so that figure cannot be reached with two

@@ -405,15 +405,46 @@ every one of them.
 The answer sets the done bit, except a done with ``mgmt_fail_msix``, and a
 read's data replaces words 2 to 5.
 
-The EQ producer and the MSI-X unit sit in the east column, and a read reaches
-them and comes back across the die, so the bus passes one register stage each
-way at the middle of the channel. The tick, at the west end, takes the bus
-directly. An owner in the east column sees a request one edge after the ring
-node raises it, and the ring node sees its done one edge after the owner gives
-it. The request therefore stays up for two edges after the owner's done pulse,
-and every owner ignores it until it has fallen. The read data of both east
-owners returns in one 64-bit register, which takes the MSI-X unit's data when
-its done is set.
+The EQ producer and the MSI-X unit sit in the east column, about 400 um from
+the ring node, so the bus passes a register at taps 1, 2 and 3 in each
+direction and one more in the east column. No stage crosses more than about a
+quarter of the die. The tick, at the west end, takes the bus directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Place
+     - Cleared by
+     - Request
+     - Answer
+   * - 1 to 3
+     - tap 1 to 3
+     - ``core_tap_rst[1]`` to ``core_tap_rst[3]``
+     - valid, target, table, write, address bits 7:0, write data
+     - ``mgmt_done_eq``, ``mgmt_done_msix``, ``mgmt_fail_msix``, read data
+   * - east
+     - east column
+     - ``core_east_rst``
+     - one valid for each owner, the fields shared
+     - the same, with the read data of the owner that answered
+
+Each east owner has its own copy of the request valid, because together they
+load about 100 registers. Only address bits 7:0 travel east, since the ring
+node puts no request with a larger address on the bus, and the owners see bits
+15:8 as zero. An owner sees a request four edges after the ring node raises it,
+and the ring node sees the done four edges after the owner gives it. The
+request therefore stays up for eight edges after the owner's done pulse, and
+every owner ignores it until it has fallen. For example, a write to register 1
+raised at edge 100 reaches the producer's input at edge 104, is answered at
+edge 105, and reaches the ring node at edge 109, which lowers the request at
+edge 110. The producer's copy falls at edge 114. The next request cannot follow
+within eight edges, because a new frame must first go round the slices. The
+read data of both east owners returns in one 64-bit register, which takes the
+MSI-X unit's data when its done is set.
+
+Every stage follows the core reset pin at the same edge as ``core_rst``, so a
+core reset leaves no request or done pulse on the bus.
 
 Top register 2 counts drop toggles seen on ``clk_core``, saturating at 65535. A
 write clears it. The toggle can flip at most once per ``clk_ring`` cycle, which

@@ -118,8 +118,79 @@ module eqm_top (
   logic        mgmt_done_tick;
   logic [63:0] mgmt_rdata_tick;
 
-  // The same bus in the east column
-  logic        mgmt_east_valid;
+  // Stages along the channel
+  // The owners in the east column are about 400 um from the ring node, so the
+  // bus passes a register at taps 1, 2 and 3 in each direction, each cleared by
+  // its own tap's reset copy. Only address bits 7:0 travel east, because the
+  // ring node puts no larger address on the bus.
+  localparam int BUS_STAGES = 3;
+
+  logic [BUS_STAGES:1]        request_valid;
+  logic [BUS_STAGES:1][3:0]   request_target;
+  logic [BUS_STAGES:1][1:0]   request_table;
+  logic [BUS_STAGES:1]        request_write;
+  logic [BUS_STAGES:1][7:0]   request_addr;
+  logic [BUS_STAGES:1][63:0]  request_wdata;
+  logic [BUS_STAGES:1]        answer_done_eq;
+  logic [BUS_STAGES:1]        answer_done_msix;
+  logic [BUS_STAGES:1]        answer_fail_msix;
+  logic [BUS_STAGES:1][63:0]  answer_rdata;
+
+  // Inputs of each stage
+  logic [BUS_STAGES:1]        request_valid_in;
+  logic [BUS_STAGES:1][3:0]   request_target_in;
+  logic [BUS_STAGES:1][1:0]   request_table_in;
+  logic [BUS_STAGES:1]        request_write_in;
+  logic [BUS_STAGES:1][7:0]   request_addr_in;
+  logic [BUS_STAGES:1][63:0]  request_wdata_in;
+  logic [BUS_STAGES:1]        answer_done_eq_in;
+  logic [BUS_STAGES:1]        answer_done_msix_in;
+  logic [BUS_STAGES:1]        answer_fail_msix_in;
+  logic [BUS_STAGES:1][63:0]  answer_rdata_in;
+  logic                       east_done_eq;
+  logic                       east_done_msix;
+  logic                       east_fail_msix;
+  logic [63:0]                east_rdata;
+
+  assign request_valid_in = {request_valid[BUS_STAGES-1:1], mgmt_valid};
+  assign request_target_in = {request_target[BUS_STAGES-1:1], mgmt_target};
+  assign request_table_in = {request_table[BUS_STAGES-1:1], mgmt_table};
+  assign request_write_in = {request_write[BUS_STAGES-1:1], mgmt_write};
+  assign request_addr_in = {request_addr[BUS_STAGES-1:1], mgmt_addr[7:0]};
+  assign request_wdata_in = {request_wdata[BUS_STAGES-1:1], mgmt_wdata};
+  assign answer_done_eq_in = {east_done_eq, answer_done_eq[BUS_STAGES:2]};
+  assign answer_done_msix_in = {east_done_msix, answer_done_msix[BUS_STAGES:2]};
+  assign answer_fail_msix_in = {east_fail_msix, answer_fail_msix[BUS_STAGES:2]};
+  assign answer_rdata_in = {east_rdata, answer_rdata[BUS_STAGES:2]};
+
+  always_ff @(posedge clk_core) begin
+    for (int stage = 1; stage <= BUS_STAGES; stage++) begin
+      if (core_tap_rst[stage]) begin
+        request_valid[stage] <= 1'b0;
+        answer_done_eq[stage] <= 1'b0;
+        answer_done_msix[stage] <= 1'b0;
+        answer_fail_msix[stage] <= 1'b0;
+      end else begin
+        request_valid[stage] <= request_valid_in[stage];
+        answer_done_eq[stage] <= answer_done_eq_in[stage];
+        answer_done_msix[stage] <= answer_done_msix_in[stage];
+        answer_fail_msix[stage] <= answer_fail_msix_in[stage];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    request_target <= request_target_in;
+    request_table <= request_table_in;
+    request_write <= request_write_in;
+    request_addr <= request_addr_in;
+    request_wdata <= request_wdata_in;
+    answer_rdata <= answer_rdata_in;
+  end
+
+  // East column
+  logic        mgmt_eq_valid;
+  logic        mgmt_msix_valid;
   logic [3:0]  mgmt_east_target;
   logic [1:0]  mgmt_east_table;
   logic        mgmt_east_write;
@@ -131,36 +202,46 @@ module eqm_top (
   logic        mgmt_fail_msix;
   logic [63:0] mgmt_rdata_msix;
 
-  // Answers from the east column, back at the west end
-  logic        mgmt_west_done_eq;
-  logic        mgmt_west_done_msix;
-  logic        mgmt_west_fail_msix;
-  logic [63:0] mgmt_west_rdata;
-
-  // One register stage each way at the middle of the channel, so that neither
-  // direction crosses the die in one cycle. A request now stays up for two
-  // edges after its done pulse, and every owner ignores it until it falls.
+  // Each owner gets its own copy of the request valid, which loads about 100
+  // registers in the two units. Both copies are kept, or synthesis merges them.
+  (* keep *)
   always_ff @(posedge clk_core) begin
-    if (core_tap_rst[2]) begin
-      mgmt_east_valid <= 1'b0;
-      mgmt_west_done_eq <= 1'b0;
-      mgmt_west_done_msix <= 1'b0;
-      mgmt_west_fail_msix <= 1'b0;
+    if (core_east_rst)
+      mgmt_eq_valid <= 1'b0;
+    else
+      mgmt_eq_valid <= request_valid[BUS_STAGES];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    if (core_east_rst)
+      mgmt_msix_valid <= 1'b0;
+    else
+      mgmt_msix_valid <= request_valid[BUS_STAGES];
+  end
+
+  always_ff @(posedge clk_core) begin
+    mgmt_east_target <= request_target[BUS_STAGES];
+    mgmt_east_table <= request_table[BUS_STAGES];
+    mgmt_east_write <= request_write[BUS_STAGES];
+    mgmt_east_addr <= {8'd0, request_addr[BUS_STAGES]};
+    mgmt_east_wdata <= request_wdata[BUS_STAGES];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_east_rst) begin
+      east_done_eq <= 1'b0;
+      east_done_msix <= 1'b0;
+      east_fail_msix <= 1'b0;
     end else begin
-      mgmt_east_valid <= mgmt_valid;
-      mgmt_west_done_eq <= mgmt_done_eq;
-      mgmt_west_done_msix <= mgmt_done_msix;
-      mgmt_west_fail_msix <= mgmt_fail_msix;
+      east_done_eq <= mgmt_done_eq;
+      east_done_msix <= mgmt_done_msix;
+      east_fail_msix <= mgmt_fail_msix;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    mgmt_east_target <= mgmt_target;
-    mgmt_east_table <= mgmt_table;
-    mgmt_east_write <= mgmt_write;
-    mgmt_east_addr <= mgmt_addr;
-    mgmt_east_wdata <= mgmt_wdata;
-    mgmt_west_rdata <= mgmt_done_msix ? mgmt_rdata_msix : mgmt_rdata_eq;
+    east_rdata <= mgmt_done_msix ? mgmt_rdata_msix : mgmt_rdata_eq;
   end
 
   // Tick
@@ -255,7 +336,7 @@ module eqm_top (
     .fifo_write(fifo_write),
     .fifo_row(fifo_row),
     .fifo_last(fifo_last),
-    .mgmt_valid(mgmt_east_valid),
+    .mgmt_valid(mgmt_eq_valid),
     .mgmt_target(mgmt_east_target),
     .mgmt_table(mgmt_east_table),
     .mgmt_write(mgmt_east_write),
@@ -315,7 +396,7 @@ module eqm_top (
     .clk_core(clk_core),
     .core_rst(core_east_rst),
     .dma_rst_in_core(dma_rst_in_core),
-    .mgmt_valid(mgmt_east_valid),
+    .mgmt_valid(mgmt_msix_valid),
     .mgmt_target(mgmt_east_target),
     .mgmt_table(mgmt_east_table),
     .mgmt_write(mgmt_east_write),
@@ -367,13 +448,13 @@ module eqm_top (
     .mgmt_write(mgmt_write),
     .mgmt_addr(mgmt_addr),
     .mgmt_wdata(mgmt_wdata),
-    .mgmt_done_eq(mgmt_west_done_eq),
-    .mgmt_rdata_eq(mgmt_west_rdata),
+    .mgmt_done_eq(answer_done_eq[1]),
+    .mgmt_rdata_eq(answer_rdata[1]),
     .mgmt_done_tick(mgmt_done_tick),
     .mgmt_rdata_tick(mgmt_rdata_tick),
-    .mgmt_done_msix(mgmt_west_done_msix),
-    .mgmt_fail_msix(mgmt_west_fail_msix),
-    .mgmt_rdata_msix(mgmt_west_rdata),
+    .mgmt_done_msix(answer_done_msix[1]),
+    .mgmt_fail_msix(answer_fail_msix[1]),
+    .mgmt_rdata_msix(answer_rdata[1]),
     .dropped_frames(dropped_frames)
   );
 
