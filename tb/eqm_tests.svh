@@ -803,7 +803,7 @@
       for (int i = 0; i < 4; i++) begin
         cq = global_cq(s, i * 5);
         busy_cqs.push_back(cq);
-        setup_cq(cq, 2'd1, (i == 3) ? 1 : 0, 16 + i, (s % 4) * 4 + i, 1'b1);
+        setup_cq(cq, 2'd1, 0, 16 + i, (s % 4) * 4 + i, 1'b1);
       end
   endtask
 
