@@ -430,7 +430,9 @@ quarter of the die. The tick, at the west end, takes the bus directly.
      - the same, with the read data of the owner that answered
 
 Each east owner has its own copy of the request valid, because together they
-load about 100 registers. Only address bits 7:0 travel east, since the ring
+load about 100 registers. The MSI-X copy is set only for target 9, table 0,
+and the unit gets that target and table as constants, so its launch of a
+request starts at a flop. Only address bits 7:0 travel east, since the ring
 node puts no request with a larger address on the bus, and the owners see bits
 15:8 as zero. An owner sees a request four edges after the ring node raises it,
 and the ring node sees the done four edges after the owner gives it. The

@@ -202,22 +202,18 @@ module eqm_top (
   logic        mgmt_fail_msix;
   logic [63:0] mgmt_rdata_msix;
 
-  // Each owner gets its own copy of the request valid, which loads about 100
-  // registers in the two units. Both copies are kept, or synthesis merges them.
-  (* keep *)
+  // Each owner gets its own copy of the request valid, because together they
+  // load about 100 registers. The MSI-X copy is decoded here, and the unit is
+  // given its target and table as constants, so its launch starts at a flop.
   always_ff @(posedge clk_core) begin
-    if (core_east_rst)
+    if (core_east_rst) begin
       mgmt_eq_valid <= 1'b0;
-    else
-      mgmt_eq_valid <= request_valid[BUS_STAGES];
-  end
-
-  (* keep *)
-  always_ff @(posedge clk_core) begin
-    if (core_east_rst)
       mgmt_msix_valid <= 1'b0;
-    else
-      mgmt_msix_valid <= request_valid[BUS_STAGES];
+    end else begin
+      mgmt_eq_valid <= request_valid[BUS_STAGES];
+      mgmt_msix_valid <= request_valid[BUS_STAGES] & (request_target[BUS_STAGES] == eqm_pkg::TARGET_MSIX)
+                         & (request_table[BUS_STAGES] == 2'd0);
+    end
   end
 
   always_ff @(posedge clk_core) begin
@@ -397,8 +393,8 @@ module eqm_top (
     .core_rst(core_east_rst),
     .dma_rst_in_core(dma_rst_in_core),
     .mgmt_valid(mgmt_msix_valid),
-    .mgmt_target(mgmt_east_target),
-    .mgmt_table(mgmt_east_table),
+    .mgmt_target(eqm_pkg::TARGET_MSIX),
+    .mgmt_table(2'd0),
     .mgmt_write(mgmt_east_write),
     .mgmt_addr(mgmt_east_addr),
     .mgmt_wdata(mgmt_east_wdata),
