@@ -155,11 +155,13 @@ module eqm_tb;
   int  ring_high_edges = 0;
   bit  core_started = 1'b0;
   bit  dma_honoured = 1'b0;
-  bit  ring_honoured = 1'b0;
   bit  reset_checks = 1'b0;
   // A sweep clears one row per cycle: 128 rows of EQ context, 256 of each timer bank
   int  min_eq_sweep = 128;
   int  min_slice_sweep = 256;
+  int  first_cpl_edge = 0;
+  int  first_arm_edge = 0;
+  bit [8:0] early_ready = '0;
 
   function automatic void count_edges(logic level, inout int low_edges, inout int high_edges);
     if (level) begin
@@ -170,9 +172,6 @@ module eqm_tb;
       high_edges = 0;
     end
   endfunction
-  int  first_cpl_edge = 0;
-  int  first_arm_edge = 0;
-  bit [8:0] early_ready = '0;
 
   // Completion drivers
 
@@ -191,8 +190,6 @@ module eqm_tb;
   bit [7:0]   wake_sampled = '0;
   longint     accepted[8] = '{default: 0};
   bit [31:0]  record_sequence = 0;
-  bit         model_takes_input = 1'b1;
-
 
   function automatic bit [127:0] make_record(int slice, int local_cq, bit solicited, bit failed);
     bit [127:0] record;
@@ -325,8 +322,7 @@ module eqm_tb;
       if (cpl_valid[s] && cpl_ready[s] === 1'b1) begin
         cpl_taken[s] = 1'b1;
         accepted[s]++;
-        if (model_takes_input)
-          model.completion(cpl_data[s][11:0], cpl_data[s]);
+        model.completion(cpl_data[s][11:0], cpl_data[s]);
         if (first_cpl_edge == 0 && reset_checks && rst_core_n)
           first_cpl_edge = core_high_edges;
       end
@@ -335,8 +331,7 @@ module eqm_tb;
         first_arm_edge = core_high_edges;
       arm_taken = 1'b1;
       arms_accepted++;
-      if (model_takes_input)
-        model.arm(arm_data[11:0], arm_data[12], arm_data[31:16]);
+      model.arm(arm_data[11:0], arm_data[12], arm_data[31:16]);
     end else if (arm_valid)
       arm_stall_cycles++;
     model.advance(core_cycle);
@@ -351,7 +346,6 @@ module eqm_tb;
   int        credit_limit = 64;
   int        credit_gap = 20;
   int        credits = 0;
-  longint    credits_given = 0;
   longint    beats = 0;
   longint    eqes = 0;
   bit        have_beat0 = 1'b0;
@@ -372,7 +366,6 @@ module eqm_tb;
   bit        dma_live = 1'b0;
   bit        force_credit = 1'b0;
   bit        force_ack = 1'b0;
-  bit        host_acks = 1'b1;
 
   initial
     for (int v = 0; v < 256; v++) begin
@@ -393,8 +386,7 @@ module eqm_tb;
   function automatic void host_takes_eqe();
     event_t seen;
     bit [7:0] vector;
-    bit ok;
-    ok = model.check_eqe(beat0_data, eqe_data, beat0_address, eqe_addr, beat0_cycle, seen, vector);
+    void'(model.check_eqe(beat0_data, eqe_data, beat0_address, eqe_addr, beat0_cycle, seen, vector));
     eqes++;
     events_by_kind[seen.kind]++;
     if (!pending_vector[vector]) begin
@@ -467,7 +459,6 @@ module eqm_tb;
     end
     if (dma_honoured && rst_dma_n && eqe_credit) begin
       credits++;
-      credits_given++;
       if (credits > 127)
         fail("more than 127 credits outstanding");
     end
@@ -503,7 +494,7 @@ module eqm_tb;
       msix_ack = 1'b1;
     else if (msix_ack)
       msix_ack = 1'b0;
-    else if (msix_valid === 1'b1 && dma_honoured && rst_dma_n && host_acks) begin
+    else if (msix_valid === 1'b1 && dma_honoured && rst_dma_n) begin
       if (ack_wait == 0) begin
         msix_ack = 1'b1;
         ack_wait = $urandom_range(3);
@@ -544,7 +535,6 @@ module eqm_tb;
       end
     end else if (ring_out_data !== 16'd0)
       fail($sformatf("ring_out_data %h between frames", ring_out_data));
-    ring_honoured = rst_ring_n && ring_high_edges >= 3;
   end
 
   task automatic ring_send(frame_t words, int length);
