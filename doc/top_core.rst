@@ -100,7 +100,7 @@ the registers that it resets:
      - Arm bus stage, arm queues and pop return stage of tap p, event buffers of slices p and 7 - p, event bus stage p, tick copy p
    * - ``core_tap_rst[1]`` to ``core_tap_rst[3]``
      - taps 1 to 3
-     - Also management bus stage p in both directions, and the arbiter (tap 1)
+     - Also management bus register p in both directions, and the arbiter (tap 1)
    * - ``core_east_rst``
      - east column
      - EQ producer, EQE FIFO write side, MSI-X core side, the management bus registers of the east column

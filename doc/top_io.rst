@@ -406,9 +406,12 @@ The answer sets the done bit, except a done with ``mgmt_fail_msix``, and a
 read's data replaces words 2 to 5.
 
 The EQ producer and the MSI-X unit sit in the east column, about 400 um from
-the ring node, so the bus passes a register at taps 1, 2 and 3 in each
-direction and one more in the east column. No stage crosses more than about a
-quarter of the die. The tick, at the west end, takes the bus directly.
+the ring node, so the bus passes three registers in each direction and one
+more in the east column. Spread along the channel, they would cut the way into
+hops of about 100 um. The flow does not pin them to the taps, though, and the
+placer puts most of them near one end, so one hop can still span the channel.
+That is fast enough at placement because no hop carries logic or a wide
+fanout. The tick, at the west end, takes the bus directly.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +422,7 @@ quarter of the die. The tick, at the west end, takes the bus directly.
      - Request
      - Answer
    * - 1 to 3
-     - tap 1 to 3
+     - channel
      - ``core_tap_rst[1]`` to ``core_tap_rst[3]``
      - valid, target, table, write, address bits 7:0, write data
      - ``mgmt_done_eq``, ``mgmt_done_msix``, ``mgmt_fail_msix``, read data

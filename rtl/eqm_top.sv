@@ -120,9 +120,9 @@ module eqm_top (
 
   // Stages along the channel
   // The owners in the east column are about 400 um from the ring node, so the
-  // bus passes a register at taps 1, 2 and 3 in each direction, each cleared by
-  // its own tap's reset copy. Only address bits 7:0 travel east, because the
-  // ring node puts no larger address on the bus.
+  // bus passes three registers in each direction, cleared by the reset copies
+  // of taps 1 to 3. Only address bits 7:0 travel east, because the ring node
+  // puts no larger address on the bus.
   localparam int BUS_STAGES = 3;
 
   logic [BUS_STAGES:1]        request_valid;

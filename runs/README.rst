@@ -111,6 +111,24 @@ without macros.
      - not estimated
      - not routed
      - 5,962
+   * - :doc:`009 <009-top-management-bus>` attempt 1
+     - Top, management bus in three stages
+     - Placed
+     - -117.9
+     - -8,082
+     - -6.8
+     - not estimated
+     - not routed
+     - not read
+   * - :doc:`009 <009-top-management-bus>` attempt 2
+     - Top, MSI-X request decoded in the east column
+     - Placed
+     - -15.2
+     - -20.1
+     - -1.4
+     - not estimated
+     - not routed
+     - 6,115
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
