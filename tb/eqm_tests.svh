@@ -392,7 +392,7 @@
       end
       // Lone bits: each deadline alone in its wheel word
       for (int i = 0; i < 32; i++)
-        setup_cq(global_cq(slice, lone_cq(i)), 2'd1, 1 + (i / 6) % 2, 255, slice, 1'b1);
+        setup_cq(global_cq(slice, lone_cq(i)), 2'd1, 1 + (i / 6) % 3, 255, slice, 1'b1);
       setup_cq(global_cq(slice, 508), 2'd1, 2, 255, slice, 1'b1);
     end
 
@@ -418,14 +418,15 @@
     send_list(longer);
     core_cycles(1000);
 
-    // Twelve deadlines to twelve different wheel words on consecutive cycles
-    // fill the set queue. Each bit stands alone in its word.
-    for (int round = 0; round < 3; round++) begin
+    // Sixteen deadlines to sixteen different wheel words on consecutive cycles,
+    // more than the set queue holds unless sets are written as they come. Each
+    // bit stands alone in its word.
+    for (int round = 0; round < 2; round++) begin
       lone.delete();
-      for (int i = round * 12; i < round * 12 + 12 && i < 32; i++)
+      for (int i = round * 16; i < round * 16 + 16; i++)
         lone.push_back(lone_cq(i));
       send_list(lone);
-      core_cycles(600);
+      core_cycles(700);
     end
 
     // Tick of 20 cycles: 64 slots pass in 1,280 cycles
