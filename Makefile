@@ -54,6 +54,8 @@ $(SLICE_ABSTRACT)/eqm_slice.lef: $(SLICE_RESULTS)/3_place.odb
 	mkdir -p $(SLICE_ABSTRACT)
 	$(call orfs,eqm_slice) ABSTRACT_SOURCE=3_place CORNERS=slow do-generate_abstract
 	cp $(SLICE_RESULTS)/eqm_slice_slow.lib $(SLICE_ABSTRACT)/
+	$(call orfs,eqm_slice) ABSTRACT_SOURCE=3_place CORNERS=typical do-generate_abstract
+	cp $(SLICE_RESULTS)/eqm_slice_typical.lib $(SLICE_ABSTRACT)/
 	$(call orfs,eqm_slice) ABSTRACT_SOURCE=3_place CORNERS=fast do-generate_abstract
 	cp $(SLICE_RESULTS)/eqm_slice_fast.lib $(SLICE_RESULTS)/eqm_slice.lef $(SLICE_ABSTRACT)/
 
