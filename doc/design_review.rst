@@ -112,8 +112,8 @@ First review
      - ``rst_n`` registered behind the closed gate never reaches an idle slice,
        and the gate's enable is unknown at power-up.
      - ``rst_n`` is registered on the ungated branch and forces the enable.
-     - ``reset_core`` (slices 6 and 7 idle), ``idle``; the four-state reset
-       simulation is not written yet
+     - ``reset_core`` (slices 6 and 7 idle), ``idle``, the four-state reset
+       simulation (``scripts/reset_sim.sh``, :doc:`reset_simulation`)
    * - R13
      - minor
      - Credits run out after beat 0 of an EQE, and an interrupt taken at beat 0
@@ -181,8 +181,8 @@ Second review
        arrive meanwhile are lost, so later slots fire a turn late.
      - A scan pointer separate from the time pointer scans every owed slot in
        order; late deadlines are clamped to the last slot before the scan wraps.
-     - Timer wheel unit bench (40 ticks with fires held back); not reached at the
-       top yet
+     - Timer wheel unit bench (40 ticks with fires held back), ``timer`` (a scan
+       that lags by over a turn while credits are held)
    * - S4
      - serious
      - Measured from the clock pin, ``cplS_ready`` has no time left after 570 ps
