@@ -907,6 +907,7 @@
   // rst_dma_n alone in mid-traffic
   task automatic test_reset_dma();
     bit [63:0] word;
+    bit done;
     longint eqes_before;
     ring_period = 1.1;
     credit_mode = 1;
@@ -926,9 +927,17 @@
     clear_msix_state();
     credits = 0;
     credit_mode = 0;
-    repeat (20) @(posedge clk_dma);
+
+    // An MSI-X table access during the reset must still come back, served or not
+    fork
+      ring_access(4'd9, 2'd0, 1'b0, 16'd2, 64'd0, done, word);
+      repeat (20) @(posedge clk_dma);
+    join
     @(negedge clk_dma);
     rst_dma_n = 1'b1;
+    $display("MSI-X access during rst_dma_n came back with done %0d", done);
+    if (done)
+      check(word == 0, $sformatf("msix word 2 read %h during rst_dma_n", word));
 
     // A credit and an ack at edge 4 after the rise
     repeat (3) @(posedge clk_dma);
