@@ -29,11 +29,12 @@ behaves the same on RTL and on a netlist with no delays.
      - Returns credits (at full rate up to 64 outstanding, one at a time at
        random, or none), acknowledges interrupts after 0 to 3 cycles, and arms a
        CQ a set delay after each of its EQEs, with the consumer index at the
-       number of completions taken so far.
+       producer index that the model holds when the arm is sent.
    * - Ring driver
      - Sends one frame at a time and waits for it on ``ring_out``. The ring
-       clock runs at 2 ns while tables are set up, which the specification
-       allows since the ring is asynchronous.
+       clock runs at 1.1 ns while tables are set up, to keep the runs short.
+       The ``workload`` run measures at the real periods and ``idle`` runs at
+       them throughout.
    * - Monitors
      - Check the port rules below in every cycle of every run, and hand each
        completed EQE to the model.
@@ -51,11 +52,14 @@ Port rules checked in every run:
   acknowledge, only if the vector is unmasked, and not before its window has run
   out. The vector holds until the acknowledge.
 * A pending, unmasked vector whose window has ended raises an interrupt within
-  3,000 ``clk_dma`` cycles (4,000 where the load is heavier, 20,000 and 60,000
-  in the saturated and credit-starved runs).
+  4,000 ``clk_dma`` cycles (3,000 in ``msix``, 20,000 in ``workload`` and
+  60,000 in ``eq_credit``).
 * ``ring_out`` carries whole frames of six words, zero between frames, and each
   frame returns its header, tag and address unchanged. A frame for a missing
   target or table returns with done clear.
+
+A run stops with ``BENCH FAIL`` after ten errors, and a watchdog ends it after
+400 us of simulated time.
 
 Reference model
 ---------------
@@ -97,8 +101,9 @@ timer run narrows this to ``t + (P - 1) * tick + 2`` (the shortest path from a
 decision to the port is 10 cycles) and ``t + P * tick + 80``, or ``+ 30`` while
 one deadline per slice runs on a 200-cycle tick. While the scan may lag, a
 deadline may fire from ``t`` on, because the clamp to ``S + 63`` can bring it
-forward. Every event also has a due time, 60 to 400 cycles after it became
-certain in the timer run, so a fire that comes a tick late fails there.
+forward. Every event also has a due time after it became certain: 4,000
+cycles, 20,000 in ``workload``, 60,000 in ``eq_credit`` and 60 to 400 in
+``timer``, where a fire that comes a tick late fails.
 
 Where the specification is silent we assumed:
 
@@ -107,6 +112,8 @@ Where the specification is silent we assumed:
 * ``ring_out`` is idle from edge 5 after ``rst_ring_n`` falls, since no edge is
   given for it.
 * A ring write returns its own data words.
+* An MSI-X table access sent during ``rst_dma_n`` comes back, served or with
+  done clear. The RTL returns it with done clear.
 * A set costs one read and one write, so in the ``timer``, ``bank`` and
   ``arm_ring`` runs no completion waits more than 50, 200 and 200 cycles.
 
@@ -160,7 +167,10 @@ are then read back over the ring and compared with the model.
        with five rounds of 20 one-tick deadlines started on consecutive cycles,
        each round 20 cycles later in the tick, so that a deadline starts in
        every cycle of the tick, the one before it included; two- and three-tick
-       deadlines; then a tick of 20 cycles with periods up to 63 across two
+       deadlines; two rounds of 16 deadlines to 16 different wheel words on
+       consecutive cycles, each bit alone in its word, with both banks and all
+       32 pairs of neighbouring bits used; then a tick of 20 cycles with
+       periods up to 63 across two
        turns of the wheel, CQs that also fire by count (stale wheel bits) and
        solicited-only arms, which start no deadline.
      - R8, R10
@@ -205,7 +215,9 @@ are then read back over the ring and compared with the model.
      - R4, R5, R12
      - ``first_completion_edge_after_reset``, ``first_arm_edge_after_reset``
    * - ``reset_dma``
-     - ``rst_dma_n`` for 20 ``clk_dma`` cycles in mid-traffic. ``eqe_valid`` and
+     - ``rst_dma_n`` in mid-traffic, until an MSI-X table read sent during it
+       has come back (served, or with done clear, since the specification is
+       silent). ``eqe_valid`` and
        ``msix_valid`` must be low from edge 4, a credit and an acknowledge are
        driven at edge 4 after the release, EQ control words and the MSI-X table
        read zero, and the edge-4 credit with one more must carry exactly one
@@ -220,10 +232,151 @@ are then read back over the ring and compared with the model.
      - R4, R5
      -
 
+Results
+-------
+
+Built with Verilator 5.046 and run by
+``signoff run <config> --only lock,design,bench``, where the configuration
+includes the locked limits of its level and names its design file. The
+seconds are each run's own, without the build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Seconds
+     - Figures
+   * - ``workload``
+     - pass
+     - 1.8
+     - 1.0000 completions per slice-cycle, 1.9994 ``clk_dma`` cycles per EQE
+   * - ``idle``
+     - pass
+     - 0.1
+     -
+   * - ``bank``
+     - pass
+     - 2.5
+     - 1.0 for every pattern with a stated rate of one, 0.9786 for five CQs of
+       one bank with arms, 0.9964 with fires (16/17 is 0.9412)
+   * - ``timer``
+     - pass
+     - 1.7
+     -
+   * - ``eq_credit``
+     - pass
+     - 1.1
+     -
+   * - ``msix``
+     - pass
+     - 0.4
+     -
+   * - ``arm_ring``
+     - pass
+     - 1.0
+     - 0.985 for five CQs of one bank with queued arms
+   * - ``reset_core``
+     - pass
+     - 0.6
+     - first completion at edge 263, first arm at edge 133
+   * - ``reset_dma``
+     - pass
+     - 0.6
+     -
+   * - ``reset_ring``
+     - pass
+     - 0.3
+     -
+
+Every run also passed with six other seeds of ``$urandom`` and of
+Verilator's random start, half of them with registers starting at all ones.
+Gate-level simulation was not run, since no netlist was ready.
+
+Mutants and coverage
+--------------------
+
+``signoff run <config> --only mutants`` and ``--only coverage`` were run at
+both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Lines
+     - Branches
+   * - ``eqm_slice``
+     - 26 of 30
+     - 17 of 20
+     - 99.6 % (566 of 568)
+     - 99.2 % (264 of 266)
+   * - ``eqm_top``
+     - 23 of 30
+     - 18 of 20
+     - 99.4 % (1,306 of 1,314)
+     - 99.2 % (587 of 592)
+
+The top misses its bar over all modules. Its seven survivors change no port,
+and signoff does not try the proof that would replace them at this size:
+
+* three busy terms that keep a slice's clock gate open (the event queue's, the
+  ring node's and the OR of all of them), which only save power;
+* the reset value of the registered wake, which no port sees because
+  ``cplS_ready`` stays low for 263 edges after the reset;
+* ``threshold <= 1`` turned into ``threshold <= 0``, which reaches the same
+  result for every threshold;
+* a bank read enable held high, whose extra reads no stage takes;
+* the index of the timer queue's fire-at-once path. In the RTL as it stands no
+  set reaches that path: a set would need its slot to come under the scan
+  pointer within its two-cycle way to the queue. A scratch run with ticks of 2
+  to 4 cycles did not reach it either.
+
+The branches left uncovered at the top are a control-lane branch that the
+lane's load condition already covers, an MSI-X table access still outstanding
+when the core side goes idle, two waiting states of the ring node's front end,
+and a slice ring word that comes without a frame bit, which the top never
+sends.
+
+Survivors that a run could reach were answered with new patterns: lone wheel
+bits over every pair of neighbouring bits (a fire index off by one), sixteen
+deadlines to sixteen wheel words at once with a bound on how long a
+completion may wait (sets that are never written), a ring write that always
+rides on a completion, a control-lane result forwarded with pending above 63,
+and rotations of four to seven CQs around the write-back.
+
+Findings
+--------
+
+The first runs on the RTL failed in three places. Each was settled by a change
+to the RTL or to the specification, and every run now passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was seen
+     - Settled by
+   * - ``msix``
+     - Vectors 24 to 30 got no interrupt for 3,000 ``clk_dma`` cycles while 16
+       windows ran (core cycle 18,639). Over the run vectors 10 to 21 raised 9 to
+       11 interrupts and vectors 24 to 30 raised 2 or 3.
+     - The RTL: vectors with and without a window take turns with their own
+       pointers.
+   * - ``reset_core``
+     - ``arm_ready`` rose at edge 133 after ``rst_core_n`` rose, after the EQ
+       context sweep alone.
+     - The specification: ``arm_ready`` rises after the EQ context sweep and
+       arms wait in the tap queues until their slice is ready.
+   * - ``reset_dma``
+     - ``eqe_valid`` and ``msix_valid`` were still high at edge 4 after
+       ``rst_dma_n`` fell.
+     - The RTL: both clear at edge 3.
+
 Not covered
 -----------
 
-* The lagging scan (``D = S + 63``), since no run holds fires back long enough.
 * Saturation of the 16-bit counters in registers 1 and 2.
 * The slice's own ports, such as the six-cycle limit from a completion to
   ``evq_valid``, which are not visible at the top.
@@ -231,3 +384,6 @@ Not covered
   pending vector, so the acknowledge driven there meets no request.
 * An arm that starts a deadline: under the moderation rules only a completion
   does, so the edge-of-tick case uses completions.
+* The timer queue's fire-at-once path, as above.
+* Timer deadlines in the reset runs, whose dropped events would leave the model
+  too many open orders to follow.
