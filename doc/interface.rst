@@ -532,6 +532,8 @@ edges of their own clock.
      - from edge 4 after ``rst_dma_n`` falls (cleared at edge 3, one edge before the output logic enters reset)
    * - ``eqe_credit`` and ``msix_ack`` honoured
      - from edge 4 after ``rst_dma_n`` rises
+   * - ``ring_out`` idle (frame and data low)
+     - from edge 5 after ``rst_ring_n`` falls
    * - ``ring_in`` frame word 0 taken
      - from edge 4 after ``rst_ring_n`` rises
    * - ``arm_ready`` high again
@@ -567,6 +569,9 @@ A reset of ``clk_dma`` clears the EQ contexts too. The EQEs lost in the FIFO had
 already advanced their EQ's producer index, so the host would wait for ever at
 the first lost entry. The EQs are therefore disabled and software must set up
 every EQ again after ``rst_dma_n``.
+
+A ring access to the MSI-X table that is in flight, or that arrives, while
+``clk_dma`` is in reset returns with its done bit clear and changes nothing.
 
 Either reset of a crossing clears both of its ends, and the reading side stays
 empty until both sides are out of reset. No EQE is sent twice and none is sent
