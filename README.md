@@ -47,8 +47,10 @@ and clock trees, routing and the full sign-off run come next. Figures marked
 
 Closed: the specification and review table, the reference model and the
 self-checking bench (ten runs, every one passing on the RTL), the RTL of every
-unit, constraints for both levels and modes, and placement of both levels at
-1.0 GHz within the allowance. Open: the items in `signoff/pending` and
+unit, constraints for both levels and modes, placement of both levels at
+1.0 GHz within the allowance, the four-state reset simulation, and the scan
+shift simulation through every chain of the placed netlists
+([scan](doc/scan.rst)). Open: the items in `signoff/pending` and
 `tb/pending`, the unmeasured targets above, the die utilization (51.6%, held
 below 56% by the top's macro column, channel and strips, design review R7), and
 the cell counts against the plan's estimates.
