@@ -10,14 +10,11 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set data_inputs [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# The timing views for the top are written with EQM_TIMING_VIEW set, because a
+# driving cell would be counted into every arc of the view.
 set_load 10 [all_outputs]
-
-# The timing views for the top are written with EQM_TIMING_VIEW set, so that no
-# driving cell on the clock pin is counted into every arc of the view.
 if {![info exists ::env(EQM_TIMING_VIEW)]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk_core]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 }
 
 # Derates

@@ -12,8 +12,12 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written with EQM_TIMING_VIEW set, because a driving cell
+# would be counted into every arc of the view.
 set_load 10 [all_outputs]
+if {![info exists ::env(EQM_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -30,10 +30,10 @@ step "four-state reset simulation"
 bash scripts/reset_sim.sh
 
 step "signoff function checks, slice in place"
-signoff_run signoff/eqm_slice.toml --only lock,design,bench,mutants --out $out/slice-function
+signoff_run signoff/eqm_slice.toml --only lock,design,bench,coverage,mutants --out $out/slice-function
 
 step "signoff function checks, top"
-signoff_run signoff/eqm_top.toml --only lock,design,bench,mutants --out $out/top-function
+signoff_run signoff/eqm_top.toml --only lock,design,bench,coverage,mutants --out $out/top-function
 
 step "slice flow through global placement, with its gate and the floorplan targets"
 make ci-place
@@ -42,8 +42,8 @@ step "early sign-off of the placed slice"
 signoff_run signoff/eqm_slice.toml --early build/flow/eqm_slice/results/asap7/eqm_slice/base/3_place.odb \
     --out $out/slice-early
 
-step "top synthesis and its early sign-off"
-make top-synth
+step "top synthesis against the placed slice, and its early sign-off"
+make ci-top-synth
 signoff_run signoff/eqm_top.toml --early build/flow/eqm_top/results/asap7/eqm_top/base/1_2_yosys.v \
     --out $out/top-early
 

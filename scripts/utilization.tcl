@@ -1,4 +1,5 @@
-# Utilization and SLVT share of the slice and of the whole die, at the start of placement and placed
+# Utilization and SLVT share of the slice and of the whole die, at the start of
+# placement, placed and routed; fails where the routed SLVT share exceeds 28%
 #
 # usage: openroad -no_init -exit scripts/utilization.tcl
 # EQM_SLICE_RESULTS and EQM_TOP_RESULTS override the results folders of the two flows.
@@ -69,17 +70,34 @@ if {[info exists ::env(EQM_UTILIZATION_LIBRARY)]} {
 }
 
 puts [format "%-12s %-6s %10s %10s %10s %8s %8s" stage level core_um2 cells_um2 macros_um2 util_pct slvt_pct]
-foreach stage {2_floorplan 3_place} {
+set slvt_limit 28.0
+set slvt_misses {}
+foreach stage {2_floorplan 3_place 6_final} {
+  if {$stage eq "6_final" && ![file exists [file join [results_folder slice] $stage.odb]]} {
+    puts "6_final     not routed yet"
+    continue
+  }
   set figures [utilization $stage]
   set slice [dict get $figures slice]
   set top [dict get $figures top]
   set slice_cells [dict get $slice cell_count]
   set slice_slvt [dict get $slice slvt_count]
+  set slice_share [expr {100.0 * $slice_slvt / $slice_cells}]
+  set die_share [expr {100.0 * ([dict get $top slvt_count] + 8 * $slice_slvt) / ([dict get $top cell_count] + 8 * $slice_cells)}]
   puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f %8.1f" $stage slice [dict get $slice core] \
-    [dict get $slice cells] [dict get $slice macros] [dict get $figures slice_pct] \
-    [expr {100.0 * $slice_slvt / $slice_cells}]]
+    [dict get $slice cells] [dict get $slice macros] [dict get $figures slice_pct] $slice_share]
   puts [format "%-12s %-6s %10.0f %10.0f %10.0f %8.1f %8.1f" $stage die [dict get $top core] \
     [expr {[dict get $top cells] + 8 * [dict get $slice cells]}] \
-    [expr {[dict get $top macros] + 8 * [dict get $slice macros]}] [dict get $figures die_pct] \
-    [expr {100.0 * ([dict get $top slvt_count] + 8 * $slice_slvt) / ([dict get $top cell_count] + 8 * $slice_cells)}]]
+    [expr {[dict get $top macros] + 8 * [dict get $slice macros]}] [dict get $figures die_pct] $die_share]
+  if {$stage eq "6_final"} {
+    foreach {level share} [list slice $slice_share die $die_share] {
+      if {$share > $slvt_limit} {
+        lappend slvt_misses "$level [format %.1f $share]%"
+      }
+    }
+  }
+}
+if {[llength $slvt_misses] > 0} {
+  puts "UTILIZATION FAIL: SLVT share above $slvt_limit% at 6_final: [join $slvt_misses {, }]"
+  exit 1
 }

@@ -50,3 +50,17 @@ export EQM_SCAN_PLAN = clk_core 0 1 2 3
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# Clock tree. The port budgets follow the built tree, so the flow's repair after
+# the tree is replaced by the project's hook, which reads the SDC again first.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export EQM_REGIONAL_GATE = u_clock.u_gate.u_icg
+export EQM_REGIONAL_GATE_CELL = ICGx5_ASAP7_75t_SL
+export EQM_CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export EQM_CLOCK_RC_LAYER = M5
+export EQM_CLOCK_LAYERS = M4-M6
+export HOLD_SLACK_MARGIN = 15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl

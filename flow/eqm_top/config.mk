@@ -82,3 +82,19 @@ export EQM_SCAN_PLAN = clk_core 32 33 clk_dma 34 clk_ring 35
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree. The tree builder clocks the top's own registers with the slice clock
+# pins taken off the net, then the project's hook adds the clk_core trunk to the
+# four taps and delays the top's branch to the slices' flops.
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export EQM_CLOCK_RC_LAYER = M6
+export EQM_CLOCK_LAYERS = M5-M7
+export EQM_CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export EQM_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export EQM_TRUNK_STEP = 50
+export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
+export EQM_SLICE_FLOP_LATENCY = 204
+export HOLD_SLACK_MARGIN = 15
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl

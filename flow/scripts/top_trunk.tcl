@@ -1,0 +1,88 @@
+# clk_core trunk and the top's own branch, after the tree builder has clocked the
+# top's registers
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set trunk_master [$db findMaster $::env(EQM_TRUNK_CELL)]
+set delay_master [$db findMaster $::env(EQM_BRANCH_DELAY_CELL)]
+set root_net [$block findNet clk_core]
+
+proc dbu {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Root loads that the tree builder made: they become the top's own branch
+set port_pin_x [lindex [centre_of [[$block findBTerm clk_core] getBBox]] 0]
+set port_pin_y [lindex [centre_of [[$block findBTerm clk_core] getBBox]] 1]
+set branch_loads [$root_net getITerms]
+
+# Taps: one under each facing pair of slices, in the middle channel
+set slice_pins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "eqm_slice"} {
+    regexp {u_slice(\d+)} [$inst getName] -> index
+    dict set slice_pins $index [$inst findITerm clk_core]
+  }
+}
+set tap_points {}
+foreach north {0 1 2 3} {
+  set south [expr {7 - $north}]
+  set north_pin [dict get $slice_pins $north]
+  set south_pin [dict get $slice_pins $south]
+  lassign [centre_of [$north_pin getBBox]] north_x north_y
+  lassign [centre_of [$south_pin getBBox]] south_x south_y
+  lappend tap_points [list $north [expr {($north_x + $south_x) / 2}] [expr {($north_y + $south_y) / 2}]]
+}
+set tap_points [lsort -real -index 1 $tap_points]
+set channel_y [lindex [lindex $tap_points 0] 2]
+
+# Binary trunk along the channel: the root stage midway between the outer taps,
+# one stage between each pair of taps, so every tap has the same wire behind it
+set tap_x [lmap point $tap_points {lindex $point 1}]
+set west_x [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2}]
+set east_x [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2}]
+set root_x [expr {($west_x + $east_x) / 2}]
+
+# Feed from the port to the root stage, one repeater per step
+set step [dbu $::env(EQM_TRUNK_STEP)]
+set repeaters [expr {max(0, int(ceil(double($root_x - $port_pin_x) / $step)) - 1)}]
+set net $root_net
+for {set index 0} {$index < $repeaters} {incr index} {
+  set x [expr {$port_pin_x + ($index + 1) * ($root_x - $port_pin_x) / ($repeaters + 1)}]
+  set net [clock_buffer clk_core_trunk_feed$index $trunk_master $x $channel_y $net]
+}
+set root_out [clock_buffer clk_core_trunk_root $trunk_master $root_x $channel_y $net]
+set west_out [clock_buffer clk_core_trunk_west $trunk_master $west_x $channel_y $root_out]
+set east_out [clock_buffer clk_core_trunk_east $trunk_master $east_x $channel_y $root_out]
+foreach point $tap_points position {0 1 2 3} {
+  lassign $point north x y
+  set feed [expr {$position < 2 ? $west_out : $east_out}]
+  set tap_out [clock_buffer clk_core_tap$north $trunk_master $x $y $feed]
+  foreach index [list $north [expr {7 - $north}]] {
+    set pin [dict get $slice_pins $index]
+    $pin disconnect
+    $pin connect $tap_out
+  }
+}
+
+# Top branch delay. The top's registers are delayed to the mean latency of the
+# slices' flops, which is the arrival at the slice pins plus the slice's own tree.
+detailed_placement
+refresh_timing
+set slice_pins_sta [get_pins -of_objects [get_cells -filter "ref_name == eqm_slice" *] -filter "name == clk_core"]
+set top_pins_sta {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "eqm_slice"} {
+    lappend top_pins_sta $pin
+  }
+}
+set slice_arrival [mean_arrival $slice_pins_sta]
+puts [format "Trunk: mean arrival at the slice clock pins %.1f ps" $slice_arrival]
+delay_branch clk_core_branch $delay_master $root_net $branch_loads $top_pins_sta \
+  [expr {$slice_arrival + $::env(EQM_SLICE_FLOP_LATENCY)}] [expr {$port_pin_x + [dbu 2.0]}] \
+  [expr {$channel_y + [dbu 2.0]}]
+detailed_placement
