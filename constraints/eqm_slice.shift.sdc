@@ -32,6 +32,7 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 # Port budgets, half the shift period plus 100 ps for the top's port buffers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
+set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 5100 $data_inputs
 set_input_delay {*}$outside -min -25 $data_inputs
 set_output_delay {*}$outside -max 5100 [all_outputs]

@@ -89,7 +89,8 @@ the cycle at which its frame starts until the frame comes back.
    * - 48 cycles
      - Ordinary traffic
    * - 250 cycles
-     - ``bank`` and ``arm_ring``, which fill arm queues on purpose
+     - ``bank`` and ``arm_ring`` up to its last stage, which fill arm queues on
+       purpose
    * - 4,000 cycles
      - The EQE-saturated phase of ``workload`` and all of ``eq_credit``, where
        arms wait behind full event queues
@@ -103,7 +104,9 @@ one deadline per slice runs on a 200-cycle tick. While the scan may lag, a
 deadline may fire from ``t`` on, because the clamp to ``S + 63`` can bring it
 forward. Every event also has a due time after it became certain: 4,000
 cycles, 20,000 in ``workload``, 60,000 in ``eq_credit`` and 60 to 400 in
-``timer``, where a fire that comes a tick late fails.
+``timer``, where a fire that comes a tick late fails. The last stage of
+``timer`` allows 1,500 cycles, because 256 timer events leave together there
+and the top sends one EQE per 2.5 core cycles.
 
 Where the specification is silent we assumed:
 
@@ -170,9 +173,14 @@ are then read back over the ring and compared with the model.
        deadlines; two rounds of 16 deadlines to 16 different wheel words on
        consecutive cycles, each bit alone in its word, with both banks and all
        32 pairs of neighbouring bits used; then a tick of 20 cycles with
-       periods up to 63 across two
-       turns of the wheel, CQs that also fire by count (stale wheel bits) and
-       solicited-only arms, which start no deadline.
+       periods up to 63 across two turns of the wheel, CQs that also fire by
+       count (stale wheel bits) and solicited-only arms, which start no
+       deadline. Last, still on the 20-cycle tick, three rounds 1,007 cycles
+       apart of 32 one-tick deadlines per slice, four in each of the eight
+       words of a slot, on consecutive cycles. They come faster than the wheel
+       writes them, so sets are still queued when the scan reaches their slot
+       and fire from the queue. The stage must give 768 timer events, one for
+       each deadline.
      - R8, R10
      -
    * - ``eq_credit``
@@ -199,7 +207,14 @@ are then read back over the ring and compared with the model.
        slices left idle for 600 cycles. Then, one slice at a time, arms to 15 CQs
        of bank 0 while its completions read that bank in every cycle, which
        fills its arm queue: ``arm_ready`` must fall, and an arm for the next
-       slice waits with them.
+       slice waits with them. Last, arms that ride on a count fire: every
+       slice arms a CQ with threshold 1 at the consumer index that its next
+       completion brings, and four completions on that CQ follow back to back,
+       taken 0 to 7 cycles after the arm. At one of these leads (two to five
+       cycles in scratch runs, depending on the slice) the arm rides on the
+       first completion, so the CQ is armed again by its own fire and must fire
+       on the second completion too. Every slice must see such a lead, which
+       shows as two count events.
      - R1, R11, R15
      - ``bank_five_cqs_with_queued_arms``
    * - ``reset_core``
@@ -232,13 +247,20 @@ are then read back over the ring and compared with the model.
      - R4, R5
      -
 
+The rounds of the phase sweep in ``timer`` were at first sent 1,000 cycles
+apart. That is ten whole ticks, so every round met the tick at the same phase
+and the sweep covered only 20 of the tick's 100 cycles. They are now 1,020
+cycles apart.
+
 Results
 -------
 
-Built with Verilator 5.046 and run by
-``signoff run <config> --only lock,design,bench``, where the configuration
-includes the locked limits of its level and names its design file. The
-seconds are each run's own, without the build.
+Built with Verilator 5.046 and run by ``signoff run
+signoff/eqm_slice.toml --only bench,coverage,mutants --out
+build/tbwork/slice2``, which runs the same bench from the slice's
+configuration. The seconds are each run's wall time without the build, on a
+shared machine, so they vary with its load. The top's run
+``build/tbwork/top2`` took 2.7 s for ``timer`` and 1.3 s for ``arm_ring``.
 
 .. list-table::
    :header-rows: 1
@@ -246,58 +268,74 @@ seconds are each run's own, without the build.
    * - Run
      - Result
      - Seconds
+     - Simulated (us)
      - Figures
    * - ``workload``
      - pass
      - 1.8
+     - 69
      - 1.0000 completions per slice-cycle, 1.9994 ``clk_dma`` cycles per EQE
    * - ``idle``
      - pass
-     - 0.1
+     - 0.2
+     - 11
      -
    * - ``bank``
      - pass
-     - 2.5
+     - 2.2
+     - 84
      - 1.0 for every pattern with a stated rate of one, 0.9786 for five CQs of
        one bank with arms, 0.9964 with fires (16/17 is 0.9412)
    * - ``timer``
      - pass
-     - 1.7
+     - 2.3
+     - 112
      -
    * - ``eq_credit``
      - pass
-     - 1.1
+     - 0.8
+     - 46
      -
    * - ``msix``
      - pass
-     - 0.4
+     - 0.5
+     - 20
      -
    * - ``arm_ring``
      - pass
-     - 1.0
+     - 0.7
+     - 55
      - 0.985 for five CQs of one bank with queued arms
    * - ``reset_core``
      - pass
-     - 0.6
+     - 0.5
+     - 28
      - first completion at edge 263, first arm at edge 133
    * - ``reset_dma``
      - pass
-     - 0.6
+     - 0.5
+     - 19
      -
    * - ``reset_ring``
      - pass
      - 0.3
+     - 11
      -
 
-Every run also passed with six other seeds of ``$urandom`` and of
-Verilator's random start, half of them with registers starting at all ones.
-Gate-level simulation was not run, since no netlist was ready.
+Every run also passed with six other seeds of ``$urandom`` (2 to 7) on the
+bench built in ``build/tbwork/top2``, three of them with registers starting at
+zero and three at all ones. We did not use random starting values
+(``+verilator+rand+reset+2``), because the pipe's own assertions then fail at
+the first edge, before the reset has acted. Gate-level simulation was not run,
+since no netlist was ready.
 
 Mutants and coverage
 --------------------
 
-``signoff run <config> --only mutants`` and ``--only coverage`` were run at
-both levels.
+The slice's figures come from ``build/tbwork/slice2`` (bench, coverage and
+mutants in one run). The top's mutants come from ``signoff run
+signoff/eqm_top.toml --only bench,mutants --out build/tbwork/top2`` and its
+coverage from ``--only coverage --out build/tbwork/topcov``.
 
 .. list-table::
    :header-rows: 1
@@ -313,25 +351,24 @@ both levels.
      - 99.6 % (566 of 568)
      - 99.2 % (264 of 266)
    * - ``eqm_top``
-     - 23 of 30
+     - 25 of 30
      - 18 of 20
      - 99.4 % (1,306 of 1,314)
      - 99.2 % (587 of 592)
 
-The top misses its bar over all modules. Its seven survivors change no port,
-and signoff does not try the proof that would replace them at this size:
+The top misses its bar over all modules by one mutant. We read each of its
+five survivors in the RTL and found that it changes no port. This is not
+proved, since signoff does not try the proof that would replace them at this
+size.
 
-* three busy terms that keep a slice's clock gate open (the event queue's, the
-  ring node's and the OR of all of them), which only save power;
-* the reset value of the registered wake, which no port sees because
-  ``cplS_ready`` stays low for 263 edges after the reset;
-* ``threshold <= 1`` turned into ``threshold <= 0``, which reaches the same
-  result for every threshold;
-* a bank read enable held high, whose extra reads no stage takes;
-* the index of the timer queue's fire-at-once path. In the RTL as it stands no
-  set reaches that path: a set would need its slot to come under the scan
-  pointer within its two-cycle way to the queue. A scratch run with ticks of 2
-  to 4 cycles did not reach it either.
+* The event queue's busy in ``u_slice0`` and the OR of all busy terms in
+  ``u_slice7`` held high, and the input of the registered wake in ``u_slice2``
+  held high. Each only keeps a slice's clock gate open.
+* Bit 2 of the word count dropped from the ring node's busy term in
+  ``u_slice2``. The gate may then close for a cycle inside a frame, but the
+  next word opens it again before the collect logic uses it.
+* Read enable 1 of the context banks held high in ``u_slice2``. No stage takes
+  the data of the extra reads.
 
 The branches left uncovered at the top are a control-lane branch that the
 lane's load condition already covers, an MSI-X table access still outstanding
@@ -344,7 +381,23 @@ bits over every pair of neighbouring bits (a fire index off by one), sixteen
 deadlines to sixteen wheel words at once with a bound on how long a
 completion may wait (sets that are never written), a ring write that always
 rides on a completion, a control-lane result forwarded with pending above 63,
-and rotations of four to seven CQs around the write-back.
+rotations of four to seven CQs around the write-back, one-tick deadlines in
+every word of a slot, which leave due sets in the timer queue (bit 0 of the
+index of the set that fires from the queue), and arms that ride on a count
+fire (the reach of the next completion after a fire, compared with
+``threshold <= 0`` instead of ``<= 1``).
+
+The last needs a threshold of 1, the only value for which the two compares
+differ. After a fire ``pending`` is 0, so the next completion reaches a
+threshold of 1, and a CQ that a rider arms again in the fire's own step must
+fire on it. With the mutant that completion does not fire and the CQ fires one
+completion late. In ``build/tbwork/top2`` the mutant (drawn in ``u_slice7``)
+is caught by ``arm_ring``. In scratch builds with the mutant placed in each of
+the eight slices in turn and the RTL's assertions left out, as signoff leaves
+them out, ``arm_ring`` failed every time, because the model saw a count event
+at the third completion that no order of the arm allows. A scratch copy of the
+stage that swept only leads 6 and 7 failed its own check (an arm between the
+first two completions only in slices 3 and 4).
 
 Findings
 --------
@@ -384,6 +437,5 @@ Not covered
   pending vector, so the acknowledge driven there meets no request.
 * An arm that starts a deadline: under the moderation rules only a completion
   does, so the edge-of-tick case uses completions.
-* The timer queue's fire-at-once path, as above.
 * Timer deadlines in the reset runs, whose dropped events would leave the model
   too many open orders to follow.

@@ -353,6 +353,7 @@ module eqm_tb;
   bit [63:0] beat0_address = '0;
   longint    beat0_cycle = 0;
   longint    events_by_kind[8] = '{default: 0};
+  int        count_fires_by_cq[4096] = '{default: 0};
 
   bit        pending_vector[256];
   longint    pending_since[256];
@@ -389,6 +390,8 @@ module eqm_tb;
     void'(model.check_eqe(beat0_data, eqe_data, beat0_address, eqe_addr, beat0_cycle, seen, vector));
     eqes++;
     events_by_kind[seen.kind]++;
+    if (seen.kind == EVENT_COUNT)
+      count_fires_by_cq[seen.cq]++;
     if (!pending_vector[vector]) begin
       pending_vector[vector] = 1'b1;
       pending_since[vector] = dma_cycle;

@@ -354,6 +354,8 @@
     int longer[$];
     int wrap[$];
     int lone[$];
+    int queued[$];
+    longint timers;
     int cq;
     ring_period = 1.1;
     credit_mode = 1;
@@ -413,7 +415,7 @@
     set_tick(100);
     for (int round = 0; round < 5; round++) begin
       send_list(sweep);
-      core_cycles(1020 - 20);
+      core_cycles(1020);
     end
     send_list(longer);
     core_cycles(1000);
@@ -438,11 +440,36 @@
     core_cycles(3000);
     stream_on = '0;
     drain(8000);
+
+    // One-tick deadlines in all eight words of a slot, one per cycle, come faster
+    // than the wheel writes them. Sets are then still queued when the scan
+    // reaches their slot, and they fire from the queue one after another.
+    for (int k = 0; k < 4; k++)
+      for (int word = 0; word < 8; word++)
+        queued.push_back((word % 2) * 256 + (word / 2) * 64 + 33 + 2 * k);
+    for (int slice = 0; slice < 8; slice++)
+      foreach (queued[i])
+        setup_cq(global_cq(slice, queued[i]), 2'd1, 1, 255, slice, 1'b1);
+    // The top sends one EQE per 2.5 core cycles, so a round's 256 timer events
+    // take about 640 cycles to leave.
+    model.event_latency = 1500;
+    timers = events_by_kind[EVENT_TIMER];
+
+    // Rounds 1,007 cycles apart, so that each meets the tick at another phase
+    for (int round = 0; round < 3; round++) begin
+      send_list(queued);
+      core_cycles(1007);
+    end
+    drain(8000);
+    check(events_by_kind[EVENT_TIMER] - timers == 3 * 8 * queued.size(),
+          $sformatf("%0d timer events from %0d queued deadlines", events_by_kind[EVENT_TIMER] - timers,
+                    3 * 8 * queued.size()));
     check(events_by_kind[EVENT_TIMER] >= 8 * 140, $sformatf("only %0d timer events", events_by_kind[EVENT_TIMER]));
     for (int slice = 0; slice < 8; slice++) begin
       read_context(global_cq(slice, sweep[slice]));
       read_context(global_cq(slice, wrap[slice]));
       read_context(global_cq(slice, lone_cq(slice * 4)));
+      read_context(global_cq(slice, queued[slice * 4]));
     end
   endtask
 
@@ -641,6 +668,9 @@
     int slot;
     longint stalls;
     real lowest;
+    int riders[$];
+    int fires_before[8];
+    bit [7:0] rode;
     ring_period = 1.1;
     credit_mode = 1;
     host_delay = 30;
@@ -786,6 +816,45 @@
     figure("bank_five_cqs_with_queued_arms", lowest);
     check(lowest >= 16.0 / 17.0 - 0.002, $sformatf("five CQs of one bank with queued arms: %0.4f per cycle", lowest));
     check(events_by_kind[EVENT_ARM] >= 8 * 18, $sformatf("only %0d arm events", events_by_kind[EVENT_ARM]));
+
+    // Arms that ride on a count fire. Each arm carries the consumer index that
+    // the next completion brings, and it rides on that completion only if the
+    // completion is taken two to five cycles after the arm, depending on the
+    // slice, so the lead is swept. A CQ armed again by its fire's rider must
+    // fire on the next completion too.
+    model.arm_settle = 48;
+    for (int slice = 0; slice < 8; slice++) begin
+      riders.push_back(global_cq(slice, 400 + slice));
+      setup_cq(riders[slice], 2'd1, 0, 1, slice, 1'b0);
+    end
+    rode = '0;
+    core_cycles(50);
+    for (int lead = 0; lead < 8; lead++) begin
+      foreach (riders[slice]) begin
+        fires_before[slice] = count_fires_by_cq[riders[slice]];
+        arm(riders[slice], 1'b0, model.producer_of(riders[slice]) + 16'd1);
+      end
+
+      // Arms leave one per cycle, so each slice's completions start a cycle later
+      for (int cycle = 0; cycle < lead + 8; cycle++) begin
+        if (cycle >= lead)
+          repeat (4)
+            send(riders[cycle - lead], 1'b0, 1'b0);
+        core_cycles(1);
+      end
+      core_cycles(40);
+      arm_again(riders);
+      core_cycles(60);
+
+      // Two count fires mean that the arm fell between the first two completions
+      foreach (riders[slice])
+        if (count_fires_by_cq[riders[slice]] - fires_before[slice] == 2)
+          rode[slice] = 1'b1;
+    end
+    drain(20000);
+    check(rode == 8'hff, $sformatf("an arm rode on a count fire only in slices %b", rode));
+    foreach (riders[slice])
+      read_context(riders[slice]);
   endtask
 
   // Shared traffic for the reset runs: four slices busy, the other four idle
