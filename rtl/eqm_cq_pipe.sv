@@ -664,17 +664,31 @@ module eqm_cq_pipe
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
       !(s4_writes && kr_writes && (s4.cq[1:0] == 2'(bank)) && (kr_cq[1:0] == 2'(bank))));
   end
 
-  assert property (@(posedge clk) disable iff (rst) !s3.valid || (s3_input_reach == reaches(s3_input.pending, s3_input.threshold)));
-  assert property (@(posedge clk) disable iff (rst) !k3_valid || (k3_input_reach == reaches(k3_input.pending, k3_input.threshold)));
-  assert property (@(posedge clk) disable iff (rst) !(k3_valid && kr_valid));
-  assert property (@(posedge clk) disable iff (rst) !(s3_rider_live && k3_valid));
-  assert property (@(posedge clk) disable iff (rst) !s3_rider_live || (s3_rider.cq == s3.cq));
-  assert property (@(posedge clk) disable iff (rst) !(sweeping && (s1.valid || c1_valid)));
-  assert property (@(posedge clk) disable iff (rst) evq_free <= 6'(EVQ_DEPTH));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !s3.valid || (s3_input_reach == reaches(s3_input.pending, s3_input.threshold)));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !k3_valid || (k3_input_reach == reaches(k3_input.pending, k3_input.threshold)));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(k3_valid && kr_valid));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(s3_rider_live && k3_valid));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !s3_rider_live || (s3_rider.cq == s3.cq));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) !(sweeping && (s1.valid || c1_valid)));
+  assert property (@(posedge clk) disable iff (rst || !checks_on) evq_free <= 6'(EVQ_DEPTH));
+`endif
 
 endmodule

@@ -218,16 +218,38 @@ module eqm_eqe_fifo (
   assign rd_flush = rd_idle;
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks start once each side has been idle, because registers start at
+  // random values and the clears reach the FIFO some edges late
+  logic wr_checks_on;
+  logic rd_checks_on;
+
+  initial begin
+    wr_checks_on = 1'b0;
+    rd_checks_on = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (wr_idle)
+      wr_checks_on <= 1'b1;
+  end
+
+  always @(posedge clk_dma) begin
+    if (rd_idle)
+      rd_checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk_core) begin
-    if (!wr_idle) begin
+    if (!wr_idle && wr_checks_on) begin
       assert (!wr_first_row || fifo_space);
       assert ((wr_eqe - rd_eqe_in_core) <= 6'd32);
     end
   end
 
   always_ff @(posedge clk_dma) begin
-    if (!rd_idle)
+    if (!rd_idle && rd_checks_on)
       assert (!rd_request || rd_available);
   end
+`endif
 
 endmodule

@@ -143,12 +143,26 @@ module eqm_eqe_out (
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk_dma) begin
+    if (dma_rst)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk_dma) begin
-    if (!dma_rst) begin
+    if (!dma_rst && checks_on) begin
       assert (!send || credit_count != 7'd0 || credit_in);
       assert (!(credit_in && !send && credit_count == 7'd127));
       assert (!second_beat || row1_full);
     end
   end
+`endif
 
 endmodule

@@ -80,6 +80,20 @@ module eqm_evq #(
 
   assign busy = (count != 6'd0) | evq_valid;
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) count_next <= DEPTH);
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_on) count_next <= DEPTH);
+`endif
 
 endmodule

@@ -67,6 +67,20 @@ module eqm_intake (
   assign head_record = entry0;
   assign busy = head_valid;
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst) !(push && !pop && count == 2'd2));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst || !checks_on) !(push && !pop && count == 2'd2));
+`endif
 
 endmodule

@@ -525,11 +525,25 @@ module eqm_msix (
   end
 
   // Checks
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk_dma) begin
+    if (dma_rst)
+      checks_on <= 1'b1;
+  end
+
   always_ff @(posedge clk_dma) begin
-    if (!dma_rst) begin
+    if (!dma_rst && checks_on) begin
       assert (!msix_valid || pending[msix_vector]);
       assert (!window_start || slot_free);
     end
   end
+`endif
 
 endmodule

@@ -187,6 +187,20 @@ module eqm_slice_ring (
 
   assign busy = (state != COLLECT) | (count != 3'd0) | in_valid | ring_out_valid;
 
-  no_early_done: assert property (@(posedge clk) disable iff (rst) !((state == REQUEST) && response_done));
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  no_early_done: assert property (@(posedge clk) disable iff (rst || !checks_on) !((state == REQUEST) && response_done));
+`endif
 
 endmodule

@@ -431,8 +431,22 @@ module eqm_timer_wheel (
 
   assign double_write = (bank_state[0] == SET_WRITE) & (bank_state[1] == SET_WRITE);
 
-  one_write_back: assert property (@(posedge clk) disable iff (rst) !double_write);
-  queue_never_full: assert property (@(posedge clk) disable iff (rst) !(tset_valid && (&queue_valid)));
-  fire_buffer_free: assert property (@(posedge clk) disable iff (rst) !fire_overwrite);
+`ifndef SYNTHESIS
+  // Checks start once reset has been seen, because registers start at random
+  // values and the synchronized reset reaches the unit some edges late
+  logic checks_on;
+
+  initial
+    checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst)
+      checks_on <= 1'b1;
+  end
+
+  one_write_back: assert property (@(posedge clk) disable iff (rst || !checks_on) !double_write);
+  queue_never_full: assert property (@(posedge clk) disable iff (rst || !checks_on) !(tset_valid && (&queue_valid)));
+  fire_buffer_free: assert property (@(posedge clk) disable iff (rst || !checks_on) !fire_overwrite);
+`endif
 
 endmodule
