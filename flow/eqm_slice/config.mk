@@ -64,3 +64,7 @@ export EQM_CLOCK_RC_LAYER = M5
 export EQM_CLOCK_LAYERS = M4-M6
 export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+
+# Timing ECO on the routed database: threshold swaps ahead of fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+export EQM_ECO_SETUP_MARGIN = 10

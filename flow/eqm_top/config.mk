@@ -98,3 +98,7 @@ export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
 export EQM_SLICE_FLOP_LATENCY = 204
 export HOLD_SLACK_MARGIN = 15
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+
+# Timing ECO on the routed database: threshold swaps ahead of fill
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+export EQM_ECO_SETUP_MARGIN = 10

@@ -1,0 +1,82 @@
+# Timing ECO on the routed database, ahead of fill
+#
+# Only threshold swaps are made (RVT to LVT, LVT to SLVT). They keep every
+# footprint, pin and wire, so the routing stands as it is and only the GDS
+# changes. repair_timing could not be used here: its swap crashes in the global
+# router's callback on a database loaded after detailed routing.
+
+set ::clock_tree_built 1
+source $::env(EQM_SDC)
+source [file join [file dirname [info script]] flow_constraints.tcl]
+set_propagated_clock [all_clocks]
+
+# Parasitics from the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef [file join $::env(OBJECTS_DIR) eco.spef]
+write_spef $eco_spef
+read_spef $eco_spef
+
+proc faster_master {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+
+proc timing_summary {label} {
+  puts [format "ECO %s: setup %.1f ps, TNS %.1f ps, hold %.1f ps" $label \
+    [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::total_negative_slack_cmd max]}] \
+    [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+
+# Each round takes every path that misses the margin and swaps the slowest
+# stage on it that can still go one threshold down. Hold buffers are left
+# alone, since they are there for their delay.
+set margin $::env(EQM_ECO_SETUP_MARGIN)
+set block [ord::get_db_block]
+set swaps 0
+timing_summary before
+for {set round 1} {$round <= 30} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max $margin]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set chosen [dict create]
+  foreach path $paths {
+    set best ""
+    set best_delay 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        set inst_name [get_full_name [get_cells -of_objects $pin]]
+        set inst [$block findInst $inst_name]
+        if {$inst ne "NULL" && ![string match hold* $inst_name]
+            && [faster_master [[$inst getMaster] getName]] ne "NULL"
+            && $arrival - $previous > $best_delay} {
+          set best $inst_name
+          set best_delay [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+    if {$best ne ""} {
+      dict set chosen $best 1
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  foreach inst_name [dict keys $chosen] {
+    set inst [$block findInst $inst_name]
+    $inst swapMaster [faster_master [[$inst getMaster] getName]]
+    incr swaps
+  }
+  timing_summary "round $round, [llength $paths] paths, [dict size $chosen] swaps"
+}
+timing_summary "after $swaps swaps"
