@@ -29,7 +29,7 @@ FLOORPLAN_SCRIPTS := flow/scripts/floorplan_util.tcl flow/scripts/supply_connect
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
 	flow/scripts/flow_checks.tcl flow/scripts/placed_timing.tcl
 CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/flow_constraints.tcl
-ROUTE_SCRIPTS := flow/scripts/pre_global_route.tcl flow/scripts/eco.tcl
+ROUTE_SCRIPTS := flow/scripts/pre_global_route.tcl flow/scripts/eco.tcl flow/scripts/extract_spef.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
 .PHONY: top-synth top-floorplan top-place ci-place flow-checks flow-pictures

@@ -42,6 +42,12 @@ export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Repair aims 20% inside the slew and capacitance limits, because a net of 111
+# loads that repair left within the limit on estimated wires read 0.41 ns once
+# routed and extracted, against the kit's 0.32 ns.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)

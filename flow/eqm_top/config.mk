@@ -73,6 +73,10 @@ export GPL_TIMING_DRIVEN = 0
 # diverged (GPL-0305). Congestion in the middle channel is read from global routing.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repair aims 20% inside the slew and capacitance limits, as in the slice
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Scan stitch and the placement gate
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
@@ -96,7 +100,10 @@ export EQM_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export EQM_TRUNK_STEP = 50
 export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
 export EQM_SLICE_FLOP_LATENCY = 204
-export HOLD_SLACK_MARGIN = 15
+# The slices keep 15 ps for what flat timing adds inside them. The top's own
+# paths are timed whole here, and every picosecond of margin costs hold buffers
+# on its scan chains.
+export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # Timing ECO on the routed database: threshold swaps ahead of fill

@@ -10,12 +10,14 @@ source $::env(EQM_SDC)
 source [file join [file dirname [info script]] flow_constraints.tcl]
 set_propagated_clock [all_clocks]
 
-# Parasitics from the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set eco_spef [file join $::env(OBJECTS_DIR) eco.spef]
-write_spef $eco_spef
-read_spef $eco_spef
+# Parasitics from the routed wires, extracted in a session of its own
+set ::env(EQM_EXTRACT_ODB) [file join $::env(OBJECTS_DIR) eco_routed.odb]
+set ::env(EQM_EXTRACT_SPEF) [file join $::env(OBJECTS_DIR) eco.spef]
+write_db $::env(EQM_EXTRACT_ODB)
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+exec $openroad -no_init -no_splash -exit [file join [file dirname [info script]] extract_spef.tcl] \
+  >@ stdout 2>@ stderr
+read_spef $::env(EQM_EXTRACT_SPEF)
 
 proc faster_master {name} {
   foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] clock_util.tcl]
 set block [ord::get_db_block]
 set port_net [$block findNet clk_core]
-set cts_args [list -sink_clustering_enable -repair_clock_nets \
+set cts_args [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list $::env(EQM_CTS_BUFFERS) -root_buf [lindex $::env(EQM_CTS_BUFFERS) 0]]
 
 # Slice: the regional gate sits just inside the clock pin, on the pin's net
