@@ -39,6 +39,8 @@ export MACRO_ROWS_HALO_X = 1.8
 export MACRO_ROWS_HALO_Y = 1.08
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/slice_pdn.tcl
+export EQM_M6_PITCH = 4.32
+export EQM_M6_OFFSET = 1.5
 
 # Placement
 export PLACE_DENSITY = 0.62
