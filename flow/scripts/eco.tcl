@@ -82,3 +82,34 @@ for {set round 1} {$round <= 30} {incr round} {
   timing_summary "round $round, [llength $paths] paths, [dict size $chosen] swaps"
 }
 timing_summary "after $swaps swaps"
+
+# Slew: the driver of each net over 90% of the kit's 320 ps goes one threshold
+# down, which strengthens it within the same footprint. Sign-off's extraction
+# read up to 8 ps more slew than the flow's on the same net.
+set_max_transition 288 [current_design]
+for {set round 1} {$round <= 3} {incr round} {
+  tee -quiet -variable slew_report {report_check_types -max_slew -violators}
+  set drivers [dict create]
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set swapped 0
+  foreach inst_name [dict keys $drivers] {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [faster_master [[$inst getMaster] getName]] ne "NULL"} {
+      $inst swapMaster [faster_master [[$inst getMaster] getName]]
+      incr swapped
+    }
+  }
+  puts "ECO slew round $round: [dict size $drivers] drivers over the limit, $swapped swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+timing_summary "after the slew round"
