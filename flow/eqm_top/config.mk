@@ -106,6 +106,12 @@ export EQM_SLICE_FLOP_LATENCY = 204
 export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
+# A trial global route of the top still had overflow after 20 of its 30 rounds,
+# 35 minutes in. Ten rounds are run, the overflow that is left goes to detailed
+# routing, and the congestion map is kept for the record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+  -allow_congestion -verbose
+
 # Timing ECO on the routed database: threshold swaps ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
 export EQM_ECO_SETUP_MARGIN = 10
