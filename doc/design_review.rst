@@ -71,7 +71,7 @@ First review
        at the taps, one narrow management bus, slices' scan ports on their own
        edges.
      - Global route of the top with the channel's overflow read from the
-       congestion map (not run yet)
+       congestion map (the first routed top is record 013; not yet read)
    * - R7
      - serious
      - The top's macro column, channel and strips take more area than 56%
@@ -127,7 +127,8 @@ First review
        fires random CQs.
      - Every SRAM whose contents drive control is swept to zero after reset
        before its ports become ready.
-     - signoff's gatesim from random starts and all ones (not run yet)
+     - signoff's gatesim from random starts and all ones: slice, 20 of 20 runs
+       pass (record 012); top not run yet
    * - R15
      - minor
      - ``arm_ready`` cannot depend on the target slice within its 550 ps budgets.
@@ -138,13 +139,16 @@ First review
      - 20 ps of tap spread and 80 ps inside a slice leave no margin in the 100 ps
        block skew.
      - Budgets of 60 ps within a slice and 15 ps across the taps.
-     - The project's skew and tap scripts on the first clock tree (not run yet)
+     - ``scripts/flat_timing.sh`` with ``scripts/clock_figures.tcl`` on both
+       routed levels (written, not yet run on a routed top); the slice alone
+       reads 53.7 ps over its registers at sign-off (record 012)
    * - R17
      - minor
      - Every ``fakeregfile`` has separate read and write clock pins and was
        counted as a single-port macro.
      - Context banks and FIFO macros count at 2 mW, SRAMs at 3 mW.
-     - The locked limits and signoff's IR-drop check (not run yet)
+     - The locked limits and signoff's IR-drop check: slice 0.158% against
+       2.0% (record 012); top not run yet
 
 Second review
 -------------

@@ -2,12 +2,13 @@ Runs
 ====
 
 Each row is one flow run that decided something; its record has the tool's
-lines, the cause and the fix. Timing is at placement: slow corner for setup,
-ideal clocks, placement parasitics, 5% derates and the SDC's uncertainty. Hold
-is the worst over the corners that the run loaded, before any hold repair. The
-overflow is global placement's routing estimate (RUDY), since no run has been
-routed yet, so no run has a DRC count. Area is the placed standard-cell area
-without macros.
+lines, the cause and the fix. Up to run 009, timing is at placement: slow
+corner for setup, ideal clocks, placement parasitics, 5% derates and the SDC's
+uncertainty, and hold is the worst over the corners that the run loaded, before
+any hold repair. From run 010 on, a routed run's timing is sign-off's, or the
+flow's own extraction where the row says so. The overflow is global placement's
+routing estimate (RUDY) for placed runs, and global routing's for routed ones.
+Area is the standard-cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,61 @@ without macros.
      - not estimated
      - not routed
      - 6,115
+
+   * - :doc:`010 <010-slice-clock-tree>` attempt 1
+     - Slice, stock tree
+     - Clock tree
+     - -40.8 (flow)
+     -
+     - -40.8 (flow)
+     -
+     - not routed
+     -
+   * - :doc:`010 <010-slice-clock-tree>` routed run
+     - Slice, gate at the pin, SLVT tree
+     - GDS
+     - -9.5 (flow)
+     - -12.9 (flow)
+     - +19.6 (flow, slow)
+     - 0
+     - 0 (router)
+     - not read
+   * - :doc:`011 <011-top-clock-tree-and-pin-access>` attempt 1
+     - Top, trunk and branch
+     - Clock tree, detailed placement failed
+     -
+     -
+     - -72.5 before repair
+     -
+     - not routed
+     -
+   * - :doc:`011 <011-top-clock-tree-and-pin-access>` attempt 2
+     - Top, balanced levels, hold margin 5 ps
+     - Pin access failed (DRT-0073)
+     -
+     -
+     - -123.6 before repair
+     -
+     - not routed
+     -
+   * - :doc:`012 <012-slice-signoff>` run 2
+     - Slice, threshold-swap ECO
+     - Sign-off, FAIL
+     - +10.1
+     - 0
+     - +5.3
+     - 0
+     - 8,115 router markers
+     - 3,656
+   * - :doc:`012 <012-slice-signoff>` run 3
+     - Slice, ring pins on M6, repair margins
+     - Sign-off, PASS
+     - +1.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,659
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -19,41 +19,50 @@ in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The design is **not signed off**: it is synthesized and placed at both levels,
-and clock trees, routing and the full sign-off run come next. Figures marked
-"not measured" have no run yet.
+The design is **not signed off**. The slice passes `signoff run
+signoff/eqm_slice.toml` whole (record [012](runs/012-slice-signoff.rst)); the
+top has its clock tree and its first routing run is recorded in
+[runs/](runs/README.rst). **RTL freeze** is declared at commit c3faaff. Its
+change, the assertions' start after reset, sits under `SYNTHESIS`; the slice's
+synthesized netlist was compared and is byte-identical to the one before it
+(the top's was not compared). Later RTL changes need a
+reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Completions per slice-cycle, sustained workload | at least 1.0 | 1.0000 | bench `+test=workload` | 841e236 |
-| `clk_dma` cycles per EQE, saturated | at most 2.0 | 1.9994 | bench `+test=workload` | 841e236 |
+| Completions per slice-cycle, sustained workload | at least 1.0 | 1.0000 | slice sign-off, bench | [012](runs/012-slice-signoff.rst), c2bb479 |
+| `clk_dma` cycles per EQE, saturated | at most 2.0 | 1.9994 | slice sign-off, bench | [012](runs/012-slice-signoff.rst), c2bb479 |
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
-| Slice cells at first synthesis | about 20,000 | 23,693 (`EVQ_DEPTH` 10) | [004](runs/004-cell-counts.rst) | ac77624 |
+| Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
-| Slice `clk_core` setup at placement | within about 5% | -4.4 ps | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
-| Top `clk_core` setup at placement | within about 5% | -15.2 ps (a scan port) | [009](runs/009-top-management-bus.rst) | 5b941af |
-| Top `clk_dma` setup at placement | within about 5% | -4.9 ps (a scan port) | [009](runs/009-top-management-bus.rst) | 5b941af |
+| Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [012](runs/012-slice-signoff.rst) | c2bb479 |
+| Top setup and hold | not negative | not signed off | | |
+| Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
+| Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
 | Die utilization, both levels | 56% | 51.6% (open, see R7) | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [007](runs/007-top-placement.rst) | 549fe3a |
-| SLVT share of cells | at most 28% | 6.1% slice, 6.5% die (placed) | [006](runs/006-scan-enable-and-depth.rst), [009](runs/009-top-management-bus.rst) | 5b941af |
-| Routing layers | M1 to M6 slice, M7 top | M6 and M7 set in the flow, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | not measured | | |
-| `clk_core` insertion | at most 595 ps | not measured | | |
-| `clk_core` skew, block and within a slice or the top | 100 ps, 80 ps | not measured | | |
+| SLVT share of cells | at most 28% | see record 013 | | |
+| Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | about 248 ps at the slice pins (top flow estimate, placement parasitics); not measured flat | [011](runs/011-top-clock-tree-and-pin-access.rst) | |
+| `clk_core` insertion | at most 595 ps | not measured flat; slice alone 208.9 ps mean at its registers (sign-off) | [012](runs/012-slice-signoff.rst) | c2bb479 |
+| `clk_core` skew within a slice | 80 ps | 53.7 ps (slice sign-off, its registers) | [012](runs/012-slice-signoff.rst) | c2bb479 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | not measured | | |
 | `clk_dma` insertion and skew | 350 ps, 80 ps | not measured | | |
-| Idle-to-load standard-cell power | at most 15% | not measured | | |
-| Static IR drop | 2.0% slice, 1.0% top | not measured | | |
+| Idle-to-load standard-cell power | at most 15% | not measured on routed levels | | |
+| Static IR drop | 2.0% slice, 1.0% top | 0.158% slice; top not measured | [012](runs/012-slice-signoff.rst) | c2bb479 |
 
 Closed: the specification and review table, the reference model and the
-self-checking bench (ten runs, every one passing on the RTL), the RTL of every
-unit, constraints for both levels and modes, placement of both levels at
-1.0 GHz within the allowance, the four-state reset simulation, and the scan
-shift simulation through every chain of the placed netlists
-([scan](doc/scan.rst)). Open: the items in `signoff/pending` and
-`tb/pending`, the unmeasured targets above, the die utilization (51.6%, held
-below 56% by the top's macro column, channel and strips, design review R7), and
-the cell counts against the plan's estimates.
+self-checking bench (ten runs, every one passing on the RTL and on the slice's
+netlists), the RTL of every unit, constraints for both levels and modes, the
+slice from RTL to a signed-off GDS with its abstract and Liberty views, the
+four-state reset simulation, and the scan shift simulation through the routed
+slice's four chains and the placed top's own four ([scan](doc/scan.rst)).
+Open: the top's routing and sign-off, flat timing and the clock figures
+([flat timing](doc/flat_timing.rst)), the idle-to-load power ratio
+([power](doc/power.rst)), the items in `signoff/pending`, the die utilization
+(51.6%, held below 56% by the top's macro column, channel and strips, design
+review R7), and the cell counts against the plan's estimates.
 
 ## Tools
 
@@ -69,9 +78,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the macro-model and unit benches, the four-state reset simulation,
-`signoff run --only lock,design,bench,mutants` on both levels, the slice's flow
-through placement with its placement gate and floorplan targets, and
-`signoff run --early` on the placed slice and on the top's synthesized netlist.
+`signoff run --only lock,design,bench,coverage,mutants` on both levels, the
+slice's flow through placement with its placement gate and floorplan targets,
+and `signoff run --early` on the placed slice and on the top's synthesized
+netlist (against views of the placed slice).
 
-The flow targets are `make slice-place`, `make slice-abstract` and
-`make top-place` ([flow notes](flow/README.rst)). Build products go to `build/`.
+`make signoff` builds both levels from the checkout to GDS, writes the
+hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
+and the SDC of both modes in `build/handoff`), and runs `scripts/signoff.sh`:
+`signoff run` on the slice and then on the top, and the project's own checks
+(scan shift, reset simulation, flat timing and clock figures, idle-to-load
+power, utilization and SLVT share). Only `SIGNOFF PASS` is signed off. The flow
+targets are listed in the [flow notes](flow/README.rst). Build products go to
+`build/`.
