@@ -116,8 +116,10 @@ part of CI.
 Results
 -------
 
-Both runs read the placed databases (``3_place.odb``). The routed databases
-have not been checked yet.
+The table's runs read the placed databases (``3_place.odb``). The routed
+slice (record 012) was run again from its ``6_final.odb``: its four chains of
+1,056 flops pass, 1,136 bits compared on each, in 98 s of simulation. The
+routed top has not been checked yet.
 
 .. list-table::
    :header-rows: 1

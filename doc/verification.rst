@@ -324,10 +324,14 @@ shared machine, so they vary with its load. The top's run
 
 Every run also passed with six other seeds of ``$urandom`` (2 to 7) on the
 bench built in ``build/tbwork/top2``, three of them with registers starting at
-zero and three at all ones. We did not use random starting values
-(``+verilator+rand+reset+2``), because the pipe's own assertions then fail at
-the first edge, before the reset has acted. Gate-level simulation was not run,
-since no netlist was ready.
+zero and three at all ones. Random starting values (``+verilator+rand+reset+2``) made the RTL's own
+assertions fire at the first edge, before the synchronized reset had acted, and
+signoff's gate-level runs failed that way in ``eqm_eqe_out`` from the first
+random start. The assertions now start once their unit has seen reset (under
+``SYNTHESIS``, so no logic changes). Sign-off's gate-level check of the slice
+then passed all 20 runs: the ten runs on the synthesized and on the final
+netlist, each from three random starts and from all ones (record 012). The top
+has no final netlist yet.
 
 Mutants and coverage
 --------------------
