@@ -71,7 +71,9 @@ First review
        at the taps, one narrow management bus, slices' scan ports on their own
        edges.
      - Global route of the top with the channel's overflow read from the
-       congestion map (the first routed top is record 013; not yet read)
+       congestion map: failed, 2,038 tracks of overflow in the channel and
+       15,650 horizontal over the slices, where the top has no horizontal
+       layer (record 013); open
    * - R7
      - serious
      - The top's macro column, channel and strips take more area than 56%
@@ -139,9 +141,9 @@ First review
      - 20 ps of tap spread and 80 ps inside a slice leave no margin in the 100 ps
        block skew.
      - Budgets of 60 ps within a slice and 15 ps across the taps.
-     - ``scripts/flat_timing.sh`` with ``scripts/clock_figures.tcl`` on both
-       routed levels (written, not yet run on a routed top); the slice alone
-       reads 53.7 ps over its registers at sign-off (record 012)
+     - ``scripts/flat_timing.sh`` with ``scripts/clock_figures.tcl``: taps
+       within 1.0 ps, but 80.4 ps in a slice with its SRAM clocks and 106.8 ps
+       across the block, estimated before the top's routing (record 013); open
    * - R17
      - minor
      - Every ``fakeregfile`` has separate read and write clock pins and was

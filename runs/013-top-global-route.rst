@@ -1,0 +1,104 @@
+013: top global route
+=====================
+
+The top was rebuilt from synthesis on the views of the signed-off slice
+(record 012), with the slice's ring pins on M6. Pin access passed, and global
+routing then showed what design review R6 feared: the top has far more
+horizontal wiring than its channels hold.
+
+Clock tree
+----------
+
+The tree and the trunk behaved as in record 011::
+
+    Trunk: mean arrival at the slice clock pins 247.9 ps
+    clk_core_branch: 460.8 ps, target 451.9 ps
+
+Repair after the tree found 1,676 hold endpoints and inserted 3,527 hold
+buffers, and detailed placement passed.
+
+Global route
+------------
+
+With ``-allow_congestion`` and ten rip-up rounds, the router ran its ten rounds
+four times, taking the non-default rule off 25 clock nets between them, and
+was stopped after 21 minutes (pin access took 4.5 of them). Its congestion report after the first rounds
+(``congestion-5.rpt``, capped at 20,000 entries) sorts by region as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Direction
+     - Congested gcells
+     - Overflow (tracks)
+   * - Middle channel
+     - horizontal
+     - 844
+     - 2,038
+   * - Over the slices
+     - horizontal
+     - 9,148
+     - 15,650
+   * - Over the slices
+     - vertical
+     - 9,908
+     - 12,714
+   * - West end
+     - horizontal and vertical
+     - 100
+     - 390
+
+Over a slice the top has only M7, which runs vertically, because the slice's
+abstract blocks M1 to M6. Every horizontal segment there is overflow
+(``capacity:0``). The router put them there because the middle channel, the
+only horizontal path between the slice rows, was already full::
+
+    violation type: Horizontal congestion
+        srcs: net:mgmt_wdata\[52\] net:net3130
+        comment: capacity:0 usage:2 overflow:2
+        bbox = (15.3900, 152.7600) - (15.9600, 153.3300) on Layer -
+
+Cause and next step
+-------------------
+
+The 9.99 um channel carries the event buses of eight slices to the east
+column, the arm bus and the management bus, with their pipeline registers, and
+the top's cells in it take much of M2. The specification caps the channel at
+10 um, so the room has to come from elsewhere. The slice uses M6 only for its
+supply straps (0.672 um of every 4.32 um), and its signals fit on M2 to M5
+(5,869 um of its 181,202 um of wire is on M6, record 012). With the slice
+routed on M1 to M5 and an abstract that blocks M6 only under its straps, the
+top would gain about 84% of M6 over every slice for horizontal wiring. This
+needs a rebuild of the slice and of the top, and was not started.
+
+The run stopped before detailed routing, so the top has no GDS and no
+sign-off run yet. The top's clock figures below come from flat timing of the
+routed slice with the top's clock-tree database and placement parasitics, and
+are estimates.
+
+Clock figures, estimated
+------------------------
+
+``scripts/flat_timing.sh clocks`` read the routed slice's sign-off netlist and
+SPEF eight times and the top's netlist from ``4_cts.odb`` with placement
+parasitics (clock wires estimated on M6), at the slow corner with the SDC's
+derates, late latencies::
+
+    root to u_slice0 gate         248.7  220 to 280   met
+    ...
+    gate spread                     1.0  at most 20   met
+    clk_core insertion            515.1  at most 595  met     answer_rdata[181]$_DFF_P_/CLK, 40413 sinks
+    clk_core skew, block          106.8  at most 100  missed  u_collect.write_index[3]$_SDFF_PP0_/CLK to answer_rdata[181]$_DFF_P_/CLK
+    clk_core skew, u_slice0        80.4  at most 80   missed  u_slice0/u_pipe.u_bank0.u_macro/rclk to u_slice0/u_ring.in_data[12]$_DFF_P_/CLK
+    clk_core skew, top            106.8  at most 80   missed  u_collect.write_index[3]$_SDFF_PP0_/CLK to answer_rdata[181]$_DFF_P_/CLK
+    clk_dma insertion             216.9  at most 350  met
+    clk_dma skew                   33.1  at most 80   met
+
+The eight taps land within 1 ps of each other at 248 ps. Inside each slice the
+skew is 80.2 to 80.4 ps because the context banks' read clocks arrive about
+30 ps before the earliest flop (the slice's sign-off reads 53.7 ps over its
+registers alone), so the macros' branch of the gated tree needs a delay. The
+top's own registers spread over 106.8 ps, from the collect logic in the middle
+channel to the answer registers in the east column, which the stock tree
+under the branch did not balance.
