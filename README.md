@@ -45,7 +45,7 @@ reason from a report, a review or a failing test.
 | Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
 | Die utilization, both levels | 56% | 51.6% (open, see R7) | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [007](runs/007-top-placement.rst) | 549fe3a |
-| SLVT share of cells | at most 28% | 11.7% slice, 11.2% die at the floorplan; routed figure with the top | | |
+| SLVT share of cells | at most 28% | 7.2% of the routed slice's 25,938 cells (fill and taps left out); die not routed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
 | Root to each regional gate | 220 to 280 ps, spread 20 ps | 247.7 to 248.7 ps, spread 1.0 ps (estimate: top before routing) | [013](runs/013-top-global-route.rst) | |
 | `clk_core` insertion | at most 595 ps | 515.1 ps (estimate) | [013](runs/013-top-global-route.rst) | |
