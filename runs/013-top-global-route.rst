@@ -14,8 +14,8 @@ The tree and the trunk behaved as in record 011::
     Trunk: mean arrival at the slice clock pins 247.9 ps
     clk_core_branch: 460.8 ps, target 451.9 ps
 
-Repair after the tree found 1,676 hold endpoints and inserted 3,527 hold
-buffers, and detailed placement passed.
+Repair after the tree found 1,676 hold endpoints (worst -61.8 ps) and
+inserted 3,527 hold buffers, and detailed placement passed.
 
 Global route
 ------------
@@ -102,3 +102,20 @@ registers alone), so the macros' branch of the gated tree needs a delay. The
 top's own registers spread over 106.8 ps, from the collect logic in the middle
 channel to the answer registers in the east column, which the stock tree
 under the branch did not balance.
+
+Idle-to-load power, estimated
+-----------------------------
+
+``scripts/idle_power.sh`` ran on the same inputs at the typical corner (the
+slice's sign-off netlist and typical SPEF, the top's netlist from
+``4_cts.odb`` with its slow-corner placement estimate)::
+
+    | Slice (u_slice0)       |     0.3627 |    13.1360 |
+    | Top, own cells         |    13.9522 |    17.9207 |
+    | Block (top + 8 slices) |    16.8541 |   123.0084 |
+    Idle to workload: 13.70% (limit 15%)
+
+The top's own cells draw 14.0 mW with every slice idle, most of it in its
+clock tree and the registers outside its gates, against 5.7 mW on the placed
+top without a tree. The margin to 15% is small, and the figure has to be
+taken again on the routed top.

@@ -185,6 +185,15 @@ Area is the standard-cell area without macros.
      - 0
      - 0
      - 3,659
+   * - :doc:`013 <013-top-global-route>`
+     - Top on the signed-off slice, ring pins on M6
+     - Global route, stopped with overflow
+     -
+     -
+     - -61.8 before repair
+     - 2,038 tracks in the channel, 28,364 over the slices
+     - not routed
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -52,7 +52,7 @@ reason from a report, a review or a failing test.
 | `clk_core` skew within a slice | 80 ps | 80.2 to 80.4 ps with the SRAM clocks, missed; 53.7 ps over the registers (slice sign-off) | [013](runs/013-top-global-route.rst), [012](runs/012-slice-signoff.rst) | |
 | `clk_core` skew across the block and within the top | 100 ps, 80 ps | 106.8 ps and 106.8 ps (estimate), missed | [013](runs/013-top-global-route.rst) | |
 | `clk_dma` insertion and skew | 350 ps, 80 ps | 216.9 ps, 33.1 ps (estimate) | [013](runs/013-top-global-route.rst) | |
-| Idle-to-load standard-cell power | at most 15% | not measured on routed levels | | |
+| Idle-to-load standard-cell power | at most 15% | 13.70% (estimate: top before routing) | [013](runs/013-top-global-route.rst) | |
 | Static IR drop | 2.0% slice, 1.0% top | 0.158% slice; top not measured | [012](runs/012-slice-signoff.rst) | c2bb479 |
 
 Closed: the specification and review table, the reference model and the
