@@ -25,11 +25,13 @@ top has its clock tree, but its global route overflows: the middle channel is
 the only horizontal path between the slice rows, and it is full (record
 [013](runs/013-top-global-route.rst), design review R6). The figures marked
 "estimate" come from flat timing of the routed slice with the top's
-clock-tree database on placement parasitics. **RTL freeze** is declared at commit c3faaff. Its
-change, the assertions' start after reset, sits under `SYNTHESIS`; the slice's
-synthesized netlist was compared and is byte-identical to the one before it
-(the top's was not compared). Later RTL changes need a
-reason from a report, a review or a failing test.
+clock-tree database on placement parasitics.
+
+**RTL freeze** is declared at commit c3faaff. Its change, the assertions'
+start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
+compared and is byte-identical to the one before it (the top's was not
+compared). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -39,7 +41,7 @@ reason from a report, a review or a failing test.
 | Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
 | Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [012](runs/012-slice-signoff.rst) | c2bb479 |
-| Top setup and hold | not negative | not routed: global routing overflows (design review R6) | [013](runs/013-top-global-route.rst) | |
+| Top setup and hold | not negative | not routed: global routing overflows (design review R6) | [013](runs/013-top-global-route.rst) | 8ba0676 |
 | Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
@@ -47,12 +49,12 @@ reason from a report, a review or a failing test.
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [007](runs/007-top-placement.rst) | 549fe3a |
 | SLVT share of cells | at most 28% | 7.2% of the routed slice's 25,938 cells (fill and taps left out); die not routed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 247.7 to 248.7 ps, spread 1.0 ps (estimate: top before routing) | [013](runs/013-top-global-route.rst) | |
-| `clk_core` insertion | at most 595 ps | 515.1 ps (estimate) | [013](runs/013-top-global-route.rst) | |
-| `clk_core` skew within a slice | 80 ps | 80.2 to 80.4 ps with the SRAM clocks, missed; 53.7 ps over the registers (slice sign-off) | [013](runs/013-top-global-route.rst), [012](runs/012-slice-signoff.rst) | |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 106.8 ps and 106.8 ps (estimate), missed | [013](runs/013-top-global-route.rst) | |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 216.9 ps, 33.1 ps (estimate) | [013](runs/013-top-global-route.rst) | |
-| Idle-to-load standard-cell power | at most 15% | 13.70% (estimate: top before routing) | [013](runs/013-top-global-route.rst) | |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 247.7 to 248.7 ps, spread 1.0 ps (estimate: top before routing) | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| `clk_core` insertion | at most 595 ps | 515.1 ps (estimate) | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| `clk_core` skew within a slice | 80 ps | 80.2 to 80.4 ps with the SRAM clocks, missed; 53.7 ps over the registers (slice sign-off) | [013](runs/013-top-global-route.rst), [012](runs/012-slice-signoff.rst) | 8ba0676 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 106.8 ps and 106.8 ps (estimate), missed | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 216.9 ps, 33.1 ps (estimate) | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| Idle-to-load standard-cell power | at most 15% | 13.70% (estimate: top before routing) | [013](runs/013-top-global-route.rst) | 8ba0676 |
 | Static IR drop | 2.0% slice, 1.0% top | 0.158% slice; top not measured | [012](runs/012-slice-signoff.rst) | c2bb479 |
 
 Closed: the specification and review table, the reference model and the
