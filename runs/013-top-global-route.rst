@@ -72,6 +72,14 @@ routed on M1 to M5 and an abstract that blocks M6 only under its straps, the
 top would gain about 84% of M6 over every slice for horizontal wiring. This
 needs a rebuild of the slice and of the top, and was not started.
 
+A trial on the same database, with the slice's M6 obstruction cut down in the
+session to its strap pairs, still had overflow after its first ten rounds. It
+went on for ten more cycles of ten rounds, taking the non-default rule off 57
+clock nets, and was stopped after 40 minutes without a final report. Freeing
+M6 over the slices is therefore not known to be enough: the next step also
+needs a count of the nets that must cross the channel against its tracks, and
+fewer of them where the architecture allows.
+
 The run stopped before detailed routing, so the top has no GDS and no
 sign-off run yet. The top's clock figures below come from flat timing of the
 routed slice with the top's clock-tree database and placement parasitics, and
