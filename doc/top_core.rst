@@ -94,7 +94,7 @@ the registers that it resets:
      - Resets
    * - ``core_rst``
      - west end
-     - Ring node core side, tick counter and register 0, arm port register, free counts and ``arm_ready``
+     - Ring node core side, tick counter and register 0, arm port register, free counts and ``arm_ready``, the management bus's west beat counter and done bits
    * - ``core_tap_rst[p]``
      - tap p
      - Arm bus stage, arm queues and pop return stage of tap p, event buffers of slices p and 7 - p, event bus stage p, tick copy p

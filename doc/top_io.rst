@@ -413,6 +413,17 @@ placer puts most of them near one end, so one hop can still span the channel.
 That is fast enough at placement because no hop carries logic or a wide
 fanout. The tick, at the west end, takes the bus directly.
 
+Write and read data cross the channel as four 16-bit beats, lowest bits first,
+because the channel has too few horizontal tracks for 64 bits each way beside
+the event bus (record 014). A west counter starts at beat 0 whenever
+``mgmt_valid`` rises and steps every cycle while it stays up, so the beats
+repeat in order for as long as the request waits. The east column writes each
+beat into its place in the owners' write data and raises the owners' valids
+once beat 3 has arrived. An owner's done starts four beats of its read data
+west, and the done bits travel with the last of them. The west end shifts the
+beats into one 64-bit register and registers the done bits once more, so the
+ring node sees them together with the whole word.
+
 .. list-table::
    :header-rows: 1
 
@@ -421,32 +432,36 @@ fanout. The tick, at the west end, takes the bus directly.
      - Cleared by
      - Request
      - Answer
+   * - west
+     - west end
+     - ``core_rst``
+     - beat counter
+     - the done bits, and the read data register
    * - 1 to 3
      - channel
      - ``core_tap_rst[1]`` to ``core_tap_rst[3]``
-     - valid, target, table, write, address bits 7:0, write data
-     - ``mgmt_done_eq``, ``mgmt_done_msix``, ``mgmt_fail_msix``, read data
+     - valid, target, table, write, address bits 7:0, beat number, 16 bits of write data
+     - beat valid, ``mgmt_done_eq``, ``mgmt_done_msix``, ``mgmt_fail_msix``, 16 bits of read data
    * - east
      - east column
      - ``core_east_rst``
-     - one valid for each owner, the fields shared
-     - the same, with the read data of the owner that answered
+     - one valid for each owner, the fields shared, the write data
+     - beat counter, the done bits, and the read data of the owner that answered
 
 Each east owner has its own copy of the request valid, because together they
 load about 100 registers. The MSI-X copy is set only for target 9, table 0,
 and the unit gets that target and table as constants, so its launch of a
 request starts at a flop. Only address bits 7:0 travel east, since the ring
 node puts no request with a larger address on the bus, and the owners see bits
-15:8 as zero. An owner sees a request four edges after the ring node raises it,
-and the ring node sees the done four edges after the owner gives it. The
-request therefore stays up for eight edges after the owner's done pulse, and
-every owner ignores it until it has fallen. For example, a write to register 1
-raised at edge 100 reaches the producer's input at edge 104, is answered at
-edge 105, and reaches the ring node at edge 109, which lowers the request at
-edge 110. The producer's copy falls at edge 114. The next request cannot follow
-within eight edges, because a new frame must first go round the slices. The
-read data of both east owners returns in one 64-bit register, which takes the
-MSI-X unit's data when its done is set.
+15:8 as zero. An owner sees a request seven edges after the ring node raises
+it, and the ring node sees the done eight edges after the owner gives it. For
+example, a write to register 1 raised at edge 100 reaches the producer's input
+at edge 107, is answered at edge 108, and reaches the ring node at edge 116,
+which lowers the request at edge 117. The producer's copy falls at edge 121,
+and the producer ignores the request until then. The next request cannot
+follow within these edges, because a new frame must first go round the slices.
+The east column keeps the read data of the owner that answered in one 64-bit
+register while its beats are sent.
 
 Every stage follows the core reset pin at the same edge as ``core_rst``, so a
 core reset leaves no request or done pulse on the bus.

@@ -122,7 +122,9 @@ module eqm_top (
   // The owners in the east column are about 400 um from the ring node, so the
   // bus passes three registers in each direction, cleared by the reset copies
   // of taps 1 to 3. Only address bits 7:0 travel east, because the ring node
-  // puts no larger address on the bus.
+  // puts no larger address on the bus. Write and read data travel as four
+  // 16-bit beats, lowest first, so that the bus takes 56 of the channel's
+  // horizontal tracks rather than 147.
   localparam int BUS_STAGES = 3;
 
   logic [BUS_STAGES:1]        request_valid;
@@ -130,48 +132,75 @@ module eqm_top (
   logic [BUS_STAGES:1][1:0]   request_table;
   logic [BUS_STAGES:1]        request_write;
   logic [BUS_STAGES:1][7:0]   request_addr;
-  logic [BUS_STAGES:1][63:0]  request_wdata;
+  logic [BUS_STAGES:1][1:0]   request_beat;
+  logic [BUS_STAGES:1][15:0]  request_data;
+  logic [BUS_STAGES:1]        answer_valid;
   logic [BUS_STAGES:1]        answer_done_eq;
   logic [BUS_STAGES:1]        answer_done_msix;
   logic [BUS_STAGES:1]        answer_fail_msix;
-  logic [BUS_STAGES:1][63:0]  answer_rdata;
+  logic [BUS_STAGES:1][15:0]  answer_data;
 
-  // Inputs of each stage
   logic [BUS_STAGES:1]        request_valid_in;
   logic [BUS_STAGES:1][3:0]   request_target_in;
   logic [BUS_STAGES:1][1:0]   request_table_in;
   logic [BUS_STAGES:1]        request_write_in;
   logic [BUS_STAGES:1][7:0]   request_addr_in;
-  logic [BUS_STAGES:1][63:0]  request_wdata_in;
+  logic [BUS_STAGES:1][1:0]   request_beat_in;
+  logic [BUS_STAGES:1][15:0]  request_data_in;
+  logic [BUS_STAGES:1]        answer_valid_in;
   logic [BUS_STAGES:1]        answer_done_eq_in;
   logic [BUS_STAGES:1]        answer_done_msix_in;
   logic [BUS_STAGES:1]        answer_fail_msix_in;
-  logic [BUS_STAGES:1][63:0]  answer_rdata_in;
-  logic                       east_done_eq;
-  logic                       east_done_msix;
-  logic                       east_fail_msix;
-  logic [63:0]                east_rdata;
+  logic [BUS_STAGES:1][15:0]  answer_data_in;
+
+  // Write data beats, restarted at beat 0 whenever the request is low
+  logic [1:0]  west_beat;
+  logic [15:0] west_data;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst || !mgmt_valid)
+      west_beat <= 2'd0;
+    else
+      west_beat <= west_beat + 2'd1;
+  end
+
+  assign west_data = mgmt_wdata[16 * west_beat +: 16];
+
+  // Read data beats from the east column
+  logic        east_sending;
+  logic [1:0]  east_beat;
+  logic        east_done_eq;
+  logic        east_done_msix;
+  logic        east_fail_msix;
+  logic [63:0] east_rdata;
+  logic        east_last;
+
+  assign east_last = east_sending && east_beat == 2'd3;
 
   assign request_valid_in = {request_valid[BUS_STAGES-1:1], mgmt_valid};
   assign request_target_in = {request_target[BUS_STAGES-1:1], mgmt_target};
   assign request_table_in = {request_table[BUS_STAGES-1:1], mgmt_table};
   assign request_write_in = {request_write[BUS_STAGES-1:1], mgmt_write};
   assign request_addr_in = {request_addr[BUS_STAGES-1:1], mgmt_addr[7:0]};
-  assign request_wdata_in = {request_wdata[BUS_STAGES-1:1], mgmt_wdata};
-  assign answer_done_eq_in = {east_done_eq, answer_done_eq[BUS_STAGES:2]};
-  assign answer_done_msix_in = {east_done_msix, answer_done_msix[BUS_STAGES:2]};
-  assign answer_fail_msix_in = {east_fail_msix, answer_fail_msix[BUS_STAGES:2]};
-  assign answer_rdata_in = {east_rdata, answer_rdata[BUS_STAGES:2]};
+  assign request_beat_in = {request_beat[BUS_STAGES-1:1], west_beat};
+  assign request_data_in = {request_data[BUS_STAGES-1:1], west_data};
+  assign answer_valid_in = {east_sending, answer_valid[BUS_STAGES:2]};
+  assign answer_done_eq_in = {east_last && east_done_eq, answer_done_eq[BUS_STAGES:2]};
+  assign answer_done_msix_in = {east_last && east_done_msix, answer_done_msix[BUS_STAGES:2]};
+  assign answer_fail_msix_in = {east_last && east_fail_msix, answer_fail_msix[BUS_STAGES:2]};
+  assign answer_data_in = {east_rdata[16 * east_beat +: 16], answer_data[BUS_STAGES:2]};
 
   always_ff @(posedge clk_core) begin
     for (int stage = 1; stage <= BUS_STAGES; stage++) begin
       if (core_tap_rst[stage]) begin
         request_valid[stage] <= 1'b0;
+        answer_valid[stage] <= 1'b0;
         answer_done_eq[stage] <= 1'b0;
         answer_done_msix[stage] <= 1'b0;
         answer_fail_msix[stage] <= 1'b0;
       end else begin
         request_valid[stage] <= request_valid_in[stage];
+        answer_valid[stage] <= answer_valid_in[stage];
         answer_done_eq[stage] <= answer_done_eq_in[stage];
         answer_done_msix[stage] <= answer_done_msix_in[stage];
         answer_fail_msix[stage] <= answer_fail_msix_in[stage];
@@ -184,8 +213,34 @@ module eqm_top (
     request_table <= request_table_in;
     request_write <= request_write_in;
     request_addr <= request_addr_in;
-    request_wdata <= request_wdata_in;
-    answer_rdata <= answer_rdata_in;
+    request_beat <= request_beat_in;
+    request_data <= request_data_in;
+    answer_data <= answer_data_in;
+  end
+
+  // Read data assembled at the west end. The done bits come with the last
+  // beat and are registered once more, so the ring node sees them together
+  // with the whole word.
+  logic        west_done_eq;
+  logic        west_done_msix;
+  logic        west_fail_msix;
+  logic [63:0] west_rdata;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      west_done_eq <= 1'b0;
+      west_done_msix <= 1'b0;
+      west_fail_msix <= 1'b0;
+    end else begin
+      west_done_eq <= answer_done_eq[1];
+      west_done_msix <= answer_done_msix[1];
+      west_fail_msix <= answer_fail_msix[1];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (answer_valid[1])
+      west_rdata <= {answer_data[1], west_rdata[63:16]};
   end
 
   // East column
@@ -201,17 +256,21 @@ module eqm_top (
   logic        mgmt_done_msix;
   logic        mgmt_fail_msix;
   logic [63:0] mgmt_rdata_msix;
+  logic        request_whole;
 
   // Each owner gets its own copy of the request valid, because together they
   // load about 100 registers. The MSI-X copy is decoded here, and the unit is
   // given its target and table as constants, so its launch starts at a flop.
+  // A request is passed on once its last write data beat has arrived.
+  assign request_whole = request_valid[BUS_STAGES] && request_beat[BUS_STAGES] == 2'd3;
+
   always_ff @(posedge clk_core) begin
-    if (core_east_rst) begin
+    if (core_east_rst || !request_valid[BUS_STAGES]) begin
       mgmt_eq_valid <= 1'b0;
       mgmt_msix_valid <= 1'b0;
-    end else begin
-      mgmt_eq_valid <= request_valid[BUS_STAGES];
-      mgmt_msix_valid <= request_valid[BUS_STAGES] & (request_target[BUS_STAGES] == eqm_pkg::TARGET_MSIX)
+    end else if (request_whole) begin
+      mgmt_eq_valid <= 1'b1;
+      mgmt_msix_valid <= (request_target[BUS_STAGES] == eqm_pkg::TARGET_MSIX)
                          & (request_table[BUS_STAGES] == 2'd0);
     end
   end
@@ -221,23 +280,36 @@ module eqm_top (
     mgmt_east_table <= request_table[BUS_STAGES];
     mgmt_east_write <= request_write[BUS_STAGES];
     mgmt_east_addr <= {8'd0, request_addr[BUS_STAGES]};
-    mgmt_east_wdata <= request_wdata[BUS_STAGES];
+    for (int beat = 0; beat < 4; beat++) begin
+      if (request_valid[BUS_STAGES] && request_beat[BUS_STAGES] == 2'(beat))
+        mgmt_east_wdata[16 * beat +: 16] <= request_data[BUS_STAGES];
+    end
   end
 
+  // An owner answers at most once a request, and the next request comes many
+  // cycles after, so a done never meets read data beats still being sent.
   always_ff @(posedge clk_core) begin
     if (core_east_rst) begin
+      east_sending <= 1'b0;
+      east_beat <= 2'd0;
       east_done_eq <= 1'b0;
       east_done_msix <= 1'b0;
       east_fail_msix <= 1'b0;
-    end else begin
+    end else if (mgmt_done_eq || mgmt_done_msix) begin
+      east_sending <= 1'b1;
+      east_beat <= 2'd0;
       east_done_eq <= mgmt_done_eq;
       east_done_msix <= mgmt_done_msix;
       east_fail_msix <= mgmt_fail_msix;
+    end else if (east_sending) begin
+      east_sending <= !east_last;
+      east_beat <= east_beat + 2'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    east_rdata <= mgmt_done_msix ? mgmt_rdata_msix : mgmt_rdata_eq;
+    if (mgmt_done_eq || mgmt_done_msix)
+      east_rdata <= mgmt_done_msix ? mgmt_rdata_msix : mgmt_rdata_eq;
   end
 
   // Tick
@@ -444,13 +516,13 @@ module eqm_top (
     .mgmt_write(mgmt_write),
     .mgmt_addr(mgmt_addr),
     .mgmt_wdata(mgmt_wdata),
-    .mgmt_done_eq(answer_done_eq[1]),
-    .mgmt_rdata_eq(answer_rdata[1]),
+    .mgmt_done_eq(west_done_eq),
+    .mgmt_rdata_eq(west_rdata),
     .mgmt_done_tick(mgmt_done_tick),
     .mgmt_rdata_tick(mgmt_rdata_tick),
-    .mgmt_done_msix(answer_done_msix[1]),
-    .mgmt_fail_msix(answer_fail_msix[1]),
-    .mgmt_rdata_msix(answer_rdata[1]),
+    .mgmt_done_msix(west_done_msix),
+    .mgmt_fail_msix(west_fail_msix),
+    .mgmt_rdata_msix(west_rdata),
     .dropped_frames(dropped_frames)
   );
 

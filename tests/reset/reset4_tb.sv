@@ -232,6 +232,13 @@ module reset4_tb;
     `CHECK(dut.mgmt_done_tick)
     `CHECK(dut.mgmt_done_msix)
     `CHECK(dut.mgmt_fail_msix)
+    `CHECK(dut.mgmt_eq_valid)
+    `CHECK(dut.mgmt_msix_valid)
+    `CHECK(dut.request_valid)
+    `CHECK(dut.answer_valid)
+    `CHECK(dut.west_done_eq)
+    `CHECK(dut.west_done_msix)
+    `CHECK(dut.west_fail_msix)
 
     // Slices
     `CHECK_SLICE(0)
