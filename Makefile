@@ -23,12 +23,18 @@ TOP_RESULTS := $(FLOW_BUILD)/eqm_top/results/asap7/eqm_top/base
 SLICE_ABSTRACT := $(FLOW_BUILD)/eqm_slice/abstract
 
 RTL := $(wildcard rtl/*.sv) flow/cells/eqm_clock_gate.v
+# Units that only the top instantiates, so that a change in them leaves the slice
+TOP_ONLY_RTL := $(addprefix rtl/,eqm_top.sv eqm_arb.sv eqm_arm_dist.sv eqm_collect.sv \
+	eqm_eq_producer.sv eqm_eqe_fifo.sv eqm_eqe_out.sv eqm_msix.sv eqm_reset.sv eqm_ring_node.sv \
+	eqm_tick.sv eqm_rf64x64_ram.sv eqm_sp128x64_ram.sv)
+SLICE_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan_util.tcl flow/scripts/supply_connect.tcl \
 	flow/scripts/post_floorplan.tcl flow/scripts/flow_constraints.tcl \
 	flow/scripts/scan_util.tcl flow/scripts/scan_swap.tcl
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
 	flow/scripts/flow_checks.tcl flow/scripts/placed_timing.tcl
-CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/flow_constraints.tcl
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/flow_constraints.tcl \
+	flow/scripts/clock_util.tcl
 ROUTE_SCRIPTS := flow/scripts/pre_global_route.tcl flow/scripts/eco.tcl flow/scripts/extract_spef.tcl
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract
@@ -41,7 +47,7 @@ slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 slice-place: $(SLICE_RESULTS)/3_place.odb
 slice-abstract: $(SLICE_ABSTRACT)/eqm_slice.lef
 
-$(SLICE_RESULTS)/1_synth.odb: $(RTL) flow/eqm_slice/config.mk
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) flow/eqm_slice/config.mk
 	$(call orfs,eqm_slice) clean_synth synth
 
 $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
@@ -72,7 +78,7 @@ SLICE_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 view = EQM_VIEW_KIND=$(1) EQM_VIEW_CORNER=$(2) EQM_VIEW_NAME=$(3) EQM_VIEW_ODB=$(strip $(4)) \
 	EQM_VIEW_SPEF=$(strip $(5)) EQM_VIEW_SDC=$(strip $(6)) EQM_VIEW_OUT=$(strip $(7)) \
-	'EQM_VIEW_MACRO_LIBS=$(strip $(8))' \
+	EQM_VIEW_MACRO_LIBS='$(strip $(8))' \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -exit flow/scripts/write_view.tcl
 

@@ -9,7 +9,11 @@ export PLATFORM = asap7
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES = $(filter-out %/eqm_clock_gate.sv,$(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
+# The top's own units are left out, so that a change in them leaves the slice
+TOP_ONLY_UNITS = eqm_top eqm_arb eqm_arm_dist eqm_collect eqm_eq_producer eqm_eqe_fifo eqm_eqe_out \
+                 eqm_msix eqm_reset eqm_ring_node eqm_tick eqm_rf64x64_ram eqm_sp128x64_ram
+export VERILOG_FILES = $(filter-out %/eqm_clock_gate.sv $(foreach unit,$(TOP_ONLY_UNITS),%/$(unit).sv), \
+                         $(wildcard $(PROJECT_DIR)/rtl/*.sv)) \
                        $(FLOW_DIR)/cells/eqm_clock_gate.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/eqm_slice.func.sdc
 export CORNER = WC
