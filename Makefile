@@ -103,7 +103,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) 
 		flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
 	$(call orfs,eqm_top) clean_floorplan floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) \
+		flow/scripts/top_global_place.tcl flow/scripts/top_bus_strips.tcl
 	$(call orfs,eqm_top) clean_place place
 
 top-cts: $(TOP_RESULTS)/4_cts.odb

@@ -78,7 +78,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # Scan stitch and the placement gate
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)
 export EQM_SCAN_PLAN = clk_core 32 33 clk_dma 34 clk_ring 35
@@ -100,17 +100,27 @@ export EQM_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export EQM_TRUNK_STEP = 50
 export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
 export EQM_SLICE_FLOP_LATENCY = 204
+# Leaves of the top's tree more than this below the slices' mean flop latency get
+# delay buffers
+export EQM_LEAF_TOLERANCE = 15
 # The slices keep 15 ps for what flat timing adds inside them. The top's own
 # paths are timed whole here, and every picosecond of margin costs hold buffers
 # on its scan chains.
 export HOLD_SLACK_MARGIN = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
+# Global route derates M4 to M7 by 10% rather than 25%: on the placed top this
+# took the overflow from 49,610 to 28,761 tracks (record 014)
+export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
 # 35 minutes in. Ten rounds are run, the overflow that is left goes to detailed
 # routing, and the congestion map is kept for the record.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
+
+# Global routing still leaves overflow at the taps (record 014), so detailed
+# routing is bounded at 12 iterations and ends with the violations it has left
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # Timing ECO on the routed database: threshold swaps ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl

@@ -81,21 +81,51 @@ foreach inst [concat $slices $eq_context $fifo $msix] {
 # West end: the ring node is fenced there, beside the ring ports and the ring's
 # first and last slices. Left free, the placer pulled it 440 um east towards the
 # management bus, and its nets to the west edge crossed the die. The fence spans
-# 50 um around the ring ports only: the detailed placer keeps every other cell out
+# 80 um around the ring ports only: the detailed placer keeps every other cell out
 # of a region, and a fence over the whole west end left 1,315 cells that the
 # global placer had put there without a legal site (DPL-0036).
 set west_end [odb::dbRegion_create $block west_end]
 $west_end setRegionType INCLUSIVE
 set fence_centre [expr {[$core yMin] + [$core dy] / 2 - [ord::microns_to_dbu 5.0]}]
-odb::dbBox_create $west_end [$core xMin] [expr {$fence_centre - [ord::microns_to_dbu 25.0]}] \
+odb::dbBox_create $west_end [$core xMin] [expr {$fence_centre - [ord::microns_to_dbu 40.0]}] \
   [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_END)]}] \
-  [expr {$fence_centre + [ord::microns_to_dbu 25.0]}]
+  [expr {$fence_centre + [ord::microns_to_dbu 40.0]}]
 set ring_node [odb::dbGroup_create $west_end ring_node]
+set frontier {}
 foreach inst [$block getInsts] {
   if {[string match u_ring_node.* [$inst getName]]} {
     $ring_node addInst $inst
+    lappend frontier $inst
   }
 }
+
+# Synthesis leaves the ring node's gates without its name, so the fence also
+# takes the logic in front of its registers, back to the nearest register. Left
+# outside, those gates sat just east of the fence, and 878 nets crossed the
+# channel's west mouth.
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach inst $frontier {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set gate [$driver getInst]
+        set master [$gate getMaster]
+        if {![$driver isOutputSignal] || [$gate getGroup] ne "NULL" || [$master isBlock]
+            || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+          continue
+        }
+        $ring_node addInst $gate
+        lappend next $gate
+      }
+    }
+  }
+  set frontier $next
+}
+utl::info FLW 733 "Ring node fence: [llength [$ring_node getInsts]] cells"
 
 # Ports
 source [file join [file dirname [info script]] top_pins.tcl]
