@@ -77,3 +77,69 @@ proc delay_branch {prefix master root_net loads measured_pins target x y} {
   }
   return $stage
 }
+
+# Delay the early leaves of a tree. Register clock pins are grouped by the net
+# that drives them, and each round puts one more buffer between every leaf net
+# whose mean arrival lies more than tolerance (ps) below target and its
+# registers, unless the last buffer added to that leaf would take it past
+# target plus tolerance. The buffers sit at the centre of the registers they
+# drive.
+proc pad_leaves {prefix master pins target tolerance} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [[$iterm getNet] getName] $pin
+  }
+  set heads [dict create]
+  set steps [dict create]
+  set before [dict create]
+  set added 0
+  for {set round 0} {$round < 12} {incr round} {
+    refresh_timing
+    set means [dict create]
+    dict for {name leaf_pins} $leaves {
+      dict set means $name [mean_arrival $leaf_pins]
+    }
+    dict for {name mean} $before {
+      dict set steps $name [expr {[dict get $means $name] - $mean}]
+    }
+    set values [lsort -real [dict values $means]]
+    set early [dict filter $means script {name mean} {
+      expr {$mean < $target - $tolerance
+            && (![dict exists $steps $name] || $mean + [dict get $steps $name] <= $target + $tolerance)}
+    }]
+    puts [format "%s: round %d, %d leaves from %.1f to %.1f ps, target %.1f ps, %d early" $prefix $round \
+      [llength $values] [lindex $values 0] [lindex $values end] $target [dict size $early]]
+    if {[dict size $early] == 0} {
+      return $added
+    }
+    set before $early
+    dict for {name mean} $early {
+      set leaf_net [$block findNet $name]
+      if {[dict exists $heads $name]} {
+        set loads [list [dict get $heads $name]]
+      } else {
+        set loads {}
+        foreach pin [dict get $leaves $name] {
+          lappend loads [sta::sta_to_db_pin $pin]
+        }
+      }
+      set x 0
+      set y 0
+      foreach pin [dict get $leaves $name] {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        incr x [$box xCenter]
+        incr y [$box yCenter]
+      }
+      set count [llength [dict get $leaves $name]]
+      set buffer $prefix$added
+      set output_net [clock_buffer $buffer $master [expr {$x / $count}] [expr {$y / $count}] $leaf_net]
+      move_loads $loads $output_net
+      dict set heads $name [[$block findInst $buffer] findITerm A]
+      incr added
+    }
+    detailed_placement
+  }
+  return $added
+}
