@@ -194,6 +194,24 @@ Area is the standard-cell area without macros.
      - 2,038 tracks in the channel, 28,364 over the slices
      - not routed
      - not read
+   * - :doc:`014 <014-top-channel>` start
+     - Top on the placed slice's views, design at 395aa91
+     - Global route, five rounds
+     -
+     -
+     -
+     - 100,279 tracks
+     - not routed
+     - not read
+   * - :doc:`014 <014-top-channel>` last step
+     - Top on the placed slice's views, 16-bit management bus round the slices, ring node logic fenced, M4 to M7 derated 10%
+     - Global route, five rounds
+     -
+     -
+     -
+     - 7,970 tracks
+     - not routed
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

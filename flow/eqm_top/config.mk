@@ -103,6 +103,9 @@ export EQM_SLICE_FLOP_LATENCY = 204
 # Leaves of the top's tree more than this below the slices' mean flop latency get
 # delay buffers
 export EQM_LEAF_TOLERANCE = 15
+# Leaves more than this above it move onto the trunk. The management bus stages
+# in the port strips reached 607 ps on the stock tree.
+export EQM_LEAF_LATE_MARGIN = 55
 # The slices keep 15 ps for what flat timing adds inside them. The top's own
 # paths are timed whole here, and every picosecond of margin costs hold buffers
 # on its scan chains.
@@ -111,6 +114,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # Global route derates M4 to M7 by 10% rather than 25%: on the placed top this
 # took the overflow from 49,610 to 28,761 tracks (record 014)
 export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
+export EQM_CLOCK_NDR_OFF = 1
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
 # 35 minutes in. Ten rounds are run, the overflow that is left goes to detailed

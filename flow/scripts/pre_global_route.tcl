@@ -10,3 +10,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 if {[info exists ::env(EQM_UPPER_LAYER_ADJUSTMENT)]} {
   set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) $::env(EQM_UPPER_LAYER_ADJUSTMENT)
 }
+
+# Top: the clock nets lose their double-spacing rule. With it, the router took
+# the rule off a few nets after every ten rounds and ran ten more, for over an
+# hour, because the channel stays congested at the taps (record 014).
+if {[info exists ::env(EQM_CLOCK_NDR_OFF)]} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  utl::info FLW 750 "Non-default rules taken off $cleared nets"
+}

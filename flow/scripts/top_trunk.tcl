@@ -71,8 +71,9 @@ foreach point $tap_points position {0 1 2 3} {
 
 # Top branch delay. The top's registers are brought to the mean latency of the
 # slices' flops, which is the arrival at the slice pins plus the slice's own
-# tree: first the early leaves of the top's tree, then the whole branch if its
-# mean is still short.
+# tree: the late leaves of the top's tree move onto the trunk behind delay
+# chains, the early ones get delay buffers, and the whole branch is delayed if
+# its mean is still short.
 detailed_placement
 refresh_timing
 set slice_pins_sta [get_pins -of_objects [get_cells -filter "ref_name == eqm_slice" *] -filter "name == clk_core"]
@@ -86,6 +87,14 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
 set slice_arrival [mean_arrival $slice_pins_sta]
 set target [expr {$slice_arrival + $::env(EQM_SLICE_FLOP_LATENCY)}]
 puts [format "Trunk: mean arrival at the slice clock pins %.1f ps" $slice_arrival]
+set sources {}
+foreach inst [$block getInsts] {
+  if {[string match clk_core_trunk_* [$inst getName]]} {
+    lappend sources [[[$inst findITerm Y] getNet] getName] {*}[centre_of [$inst getBBox]]
+  }
+}
+rehome_leaves clk_core_leaf_source $delay_master $top_pins_sta $target $::env(EQM_LEAF_LATE_MARGIN) \
+  $::env(EQM_LEAF_TOLERANCE) $sources
 pad_leaves clk_core_leaf_delay $delay_master $top_pins_sta $target $::env(EQM_LEAF_TOLERANCE)
 delay_branch clk_core_branch $delay_master $root_net $branch_loads $top_pins_sta $target \
   [expr {$port_pin_x + [dbu 2.0]}] [expr {$channel_y + [dbu 2.0]}]
