@@ -71,9 +71,11 @@ First review
        at the taps, one narrow management bus, slices' scan ports on their own
        edges.
      - Global route of the top with the channel's overflow read from the
-       congestion map: failed, 2,038 tracks of overflow in the channel and
-       15,650 horizontal over the slices, where the top has no horizontal
-       layer (record 013); open
+       congestion map: 100,279 tracks of overflow on a placed trial, 7,970
+       after the management bus went to 16-bit beats round the slices, the
+       ring node's logic into its fence and M4 to M7 to a 10% derating
+       (record 014), 19,290 with the clock tree and hold buffers, most of it
+       at taps 1 to 3 (record 015); open
    * - R7
      - serious
      - The top's macro column, channel and strips take more area than 56%

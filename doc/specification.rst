@@ -47,7 +47,8 @@ Arm doorbells enter at the west end, are decoded by CQ bits 11:9
 (``eqm_arm_dist``) and travel east on one arm bus to a small queue per slice.
 The management ring (``eqm_ring_node``) collects frames on ``clk_ring``, hands
 them to ``clk_core``, sends them round slices 0 to 7 and then serves the top's
-own tables over a management bus along the channel.
+own tables over a narrow management bus that runs round the slices in the
+port strips.
 
 Rates
 -----
@@ -93,7 +94,9 @@ The ``clk_core`` trunk has four taps in the middle channel, each under a facing
 pair of slices (0 over 7, 1 over 6, 2 over 5, 3 over 4), and each tap drives the
 clock pins of its two slices. Just inside each slice's clock pin sits the
 slice's regional clock gate. The top's own registers hang on a separate branch
-from the root, delayed to match the slices' flops.
+from the root, delayed to match the slices' flops. Its leaves that the stock
+tree leaves late, such as the management bus stages in the strips, are fed
+from the nearest trunk stage through a delay chain instead.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +201,10 @@ The top places slices 0 to 3 west to east along the north edge (R0) and slices
 4 to 7 east to west along the south edge (R180), so the ring is a physical loop
 and every intake faces its die edge. Port buffers sit in a strip along the north
 and south edges. The top may use only M7 over the slices and M7 is vertical, so
-every east-west net of the top runs in the middle channel between the two rows.
+every east-west net of the top runs in the middle channel between the two rows
+or in those strips. The management bus, which has no load between the west end
+and the east column, takes the strips, because the channel has no tracks to
+spare at the taps.
 An east column holds the EQ producer, the EQE FIFO, the output and the MSI-X
 unit, with the seven top macros stacked along the east edge and their pins
 facing west. The west end holds the ring node, the arm decode and the clock

@@ -407,15 +407,14 @@ read's data replaces words 2 to 5.
 
 The EQ producer and the MSI-X unit sit in the east column, about 400 um from
 the ring node, so the bus passes three registers in each direction and one
-more in the east column. Spread along the channel, they would cut the way into
-hops of about 100 um. The flow does not pin them to the taps, though, and the
-placer puts most of them near one end, so one hop can still span the channel.
-That is fast enough at placement because no hop carries logic or a wide
-fanout. The tick, at the west end, takes the bus directly.
+more in the east column. The bus has no load on the way, so it keeps out of the
+middle channel, which is short of tracks: requests run along the north port
+strip and answers along the south one, and the flow places each stage a
+quarter of the way from the west end's middle to the east column's, hops of
+about 160 um. The tick, at the west end, takes the bus directly.
 
-Write and read data cross the channel as four 16-bit beats, lowest bits first,
-because the channel has too few horizontal tracks for 64 bits each way beside
-the event bus (record 014). A west counter starts at beat 0 whenever
+Write and read data travel as four 16-bit beats, lowest bits first, to keep
+the bus narrow (record 014). A west counter starts at beat 0 whenever
 ``mgmt_valid`` rises and steps every cycle while it stays up, so the beats
 repeat in order for as long as the request waits. The east column writes each
 beat into its place in the owners' write data and raises the owners' valids
@@ -438,7 +437,7 @@ ring node sees them together with the whole word.
      - beat counter
      - the done bits, and the read data register
    * - 1 to 3
-     - channel
+     - port strips, north for requests and south for answers
      - ``core_tap_rst[1]`` to ``core_tap_rst[3]``
      - valid, target, table, write, address bits 7:0, beat number, 16 bits of write data
      - beat valid, ``mgmt_done_eq``, ``mgmt_done_msix``, ``mgmt_fail_msix``, 16 bits of read data

@@ -122,9 +122,13 @@ export EQM_CLOCK_NDR_OFF = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
   -allow_congestion -verbose
 
-# Global routing still leaves overflow at the taps (record 014), so detailed
-# routing is bounded at 12 iterations and ends with the violations it has left
-export DETAILED_ROUTE_END_ITERATION = 12
+# Global routing still leaves overflow at the taps (records 014 and 015). The
+# flow's repair after global routing is skipped, because each of its
+# incremental reroutes ran for over 15 minutes in that congestion, and detailed
+# routing is bounded at five iterations and ends with the violations it has
+# left. Setup is then repaired by the threshold swaps of the ECO.
+export SKIP_INCREMENTAL_REPAIR = 1
+export DETAILED_ROUTE_END_ITERATION = 5
 
 # Timing ECO on the routed database: threshold swaps ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
