@@ -117,10 +117,12 @@ export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
 export EQM_CLOCK_NDR_OFF = 1
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
-# 35 minutes in. Ten rounds are run, the overflow that is left goes to detailed
-# routing, and the congestion map is kept for the record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+# 35 minutes in, and ten rounds left 19,290 tracks (record 015). Three rounds
+# are run, the overflow that is left goes to detailed routing, and the
+# congestion map is kept for the record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 \
   -allow_congestion -verbose
+export EQM_ALLOW_CONGESTION = 1
 
 # Global routing still leaves overflow at the taps (records 014 and 015). The
 # flow's repair after global routing is skipped, because each of its

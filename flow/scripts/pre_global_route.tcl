@@ -24,3 +24,16 @@ if {[info exists ::env(EQM_CLOCK_NDR_OFF)]} {
   }
   utl::info FLW 750 "Non-default rules taken off $cleared nets"
 }
+
+# Top: the flow's incremental reroutes after global routing stop on the
+# congestion that the first route was allowed to leave (GRT-0116), so they are
+# allowed it too
+if {[info exists ::env(EQM_ALLOW_CONGESTION)] && [info commands ::eqm_global_route] eq ""} {
+  rename ::global_route ::eqm_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    ::eqm_global_route {*}$args
+  }
+}
