@@ -122,7 +122,7 @@ export EQM_CLOCK_NDR_OFF = 1
 # congestion map is kept for the record.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 \
   -allow_congestion -verbose
-export EQM_ALLOW_CONGESTION = 1
+export EQM_SKIP_INCREMENTAL_ROUTE = 1
 
 # Global routing still leaves overflow at the taps (records 014 and 015). The
 # flow's repair after global routing is skipped, because each of its

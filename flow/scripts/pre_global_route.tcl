@@ -25,14 +25,17 @@ if {[info exists ::env(EQM_CLOCK_NDR_OFF)]} {
   utl::info FLW 750 "Non-default rules taken off $cleared nets"
 }
 
-# Top: the flow's incremental reroutes after global routing stop on the
-# congestion that the first route was allowed to leave (GRT-0116), so they are
-# allowed it too
-if {[info exists ::env(EQM_ALLOW_CONGESTION)] && [info commands ::eqm_global_route] eq ""} {
+# Top: nothing changes the design between the flow's incremental starts and
+# ends after global routing, since its repair is skipped and no power is
+# recovered. Run, they stop on the congestion that the first route was allowed
+# to leave (GRT-0116), and with -allow_congestion they drop the routes that
+# parasitic estimation needs (EST-0005), so they are left out.
+if {[info exists ::env(EQM_SKIP_INCREMENTAL_ROUTE)] && [info commands ::eqm_global_route] eq ""} {
   rename ::global_route ::eqm_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      utl::info FLW 751 "Incremental global route left out: $args"
+      return
     }
     ::eqm_global_route {*}$args
   }
