@@ -123,6 +123,9 @@ export EQM_CLOCK_NDR_OFF = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 \
   -allow_congestion -verbose
 export EQM_SKIP_INCREMENTAL_ROUTE = 1
+# The platform has no diode cell, and antenna repair on the congested route
+# dropped the routes that parasitic estimation needs (EST-0005)
+export SKIP_ANTENNA_REPAIR = 1
 
 # Global routing still leaves overflow at the taps (records 014 and 015). The
 # flow's repair after global routing is skipped, because each of its

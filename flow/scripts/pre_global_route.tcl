@@ -28,8 +28,7 @@ if {[info exists ::env(EQM_CLOCK_NDR_OFF)]} {
 # Top: nothing changes the design between the flow's incremental starts and
 # ends after global routing, since its repair is skipped and no power is
 # recovered. Run, they stop on the congestion that the first route was allowed
-# to leave (GRT-0116), and with -allow_congestion they drop the routes that
-# parasitic estimation needs (EST-0005), so they are left out.
+# to leave (GRT-0116), so they are left out.
 if {[info exists ::env(EQM_SKIP_INCREMENTAL_ROUTE)] && [info commands ::eqm_global_route] eq ""} {
   rename ::global_route ::eqm_global_route
   proc ::global_route {args} {
