@@ -215,3 +215,22 @@ Area is the standard-cell area without macros.
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
+
+   * - :doc:`015 <015-top-first-route>`
+     - Slice rebuilt bit for bit, sign-off recorded again
+     - Sign-off, PASS
+     - +1.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 3,659
+   * - :doc:`015 <015-top-first-route>`
+     - Top on the routed slice, late leaves on the trunk, three global-route rounds
+     - Global route; detailed route not finished
+     -
+     -
+     - before repair: 1,553 endpoints, 4,008 hold buffers
+     - 23,926 tracks
+     - not finished
+     - not read

@@ -20,12 +20,16 @@ in [runs/](runs/README.rst).
 ## Targets and results
 
 The design is **not signed off**. The slice passes `signoff run
-signoff/eqm_slice.toml` whole (record [012](runs/012-slice-signoff.rst)). The
-top has its clock tree, but its global route overflows: the middle channel is
-the only horizontal path between the slice rows, and it is full (record
-[013](runs/013-top-global-route.rst), design review R6). The figures marked
-"estimate" come from flat timing of the routed slice with the top's
-clock-tree database on placement parasitics.
+signoff/eqm_slice.toml` whole (records [012](runs/012-slice-signoff.rst) and
+[015](runs/015-top-first-route.rst)). The top has its clock tree and a global
+route, but the middle channel is still short of tracks at the taps (design
+review R6): record [014](runs/014-top-channel.rst) took the global route's
+overflow on a placed trial from 100,279 to 7,970 tracks, and with the clock
+tree and hold buffers the top's route leaves 23,926. Its first detailed route
+did not finish in its session, so the top has no GDS and no sign-off run yet
+(record [015](runs/015-top-first-route.rst)). The figures marked "estimate"
+come from flat timing of the routed slice with the top's clock-tree database
+on placement parasitics.
 
 **RTL freeze** is declared at commit c3faaff. Its change, the assertions'
 start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
@@ -40,8 +44,8 @@ test.
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
 | Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
-| Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [012](runs/012-slice-signoff.rst) | c2bb479 |
-| Top setup and hold | not negative | not routed: global routing overflows (design review R6) | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [015](runs/015-top-first-route.rst) | 7ea23a9 |
+| Top setup and hold | not negative | not routed: detailed routing did not finish, global routing leaves 23,926 tracks of overflow (design review R6) | [015](runs/015-top-first-route.rst) | ae70bb7 |
 | Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
@@ -49,11 +53,11 @@ test.
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [007](runs/007-top-placement.rst) | 549fe3a |
 | SLVT share of cells | at most 28% | 7.2% of the routed slice's 25,938 cells (fill and taps left out); die not routed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 247.7 to 248.7 ps, spread 1.0 ps (estimate: top before routing) | [013](runs/013-top-global-route.rst) | 8ba0676 |
-| `clk_core` insertion | at most 595 ps | 515.1 ps (estimate) | [013](runs/013-top-global-route.rst) | 8ba0676 |
-| `clk_core` skew within a slice | 80 ps | 80.2 to 80.4 ps with the SRAM clocks, missed; 53.7 ps over the registers (slice sign-off) | [013](runs/013-top-global-route.rst), [012](runs/012-slice-signoff.rst) | 8ba0676 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 106.8 ps and 106.8 ps (estimate), missed | [013](runs/013-top-global-route.rst) | 8ba0676 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 216.9 ps, 33.1 ps (estimate) | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 254.6 to 270.5 ps, spread 15.9 ps (estimate: top before routing) | [015](runs/015-top-first-route.rst) | ae70bb7 |
+| `clk_core` insertion | at most 595 ps | 527.6 ps (estimate) | [015](runs/015-top-first-route.rst) | ae70bb7 |
+| `clk_core` skew within a slice | 80 ps | 80.2 to 80.5 ps with the SRAM clocks, missed (estimate); 53.7 ps over the registers (slice sign-off) | [015](runs/015-top-first-route.rst), [012](runs/012-slice-signoff.rst) | ae70bb7 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 104.2 ps and 91.0 ps (estimate), missed | [015](runs/015-top-first-route.rst) | ae70bb7 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 223.8 ps, 39.5 ps (estimate) | [015](runs/015-top-first-route.rst) | ae70bb7 |
 | Idle-to-load standard-cell power | at most 15% | 13.70% (estimate: top before routing) | [013](runs/013-top-global-route.rst) | 8ba0676 |
 | Static IR drop | 2.0% slice, 1.0% top | 0.158% slice; top not measured | [012](runs/012-slice-signoff.rst) | c2bb479 |
 
