@@ -124,3 +124,8 @@ east stage, so taps 2 to 5 now arrive 15.9 ps after taps 0, 1, 6 and 7
 (1.0 ps in record 013), within the 20 ps allowed. A gated leaf would need its
 gate's clock input moved rather than its registers, and the slice's SRAM
 clocks a delay inside the slice, which needs the slice rebuilt.
+
+``runs/eqm_top_cts.png`` shows the top after its clock tree, drawn by
+``flow/scripts/layout_image.py`` from ``4_cts.odb``: the collect buffers
+(purple) and arm queues (red) at the four taps of the channel, the ring node in
+the west end and the east column's units beside the macros.

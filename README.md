@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 222,000 cells.
 
-![The top placed with its eight slices (run 009)](runs/eqm_top_placed.png)
+![The top with its eight slices and its clock tree (record 015)](runs/eqm_top_cts.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
