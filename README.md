@@ -35,7 +35,9 @@ on placement parasitics.
 start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
 compared and is byte-identical to the one before it (the top's was not
 compared). Later RTL changes need a reason from a report, a review or a failing
-test.
+test. Since the freeze, the management bus carries its data in 16-bit beats
+(commit 7496dcc), because the top's global route overflowed in the middle
+channel (record [014](runs/014-top-channel.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
