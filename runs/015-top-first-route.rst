@@ -129,3 +129,23 @@ clocks a delay inside the slice, which needs the slice rebuilt.
 ``flow/scripts/layout_image.py`` from ``4_cts.odb``: the collect buffers
 (purple) and arm queues (red) at the four taps of the channel, the ring node in
 the west end and the east column's units beside the macros.
+
+Detailed route, first iteration
+-------------------------------
+
+Detailed routing (at most five iterations, eight threads) finished its first
+iteration after 40.5 minutes with 98,850 violations, mostly shorts and
+end-of-line keep-outs on every layer from M2 to M7::
+
+    [INFO DRT-0199]   Number of violations = 98850.
+    Viol/Layer          M2     M3     M4     M5     M6     M7
+    Short             6047   4267   5116   4037   8974   4975
+    eolKeepOut        6808   3105   5982   3651   8010   4752
+    Metal Spacing      993   1323   1058    253   1048    540
+    Recheck           4425   3504   1649   1084    649    124
+
+The session ended before the later iterations, so the top has no routed
+database, GDS, ECO or sign-off run from this pass, and its timing after
+routing was not read. With this count after the first iteration, a clean
+route is not expected from four more, so the next pass has to take the
+overflow at the taps down first.

@@ -26,8 +26,9 @@ route, but the middle channel is still short of tracks at the taps (design
 review R6): record [014](runs/014-top-channel.rst) took the global route's
 overflow on a placed trial from 100,279 to 7,970 tracks, and with the clock
 tree and hold buffers the top's route leaves 23,926. Its first detailed route
-did not finish in its session, so the top has no GDS and no sign-off run yet
-(record [015](runs/015-top-first-route.rst)). The figures marked "estimate"
+had 98,850 violations after its first iteration, and the session ended there,
+so the top has no GDS and no sign-off run yet (record
+[015](runs/015-top-first-route.rst)). The figures marked "estimate"
 come from flat timing of the routed slice with the top's clock-tree database
 on placement parasitics.
 
