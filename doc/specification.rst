@@ -95,8 +95,11 @@ pair of slices (0 over 7, 1 over 6, 2 over 5, 3 over 4), and each tap drives the
 clock pins of its two slices. Just inside each slice's clock pin sits the
 slice's regional clock gate. The top's own registers hang on a separate branch
 from the root, delayed to match the slices' flops. Its leaves that the stock
-tree leaves late, such as the management bus stages in the strips, are fed
-from the nearest trunk stage through a delay chain instead.
+tree leaves late, such as the management bus stages in the strips, and its
+clock gates whose registers come late, such as the event collection's and the
+arm queues' entries, are fed from the nearest trunk stage instead: each such
+stage has one delay chain beside it, and each leaf or gate takes the clock from
+the stage of that chain that brings its registers to the slices' mean.
 
 .. list-table::
    :header-rows: 1

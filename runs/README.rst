@@ -213,9 +213,6 @@ Area is the standard-cell area without macros.
      - not routed
      - not read
 
-Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
-checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
-
    * - :doc:`015 <015-top-first-route>`
      - Slice rebuilt bit for bit, sign-off recorded again
      - Sign-off, PASS
@@ -234,3 +231,6 @@ checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
      - 23,926 tracks
      - not finished
      - not read
+
+Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
+checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -95,17 +95,30 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export EQM_CLOCK_RC_LAYER = M6
 export EQM_CLOCK_LAYERS = M5-M7
-export EQM_CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# The top's registers sit in the 10 um middle channel, where record 015's tree
+# of BUFx24 at ten or so registers a leaf took 8.5% of the cell area. Smaller
+# buffers and leaves of up to 30 registers leave that area to the logic.
+export EQM_CTS_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
+export EQM_CTS_CLUSTER_SIZE = 30
+export EQM_CTS_CLUSTER_DIAMETER = 60
 export EQM_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export EQM_TRUNK_STEP = 50
-export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
+# Delay buffers in the top's tree have the tree's threshold voltage: in record
+# 015, chains of BUFx4f_R that met the slices' mean at the slow corner arrived
+# 59 ps before the tree's SLVT leaves at the fast corner, and the paths from
+# them took hold buffers
+export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_SL
 export EQM_SLICE_FLOP_LATENCY = 204
 # Leaves of the top's tree more than this below the slices' mean flop latency get
 # delay buffers
 export EQM_LEAF_TOLERANCE = 15
 # Leaves more than this above it move onto the trunk. The management bus stages
-# in the port strips reached 607 ps on the stock tree.
-export EQM_LEAF_LATE_MARGIN = 55
+# in the port strips reached 607 ps on the stock tree. Clock gates whose
+# registers are late by more than the tolerance move as well: the arm queues'
+# and the event collection's gated entries came 76 ps late in record 015, and
+# the scan and data paths between them and the slices took most of its 4,008
+# hold buffers, 1,987 of them in the middle channel.
+export EQM_LEAF_LATE_MARGIN = 20
 # The slices keep 15 ps for what flat timing adds inside them. The top's own
 # paths are timed whole here, and every picosecond of margin costs hold buffers
 # on its scan chains.
@@ -117,10 +130,10 @@ export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
 export EQM_CLOCK_NDR_OFF = 1
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
-# 35 minutes in, and ten rounds left 19,290 tracks (record 015). Three rounds
-# are run, the overflow that is left goes to detailed routing, and the
-# congestion map is kept for the record.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 3 -congestion_report_iter_step 3 \
+# 35 minutes in, and ten rounds left 19,290 tracks in 5.5 minutes (record 015).
+# Ten rounds are run, the overflow that is left goes to detailed routing, and
+# the congestion map is kept for the record.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 \
   -allow_congestion -verbose
 export EQM_SKIP_INCREMENTAL_ROUTE = 1
 # The platform has no diode cell, and antenna repair on the congested route

@@ -170,47 +170,62 @@ proc behind_gate {net} {
   }
 }
 
-# Move the late leaves of a tree to an earlier source. Every leaf net whose
-# mean arrival lies more than margin (ps) above target, and that no clock gate
-# drives, gets a new driver at the centre of its registers, fed from the
-# nearest of the source nets (a list of net name, x and y in dbu), and a chain
-# of buffers beside that source brings it back to within tolerance of target.
-# The source then drives only short wires. The old leaf driver, left without
-# loads, is removed.
-proc rehome_leaves {prefix master pins target margin tolerance sources} {
-  set block [ord::get_db_block]
-  set leaves [dict create]
-  foreach pin $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend leaves [[$iterm getNet] getName] $pin
-  }
-  refresh_timing
-  set late {}
-  dict for {name leaf_pins} $leaves {
-    if {[mean_arrival $leaf_pins] > $target + $margin && ![behind_gate [$block findNet $name]]} {
-      lappend late $name
+# Remove clock buffers and inverters whose output drives nothing, and then
+# those that drove only them, so that a tree whose loads have moved leaves no
+# dangling stages
+proc remove_idle_drivers {nets} {
+  set removed 0
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] > 0 || ![[lindex $iterms 0] isOutputSignal]} {
+      continue
+    }
+    set driver [[lindex $iterms 0] getInst]
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input_net ne "NULL"} {
+      lappend nets $input_net
     }
   }
-  puts [format "%s: %d of %d leaves later than %.1f ps" $prefix [llength $late] [dict size $leaves] \
-    [expr {$target + $margin}]]
+  return $removed
+}
 
-  # New drivers
+# Late arrival (ps) at a buffer's output; the timing graph must be up to date
+proc output_arrival {inst} {
+  return [get_property [get_pins [string map {\\ ""} "[$inst getName]/Y"]] arrival_max_rise]
+}
+
+# Move groups of clock loads to an earlier source. A group is a dict with its
+# name, the load pins to move (odb), the register clock pins that measure it
+# (sta) and its centre (x, y in dbu). Each group gets a new driver at its
+# centre, fed from the nearest of the source nets (a list of net name, x and y
+# in dbu). Every source used gets one chain of delay buffers beside it, and
+# each group a tap buffer of its own beside the chain, which drives the group's
+# driver and takes the clock from one stage of the chain. A stage so carries
+# one small input a group, and a group's long wire loads only its own tap. A
+# group first hangs on stage 1; from the arrivals measured there, the chain is
+# made long enough and each group moves to the stage that brings the mean of
+# its register pins nearest to target. Up to seven more rounds then move an
+# early group down by the stages that the chain's mean stage delay says are
+# missing, or a late one up by one, where that brings it within tolerance (ps)
+# of target without passing the other side, growing the chain where needed.
+# Stages past the last tap are removed. Groups still outside the tolerance are
+# reported, and pad_leaves takes the early ones.
+proc rehome_groups {prefix master tap_master groups target tolerance sources} {
+  set block [ord::get_db_block]
   set chains [dict create]
-  set index 0
-  foreach name $late {
-    set leaf_pins [dict get $leaves $name]
-    set x 0
-    set y 0
-    set loads {}
-    foreach pin $leaf_pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      set box [$iterm getBBox]
-      incr x [$box xCenter]
-      incr y [$box yCenter]
-      lappend loads $iterm
-    }
-    set x [expr {$x / [llength $leaf_pins]}]
-    set y [expr {$y / [llength $leaf_pins]}]
+  set state [dict create]
+  set old_nets {}
+  foreach group $groups {
+    set x [dict get $group x]
+    set y [dict get $group y]
     set best ""
     set best_distance 0
     foreach {source sx sy} $sources {
@@ -222,66 +237,202 @@ proc rehome_leaves {prefix master pins target margin tolerance sources} {
         set best_distance $distance
       }
     }
-    set old_net [$block findNet $name]
-    set head ${prefix}${index}_head
-    set head_net [clock_buffer $head $master $x $y [$block findNet $best]]
-    move_loads $loads $head_net
-    if {[llength [$old_net getITerms]] == 1} {
-      set old_driver [[lindex [$old_net getITerms] 0] getInst]
-      odb::dbInst_destroy $old_driver
-      odb::dbNet_destroy $old_net
+    if {![dict exists $chains $best]} {
+      dict set chains $best [dict create index [dict size $chains] x $best_x y $best_y stages [list $best]]
     }
-    dict set chains $name [dict create source $best first [[$block findInst $head] findITerm A] \
-      x $best_x y $best_y stages 0 pins $leaf_pins index $index mean 0.0]
-    incr index
+    foreach iterm [dict get $group loads] {
+      lappend old_nets [$iterm getNet]
+    }
+    set index [dict size $state]
+    set head_net [clock_buffer ${prefix}${index}_head $master $x $y [$block findNet $best]]
+    move_loads [dict get $group loads] $head_net
+    dict set state [dict get $group name] [dict create source $best tap 0 pins [dict get $group pins] \
+      head [[$block findInst ${prefix}${index}_head] findITerm A]]
+  }
+  set removed [remove_idle_drivers [lsort -unique $old_nets]]
+  puts [format "%s: %d groups on %d sources, %d old clock buffers removed" $prefix [dict size $state] \
+    [dict size $chains] $removed]
+
+  # Chains grow to a stage count; the stage list holds the source net and then
+  # each stage's buffer name
+  proc grow_chain {prefix master chains_var source count} {
+    upvar $chains_var chains
+    set block [ord::get_db_block]
+    set chain [dict get $chains $source]
+    set stages [dict get $chain stages]
+    set pitch [expr {[$master getWidth] + [ord::microns_to_dbu 0.5]}]
+    while {[llength $stages] <= $count} {
+      set stage [llength $stages]
+      if {$stage == 1} {
+        set input_net [$block findNet $source]
+      } else {
+        set input_net [[[$block findInst [lindex $stages end]] findITerm Y] getNet]
+      }
+      set name ${prefix}_chain[dict get $chain index]_$stage
+      clock_buffer $name $master [expr {[dict get $chain x] + $stage * $pitch}] \
+        [expr {[dict get $chain y] + [ord::microns_to_dbu 1.0]}] $input_net
+      lappend stages $name
+    }
+    dict set chains $source stages $stages
   }
 
-  # Stages between each source and its new driver, added at the source end
-  # of the chain. The first two rounds add one stage to every chain short of
-  # target, and the second of them measures a stage's delay. The third adds as
-  # many as that delay says are missing, and later rounds one at a time.
-  for {set round 0} {$round < 12} {incr round} {
+  # Stage 1 for every group, through the group's own tap buffer beside the chain
+  dict for {source chain} $chains {
+    grow_chain $prefix $master chains $source 1
+  }
+  set index 0
+  dict for {name group} $state {
+    set source [dict get $group source]
+    set stage_inst [$block findInst [lindex [dict get $chains $source stages] 1]]
+    lassign [$stage_inst getLocation] x y
+    set tap_net [clock_buffer ${prefix}${index}_tap $tap_master $x [expr {$y - [ord::microns_to_dbu 1.0]}] \
+      [[$stage_inst findITerm Y] getNet]]
+    move_loads [list [dict get $group head]] $tap_net
+    dict set state $name tap 1
+    dict set state $name tap_input [[$block findInst ${prefix}${index}_tap] findITerm A]
+    incr index
+  }
+  refresh_timing
+
+  # Offsets from the stage's output to the group's registers, and the chain
+  # length that they need, from the delay of stage 1
+  set needed [dict create]
+  dict for {name group} $state {
+    set source [dict get $group source]
+    set stage_inst [$block findInst [lindex [dict get $chains $source stages] 1]]
+    set offset [expr {[mean_arrival [dict get $group pins]] - [output_arrival $stage_inst]}]
+    dict set state $name offset $offset
+    set step [expr {max(5.0, [output_arrival $stage_inst] - [get_property [get_pins [string map {\\ ""} \
+      "[$stage_inst getName]/A"]] arrival_max_rise])}]
+    set count [expr {int(ceil(($target - $offset - [output_arrival $stage_inst]) / $step)) + 2}]
+    if {![dict exists $needed $source] || $count > [dict get $needed $source]} {
+      dict set needed $source $count
+    }
+  }
+  dict for {source count} $needed {
+    grow_chain $prefix $master chains $source $count
+  }
+  refresh_timing
+
+  # Each group to the stage nearest to target, then up to four rounds of single
+  # moves
+  for {set round 0} {$round < 8} {incr round} {
+    set moves 0
+    set outside 0
+    dict for {name group} $state {
+      set source [dict get $group source]
+      set stages [dict get $chains $source stages]
+      set tap [dict get $group tap]
+      set arrivals {}
+      foreach stage_name [lrange $stages 1 end] {
+        lappend arrivals [output_arrival [$block findInst $stage_name]]
+      }
+      set mean [mean_arrival [dict get $group pins]]
+      set offset [expr {$mean - [lindex $arrivals [expr {$tap - 1}]]}]
+      set best $tap
+      if {$round == 0} {
+        set best_error ""
+        for {set stage 1} {$stage <= [llength $arrivals]} {incr stage} {
+          set error [expr {abs([lindex $arrivals [expr {$stage - 1}]] + $offset - $target)}]
+          if {$best_error eq "" || $error < $best_error} {
+            set best $stage
+            set best_error $error
+          }
+        }
+      } elseif {$mean < $target - $tolerance} {
+        # Down by the stages that the chain's last delays say are missing
+        incr outside
+        set last [llength $arrivals]
+        set delta [expr {$last > 1 ? ([lindex $arrivals end] - [lindex $arrivals 0]) / ($last - 1) : 10.0}]
+        set count [expr {max(1, int(floor(($target - $mean) / $delta + 0.5)))}]
+        if {$mean + $count * $delta <= $target + $tolerance} {
+          set best [expr {$tap + $count}]
+          grow_chain $prefix $master chains $source $best
+        }
+      } elseif {$mean > $target + $tolerance && $tap > 1} {
+        incr outside
+        set earlier [expr {$mean - [lindex $arrivals [expr {$tap - 1}]] + [lindex $arrivals [expr {$tap - 2}]]}]
+        if {$earlier >= $target - $tolerance} {
+          set best [expr {$tap - 1}]
+        }
+      } elseif {$mean < $target - $tolerance || $mean > $target + $tolerance} {
+        incr outside
+      }
+      dict set state $name mean $mean
+      if {$best != $tap} {
+        set stage_inst [$block findInst [lindex [dict get $chains $source stages] $best]]
+        move_loads [list [dict get $group tap_input]] [[$stage_inst findITerm Y] getNet]
+        dict set state $name tap $best
+        incr moves
+      }
+    }
+    puts [format "%s: round %d, %d of %d groups outside %.1f +- %.1f ps, %d moved" $prefix $round \
+      $outside [dict size $state] $target $tolerance $moves]
     refresh_timing
-    set short 0
-    dict for {name chain} $chains {
-      set mean [mean_arrival [dict get $chain pins]]
-      if {$round == 2 && [dict get $chain stages] == 2} {
-        dict set chains $name step [expr {max(10.0, $mean - [dict get $chain mean])}]
-      }
-      dict set chains $name mean $mean
-      if {$mean < $target - $tolerance} {
-        incr short
-      }
+    if {$round > 0 && $moves == 0} {
+      break
     }
-    puts [format "%s: round %d, %d of %d chains short of %.1f ps" $prefix $round $short \
-      [dict size $chains] $target]
-    if {$short == 0} {
-      dict for {name chain} $chains {
-        puts [format "%s: %s from %s, %d stages, %.1f ps" $prefix $name [dict get $chain source] \
-          [dict get $chain stages] [dict get $chain mean]]
-      }
-      detailed_placement
-      return
+  }
+
+  # Stages past the last tap
+  set idle {}
+  dict for {source chain} $chains {
+    lappend idle [[[$block findInst [lindex [dict get $chain stages] end]] findITerm Y] getNet]
+  }
+  set trimmed [remove_idle_drivers $idle]
+  set outside 0
+  dict for {name group} $state {
+    set mean [mean_arrival [dict get $group pins]]
+    set flag ""
+    if {abs($mean - $target) > $tolerance} {
+      set flag ", outside"
+      incr outside
     }
-    dict for {name chain} $chains {
-      set missing [expr {$target - [dict get $chain mean]}]
-      if {$missing <= $tolerance} {
+    puts [format "%s: %s from %s, stage %d, %.1f ps%s" $prefix $name [dict get $group source] \
+      [dict get $group tap] $mean $flag]
+  }
+  puts [format "%s: %d idle chain stages removed, %d of %d groups outside the tolerance" $prefix \
+    $trimmed $outside [dict size $state]]
+  detailed_placement
+}
+
+# Input pins (odb) that a clock net reaches through buffers and inverters,
+# other than those buffers' and inverters' own inputs
+proc clock_sinks {net} {
+  set sinks {}
+  set seen [dict create]
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set count 1
-      if {$round == 2 && [dict exists $chains $name step]} {
-        set count [expr {max(1, int(floor(($missing - $tolerance / 2.0) / [dict get $chains $name step])))}]
-      }
-      for {set added 0} {$added < $count} {incr added} {
-        set stage [dict get $chains $name stages]
-        set source_net [$block findNet [dict get $chain source]]
-        set buffer ${prefix}[dict get $chain index]_$stage
-        set output_net [clock_buffer $buffer $master [dict get $chain x] [dict get $chain y] $source_net]
-        move_loads [list [dict get $chains $name first]] $output_net
-        dict set chains $name first [[$block findInst $buffer] findITerm A]
-        dict set chains $name stages [expr {$stage + 1}]
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        lappend sinks $iterm
+      } elseif {![dict exists $seen [$inst getName]]} {
+        dict set seen [$inst getName] 1
+        set output_net [[$inst findITerm Y] getNet]
+        if {$output_net ne "NULL"} {
+          lappend frontier $output_net
+        }
       }
     }
   }
-  utl::error FLW 743 "$prefix does not converge"
+  return $sinks
+}
+
+# Register clock pins (sta) behind a clock gate's output, from a dict of every
+# register clock pin keyed by its name
+proc gated_pins {gate register_pins} {
+  set pins {}
+  foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[dict exists $register_pins $name]} {
+      lappend pins [dict get $register_pins $name]
+    }
+  }
+  return $pins
 }

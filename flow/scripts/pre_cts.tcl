@@ -5,6 +5,10 @@ set block [ord::get_db_block]
 set port_net [$block findNet clk_core]
 set cts_args [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -buf_list $::env(EQM_CTS_BUFFERS) -root_buf [lindex $::env(EQM_CTS_BUFFERS) 0]]
+if {[info exists ::env(EQM_CTS_CLUSTER_SIZE)]} {
+  lappend cts_args -sink_clustering_size $::env(EQM_CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(EQM_CTS_CLUSTER_DIAMETER)
+}
 
 # Slice: the regional gate sits just inside the clock pin, on the pin's net
 # alone. The registers on the ungated branch hang on a buffer beside it, and the

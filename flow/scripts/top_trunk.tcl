@@ -89,12 +89,70 @@ set target [expr {$slice_arrival + $::env(EQM_SLICE_FLOP_LATENCY)}]
 puts [format "Trunk: mean arrival at the slice clock pins %.1f ps" $slice_arrival]
 set sources {}
 foreach inst [$block getInsts] {
-  if {[string match clk_core_trunk_* [$inst getName]]} {
+  if {[string match clk_core_trunk_* [$inst getName]] || [string match clk_core_tap* [$inst getName]]} {
     lappend sources [[[$inst findITerm Y] getNet] getName] {*}[centre_of [$inst getBBox]]
   }
 }
-rehome_leaves clk_core_leaf_source $delay_master $top_pins_sta $target $::env(EQM_LEAF_LATE_MARGIN) \
-  $::env(EQM_LEAF_TOLERANCE) $sources
+
+# Groups that move onto the trunk: every clock gate of the top whose registers
+# are late by more than the tolerance (the tree builder clocks a gate's clock
+# pin as early as a register's, so its registers come a gate and a subtree
+# later), and every leaf net that no gate drives and that is late by more than
+# the margin
+set register_pins [dict create]
+foreach pin $top_pins_sta {
+  dict set register_pins [get_full_name $pin] $pin
+}
+set groups {}
+set gates 0
+foreach iterm [clock_sinks $root_net] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+    set pins [gated_pins $inst $register_pins]
+    if {[llength $pins] > 0 && [mean_arrival $pins] > $target + $::env(EQM_LEAF_TOLERANCE)} {
+      lassign [centre_of [$inst getBBox]] x y
+      lappend groups [dict create name [$inst getName] loads [list $iterm] pins $pins x $x y $y]
+      incr gates
+    }
+  }
+}
+set leaves [dict create]
+foreach pin $top_pins_sta {
+  dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+}
+dict for {name pins} $leaves {
+  if {[mean_arrival $pins] > $target + $::env(EQM_LEAF_LATE_MARGIN) && ![behind_gate [$block findNet $name]]} {
+    set x 0
+    set y 0
+    set loads {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [centre_of [$iterm getBBox]] pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+      lappend loads $iterm
+    }
+    lappend groups [dict create name $name loads $loads pins $pins \
+      x [expr {$x / [llength $pins]}] y [expr {$y / [llength $pins]}]]
+  }
+}
+puts [format "Trunk: %d late clock gates and %d late leaf nets move onto the trunk, target %.1f ps" \
+  $gates [expr {[llength $groups] - $gates}] $target]
+set branch_names [lmap iterm $branch_loads {[$iterm getInst] getName}]
+rehome_groups clk_core_source $delay_master [$db findMaster [lindex $::env(EQM_CTS_BUFFERS) 1]] $groups \
+  $target $::env(EQM_LEAF_TOLERANCE) $sources
+
+# The branch's first stages that are still on the root net
+set branch_loads {}
+foreach name $branch_names {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm A]
+    if {$iterm ne "NULL" && [$iterm getNet] eq $root_net} {
+      lappend branch_loads $iterm
+    }
+  }
+}
 pad_leaves clk_core_leaf_delay $delay_master $top_pins_sta $target $::env(EQM_LEAF_TOLERANCE)
 delay_branch clk_core_branch $delay_master $root_net $branch_loads $top_pins_sta $target \
   [expr {$port_pin_x + [dbu 2.0]}] [expr {$channel_y + [dbu 2.0]}]
