@@ -140,13 +140,17 @@ export EQM_SKIP_INCREMENTAL_ROUTE = 1
 # dropped the routes that parasitic estimation needs (EST-0005)
 export SKIP_ANTENNA_REPAIR = 1
 
-# Global routing still leaves overflow at the taps (records 014 and 015). The
+# Global routing still leaves overflow at the taps (records 014 to 016). The
 # flow's repair after global routing is skipped, because each of its
-# incremental reroutes ran for over 15 minutes in that congestion, and detailed
-# routing is bounded at five iterations and ends with the violations it has
-# left. Setup is then repaired by the threshold swaps of the ECO.
+# incremental reroutes ran for over 15 minutes in that congestion. Detailed
+# routing does not converge on it: its first iteration ended with 73,185
+# violations in 37 minutes and the second had 60,238 at 40% after 16 more
+# (record 016). It stops after its second iteration (the router's end
+# iteration counts from 0), so that the top reaches GDS and a sign-off run
+# that counts its violations, and setup is repaired by the threshold swaps of
+# the ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 1
 
 # Timing ECO on the routed database: threshold swaps ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
