@@ -29,6 +29,8 @@ export ADDITIONAL_LEFS = $(MACRO_LEFS) $(SLICE_ABSTRACT)/eqm_slice.lef
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
+# The slices' layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/eqm_slice/results/asap7/eqm_slice/base/6_final.gds
 
 # Analysis corners for repair
 export CORNERS = slow fast
