@@ -75,7 +75,11 @@ First review
        after the management bus went to 16-bit beats round the slices, the
        ring node's logic into its fence and M4 to M7 to a 10% derating
        (record 014), 19,290 with the clock tree and hold buffers, most of it
-       at taps 1 to 3 (record 015); open
+       at taps 1 to 3 (record 015), 14,680 after the top's late clock gates
+       and leaves moved onto the trunk and the hold buffers fell from 4,008
+       to 2,051; the busiest cut still has 583 nets against about 420 tracks,
+       and detailed routing left 35,590 violations after two iterations
+       (record 016); open
    * - R7
      - serious
      - The top's macro column, channel and strips take more area than 56%

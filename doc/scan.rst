@@ -119,7 +119,12 @@ Results
 The table's runs read the placed databases (``3_place.odb``). The routed
 slice (record 012) was run again from its ``6_final.odb``: its four chains of
 1,056 flops pass, 1,136 bits compared on each, in 98 s of simulation. The
-routed top has not been checked yet.
+routed top (record 016, a route that still has violations) was run from its
+``6_final.odb``: its four chains pass, 3,164, 3,164, 2,667 and 151 flops long
+(``scan_out[32]`` and ``[33]`` non-inverting, ``[34]`` and ``[35]``
+inverting; 3,244, 3,244, 3,741 and 6,257 bits compared), in 690 s of
+simulation. The table below holds the runs on placed databases, the top's
+from an earlier placement with other chain lengths.
 
 .. list-table::
    :header-rows: 1

@@ -181,3 +181,167 @@ sign-off run still to do, it was stopped there, and the route stage now ends
 after its second iteration (``DETAILED_ROUTE_END_ITERATION = 1``; the router
 counts iterations from 0, so the setting of 5 had meant six): the top reaches
 GDS with the violations that are left, and sign-off counts them.
+
+The run that reached GDS ended its second iteration after another 38.6
+minutes::
+
+    [INFO DRT-0199]   Number of violations = 35590.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    715      0    600      0    164      0   1470      0
+    EOL                  0    886      0    384      0    632      0    134      0    104      0      7
+    Metal Spacing        6    612      0    862      0    752      0    157      0    208      0     78
+    Recheck              9    536      0    310      0     40      0     17      0     22      0      5
+    Short                0   3564    125    798     24   3044     23    146      9   2723    735   1185
+    eolKeepOut           0   3393      0   1360      0   3956      0    589      0   2954      0   2217
+
+The ECO's threshold swaps (``flow/scripts/eco.tcl``, on the flow's own
+extraction of these wires) took the flow's setup from -789.5 ps to -87.6 ps
+in 283 swaps, most of the early rounds on the scan enable's buffer chain,
+which the flow's SDC leaves free; hold stayed at -151.2 ps. The GDS merge
+then stopped: the top's configuration did not name the slice's GDS, so the
+merge found no layout for ``eqm_slice`` (``[ERROR] LEF Cell 'eqm_slice' has
+no matching GDS/OAS cell``). ``ADDITIONAL_GDS`` now names it, and the merge
+passed. ``runs/eqm_top_routed.png`` shows the routed top, drawn by
+``flow/scripts/layout_image.py`` from ``6_final.odb`` (fill in the top level's
+colour).
+
+The flow's final report (``6_finish.rpt``): setup -113.6 ps (TNS -1,294.7 ps)
+at the slow corner, on ``answer_data[32]`` to ``scan_out[33]``, and hold
+-151.2 ps at the fast corner, on ``u_eq_producer.base_word[53]`` to
+``u_eq_producer.sweep_row[5]`` (scan input). Design area 97,912 um2 with fill.
+
+Flat timing and clock figures on the routed top
+-----------------------------------------------
+
+``scripts/flat_timing.sh`` ran on the top's ``6_final.v`` with the flow's
+``6_final.spef`` (one extraction, read at both corners) and the routed
+slice's sign-off netlist and SPEF. The top's wires are those of a route with
+35,590 violations, so these figures show the classes of misses rather than
+their final size::
+
+    Mode   Corner  Setup WNS    Setup TNS  Failing   Hold WNS     Hold TNS  Failing
+    func   SS          -83.7       -156.1        5     -137.8      -2988.5       79
+    func   FF          112.9          0.0        0     -157.1     -20984.3      896
+    shift  SS         3779.9          0.0        0     -330.9     -76520.7      569
+    shift  FF         4064.9          0.0        0     -249.3     -65071.4      715
+
+* Setup misses at the slow corner are on the management bus's stages in the
+  port strips and its scan output.
+* Hold misses in func are on scan inputs in the east column (``east_rdata``,
+  ``u_eq_producer``), where the latest clock pins now are
+  (``east_rdata[20]`` at 771.7 ps at the slow corner), and at the slices'
+  inner-edge inputs
+  (``u_ring_node.to_slice_valid`` to ``u_slice0/u_ring.ring_wake``, -41.6 ps
+  at the fast corner).
+* In shift mode every clock port carries the scan clock, so paths between the
+  functional domains are timed as one clock: ``u_eqe_fifo.rd_gray`` (on the
+  ``clk_dma`` tree, whose insertion is 209.4 ps) into its ``clk_core``
+  synchronizer
+  misses hold by 330.9 ps at the slow corner. These are ``D`` pins, which the
+  scan flop does not take while ``scan_en`` is high; the shift SDC does not
+  say so yet.
+
+Clock figures at the slow corner, from the same run::
+
+    root to u_slice0..7 gate      345.6 to 385.0  220 to 280   missed
+    clk_core insertion            771.7  at most 595  missed  east_rdata[20]$_DFFE_PP_/CLK
+    clk_core skew, block          303.9  at most 100  missed
+    clk_core skew, u_slice0..7    80.6 to 81.0  at most 80  missed  (SRAM read clocks)
+    clk_core skew, top            303.9  at most 80   missed
+    clk_dma insertion             209.4  at most 350  met
+    clk_dma skew                   23.4  at most 80   met
+
+Against the estimate on placement parasitics (record 015: taps 254.6 to
+270.5 ps, insertion 527.6 ps), the routed trunk is 90 to 115 ps slower: its
+wires and those of the stock tree run through the congested channel.
+
+Other own checks on the routed top
+----------------------------------
+
+* ``scripts/scan_shift.sh top`` on ``6_final.odb``: ``SCAN SHIFT PASS: 4
+  chains, 6408 shift cycles`` (690 s of simulation).
+* ``scripts/utilization.tcl``: die 51.6% at the start of placement, SLVT 7.1%
+  of the routed die's cells (6.6% of the slice's).
+* ``scripts/idle_power.sh`` with the top's ``6_final.v`` and the flow's
+  ``6_final.spef``: standard cells 14.59 mW idle against 120.72 mW under the
+  workload, ``Idle to workload: 12.09% (limit 15%)``, ``IDLE POWER PASS``
+  (13.70% in record 013, estimated before routing).
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/eqm_top.toml -j 8 --record`` ran on this top. Its
+checks as they finished (seconds from the start):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - What it found
+   * - lock, design, size, equiv, placement, grid, bench, coverage, parasitics, corners, gatesim, macros
+     - pass
+     - ``gatesim`` 20 of 20 items on the routed netlists (1,456 s)
+   * - structure
+     - fail, mended
+     - ``eqe_addr[4:0]`` constant and ``arm_data[15:13]`` unread, both as the
+       specification has them; the configuration had no ``[[allow]]`` entries
+       for them. With the entries, ``--only structure`` passes.
+   * - crossings
+     - fail, mended
+     - 238 crossings matched no entry: the management bus's registers moved
+       into the ring node and the MSI-X unit with the 16-bit beats (record
+       014), and the entries still named the old top-level registers. With
+       the names mended, ``--only crossings`` passes.
+   * - electrical
+     - fail
+     - 100 pins over the 320 ps slew limit at SS, worst 642.4 ps on long
+       wires of the unfinished route; ``scan_out[35]`` meets its last flop
+       with no port buffer, since the chains are stitched after the ports are
+       buffered
+   * - slack
+     - fail
+     - setup -32.6 ps (``u_ring_node.mgmt_addr[4]`` to ``request_addr[4]``)
+       and -103.4 ps (``scan_out[33]``) at SS in func; hold -157.2 ps at FF in
+       func (1,396 endpoints), -331 ps at SS in shift (the functional
+       crossings' ``D`` pins), and ``scan_out[35]`` output hold in shift,
+       whose chain ends on ``u_ring_node.u_acknowledge_sync.q``
+   * - lvs
+     - fail
+     - 339 shorts, ``VDD`` to ``VSS`` among them
+   * - routing
+     - fail
+     - 39 of 43 items: cut shorts and cut spacing on V2 to V6, corner
+       spacing, and the rest of the router's violations
+   * - rtl, exceptions, constrained, sdc
+     - pass
+     -
+   * - clocks
+     - fail
+     - the ``clk_core`` port registers (the management bus stages in the
+       strips) spread 150.6 ps at SS against 50; 195 clock pins over the
+       60 ps clock slew at TT, worst 92.8 ps
+
+The run had not finished its ``mutants``, ``power``, ``ir``, ``drc``,
+``levels``, ``goals`` and ``record`` checks when the session had to land, so it
+was stopped: it is not a whole run, it wrote nothing to ``runs/signoff.csv``,
+and its verdict is not known. Every check that failed stands in
+``signoff/pending`` with its figure, apart from the two that the configuration
+mends.
+
+What is left
+------------
+
+* The channel: the nets that cross a tap (583 at the busiest against about
+  420 tracks) must come down before detailed routing can converge. The
+  slice's inner pins, 163 event bits in 24 um of each slice's 95 um edge,
+  spread the tap's receivers sideways; spreading them along the edge needs a
+  slice rebuild.
+* The clock: sources beside the strips and the east column (the trial above),
+  and the stock tree's wires kept out of the channel's congestion.
+* Shift mode: the functional crossings' ``D`` pins, timed because the scan
+  clock drives every clock port, and the port buffer and output hold of
+  ``scan_out[35]``.
+* The whole sign-off run of the top, flat timing on sign-off's extraction, and
+  the SRAM read clocks' delay inside the slice (within-slice skew 80.6 to
+  81.0 ps against 80).

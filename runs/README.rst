@@ -232,5 +232,24 @@ Area is the standard-cell area without macros.
      - not finished
      - not read
 
+   * - :doc:`016 <016-top-clock-balance>`
+     - Top: late clock gates and leaves on shared chains from the trunk, ten global-route rounds
+     - Global route
+     -
+     -
+     - before repair: 1,016 endpoints, 2,051 hold buffers
+     - 14,680 tracks
+     - not routed
+     - not read
+   * - :doc:`016 <016-top-clock-balance>`
+     - Top routed, detailed routing stopped after two iterations, ECO swaps, GDS
+     - GDS; sign-off run stopped at the session's end
+     - -103.4 (sign-off, func SS)
+     - -1,294.7 (flow)
+     - -157.2 (sign-off, func FF)
+     - 14,680 tracks
+     - 35,590 (router)
+     - not read
+
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -39,6 +39,18 @@ model = ["macros/models/fakeram7_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["macros/models/fakeregfile_64x64.v"]
 
+# Ports that the specification leaves constant or unread (doc/interface.rst)
+
+[[allow]]
+what = "constant_output"
+names = ["eqe_addr[0]", "eqe_addr[1]", "eqe_addr[2]", "eqe_addr[3]", "eqe_addr[4]"]
+reason = "each EQE beat is 32 bytes at base + 64 * index, plus 32 for beat 1, so the address's bits 4:0 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["arm_data[13]", "arm_data[14]", "arm_data[15]"]
+reason = "bits 15:13 of the arm doorbell are reserved and ignored"
+
 # Scan
 
 [[inserted]]
@@ -87,12 +99,12 @@ reason = "request and acknowledge toggles of the ring node and the MSI-X table a
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.ring_word"]
-to = ["mgmt_*", "u_ring_node.core_word"]
+to = ["u_ring_node.mgmt_*", "u_ring_node.core_word"]
 reason = "frame words held on clk_ring from the request toggle until the acknowledge returns, taken on clk_core once the request has crossed"
 
 [[crossing]]
 scheme = "qualified"
-from = ["mgmt_*", "u_ring_node.core_word"]
+from = ["u_ring_node.mgmt_*", "u_ring_node.core_word"]
 to = ["u_ring_node.ring_word"]
 reason = "the answered frame is held on clk_core and taken on clk_ring once the acknowledge toggle has crossed"
 
@@ -105,5 +117,5 @@ reason = "MSI-X table access held on clk_core with the request toggle, taken on 
 [[crossing]]
 scheme = "qualified"
 from = ["u_msix.ring_rdata"]
-to = ["mgmt_rdata_msix"]
+to = ["u_msix.mgmt_rdata_msix"]
 reason = "MSI-X table read data held on clk_dma with the acknowledge toggle, taken on clk_core once the toggle has crossed"

@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 222,000 cells.
 
-![The top with its eight slices and its clock tree (record 015)](runs/eqm_top_cts.png)
+![The top with its eight slices, routed (record 016)](runs/eqm_top_routed.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -21,16 +21,17 @@ in [runs/](runs/README.rst).
 
 The design is **not signed off**. The slice passes `signoff run
 signoff/eqm_slice.toml` whole (records [012](runs/012-slice-signoff.rst) and
-[015](runs/015-top-first-route.rst)). The top has its clock tree and a global
-route, but the middle channel is still short of tracks at the taps (design
-review R6): record [014](runs/014-top-channel.rst) took the global route's
-overflow on a placed trial from 100,279 to 7,970 tracks, and with the clock
-tree and hold buffers the top's route leaves 23,926. Its first detailed route
-had 98,850 violations after its first iteration, and the session ended there,
-so the top has no GDS and no sign-off run yet (record
-[015](runs/015-top-first-route.rst)). The figures marked "estimate"
-come from flat timing of the routed slice with the top's clock-tree database
-on placement parasitics.
+[015](runs/015-top-first-route.rst)). The top now reaches GDS, but dirty: the
+middle channel is still short of tracks at the taps (design review R6), its
+global route leaves 14,680 tracks of overflow, and detailed routing, stopped
+after its second iteration, leaves 35,590 violations (record
+[016](runs/016-top-clock-balance.rst)). Its sign-off run passed bench,
+coverage, equivalence and the gate-level simulation, failed slack, clocks,
+electrical, routing and LVS (all in `signoff/pending`), and was stopped before
+its last checks (DRC, IR drop, power, mutants) when the session had to land,
+so the top has no whole sign-off run yet. Figures marked "flow" come from the
+flow's own reports and extraction of that routed top, and those marked
+"estimate" from record 015's clock-tree database on placement parasitics.
 
 **RTL freeze** is declared at commit c3faaff. Its change, the assertions'
 start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
@@ -48,20 +49,20 @@ channel (record [014](runs/014-top-channel.rst)).
 | Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
 | Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [015](runs/015-top-first-route.rst) | 7ea23a9 |
-| Top setup and hold | not negative | not routed: detailed routing did not finish, global routing leaves 23,926 tracks of overflow (design review R6) | [015](runs/015-top-first-route.rst) | ae70bb7 |
+| Top setup and hold | not negative | missed on a route with 35,590 violations: setup -32.6 ps (registers) and -103.4 ps (`scan_out[33]`) at SS, hold -157.2 ps in func and -331 ps in shift (sign-off's slack check, stopped run) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
 | Die utilization, both levels | 56% | 51.6% (open, see R7) | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [007](runs/007-top-placement.rst) | 549fe3a |
-| SLVT share of cells | at most 28% | 7.2% of the routed slice's 25,938 cells (fill and taps left out); die not routed | [012](runs/012-slice-signoff.rst) | c2bb479 |
+| SLVT share of cells | at most 28% | 6.6% of the routed slice's cells, 7.1% of the routed die's (`scripts/utilization.tcl`) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 254.6 to 270.5 ps, spread 15.9 ps (estimate: top before routing) | [015](runs/015-top-first-route.rst) | ae70bb7 |
-| `clk_core` insertion | at most 595 ps | 527.6 ps (estimate) | [015](runs/015-top-first-route.rst) | ae70bb7 |
-| `clk_core` skew within a slice | 80 ps | 80.2 to 80.5 ps with the SRAM clocks, missed (estimate); 53.7 ps over the registers (slice sign-off) | [015](runs/015-top-first-route.rst), [012](runs/012-slice-signoff.rst) | ae70bb7 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 104.2 ps and 91.0 ps (estimate), missed | [015](runs/015-top-first-route.rst) | ae70bb7 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 223.8 ps, 39.5 ps (estimate) | [015](runs/015-top-first-route.rst) | ae70bb7 |
-| Idle-to-load standard-cell power | at most 15% | 13.70% (estimate: top before routing) | [013](runs/013-top-global-route.rst) | 8ba0676 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 345.6 to 385.0 ps, spread 39.4 ps, missed (flow, routed top); 254.6 to 270.5 ps before routing (estimate, record 015) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| `clk_core` insertion | at most 595 ps | 771.7 ps, missed (flow, routed top); 527.6 ps before routing (estimate) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| `clk_core` skew within a slice | 80 ps | 80.6 to 81.0 ps with the SRAM clocks, missed (flow, routed top); 53.7 ps over the registers (slice sign-off) | [016](runs/016-top-clock-balance.rst), [012](runs/012-slice-signoff.rst) | fb88eb4 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps and 303.9 ps, missed (flow, routed top) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 209.4 ps, 23.4 ps (flow, routed top) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| Idle-to-load standard-cell power | at most 15% | 12.09% (flow, routed top; `scripts/idle_power.sh`) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Static IR drop | 2.0% slice, 1.0% top | 0.158% slice; top not measured | [012](runs/012-slice-signoff.rst) | c2bb479 |
 
 Closed: the specification and review table, the reference model and the
@@ -69,10 +70,10 @@ self-checking bench (ten runs, every one passing on the RTL and on the slice's
 netlists), the RTL of every unit, constraints for both levels and modes, the
 slice from RTL to a signed-off GDS with its abstract and Liberty views, the
 four-state reset simulation, and the scan shift simulation through the routed
-slice's four chains and the placed top's own four ([scan](doc/scan.rst)).
-Open: the top's routing and sign-off, flat timing and the clock figures
-([flat timing](doc/flat_timing.rst)), the idle-to-load power ratio
-([power](doc/power.rst)), the items in `signoff/pending`, the die utilization
+slice's four chains and the routed top's own four ([scan](doc/scan.rst)).
+Open: the top's routing (35,590 violations) and its whole sign-off run, flat
+timing and the clock figures on a clean route
+([flat timing](doc/flat_timing.rst)), the items in `signoff/pending`, the die utilization
 (51.6%, held below 56% by the top's macro column, channel and strips, design
 review R7), and the cell counts against the plan's estimates.
 
