@@ -329,6 +329,34 @@ and its verdict is not known. Every check that failed stands in
 ``signoff/pending`` with its figure, apart from the two that the configuration
 mends.
 
+The whole sign-off run
+----------------------
+
+In the next session, ``signoff run signoff/eqm_top.toml -j 8 --record`` ran
+whole on the same routed top (with the mended ``[[allow]]`` and crossing
+entries) in 5,286 s, and wrote its 30 figures to ``runs/signoff.csv``::
+
+    SIGNOFF FAIL eqm_top (not signed off): 20 passed; failed: power, ir;
+    open: mutants, routing, drc, lvs, slack, clocks, electrical
+
+* Passed: lock, design, size, structure, equiv, placement, crossings,
+  parasitics, corners, grid, coverage, bench, gatesim, macros, exceptions,
+  constrained, sdc, rtl, levels, goals.
+* ``power`` failed on the configuration: the workload test sets up its
+  queues over the ring with ``clk_ring`` at 1.1 ns and streams at the
+  specified periods between its ``workload_start_ns`` and
+  ``workload_end_ns`` figures, and ``[power]`` did not name that window.
+  ``ir`` could not run without the workload's power. ``[power]`` now names the
+  window.
+* ``drc`` (on 220 of the die's 1,100 windows): 20 of 23 items fail, all in the
+  top's own wires at the taps and the strips, for example 1,260
+  ``M4.S.2`` (horizontal spacing), 996 ``M4.AUX.3`` (bends), 808 ``M4.S.1``,
+  294 ``V6.S.1-2-3``, 286 ``V4.S.1-2-3``, 200 ``M5.S.2`` and 148 ``M6.S.2``.
+* ``mutants``: 25 of 30 caught (83.3% against 85%), the same five survivors
+  as before; the ``control`` item passed.
+* ``slack``, ``clocks``, ``electrical``, ``routing`` and ``lvs`` as in the
+  table above.
+
 What is left
 ------------
 

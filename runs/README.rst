@@ -243,7 +243,7 @@ Area is the standard-cell area without macros.
      - not read
    * - :doc:`016 <016-top-clock-balance>`
      - Top routed, detailed routing stopped after two iterations, ECO swaps, GDS
-     - GDS; sign-off run stopped at the session's end
+     - GDS; whole sign-off run, SIGNOFF FAIL
      - -103.4 (sign-off, func SS)
      - -1,294.7 (flow)
      - -157.2 (sign-off, func FF)

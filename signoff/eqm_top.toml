@@ -15,6 +15,13 @@ sdc = ["constraints/eqm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/eqm_top.shift.sdc"]
 
+# Power: the workload's measured window. The test sets up its queues over the
+# ring with clk_ring at 1.1 ns, then streams events with every clock at its
+# specified period between the two figures that it prints.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Macros
 
 [[macro]]

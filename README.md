@@ -21,17 +21,18 @@ in [runs/](runs/README.rst).
 
 The design is **not signed off**. The slice passes `signoff run
 signoff/eqm_slice.toml` whole (records [012](runs/012-slice-signoff.rst) and
-[015](runs/015-top-first-route.rst)). The top now reaches GDS, but dirty: the
-middle channel is still short of tracks at the taps (design review R6), its
-global route leaves 14,680 tracks of overflow, and detailed routing, stopped
-after its second iteration, leaves 35,590 violations (record
-[016](runs/016-top-clock-balance.rst)). Its sign-off run passed bench,
-coverage, equivalence and the gate-level simulation, failed slack, clocks,
-electrical, routing and LVS (all in `signoff/pending`), and was stopped before
-its last checks (DRC, IR drop, power, mutants) when the session had to land,
-so the top has no whole sign-off run yet. Figures marked "flow" come from the
-flow's own reports and extraction of that routed top, and those marked
-"estimate" from record 015's clock-tree database on placement parasitics.
+[015](runs/015-top-first-route.rst)). The top reaches GDS, but dirty: on the
+routed top of record [016](runs/016-top-clock-balance.rst) the middle channel
+was short of tracks at the taps (design review R6), global routing left 14,680
+tracks of overflow and detailed routing, stopped after its second iteration,
+35,590 violations. Its whole sign-off run (record 016, figures in
+`runs/signoff.csv`) ended `SIGNOFF FAIL`: 20 checks passed, among them bench,
+coverage, equivalence, crossings and the gate-level simulation; power and IR
+drop failed on a configuration that did not name the workload's window (now
+named); mutants, routing, DRC, LVS, slack, clocks and electrical stay open in
+`signoff/pending`. Figures marked "flow" come from the flow's own reports and
+extraction of that routed top, and those marked "estimate" from record 015's
+clock-tree database on placement parasitics.
 
 **RTL freeze** is declared at commit c3faaff. Its change, the assertions'
 start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
@@ -49,7 +50,7 @@ channel (record [014](runs/014-top-channel.rst)).
 | Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
 | Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [015](runs/015-top-first-route.rst) | 7ea23a9 |
-| Top setup and hold | not negative | missed on a route with 35,590 violations: setup -32.6 ps (registers) and -103.4 ps (`scan_out[33]`) at SS, hold -157.2 ps in func and -331 ps in shift (sign-off's slack check, stopped run) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| Top setup and hold | not negative | missed on a route with 35,590 violations: setup -32.6 ps (registers) and -103.4 ps (`scan_out[33]`) at SS, hold -157.2 ps in func and -331 ps in shift (sign-off's whole run) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
 | Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
@@ -71,7 +72,7 @@ netlists), the RTL of every unit, constraints for both levels and modes, the
 slice from RTL to a signed-off GDS with its abstract and Liberty views, the
 four-state reset simulation, and the scan shift simulation through the routed
 slice's four chains and the routed top's own four ([scan](doc/scan.rst)).
-Open: the top's routing (35,590 violations) and its whole sign-off run, flat
+Open: the top's routing (35,590 violations) and a passing sign-off run, flat
 timing and the clock figures on a clean route
 ([flat timing](doc/flat_timing.rst)), the items in `signoff/pending`, the die utilization
 (51.6%, held below 56% by the top's macro column, channel and strips, design
