@@ -79,7 +79,10 @@ First review
        and leaves moved onto the trunk and the hold buffers fell from 4,008
        to 2,051; the busiest cut still has 583 nets against about 420 tracks,
        and detailed routing left 35,590 violations after two iterations
-       (record 016); open
+       (record 016); 1,783 after the slices' event pins were spread and the
+       south slices' words put on the bus in reverse bit order, so that the
+       bits that a bus lane ORs face each other (busiest cut 417 nets on the
+       placed top, record 017); open until the top routes clean
    * - R7
      - serious
      - The top's macro column, channel and strips take more area than 56%

@@ -198,7 +198,9 @@ enters at the middle of that edge and the middle third of the slice is kept
 free of macros for it. The four context banks stand in two columns on the west
 and east flanks with their pins facing the middle, and the two timer banks sit
 at the inner corners. The event queue and the port registers sit at the middle
-of the inner edge, beside the clock pin.
+of the inner edge. The clock pin is at the centre of that edge, the event port's
+163 pins are spread evenly over the 47 um about it, between the timer banks, and
+the other inner ports stand in a row west of them.
 
 The top places slices 0 to 3 west to east along the north edge (R0) and slices
 4 to 7 east to west along the south edge (R180), so the ring is a physical loop

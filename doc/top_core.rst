@@ -183,6 +183,15 @@ grants a tap whose incoming stage will hold a word. The bus is zero when idle,
 and it is flushed by the grants being low during reset, so its data registers
 have no reset.
 
+The south slices stand rotated by 180 degrees, and each slice's 163 event pins
+are spread evenly about the middle of its inner edge, bit i at
+``(i - 81) x 0.288`` um from the centre. The pin of a south slice's bit
+``162 - i`` therefore lies on the facing north slice's bit i. A south slice's
+word goes on the bus with its 163 entry bits in reverse order, so that each bus
+lane takes bits whose pins face each other, and the bus output turns the word
+round again when its slice number is 4 or more. The producer sees the words
+unchanged. The bench's event tests catch a bus that leaves out the second turn.
+
 A word taken from a slice at edge E reaches the producer's input queue at edge
 E + 7 - p at the earliest (arrival pulse, count, grant, bus stage p, the stages
 east of p, queue). The producer returns a credit when it takes an event from

@@ -6,6 +6,13 @@
 // arbiter keeps the incoming register empty in the cycle that a tap adds its
 // word. Every buffer entry has its own clock gate, which saves the hold mux
 // that each of these 2,608 flops would otherwise need.
+//
+// The south slices stand rotated by 180 degrees, so the pin of their entry bit
+// i faces the north slice's pin of bit 162 - i. A south slice's word travels on
+// the bus with its entry bits in reverse order, which puts both slices' bits of
+// one bus lane above each other at the tap, and the bus output turns the word
+// round again by its slice number. The channel then carries no wire from a
+// north pin to the south pin of the same bit (design review R6).
 module eqm_collect (
   input  logic                                      clk,
   input  logic [3:0]                                tap_rst,
@@ -20,7 +27,13 @@ module eqm_collect (
 );
 
   localparam int TAPS = 4;
-  localparam int BUS_BITS = eqm_pkg::EVENT_ENTRY_BITS + 3;
+  localparam int ENTRY_BITS = eqm_pkg::EVENT_ENTRY_BITS;
+  localparam int BUS_BITS = ENTRY_BITS + 3;
+
+  function automatic logic [ENTRY_BITS-1:0] reversed(input logic [ENTRY_BITS-1:0] word);
+    for (int i = 0; i < ENTRY_BITS; i++)
+      reversed[i] = word[ENTRY_BITS-1-i];
+  endfunction
 
   logic [7:0][1:0]                                  held;
   logic [7:0]                                       write_index;
@@ -72,8 +85,12 @@ module eqm_collect (
       assign entry[slice][position] = value;
     end
 
-    // Zero unless granted, so the bus can merge words with an OR
-    assign offered[slice] = grant[slice] ? {3'(slice), entry[slice][read_index[slice]]} : '0;
+    // Zero unless granted, so the bus can merge words with an OR. A south
+    // slice's entry goes on the bus in reverse bit order.
+    logic [ENTRY_BITS-1:0] word;
+
+    assign word = entry[slice][read_index[slice]];
+    assign offered[slice] = grant[slice] ? {3'(slice), slice < 4 ? word : reversed(word)} : '0;
   end
 
   // Event bus
@@ -105,7 +122,10 @@ module eqm_collect (
     end
   end
 
+  // Slices 4 to 7 are the south row: their words are turned round again
   assign bus_valid = stage_valid[TAPS-1];
-  assign bus_data = stage_data[TAPS-1];
+  assign bus_data = stage_data[TAPS-1][BUS_BITS-1]
+    ? {stage_data[TAPS-1][BUS_BITS-1:ENTRY_BITS], reversed(stage_data[TAPS-1][ENTRY_BITS-1:0])}
+    : stage_data[TAPS-1];
 
 endmodule

@@ -38,6 +38,11 @@ export DIE_AREA = 0 0 95.472 116.370
 export CORE_AREA = 1.08 1.08 94.392 115.290
 export EQM_BANK_GAP = 4.32
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/slice_pins.tcl
+# The event port's 163 pins at six M5 tracks spread over 46.7 um, inside the
+# 56 um between the timer banks' halos. At 0.144 um they took 23.4 um, and the
+# top's 818 tap registers for them spread over about 60 um of the middle
+# channel, so most of their nets ran east or west there (record 017)
+export EQM_EVENT_PIN_PITCH = 0.288
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 1.8
 export MACRO_ROWS_HALO_Y = 1.08
@@ -58,6 +63,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)
 export EQM_SCAN_PLAN = clk_core 0 1 2 3
+# Each scan output gets its own port buffer when the chains are stitched
+export EQM_SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -16,11 +16,22 @@ place_pin_row $intake north [expr {$centre_x - $pitch * ([llength $intake] - 1) 
 place_pin_row [ports_matching {scan_in*}] north 14.0 0.48 M5
 place_pin_row [ports_matching {scan_out*}] north [expr {$die_width - 16.0}] 0.48 M5
 
-# Inner edge: clock in the centre of the event and arm ports
-set inner [ports_matching {arm_data* arm_valid arm_ready rst_n tick slice_id* scan_en evq_ready evq_valid evq_data*}]
-set inner [linsert $inner [expr {[llength $inner] / 2}] clk_core]
-set pitch 0.144
-place_pin_row $inner south [expr {$centre_x - $pitch * ([llength $inner] - 1) / 2.0}] $pitch M5
+# Inner edge. The event port's bits are spread over the logic between the two
+# timer banks, bit i at the centre plus (i - 81) pitches, so that in the south
+# row, where the slice stands rotated by 180 degrees, its bit 162 - i lies on
+# the north slice's bit i: the top's event bus carries the south slices' words
+# in reverse order and the top's registers of one bus lane stand under both
+# pins. The clock pin sits half a pitch east of the centre, between bits 81 and
+# 82, and the rest of the inner ports in a row at the west end of the event
+# port's bits.
+set event [ports_matching {evq_data*}]
+set pitch $::env(EQM_EVENT_PIN_PITCH)
+set event_start [expr {$centre_x - $pitch * ([llength $event] - 1) / 2.0}]
+place_pin_row $event south $event_start $pitch M5
+place_pin_on_edge clk_core south [expr {$centre_x + $pitch / 2.0}] M5
+set inner [ports_matching {arm_data* arm_valid arm_ready rst_n tick slice_id* scan_en evq_ready evq_valid}]
+set inner_pitch 0.144
+place_pin_row $inner south [expr {$event_start - $inner_pitch * [llength $inner]}] $inner_pitch M5
 
 # Flanks: ring pins on M6, in the band between two pairs of M6 supply straps
 # that lies nearest the gap between the timer bank and the context column. On
