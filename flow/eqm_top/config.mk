@@ -84,6 +84,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/post_place.tcl
 export EQM_SDC = $(SDC_FILE)
 export EQM_SCAN_PLAN = clk_core 32 33 clk_dma 34 clk_ring 35
+# Each scan output gets its own port buffer when the chains are stitched
+export EQM_SCAN_PORT_BUFFER = BUFx4f_ASAP7_75t_R
 
 # Routing
 export MIN_ROUTING_LAYER = M2
@@ -142,17 +144,13 @@ export EQM_SKIP_INCREMENTAL_ROUTE = 1
 # dropped the routes that parasitic estimation needs (EST-0005)
 export SKIP_ANTENNA_REPAIR = 1
 
-# Global routing still leaves overflow at the taps (records 014 to 016). The
-# flow's repair after global routing is skipped, because each of its
-# incremental reroutes ran for over 15 minutes in that congestion. Detailed
-# routing does not converge on it: its first iteration ended with 73,185
-# violations in 37 minutes and the second had 60,238 at 40% after 16 more
-# (record 016). It stops after its second iteration (the router's end
-# iteration counts from 0), so that the top reaches GDS and a sign-off run
-# that counts its violations, and setup is repaired by the threshold swaps of
-# the ECO.
+# The flow's repair after global routing is skipped: in record 016's congestion
+# each of its incremental reroutes ran for over 15 minutes. Setup is repaired
+# by the threshold swaps of the ECO after detailed routing. With the slices'
+# event pins spread and the south slices' bus lanes reversed, global routing
+# left 1,783 tracks of overflow instead of 14,680 (record 017), and detailed
+# routing runs its iterations to the end again.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 1
 
 # Timing ECO on the routed database: threshold swaps ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl

@@ -3,6 +3,7 @@
 # EQM_SCAN_PLAN lists each clock port followed by the scan port bits of its chains,
 # for example "clk_core 32 33 clk_dma 34 clk_ring 35".
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] scan_util.tcl]
@@ -88,11 +89,28 @@ dict for {port bits} $plan {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
+    # The port gets a buffer of its own at the port, so that it never shares
+    # the last flop's output net with the flop's functional loads
     set scan_out [$block findBTerm "scan_out\[$bit\]"]
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     remove_dead_driver $old_net
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(EQM_SCAN_PORT_BUFFER)] "scan_out_buffer_$bit"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set pin [lindex [$scan_out getBPins] 0]
+    set box [$pin getBBox]
+    set core [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
     lappend summary "scan_in\[$bit\] $port [llength $order]"
   }
 }

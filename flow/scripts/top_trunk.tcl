@@ -69,6 +69,51 @@ foreach point $tap_points position {0 1 2 3} {
   }
 }
 
+# Lines to where the trunk does not reach. No cell can stand over a slice, so
+# a late group in a port strip or in the east column, fed from the channel,
+# would hang on one long unrepeated wire; the lines' repeaters are sources
+# beside them. One line runs from the root up (down) the west end and along
+# the north (south) strip, and one from the trunk's east stage along the
+# channel into the east column and up and down it, one repeater per step.
+proc repeated_line {prefix master net corners step} {
+  set index 0
+  set carried 0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    if {$x1 eq ""} {
+      break
+    }
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set position [expr {$step - $carried}]
+    while {$position <= $length} {
+      set x [expr {$x0 + ($x1 - $x0) * $position / $length}]
+      set y [expr {$y0 + ($y1 - $y0) * $position / $length}]
+      set net [clock_buffer $prefix$index $master $x $y $net]
+      incr index
+      incr position $step
+    }
+    set carried [expr {$length - ($position - $step)}]
+  }
+  return $net
+}
+set core [$block getCoreArea]
+set strip_half [dbu [expr {$::env(EQM_PORT_STRIP) / 2.0}]]
+set north_y [expr {[$core yMax] - $strip_half}]
+set south_y [expr {[$core yMin] + $strip_half}]
+set line_west_x [expr {[$core xMin] + [dbu [expr {$::env(EQM_WEST_END) / 2.0}]]}]
+set line_east_x [expr {[$core xMax] - [dbu [expr {$::env(EQM_EAST_COLUMN) / 2.0}]]}]
+set west_line [clock_buffer clk_core_trunk_line $trunk_master $line_west_x $channel_y $root_net]
+repeated_line clk_core_trunk_north $trunk_master $west_line \
+  [list $line_west_x $channel_y $line_west_x $north_y $line_east_x $north_y] $step
+repeated_line clk_core_trunk_south $trunk_master $west_line \
+  [list $line_west_x $channel_y $line_west_x $south_y $line_east_x $south_y] $step
+set column_net [repeated_line clk_core_trunk_column $trunk_master $east_out \
+  [list $east_x $channel_y $line_east_x $channel_y] $step]
+set column_net [clock_buffer clk_core_trunk_column_centre $trunk_master $line_east_x $channel_y $column_net]
+repeated_line clk_core_trunk_column_north $trunk_master $column_net \
+  [list $line_east_x $channel_y $line_east_x $north_y] $step
+repeated_line clk_core_trunk_column_south $trunk_master $column_net \
+  [list $line_east_x $channel_y $line_east_x $south_y] $step
+
 # Top branch delay. The top's registers are brought to the mean latency of the
 # slices' flops, which is the arrival at the slice pins plus the slice's own
 # tree: the late leaves of the top's tree move onto the trunk behind delay
