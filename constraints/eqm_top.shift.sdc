@@ -11,6 +11,24 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # clock gate is held open through its test enable.
 set_case_analysis 1 [get_ports scan_en]
 
+# Functional crossings
+# scan_en is 1 in this mode, so every scan flop takes SI and none samples D
+# (SDFHx1: QN = !(SE ? SI : D), and the swap ties every SE to scan_en). With one
+# clock on all three clock pins, the D pins of the registers that take a word,
+# a pointer or a toggle from another functional domain would be timed for hold
+# across trees whose insertions differ by hundreds of picoseconds. Their hold
+# checks are left out: the first stages of the crossings' synchronizers in the
+# EQE FIFO, the MSI-X unit and the ring node, the ring node's frame registers on
+# both sides of its crossing, and the MSI-X table access registers on both
+# sides of its crossing, as the crossings in the sign-off configuration name
+# them. The reset synchronizers keep their checks, since the reset pins are
+# plain inputs in this mode. Setup stays timed at the shift period. The
+# argument is in doc/constraints.rst, shift mode.
+set crossing_receivers [get_cells {u_eqe_fifo.*_sync.stage1* u_msix.*_sync.stage1*
+  u_ring_node.*_sync.stage1* u_ring_node.mgmt_* u_ring_node.core_word*
+  u_ring_node.ring_word* u_msix.ring_* u_msix.mgmt_rdata_msix*}]
+set_false_path -hold -to [get_pins -of_objects $crossing_receivers -filter "direction == input && name == D"]
+
 # Drivers and loads
 # The timing views are written with EQM_TIMING_VIEW set, because a driving cell
 # would be counted into every arc of the view.

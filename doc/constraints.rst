@@ -325,8 +325,35 @@ Every path between two functional clocks is bounded by one ``clk_core``
 period with ``set_max_delay -ignore_clock_latency`` and has its hold check
 removed. The bound keeps the skew between the bits of a Gray pointer, and
 between held data and its toggle, below the period of the faster clock. No
-crossing has a setup false path or a clock group, and no exception lies inside
-one clock.
+crossing has a setup false path or a clock group.
+
+In shift mode one clock, ``scan_clk``, enters on all three clock pins, so a
+crossing is a path inside one clock, and the trees' insertions differ by
+hundreds of picoseconds (record 016: ``clk_dma`` 209 ps, ``clk_core`` up to
+772 ps at the slow corner). The shift SDC removes the hold check, and only the
+hold check, at the ``D`` pins of the crossings' receivers: the first stages
+of the synchronizers in the EQE FIFO, the MSI-X unit and the ring node (the
+reset synchronizers keep theirs, since the reset pins are plain inputs in this
+mode), the ring node's frame registers on both
+sides of its crossing (``u_ring_node.mgmt_*``, ``core_word``, ``ring_word``)
+and the MSI-X table access registers on both sides of its crossing
+(``u_msix.ring_*``, ``mgmt_rdata_msix``), the same registers that the sign-off
+configuration's crossings name. The argument that these checks are false:
+
+- The receivers are scan flops. The swap after the floorplan replaces each
+  flop with ``SDFHx1`` and ties its ``SE`` to ``scan_en``, and the stitch puts
+  every ``SDF*`` instance on a chain (``scripts/check_floorplan.tcl`` counts the
+  scan flops on chains against all scan flops). The hold paths into these
+  receivers in record 016's sign-off run end on ``SDFHx1`` instances.
+- ``SDFHx1`` takes ``SI`` when ``SE`` is 1 (Liberty: ``QN = !(SE ? SI : D)``),
+  and ``scan_en`` is 1 by case analysis in shift mode.
+- ``scripts/scan_shift.sh`` shifts a pattern through every chain of the final
+  netlists with ``scan_en`` at 1 and fails on any mismatch, so every flop on a
+  chain took its ``SI`` in each shift cycle.
+
+So no receiver samples its ``D`` pin while ``scan_en`` is 1, and a hold miss
+there cannot corrupt the shift. Setup at those pins stays timed at the shift
+period.
 
 .. list-table::
    :header-rows: 1
@@ -424,15 +451,10 @@ the port budgets counted from them are judged only there.
 Open items
 ----------
 
-- In shift mode the three functional trees share ``scan_clk``, so the crossing
-  paths into the other domains' registers get a hold check although ``scan_en``
-  keeps those registers on SI. ``clk_core`` reaches the top's registers about
-  200 ps after ``clk_dma`` and more after ``clk_ring``, so the flow will see
-  hold misses of that size on the ``clk_dma`` to ``clk_core`` and ``clk_ring``
-  to ``clk_core`` crossings once the tree is built. Either they are repaired, at
-  the cost of delay cells on about 170 crossing bits, or the shift SDC removes
-  the D checks of those capture registers with a proof that their SE pins are
-  at 1. We decide on the first routed top.
+- In shift mode the crossing receivers' hold checks are removed with the
+  argument under Crossings. Hold inside each domain, on ``SI`` pins and on the
+  ``D`` pins of registers that take no crossing, is still checked in shift
+  mode and repaired by the flow.
 - The ``[[crossing]]`` names follow our own synthesis, in which Yosys merged
   the clear registers of the MSI-X unit into those of the FIFO. The entries use
   patterns where a name depends on such merging. They must be checked again on
