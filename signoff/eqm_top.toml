@@ -15,10 +15,13 @@ sdc = ["constraints/eqm_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/eqm_top.shift.sdc"]
 
-# Power: the workload's measured window. The test sets up its queues over the
-# ring with clk_ring at 1.1 ns, then streams events with every clock at its
-# specified period between the two figures that it prints.
+# Power: the workload's measured window. The bench's runs set up their queues
+# over the ring with clk_ring at 1.1 ns to keep them short; for power the
+# workload sets them up at the specified 10 ns, which takes about 400 us more,
+# and streams events with every clock at its specified period between the two
+# figures that it prints.
 [power]
+workload = "test=workload +ring_setup_ns=10 +watchdog_us=1200"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 

@@ -7,6 +7,10 @@ module eqm_tb;
   real core_period = 1.0;
   real dma_period = 1.25;
   real ring_period = 10.0;
+  // clk_ring while a test sets its tables up over the ring: faster than the
+  // specification to keep runs short, or the specified period when the
+  // workload runs for power (+ring_setup_ns=10)
+  real ring_setup_period = 1.1;
 
   logic clk_core = 1'b0;
   logic clk_dma = 1'b0;
@@ -748,8 +752,11 @@ module eqm_tb;
       core_period = period;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
+    if ($value$plusargs("ring_setup_ns=%f", period))
+      ring_setup_period = period;
     void'($value$plusargs("test=%s", test_name));
     watchdog_us = 400;
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
     fork
       begin
         #(watchdog_us * 1000.0);

@@ -44,7 +44,7 @@
     longint eqe_start;
     longint dma_start;
     int eq;
-    ring_period = 1.1;
+    ring_period = ring_setup_period;
     credit_mode = 1;
     host_delay = 200;
     model.event_latency = 20000;
