@@ -127,6 +127,11 @@ export EQM_LEAF_LATE_MARGIN = 20
 # paths are timed whole here, and every picosecond of margin costs hold buffers
 # on its scan chains.
 export HOLD_SLACK_MARGIN = 5
+# Hold repair after the tree may use the kit's delay cells, which the platform's
+# list of unused cells bars (*xp*). With buffers alone it put 2,433 BUFx2 in,
+# 1,546 of them in the middle channel; with the delay cells it put 1,187
+# HB4xp67 in, 718 in the channel (record 017).
+export EQM_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # Global route derates M4 to M7 by 10% rather than 25%: on the placed top this
 # took the overflow from 49,610 to 28,761 tracks (record 014)

@@ -62,6 +62,10 @@ set ::clock_tree_built 1
 source $::env(EQM_SDC)
 source [file join [file dirname [info script]] flow_constraints.tcl]
 estimate_parasitics -placement
+# Delay cells for hold repair, which the platform's list of unused cells bars
+if {[info exists ::env(EQM_HOLD_DELAY_CELLS)]} {
+  unset_dont_use [get_lib_cells $::env(EQM_HOLD_DELAY_CELLS)]
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
