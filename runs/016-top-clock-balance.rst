@@ -357,6 +357,14 @@ entries) in 5,286 s, and wrote its 30 figures to ``runs/signoff.csv``::
 * ``slack``, ``clocks``, ``electrical``, ``routing`` and ``lvs`` as in the
   table above.
 
+``scripts/flat_timing.sh`` then ran on sign-off's netlists and extraction
+(``build/signoff/eqm_top/parasitics/{corner}.spef`` and the slice's), in
+place of the flow's: every slack and clock figure above came out the same to
+0.1 ps (func SS setup -83.7 ps, hold -157.1 ps at FF in func and -330.9 ps at
+SS in shift; taps 345.6 to 385.0 ps, insertion 771.7 ps, block skew 303.9 ps),
+``FLAT TIMING FAIL: negative slack in 4 of the four flat sessions`` and
+``CLOCK FIGURES FAIL: 20 clock figures missed at SS``.
+
 What is left
 ------------
 

@@ -250,6 +250,24 @@ Area is the standard-cell area without macros.
      - 14,680 tracks
      - 35,590 (router)
      - not read
+   * - :doc:`017 <017-channel-lanes>`
+     - Slice rebuilt with the event pins spread
+     - GDS, ``SIGNOFF PASS``
+     - +10.1 (sign-off, SS)
+     - 0.0 (sign-off)
+     - +5.2 (sign-off)
+     - 0 tracks
+     - 0 (router)
+     - 3,633.2
+   * - :doc:`017 <017-channel-lanes>`
+     - Top: bus lanes facing each other, clock lines, against the rebuilt slice's pins
+     - Global route; detailed routing stopped at the session's end
+     - -1,068.4 (flow, scan enable paths)
+     - -2,080,022 (flow)
+     - before repair: 1,259 endpoints, 2,433 hold buffers
+     - 1,783 tracks
+     - 2,680 after the fifth iteration (router)
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

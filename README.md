@@ -20,19 +20,24 @@ in [runs/](runs/README.rst).
 ## Targets and results
 
 The design is **not signed off**. The slice passes `signoff run
-signoff/eqm_slice.toml` whole (records [012](runs/012-slice-signoff.rst) and
-[015](runs/015-top-first-route.rst)). The top reaches GDS, but dirty: on the
-routed top of record [016](runs/016-top-clock-balance.rst) the middle channel
-was short of tracks at the taps (design review R6), global routing left 14,680
-tracks of overflow and detailed routing, stopped after its second iteration,
-35,590 violations. Its whole sign-off run (record 016, figures in
-`runs/signoff.csv`) ended `SIGNOFF FAIL`: 20 checks passed, among them bench,
-coverage, equivalence, crossings and the gate-level simulation; power and IR
-drop failed on a configuration that did not name the workload's window (now
-named); mutants, routing, DRC, LVS, slack, clocks and electrical stay open in
-`signoff/pending`. Figures marked "flow" come from the flow's own reports and
-extraction of that routed top, and those marked "estimate" from record 015's
-clock-tree database on placement parasitics.
+signoff/eqm_slice.toml` whole, last on its rebuild with the event pins spread
+along its inner edge (record [017](runs/017-channel-lanes.rst)). The top
+reached GDS once, dirty, in record [016](runs/016-top-clock-balance.rst):
+global routing left 14,680 tracks of overflow at the taps of the middle channel
+(design review R6) and detailed routing, stopped after two iterations, 35,590
+violations. Its whole sign-off run (figures in `runs/signoff.csv`) ended
+`SIGNOFF FAIL`: 20 checks passed, among them bench, coverage, equivalence,
+crossings and the gate-level simulation; power failed on a workload that set
+its tables up with `clk_ring` faster than specified (mended, and power then
+passed on that top, 280.9 mW) and IR drop could not run (2.10% and 2.51% once
+it did, against 1%); mutants, routing, DRC, LVS, slack, clocks and electrical
+stay open in `signoff/pending`. With the event bus's lanes facing each other
+across the channel, the top's global routing now leaves 1,783 tracks of
+overflow (record 017); its detailed routing was still converging (2,680
+violations after the fifth iteration) when the session ended, so the current
+flow has no routed top yet. Figures marked "flow" come from the flow's own
+reports and extraction of record 016's routed top, and those marked
+"estimate" from record 015's clock-tree database on placement parasitics.
 
 **RTL freeze** is declared at commit c3faaff. Its change, the assertions'
 start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
@@ -40,7 +45,10 @@ compared and is byte-identical to the one before it (the top's was not
 compared). Later RTL changes need a reason from a report, a review or a failing
 test. Since the freeze, the management bus carries its data in 16-bit beats
 (commit 7496dcc), because the top's global route overflowed in the middle
-channel (record [014](runs/014-top-channel.rst)).
+channel (record [014](runs/014-top-channel.rst)), and the event bus carries a
+south slice's word with its entry bits reversed (commit 52bd989), because the
+top's detailed routing did not converge at the taps (record
+[017](runs/017-channel-lanes.rst)).
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -49,7 +57,7 @@ channel (record [014](runs/014-top-channel.rst)).
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
 | Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
-| Slice setup and hold, every mode and corner | not negative | +1.3 ps setup (SS), +8.4 ps hold | [015](runs/015-top-first-route.rst) | 7ea23a9 |
+| Slice setup and hold, every mode and corner | not negative | +10.1 ps setup (SS), +5.2 ps hold (slice sign-off, rebuilt with the spread event pins) | [017](runs/017-channel-lanes.rst) | 52bd989 |
 | Top setup and hold | not negative | missed on a route with 35,590 violations: setup -32.6 ps (registers) and -103.4 ps (`scan_out[33]`) at SS, hold -157.2 ps in func and -331 ps in shift (sign-off's whole run) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
 | Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
@@ -64,7 +72,7 @@ channel (record [014](runs/014-top-channel.rst)).
 | `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps and 303.9 ps, missed (flow, routed top) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | `clk_dma` insertion and skew | 350 ps, 80 ps | 209.4 ps, 23.4 ps (flow, routed top) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Idle-to-load standard-cell power | at most 15% | 12.09% (flow, routed top; `scripts/idle_power.sh`) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| Static IR drop | 2.0% slice, 1.0% top | 0.158% slice; top not measured | [012](runs/012-slice-signoff.rst) | c2bb479 |
+| Static IR drop | 2.0% slice, 1.0% top | 0.156% on the rebuilt slice (slice sign-off); top 2.10% VDD and 2.51% VSS at the east edge's output buffers, missed (sign-off `--only power,ir` on record 016's top) | [017](runs/017-channel-lanes.rst) | 2d07aa8 |
 
 Closed: the specification and review table, the reference model and the
 self-checking bench (ten runs, every one passing on the RTL and on the slice's
@@ -72,7 +80,7 @@ netlists), the RTL of every unit, constraints for both levels and modes, the
 slice from RTL to a signed-off GDS with its abstract and Liberty views, the
 four-state reset simulation, and the scan shift simulation through the routed
 slice's four chains and the routed top's own four ([scan](doc/scan.rst)).
-Open: the top's routing (35,590 violations) and a passing sign-off run, flat
+Open: the top's detailed routing on the current flow and a passing sign-off run, flat
 timing and the clock figures on a clean route
 ([flat timing](doc/flat_timing.rst)), the items in `signoff/pending`, the die utilization
 (51.6%, held below 56% by the top's macro column, channel and strips, design
