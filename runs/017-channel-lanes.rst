@@ -138,7 +138,8 @@ Global route of the first build, ten rounds (5.1 minutes)::
     M7       394701     32549         2
     Total   2863524    761047      1783
 
-against 14,680 in record 016, with 531,230 um of wire.
+against 14,680 in record 016, with 531,230 um of wire. The second build, with
+the delay cells, left 2,010 (M2 716, M4 308, M6 907) in the same ten rounds.
 
 Sign-off of the rebuilt slice
 -----------------------------
@@ -176,8 +177,12 @@ top (``signoff run --only power,ir``)::
 Of the instance pins read in ``ir/VDD.voltage.csv``, 212 are more than 1%
 down, all in the east: output buffers at the east edge in the 2 um gaps
 between the stacked EQE FIFO and EQ context macros (x 437 um, y 120 to
-190 um), cells beside those macros (x about 420 um) and a few at tap 3. The
-grid there is not yet changed; ``eqm_top:ir`` is in ``signoff/pending``.
+190 um), cells beside those macros (x about 420 um) and a few at tap 3. Read
+from ``flow/scripts/top_pdn.tcl`` (not yet confirmed on the grid itself): the
+SRAMs' grid has a 1.08 um halo, which covers the whole 2.16 um gap between two
+stacked macros, so the top grid's M5 straps stop short of the gap, and the
+cells in it hang on their M1 and M2 rails alone. The grid is not yet changed;
+``eqm_top:ir`` is in ``signoff/pending``.
 
 Shift mode: the crossings' receivers
 ------------------------------------
@@ -217,26 +222,29 @@ Other checks of the rebuilt slice
 Detailed route of the top
 -------------------------
 
-Eight threads, from this run's global route. Violations after each
-iteration::
+Eight threads, from the first build's global route, as a trial of the channel
+(its repair read record 016's slice views, and its hold repair used buffers).
+Violations after each iteration::
 
-    iteration   0       1      2      3      4
-    violations  27,383  7,763  7,063  3,099  2,680
+    iteration   0       1      2      3      4      5      6      7      8
+    violations  27,383  7,763  7,063  3,099  2,680  2,238  2,178  2,059  2,005
 
 against 73,185 and 35,590 after the first two in record 016. The first
 iteration took 31.9 minutes and the later ones about 15 to 22 on a machine
 that was running the slice's sign-off beside them. Most of what is left after
-the fifth are shorts and end-of-line keep-outs on M2 and M4 (409 and 218
+the fifth iteration are shorts and end-of-line keep-outs on M2 and M4 (409 and 218
 shorts, 306 and 371 keep-outs). The route was still running when the
-session had to land, so this flow has no routed top yet: its next run starts
-from this global route.
+session had to land, and was stopped after its ninth iteration, so this flow
+has no routed top yet. Its next run starts from the second build's global
+route.
 
 What is left
 ------------
 
-* The top's detailed routing on this flow, from its global route: the trial
+* The top's detailed routing on this flow, from the second build's global
+  route (the one with the delay cells, against the rebuilt slice's views): the trial
   route's violations fell slowly after the fourth iteration (2,680, 2,238,
-  2,178), mostly shorts and end-of-line keep-outs on M2 and M4 at the taps.
+  2,178, 2,059, 2,005), mostly shorts and end-of-line keep-outs on M2 and M4 at the taps.
   The next route starts early in a session and runs to its end.
 * The top's IR drop at the east edge (``eqm_top:ir``).
 * The rest of record 016's open items on a routed top: clock figures, flat

@@ -266,7 +266,16 @@ Area is the standard-cell area without macros.
      - -2,080,022 (flow)
      - before repair: 1,259 endpoints, 2,433 hold buffers
      - 1,783 tracks
-     - 2,680 after the fifth iteration (router)
+     - 2,005 after the ninth iteration, stopped (router)
+     - not read
+   * - :doc:`017 <017-channel-lanes>`
+     - Top: as above against the rebuilt slice's views, hold repair with delay cells
+     - Global route
+     -
+     -
+     - before repair: 1,153 endpoints, 1,187 delay cells
+     - 2,010 tracks
+     - not routed
      - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the

@@ -33,8 +33,8 @@ passed on that top, 280.9 mW) and IR drop could not run (2.10% and 2.51% once
 it did, against 1%); mutants, routing, DRC, LVS, slack, clocks and electrical
 stay open in `signoff/pending`. With the event bus's lanes facing each other
 across the channel, the top's global routing now leaves 1,783 tracks of
-overflow (record 017); its detailed routing was still converging (2,680
-violations after the fifth iteration) when the session ended, so the current
+overflow (record 017); a trial detailed route had 2,005 violations left after
+nine iterations, falling slowly, when the session had to land, so the current
 flow has no routed top yet. Figures marked "flow" come from the flow's own
 reports and extraction of record 016's routed top, and those marked
 "estimate" from record 015's clock-tree database on placement parasitics.
