@@ -202,7 +202,9 @@ slack,exceptions,sdc,constrained`` on record 016's top with it:
   the reset pins drive, and so cut the reset pins' hold
   (``port_hold: 3 ports are timed against a clock for setup, with hold
   cut``). The list now names only the synchronizers of the EQE FIFO, the
-  MSI-X unit and the ring node.
+  MSI-X unit and the ring node; with it, ``signoff run --only
+  constrained,sdc`` passed on the same top (19 of 19 and 22 of 22 items), and
+  so did the top's early run on its synthesized netlist.
 
 Other checks of the rebuilt slice
 ---------------------------------
