@@ -29,9 +29,9 @@ reset, active high and synchronous.
    * - Port
      - Dir
      - Meaning
-   * - ``cpl_valid``, ``cpl_cq[8:0]``, ``cpl_record[127:0]``
+   * - ``cpl_valid``, ``cpl_cq[8:0]``, ``cpl_solicited``, ``cpl_error``
      - in
-     - Head of the intake's skid buffer (solicited is record bit 12, error bit 13)
+     - Head of the intake's skid buffer (record bits 8:0, 12 and 13)
    * - ``cpl_take``
      - out
      - The head is taken at this edge if ``cpl_valid`` is high. It equals ``!cpl_hold``.
@@ -59,10 +59,10 @@ reset, active high and synchronous.
    * - ``slot_now[5:0]``, ``slot_scan[5:0]``
      - in
      - The wheel's time pointer T and scan pointer S
-   * - ``event0_valid``, ``event0_data[162:0]``
+   * - ``event0_valid``, ``event0_data[34:0]``
      - out
      - Event from a completion (``eqm_pkg::event_entry_t``)
-   * - ``event1_valid``, ``event1_data[162:0]``
+   * - ``event1_valid``, ``event1_data[34:0]``
      - out
      - Event from an arm or fire, written after ``event0`` in the same cycle
    * - ``evq_free[5:0]``

@@ -97,9 +97,9 @@ resets are asynchronous pins and are synchronized inside the block.
 Completion record
 -----------------
 
-``cplS_data`` carries one 128-bit completion record. The block reads the fields
-below and copies the whole record into the EQE of an event that this completion
-causes.
+``cplS_data`` carries one 128-bit completion record. The block reads only the
+fields below. The host reads the completion itself from its CQ, so the EQE of an
+event names the CQ and its producer index and carries no part of the record.
 
 .. list-table::
    :header-rows: 1
@@ -107,14 +107,14 @@ causes.
    * - Bits
      - Field
    * - 11:0
-     - CQ number. Bits 11:9 should equal S and are not checked: slice S takes
+     - CQ number. Bits 11:9 should equal S and are not read: slice S takes
        bits 8:0 as its local CQ number.
    * - 12
      - Solicited
    * - 13
      - Error
    * - 127:14
-     - Opaque to this block, copied into the EQE
+     - Not read
 
 The completion interface is valid/ready. ``cplS_ready`` comes from a register
 in the slice. The transport engine must hold ``cplS_wake`` high from the cycle
@@ -123,6 +123,13 @@ completion has been accepted. The slice never accepts a completion at edge N
 unless ``cplS_wake`` was high at edge N-1, so a wake in cycle N-1 lets the first
 completion go at edge N. With wake held high and no stall, one completion is
 accepted at every edge.
+
+Because an EQE points the host at the CQE instead of carrying the record, the
+transport engine must have issued the CQE's write to host memory ahead of
+presenting the completion on ``cplS``, on the posted-write path that the EQE
+writes also take, so that PCIe's ordering of posted writes keeps the EQE behind
+the CQE. Every CQ has a power-of-two number of entries, at most 65,536, so
+that the host finds CQE ``producer - 1`` at slot ``(producer - 1) mod size``.
 
 Arm doorbell
 ------------
@@ -223,9 +230,8 @@ Timer fire of slot F for a CQ:
    0.
 #. Otherwise the fire is stale (the CQ fired by count since) and is dropped.
 
-An event carries the CQ number, its ``eq``, the event type, ``producer`` after
-the operation, and for completion-caused events (count, solicited, error) that
-completion's record. Event types:
+An event carries the CQ number, its ``eq``, the event type and ``producer``
+after the operation. Event types:
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +310,10 @@ when its owner bit equals the value that it expects on this lap (1 on the first
 lap, 0 on the second, and so on).
 
 Every EQE is 64 bytes, sent as two 256-bit beats, beat 0 first. Fields not
-listed are zero.
+listed are zero, beat 0's bits 127:0 among them. The host finds the completions
+behind an event in the CQ that the EQE names: for a count, solicited or error
+event, the completion that caused it is the CQE at producer index ``producer - 1`` of
+that CQ.
 
 .. list-table::
    :header-rows: 1
@@ -312,9 +321,6 @@ listed are zero.
    * - Beat
      - Bits
      - Field
-   * - 0
-     - 127:0
-     - Completion record (count, solicited and error events), else zero
    * - 0
      - 139:128
      - Global CQ number (slice number in bits 11:9)
@@ -581,8 +587,9 @@ front end until the core side is out of reset and its sweeps are done.
 Slice ports
 -----------
 
-The slice runs on ``clk_core`` alone. Every input is registered inside the
-slice and every output comes from a register, with two exceptions: ``evq_ready``
+The slice runs on ``clk_core`` alone. Every input that the slice reads is
+registered inside the slice and every output comes from a register, with two
+exceptions: ``evq_ready``
 and ``ring_out_ready`` go straight into the output control of the event queue
 and the ring node, because under the registered-ready rule below a register on
 them would cost a third buffer entry at every receiver. Their input budgets are
@@ -601,10 +608,11 @@ slice's number.
    * - ``slice_id[2:0]``
      - in
      - Slice number, static
-   * - ``cpl_valid``, ``cpl_data[127:0]``, ``cpl_wake``, ``cpl_ready``
+   * - ``cpl_valid``, ``cpl_data[13:0]``, ``cpl_wake``, ``cpl_ready``
      - in, in, in, out
-     - Completion interface, as at the top
-   * - ``evq_valid``, ``evq_data[162:0]``
+     - Completion interface, as at the top, with the record's bits 13:0 only.
+       Bits 11:9 are not read.
+   * - ``evq_valid``, ``evq_data[34:0]``
      - out
      - Event request
    * - ``evq_ready``
@@ -629,9 +637,8 @@ slice's number.
      - in, in, out
      - Scan
 
-``evq_data`` holds the record in bits 127:0, the local CQ number in 136:128,
-the event type in 139:137, the EQ in 146:140 and the CQ producer index in
-162:147.
+``evq_data`` holds the local CQ number in bits 8:0, the event type in 11:9,
+the EQ in 18:12 and the CQ producer index in 34:19.
 
 On ``arm`` and ``cpl`` the slice's ready comes from a register and a transfer
 happens at an edge at which valid and ready are high. On ``evq``, ``ring_in`` and

@@ -44,6 +44,8 @@ on the ungated branch. At every edge it is set for the next edge if ``cpl_wake``
 is high, the ports are open (see `Clock gate and resets`_), and the buffer will
 have at least one free entry after this edge. With the pipe taking one
 completion per cycle the buffer holds one entry and ``cpl_ready`` stays high.
+An entry keeps only the 11 record bits that the slice reads: the local CQ
+number (bits 8:0) and the solicited and error bits (12 and 13).
 
 The pipe's ``cpl_hold`` is not used. As built, it stops the pipe in the same
 cycle in which it is shown, so it cannot tell the intake a cycle ahead. Each

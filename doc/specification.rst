@@ -27,7 +27,9 @@ buffer into the context pipeline (``eqm_cq_pipe``). The pipeline reads the CQ's
 64-bit context from one of four banks (two-port 128x64 register files, banked on
 CQ bits 1:0), applies the moderation rules, writes the context back and, when
 the CQ fires, pushes an event into the slice's event request queue
-(``eqm_evq``). Arms, timer fires and ring accesses share a second issue lane of
+(``eqm_evq``). An event names the CQ, its EQ, the event type and the CQ's
+producer index in 35 bits, and carries no part of the completion record, so the
+event path from the pipe to the EQE FIFO stays narrow. Arms, timer fires and ring accesses share a second issue lane of
 the same pipeline, the control lane. The timer wheel (``eqm_timer_wheel``) keeps
 one bit per CQ in each of 64 one-microsecond slots, in two single-port 256x64
 SRAMs, and hands the bits of each expired slot to the control lane as fires.
@@ -193,14 +195,16 @@ area at the start of placement. The slice's figure is its own. The top's is the
 die's, counting the cells and macros of both levels, because the die's cost is
 what the target is for.
 
-The slice is drawn with the intake at its outer edge. The completion record
-enters at the middle of that edge and the middle third of the slice is kept
-free of macros for it. The four context banks stand in two columns on the west
+The slice is drawn with the intake at its outer edge. The completion port,
+which carries the record's bits 13:0 into the slice, enters at the middle of
+that edge, between the two flank columns of macros. The top keeps the record's
+other bits at its own ports, unread. The four context banks stand in two columns on the west
 and east flanks with their pins facing the middle, and the two timer banks sit
 at the inner corners. The event queue and the port registers sit at the middle
-of the inner edge. The clock pin is at the centre of that edge, the event port's
-163 pins are spread evenly over the 47 um about it, between the timer banks, and
-the other inner ports stand in a row west of them.
+of the inner edge. The event port's 35 pins are spread evenly about the centre
+of that edge, bit 17 at the centre, between the timer banks. The clock pin sits
+half a pin pitch east of the centre, between bits 17 and 18, and the other inner
+ports stand in a row west of the event pins.
 
 The top places slices 0 to 3 west to east along the north edge (R0) and slices
 4 to 7 east to west along the south edge (R180), so the ring is a physical loop
@@ -208,8 +212,8 @@ and every intake faces its die edge. Port buffers sit in a strip along the north
 and south edges. The top may use only M7 over the slices and M7 is vertical, so
 every east-west net of the top runs in the middle channel between the two rows
 or in those strips. The management bus, which has no load between the west end
-and the east column, takes the strips, because the channel has no tracks to
-spare at the taps.
+and the east column, takes the strips, which leaves the channel to the event
+bus, the arm bus and the clock trunk.
 An east column holds the EQ producer, the EQE FIFO, the output and the MSI-X
 unit, with the seven top macros stacked along the east edge and their pins
 facing west. The west end holds the ring node, the arm decode and the clock

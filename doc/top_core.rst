@@ -183,11 +183,12 @@ grants a tap whose incoming stage will hold a word. The bus is zero when idle,
 and it is flushed by the grants being low during reset, so its data registers
 have no reset.
 
-The south slices stand rotated by 180 degrees, and each slice's 163 event pins
+The south slices stand rotated by 180 degrees, and each slice's 35 event pins
 are spread evenly about the middle of its inner edge, bit i at
-``(i - 81) x 0.288`` um from the centre. The pin of a south slice's bit
-``162 - i`` therefore lies on the facing north slice's bit i. A south slice's
-word goes on the bus with its 163 entry bits in reverse order, so that each bus
+``(i - 17) x p`` from the centre, where p is the event pin pitch of the slice's
+pin plan. The pin of a south slice's bit ``34 - i`` therefore lies on the facing
+north slice's bit i. A south slice's
+word goes on the bus with its 35 entry bits in reverse order, so that each bus
 lane takes bits whose pins face each other, and the bus output turns the word
 round again when its slice number is 4 or more. The producer sees the words
 unchanged. The bench's event tests catch a bus that leaves out the second turn.
@@ -219,8 +220,7 @@ each to be read and captured, and one of each to be written out.
 The address is ``base + 64 * index`` with the base's bits 5:0 ignored. Its add
 is split so that the carry from the low 16 bits reaches the upper 42 bits only
 in the next cycle, through flags that mark groups of seven upper base bits as
-all ones. Row 0 carries the completion record only for count, solicited and
-error events, and zero for timer and arm events. The rows follow the EQE layout
+all ones. The rows follow the EQE layout
 of the interface, with the host address in bits 191:128 and the vector in bits
 199:192 of row 1.
 
@@ -306,19 +306,19 @@ so the gates save about 11,000 cells.
    * - Registers
      - Gates
      - Enable
-   * - Event buffer entries (163 bits)
+   * - Event buffer entries (35 bits)
      - 16
      - ``evq_valid`` and the write index
    * - Arm queue entries (26 bits)
      - 32
      - push and the write index
-   * - Producer input queue entries (166 bits)
+   * - Producer input queue entries (38 bits)
      - 4
      - push and the write index
    * - Producer capture registers (128 bits)
      - 1
      - B edge with a read in flight
-   * - Row 0 registers (166 bits)
+   * - Row 0 registers (38 bits)
      - 1
      - pop
    * - Update and row 1 registers (111 bits)

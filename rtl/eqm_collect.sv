@@ -5,10 +5,10 @@
 // the arbiter's grant comes back. The bus has one register per tap, and the
 // arbiter keeps the incoming register empty in the cycle that a tap adds its
 // word. Every buffer entry has its own clock gate, which saves the hold mux
-// that each of these 2,608 flops would otherwise need.
+// that each of these 560 flops would otherwise need.
 //
 // The south slices stand rotated by 180 degrees, so the pin of their entry bit
-// i faces the north slice's pin of bit 162 - i. A south slice's word travels on
+// i faces the north slice's pin of bit 34 - i. A south slice's word travels on
 // the bus with its entry bits in reverse order, which puts both slices' bits of
 // one bus lane above each other at the tap, and the bus output turns the word
 // round again by its slice number. The channel then carries no wire from a

@@ -14,7 +14,8 @@ module eqm_cq_pipe
 
   input  logic                        cpl_valid,
   input  logic [8:0]                  cpl_cq,
-  input  logic [RECORD_BITS-1:0]      cpl_record,
+  input  logic                        cpl_solicited,
+  input  logic                        cpl_error,
   output logic                        cpl_take,
   output logic                        cpl_hold,
 
@@ -69,9 +70,10 @@ module eqm_cq_pipe
   } control_t;
 
   typedef struct packed {
-    logic                   valid;
-    logic [8:0]             cq;
-    logic [RECORD_BITS-1:0] record;
+    logic       valid;
+    logic [8:0] cq;
+    logic       solicited;
+    logic       error;
   } completion_t;
 
   typedef struct packed {
@@ -393,8 +395,8 @@ module eqm_cq_pipe
     .context_in(s3_input),
     .reach_in(s3_input_reach),
     .completion(s3.valid),
-    .solicited(s3.record[RECORD_SOLICITED]),
-    .error(s3.record[RECORD_ERROR]),
+    .solicited(s3.solicited),
+    .error(s3.error),
     .control_arm(s3_rider_valid && s3_rider.arm),
     .control_fire(s3_rider_valid && s3_rider.fire),
     .control_ring(s3_rider_valid && s3_rider.ring),
@@ -532,13 +534,16 @@ module eqm_cq_pipe
 
   always_ff @(posedge clk) begin
     s1.cq <= cpl_cq;
-    s1.record <= cpl_record;
+    s1.solicited <= cpl_solicited;
+    s1.error <= cpl_error;
     s2.cq <= s1.cq;
-    s2.record <= s1.record;
+    s2.solicited <= s1.solicited;
+    s2.error <= s1.error;
     s2_rider <= rider_op;
     s2_select <= newest(s1.cq);
     s3.cq <= s2.cq;
-    s3.record <= s2.record;
+    s3.solicited <= s2.solicited;
+    s3.error <= s2.error;
     s3_rider <= s2_rider;
     s3_context <= s2_context_next;
     s3_reach <= reaches(s2_context_next.pending, s2_context_next.threshold);
@@ -623,11 +628,11 @@ module eqm_cq_pipe
   end
 
   always_ff @(posedge clk) begin
-    e0_data <= {s3_middle.producer, s3_middle.eq, s3_kind, s3.cq, s3.record};
+    e0_data <= {s3_middle.producer, s3_middle.eq, s3_kind, s3.cq};
     if (s3_rider_live)
-      e1_data <= {s3_output.producer, s3_output.eq, s3_control_kind, s3.cq, RECORD_BITS'(0)};
+      e1_data <= {s3_output.producer, s3_output.eq, s3_control_kind, s3.cq};
     else
-      e1_data <= {k3_output.producer, k3_output.eq, k3_kind, k3.cq, RECORD_BITS'(0)};
+      e1_data <= {k3_output.producer, k3_output.eq, k3_kind, k3.cq};
     tset_cq <= s3.cq;
     tset_slot <= s3_deadline_slot;
     if (s3_rider_live)

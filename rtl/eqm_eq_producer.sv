@@ -105,7 +105,6 @@ module eqm_eq_producer #(
   logic [63:0]         base_word;
   eqm_pkg::eq_control_t         control_word;
   eqm_pkg::eq_control_t         control_next;
-  logic [127:0]        row0_record;
   logic [11:0]         row0_cq;
   logic [2:0]          row0_kind;
   logic [6:0]          row0_eq;
@@ -116,11 +115,9 @@ module eqm_eq_producer #(
   logic                row1_owner;
   logic [63:0]         base_read;
   logic [63:0]         control_read;
-  logic                record_kept;
 
   assign event_read = a_edge && head_valid && !table_request && !sweeping;
   assign pop = b_edge && reading;
-  assign record_kept = head.kind == eqm_pkg::EVENT_COUNT || head.kind == eqm_pkg::EVENT_SOLICITED || head.kind == eqm_pkg::EVENT_ERROR;
 
   always_ff @(posedge clk) begin
     if (rst || dma_rst) begin
@@ -165,7 +162,6 @@ module eqm_eq_producer #(
   );
 
   always_ff @(posedge row0_clk) begin
-    row0_record <= record_kept ? head.record : 128'd0;
     row0_cq <= {head_slice, head.cq};
     row0_kind <= head.kind;
     row0_eq <= head.eq;
@@ -274,7 +270,7 @@ module eqm_eq_producer #(
   assign fifo_write = (b_edge && row0_pending) || (a_edge && row1_pending);
   assign fifo_last = a_edge;
   assign fifo_row = a_edge ? {row1_owner, 55'd0, row1_vector, row1_address, 6'd0, 112'd0, row1_index}
-                           : {88'd0, row0_producer, 1'b0, row0_eq, 1'b0, row0_kind, row0_cq, row0_record};
+                           : {88'd0, row0_producer, 1'b0, row0_eq, 1'b0, row0_kind, row0_cq, 128'd0};
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -5,12 +5,12 @@ module eqm_evq #(
   input  logic         clk,
   input  logic         rst,
   input  logic         event0_valid,
-  input  logic [162:0] event0_data,
+  input  logic [eqm_pkg::EVENT_ENTRY_BITS-1:0] event0_data,
   input  logic         event1_valid,
-  input  logic [162:0] event1_data,
+  input  logic [eqm_pkg::EVENT_ENTRY_BITS-1:0] event1_data,
   output logic [5:0]   evq_free,
   output logic         evq_valid,
-  output logic [162:0] evq_data,
+  output logic [eqm_pkg::EVENT_ENTRY_BITS-1:0] evq_data,
   input  logic         evq_ready,
   output logic         busy
 );
@@ -19,7 +19,7 @@ module eqm_evq #(
   localparam logic [POINTER_BITS-1:0] LAST = POINTER_BITS'(EVQ_DEPTH - 1);
   localparam logic [5:0] DEPTH = 6'(EVQ_DEPTH);
 
-  logic [162:0]            entries [EVQ_DEPTH];
+  logic [eqm_pkg::EVENT_ENTRY_BITS-1:0] entries [EVQ_DEPTH];
   logic [POINTER_BITS-1:0] head;
   logic [POINTER_BITS-1:0] tail;
   logic [POINTER_BITS-1:0] tail_plus1;

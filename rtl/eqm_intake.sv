@@ -11,24 +11,29 @@ module eqm_intake (
   input  logic         rst,
   input  logic         ports_enable,
   input  logic         cpl_valid,
-  input  logic [127:0] cpl_data,
+  input  logic [13:0]  cpl_data,
   input  logic         cpl_wake,
   output logic         cpl_ready,
   output logic         head_valid,
   output logic [8:0]   head_cq,
-  output logic [127:0] head_record,
+  output logic         head_solicited,
+  output logic         head_error,
   input  logic         head_take,
   output logic         busy
 );
 
   logic [1:0]   count;
   logic [1:0]   count_next;
-  logic [127:0] entry0;
-  logic [127:0] entry1;
+  logic [10:0]  entry0;
+  logic [10:0]  entry1;
+  logic [10:0]  entry_in;
   logic         push;
   logic         pop;
 
   assign push = cpl_valid & cpl_ready;
+
+  // Only the CQ number and the solicited and error bits are read
+  assign entry_in = {cpl_data[eqm_pkg::RECORD_ERROR], cpl_data[eqm_pkg::RECORD_SOLICITED], cpl_data[8:0]};
   assign pop = head_valid & head_take;
 
   always_comb begin
@@ -51,10 +56,10 @@ module eqm_intake (
     if (count == 2'd2 && pop)
       entry0 <= entry1;
     else if (push && (count == 2'd0 || (count == 2'd1 && pop)))
-      entry0 <= cpl_data;
+      entry0 <= entry_in;
 
     if (push && count_next == 2'd2)
-      entry1 <= cpl_data;
+      entry1 <= entry_in;
   end
 
   // Ready for the next edge
@@ -64,7 +69,8 @@ module eqm_intake (
 
   assign head_valid = count != 2'd0;
   assign head_cq = entry0[8:0];
-  assign head_record = entry0;
+  assign head_solicited = entry0[9];
+  assign head_error = entry0[10];
   assign busy = head_valid;
 
 `ifndef SYNTHESIS

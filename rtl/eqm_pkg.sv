@@ -6,7 +6,6 @@ package eqm_pkg;
   localparam int CQ_BITS = 9;
   localparam int EQ_BITS = 7;
   localparam int VECTOR_BITS = 8;
-  localparam int RECORD_BITS = 128;
   localparam int SLOT_BITS = 6;
 
   // Event types
@@ -35,7 +34,7 @@ package eqm_pkg;
     logic enable;
   } cq_context_t;
 
-  // Completion record fields
+  // Completion record bits that the slice reads
   localparam int RECORD_SOLICITED = 12;
   localparam int RECORD_ERROR = 13;
 
@@ -52,7 +51,6 @@ package eqm_pkg;
     logic [6:0] eq;
     logic [2:0] kind;
     logic [8:0] cq;
-    logic [127:0] record;
   } event_entry_t;
 
   localparam int ARM_ENTRY_BITS = $bits(arm_entry_t);

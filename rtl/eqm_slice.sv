@@ -1,16 +1,16 @@
 // Completion slice: 512 CQs behind one regional clock gate
 module eqm_slice #(
-  parameter int EVQ_DEPTH = 10
+  parameter int EVQ_DEPTH = 32
 ) (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic [2:0]   slice_id,
   input  logic         cpl_valid,
-  input  logic [127:0] cpl_data,
+  input  logic [13:0]  cpl_data,
   input  logic         cpl_wake,
   output logic         cpl_ready,
   output logic         evq_valid,
-  output logic [162:0] evq_data,
+  output logic [34:0]  evq_data,
   input  logic         evq_ready,
   input  logic         arm_valid,
   input  logic [25:0]  arm_data,
@@ -46,7 +46,8 @@ module eqm_slice #(
   // Units
   logic                        head_valid;
   logic [8:0]                  head_cq;
-  logic [RECORD_BITS-1:0]      head_record;
+  logic                        head_solicited;
+  logic                        head_error;
   logic                        head_take;
   logic                        intake_busy;
   logic                        arm_buffer_valid;
@@ -118,7 +119,8 @@ module eqm_slice #(
     .cpl_ready(cpl_ready),
     .head_valid(head_valid),
     .head_cq(head_cq),
-    .head_record(head_record),
+    .head_solicited(head_solicited),
+    .head_error(head_error),
     .head_take(head_take),
     .busy(intake_busy)
   );
@@ -152,7 +154,8 @@ module eqm_slice #(
     .rst(rst),
     .cpl_valid(head_valid),
     .cpl_cq(head_cq),
-    .cpl_record(head_record),
+    .cpl_solicited(head_solicited),
+    .cpl_error(head_error),
     .cpl_take(head_take),
     // The hold shows in the cycle that it stops, too late for the registered
     // cpl_ready, so the intake keeps an entry free instead.

@@ -30,3 +30,9 @@ uncertainty_ns = [0.010, 0.300]
 [[goal]]
 figure = "bench_completions_per_slice_cycle"
 min = 1.0
+
+# Outline at 56% starting utilization of the slice's own core, from its content
+# at the start of placement at the RTL freeze (5,957 um2 of cells and macros)
+[[goal]]
+figure = "die_area_um2"
+max = 11090

@@ -24,6 +24,13 @@ model = ["macros/models/fakeregfile_128x64.v"]
 name = "fakeram_256x64"
 model = ["macros/models/fakeram_256x64.v"]
 
+# Ports that the specification leaves unread (doc/interface.rst)
+
+[[allow]]
+what = "unread_input"
+names = ["cpl_data[9]", "cpl_data[10]", "cpl_data[11]"]
+reason = "bits 11:9 of the CQ number should equal the slice's number and are not read: the slice takes bits 8:0 as its local CQ number"
+
 # Scan
 
 [[inserted]]

@@ -129,3 +129,10 @@ min = 1.0
 [[goal]]
 figure = "bench_dma_cycles_per_eqe"
 max = 2.0
+
+# Outline at 56% starting utilization of the die, counting the cells and macros of
+# both levels, from the content at the start of placement at the RTL freeze
+# (55,834 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 100200

@@ -61,6 +61,35 @@ what = "unread_input"
 names = ["arm_data[13]", "arm_data[14]", "arm_data[15]"]
 reason = "bits 15:13 of the arm doorbell are reserved and ignored"
 
+[[allow]]
+what = "unread_input"
+names = [
+  "cpl*_data[14]", "cpl*_data[15]", "cpl*_data[16]", "cpl*_data[17]", "cpl*_data[18]",
+  "cpl*_data[19]", "cpl*_data[20]", "cpl*_data[21]", "cpl*_data[22]", "cpl*_data[23]",
+  "cpl*_data[24]", "cpl*_data[25]", "cpl*_data[26]", "cpl*_data[27]", "cpl*_data[28]",
+  "cpl*_data[29]", "cpl*_data[30]", "cpl*_data[31]", "cpl*_data[32]", "cpl*_data[33]",
+  "cpl*_data[34]", "cpl*_data[35]", "cpl*_data[36]", "cpl*_data[37]", "cpl*_data[38]",
+  "cpl*_data[39]", "cpl*_data[40]", "cpl*_data[41]", "cpl*_data[42]", "cpl*_data[43]",
+  "cpl*_data[44]", "cpl*_data[45]", "cpl*_data[46]", "cpl*_data[47]", "cpl*_data[48]",
+  "cpl*_data[49]", "cpl*_data[50]", "cpl*_data[51]", "cpl*_data[52]", "cpl*_data[53]",
+  "cpl*_data[54]", "cpl*_data[55]", "cpl*_data[56]", "cpl*_data[57]", "cpl*_data[58]",
+  "cpl*_data[59]", "cpl*_data[60]", "cpl*_data[61]", "cpl*_data[62]", "cpl*_data[63]",
+  "cpl*_data[64]", "cpl*_data[65]", "cpl*_data[66]", "cpl*_data[67]", "cpl*_data[68]",
+  "cpl*_data[69]", "cpl*_data[70]", "cpl*_data[71]", "cpl*_data[72]", "cpl*_data[73]",
+  "cpl*_data[74]", "cpl*_data[75]", "cpl*_data[76]", "cpl*_data[77]", "cpl*_data[78]",
+  "cpl*_data[79]", "cpl*_data[80]", "cpl*_data[81]", "cpl*_data[82]", "cpl*_data[83]",
+  "cpl*_data[84]", "cpl*_data[85]", "cpl*_data[86]", "cpl*_data[87]", "cpl*_data[88]",
+  "cpl*_data[89]", "cpl*_data[90]", "cpl*_data[91]", "cpl*_data[92]", "cpl*_data[93]",
+  "cpl*_data[94]", "cpl*_data[95]", "cpl*_data[96]", "cpl*_data[97]", "cpl*_data[98]",
+  "cpl*_data[99]", "cpl*_data[100]", "cpl*_data[101]", "cpl*_data[102]", "cpl*_data[103]",
+  "cpl*_data[104]", "cpl*_data[105]", "cpl*_data[106]", "cpl*_data[107]", "cpl*_data[108]",
+  "cpl*_data[109]", "cpl*_data[110]", "cpl*_data[111]", "cpl*_data[112]", "cpl*_data[113]",
+  "cpl*_data[114]", "cpl*_data[115]", "cpl*_data[116]", "cpl*_data[117]", "cpl*_data[118]",
+  "cpl*_data[119]", "cpl*_data[120]", "cpl*_data[121]", "cpl*_data[122]", "cpl*_data[123]",
+  "cpl*_data[124]", "cpl*_data[125]", "cpl*_data[126]", "cpl*_data[127]"
+]
+reason = "the EQE names the CQ and its producer index, and the host reads the completion from its CQ, so only the record's bits 13:0 go to the slice"
+
 # Scan
 
 [[inserted]]

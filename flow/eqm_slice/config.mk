@@ -34,15 +34,20 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Floorplan
-export DIE_AREA = 0 0 95.472 116.370
-export CORE_AREA = 1.08 1.08 94.392 115.290
+# The core is as tall as a flank column of one timer bank and two context banks,
+# and as wide as 56% of its content at the start of placement needs: 5,237 um2 of
+# cells and macros at EVQ_DEPTH 32 (record 018) over 114.21 um is 81.86 um, 1,516
+# sites.
+export DIE_AREA = 0 0 84.024 116.370
+export CORE_AREA = 1.08 1.08 82.944 115.290
 export EQM_BANK_GAP = 4.32
 export IO_CONSTRAINTS = $(FLOW_DIR)/scripts/slice_pins.tcl
-# The event port's 163 pins at six M5 tracks spread over 46.7 um, inside the
-# 56 um between the timer banks' halos. At 0.144 um they took 23.4 um, and the
-# top's 818 tap registers for them spread over about 60 um of the middle
-# channel, so most of their nets ran east or west there (record 017)
-export EQM_EVENT_PIN_PITCH = 0.288
+# The event port's 35 pins at twelve M5 tracks, 19.6 um about the inner
+# edge's centre. In record 017, 163 pins at 0.144 um took 23.4 um and the top's
+# tap registers for them spread over about 60 um of the middle channel, so most
+# of their nets ran east or west there; at twelve tracks the top's router also
+# reaches each pin from either side.
+export EQM_EVENT_PIN_PITCH = 0.576
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 1.8
 export MACRO_ROWS_HALO_Y = 1.08

@@ -7,7 +7,7 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set centre_x [expr {$die_width / 2.0}]
 
-# Outer edge: completion record in the middle third
+# Outer edge: completion port in the middle
 set intake [ports_matching {cpl_valid cpl_wake cpl_ready cpl_data*}]
 set pitch 0.192
 place_pin_row $intake north [expr {$centre_x - $pitch * ([llength $intake] - 1) / 2.0}] $pitch M5
@@ -17,12 +17,12 @@ place_pin_row [ports_matching {scan_in*}] north 14.0 0.48 M5
 place_pin_row [ports_matching {scan_out*}] north [expr {$die_width - 16.0}] 0.48 M5
 
 # Inner edge. The event port's bits are spread over the logic between the two
-# timer banks, bit i at the centre plus (i - 81) pitches, so that in the south
-# row, where the slice stands rotated by 180 degrees, its bit 162 - i lies on
+# timer banks, bit i at the centre plus (i - 17) pitches, so that in the south
+# row, where the slice stands rotated by 180 degrees, its bit 34 - i lies on
 # the north slice's bit i: the top's event bus carries the south slices' words
 # in reverse order and the top's registers of one bus lane stand under both
-# pins. The clock pin sits half a pitch east of the centre, between bits 81 and
-# 82, and the rest of the inner ports in a row at the west end of the event
+# pins. The clock pin sits half a pitch east of the centre, between bits 17 and
+# 18, and the rest of the inner ports in a row at the west end of the event
 # port's bits.
 set event [ports_matching {evq_data*}]
 set pitch $::env(EQM_EVENT_PIN_PITCH)
