@@ -246,6 +246,163 @@ Found while writing the specification
      - minor
      - The EQE carries the 128-bit completion record, so the event bus is 166
        bits wide, not the plan's estimate.
-     - The channel's net count is recomputed with it (about 250 nets against
-       about 380 tracks).
-     - Global route of the top (not run yet)
+     - Superseded by finding A below: the EQE no longer carries the record, and
+       the event bus is 38 bits wide.
+     - Global route of the top (records 013 to 017 with the record; record 018
+       without it)
+
+Findings from the first routed top
+----------------------------------
+
+The top reached GDS once (record 016) and its sign-off run failed on routing,
+DRC, LVS, slack, clocks, electrical checks, IR drop and mutants. Reading those
+reports against the plan gave the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A
+     - serious
+     - The event carries the whole 128-bit record into the EQE, so the record
+       is 128 of the event bus's 166 lanes at every cut of the middle channel,
+       2,048 of the 2,608 entry flops at the taps and 1,280 flops of each
+       slice's event queue. Three channel fixes (records 013, 014 and 017) left
+       1,783 tracks of global-route overflow, and the slice could not come near
+       its 20,000-cell estimate.
+     - The EQE names the global CQ, the event type, the EQ and the CQ producer
+       index, and the host reads the completion from its CQ. The slice takes
+       the record's bits 13:0, its event port is 35 bits and the bus 38.
+       ``EVQ_DEPTH`` is 32, nearest the estimate. The change had a review of
+       its own (N1 to N7).
+     - Every bench run (EQE fields); first synthesis and the slice's new
+       outline (record 018); global route of the top (record 018)
+   * - B
+     - serious
+     - After the top's tree, 1,153 endpoints failed hold, 800 of them scan
+       inputs, and repair placed 1,187 delay cells, because chains stitched by
+       location cross clock leaves at every few flops.
+     - Each chain is put in order after the tree so that consecutive flops share
+       a clock leaf.
+     - Hold endpoints and delay cells before and after (record 018)
+   * - C
+     - serious
+     - The trunk's latency from the root to the taps grew from 254.6 to 270.5 ps
+       at placement to 345.6 to 385.0 ps after routing, out of its 220 to 280 ps.
+     - The trunk is routed before the signal nets, on the channel's upper
+       layers with a double-width, double-spacing rule, and kept.
+     - Per-tap latencies at placement, after the tree and after routing
+       (``scripts/clock_figures.tcl``, record 018)
+   * - D
+     - minor
+     - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,
+       against 80 ps and the 60 ps budget of R16.
+     - The macros' clock pins are balanced in the slice's tree, counting their
+       internal insertion delay.
+     - ``scripts/clock_figures.tcl`` on the routed slice (record 018)
+   * - E
+     - serious
+     - The top's static drop is 2.10% on VDD and 2.51% on VSS against 1.0%, at
+       cells in the 2.16 um gaps between the stacked east-column macros, where
+       the straps stop at the macro halos.
+     - The rows in those gaps are fed from straps that reach into them.
+     - signoff's ir check and the drop map (record 018)
+   * - F
+     - minor
+     - Five mutants survive at the top (25 of 30). Four hold a slice's clock
+       gate open and one adds context-bank reads, and no run checks either.
+     - The bench checks that every slice's gate closes within the stated number
+       of idle cycles, and asserts that no context bank is read without an
+       operation that takes the data. The design is unchanged.
+     - signoff's mutants check at the top (record 018)
+   * - G
+     - minor
+     - make decides by file dates, so a new checkout reruns every stage even
+       with its build folder brought back.
+     - Each stage is keyed on a hash of its inputs' content.
+     - A second make on a fresh checkout with the build folder brought back
+       runs nothing (flow notes)
+   * - H
+     - minor
+     - Run records had grown to 3,000 words, and the layout pictures had no
+       legend.
+     - Records are cut to cause, fix, report lines and a before-and-after table;
+       every picture has a legend of its units.
+     - ``runs/``
+
+Review of the narrowed event path
+---------------------------------
+
+The change in finding A was reviewed before its RTL was written, by reading the
+requirements against the changed plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 28 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - serious
+     - With fewer flops the load power falls while the top's clock trees in
+       idle do not, so the idle-to-load ratio, 12.09% on record 016's top, is
+       estimated at about 18% for the narrowed design at depth 32.
+     - The ratio is measured on the new top; if it is over 15%, the top's
+       idle registers get clock gates of their own.
+     - ``scripts/idle_power.sh`` on the new top (record 018)
+   * - N2
+     - serious
+     - Choosing the depth nearest the 20,000-cell estimate always gives 32,
+       which adds entries only to reach a size.
+     - None. The requirements give the queue depth as the size knob, with 8 to
+       32 accepted. Each entry holds an event while the top pushes back (the
+       EQE output takes 0.4 events per ``clk_core`` cycle against up to eight
+       slices), so a deeper queue lets a slice accept completions for longer
+       before its ready falls.
+     - The ``workload`` and ``stalls`` runs (completions per slice-cycle)
+   * - N3
+     - serious
+     - The EQE points at a CQE that the block never sees written. If the
+       transport engine's CQE write trails the EQE on its way to host memory,
+       the host reads last lap's entry.
+     - The interface requires the transport engine to issue the CQE write,
+       on the posted-write path that the EQEs take, before it presents the
+       completion, so that PCIe's posted-write order keeps the EQE behind it.
+     - Outside the block: :doc:`interface` and :doc:`integration` state the
+       rule; no test
+   * - N4
+     - minor
+     - ``producer - 1`` finds the CQE only if the CQ's size divides 2^16.
+     - CQ sizes are powers of two, at most 65,536 entries.
+     - :doc:`interface`; no test (host rule)
+   * - N5
+     - minor
+     - With 35 event pins, bit 17 sits at the centre of the inner edge, where
+       the plan put the clock pin.
+     - The clock pin sits half a pin pitch east of the centre, between bits 17
+       and 18.
+     - The slice's pin plan (``flow/scripts/slice_pins.tcl``) and the top's
+       detailed route (record 018)
+   * - N6
+     - minor
+     - With a 128-bit slice port, 117 pins of each slice and 936 port buffers
+       at the top would serve bits that nothing reads.
+     - The slice's completion port carries the record's bits 13:0. The top's
+       bits 127:14 stay unread at its ports, listed in its sign-off
+       configuration; the slice lists its bits 11:9.
+     - signoff's structure check at both levels
+   * - N7
+     - minor
+     - Cell, flop and power figures in the unit pages still describe the
+       163-bit events.
+     - The figures are taken again from the new synthesis and placement.
+     - Record 018
+

@@ -1,15 +1,28 @@
 002: adder map, ABC and threshold voltages
 ==========================================
 
-The slice was placed twice from the same RTL, once with the platform's stock
-mapping and once with the mapping that the committed configuration uses. Both
-runs went through the same floorplan scripts, scan swap and stitch; the stock
-run had the 108.0 um die and the other the 110.16 um die of run 001.
+To choose the synthesis mapping we placed the slice twice from the same RTL,
+once with the platform's stock mapping and once with the mapping that the
+committed configuration uses. Both runs went
+through the same floorplan scripts, scan swap and stitch. The stock run had
+the 108.0 um die and the other the 110.16 um die of run 001.
+
+With the stock mapping the worst paths are register to register in
+``u_pipe``::
+
+    -278.4  u_pipe  u_pipe  u_pipe.k3_valid$_SDFF_PP0_/QN -> u_pipe.cpl_hold$_SDFF_PP1_/D
+    -210.5  u_pipe  u_pipe  u_pipe.s3_loop_kr$_DFF_P_/QN -> u_pipe.s4[24]$_DFF_P_/D
+
+With the committed mapping no register-to-register path fails (the worst has
+63.5 ps to spare), the cell area is a little smaller and the SLVT share stays
+far below the 28% limit. We keep an empty adder map, ``-noabc`` and all three
+threshold voltages. RVT is named first, so that flops, clock cells and tie
+cells stay RVT.
 
 .. list-table::
    :header-rows: 1
 
-   * - Setting
+   * - Setting or figure
      - Stock
      - Committed
    * - ``ADDER_MAP_FILE``
@@ -37,14 +50,5 @@ run had the 108.0 um die and the other the 110.16 um die of run 001.
      - 324 (``u_wheel`` 181, ``u_evq`` 92, ``u_pipe`` 45, ``u_ring`` 6)
      - 52 (``u_evq`` 51, ``u_ring`` 1)
 
-With the stock mapping the worst paths are inside the context pipeline, for
-example::
-
-    -278.4  u_pipe  u_pipe  u_pipe.k3_valid$_SDFF_PP0_/QN -> u_pipe.cpl_hold$_SDFF_PP1_/D
-    -210.5  u_pipe  u_pipe  u_pipe.s3_loop_kr$_DFF_P_/QN -> u_pipe.s4[24]$_DFF_P_/D
-
-With the committed mapping no register-to-register path fails (the worst has
-63.5 ps to spare), the cell area is slightly smaller, and the SLVT share stays
-far below the 28% limit. We therefore keep an empty adder map, ``-noabc`` and
-all three threshold voltages, with RVT named first so that flops, clock cells
-and tie cells stay RVT. ``ABC_AREA`` was left at its default and not tried.
+Not tried: ``ABC_AREA``, which was left at its default. The two runs also
+differ in die width, which this comparison does not separate.

@@ -2,44 +2,40 @@
 ===============================
 
 The top was placed on the abstract of the slice from run 001 (110.16 by 116.37
-um). It took three attempts, and it decided the widths of the middle channel
-and the east column and the placer's mode.
-
-Attempt 1: too little row area
-------------------------------
+um). It took three attempts and set the widths of the middle channel and the
+east column and the placer's mode.
 
 With the plan's widths (middle channel 8.1 um, east column 27.0 um) and 1.08 um
-row halos around every macro, the top had 9,074 um2 of rows. The top's own
-cells need about 5,500 um2 after the scan swap, and the event collection
-registers alone about 1,200 um2 of it in the middle channel. Global placement
-did not converge::
+row halos round every macro, the top had 9,074 um2 of rows for about 5,500 um2
+of its own cells, 1,200 um2 of them event collection registers in the middle
+channel. Global placement did not converge. We widened the middle channel to
+9.99 um (inside the 10 um limit) and the east column to 34.0 um, and cut the
+halo above and below macros to 0.54 um. The cells then spread, but the first
+timing-driven repair added 4,342 cells and the wirelength ran away. With
+``GPL_TIMING_DRIVEN = 0`` at the top the placer converged, and the gate
+reported ``Placement gate: 0 findings``::
 
     [INFO GPL-0106] Timing-driven: worst slack -5e-09
           2060 |   0.9437 |  1.296419e+07 |   +1.60% |  2.01e+18 |
-
-Attempt 2: timing-driven placement diverged
--------------------------------------------
-
-The middle channel went to 9.99 um (inside the 10 um limit), the east column
-to 34.0 um, and the row halo above and below macros to 0.54 um. The placer then
-spread the cells (overflow 0.60 at iteration 256), but its first timing-driven
-repair added 4,342 cells and the wirelength ran away::
-
     [INFO GPL-0107] Timing-driven: repair_design delta area: 182.848 um^2 (+3.15%)
-           256 |   0.5999 |  3.769616e+05 |          |           |
            450 |   0.7236 |  1.237739e+07 |  +14.43% |  1.25e-04 |
-
-Attempt 3: placed
------------------
-
-With ``GPL_TIMING_DRIVEN = 0`` at the top the placer converged and repair
-after global placement buffered the long channel nets. The placement gate
-reported ``Placement gate: 0 findings``. The chains were stitched as planned::
-
     [INFO FLW-0722] Chain scan_in[32] clk_core 2966 flops
-    [INFO FLW-0722] Chain scan_in[33] clk_core 2966 flops
-    [INFO FLW-0722] Chain scan_in[34] clk_dma 2663 flops
     [INFO FLW-0722] Chain scan_in[35] clk_ring 151 flops
+
+Of the 45 failing ``clk_core`` endpoints, 44 start at the reset register
+``u_reset.core_rst``, which sits at the west end and resets registers along the
+480 um channel and in the east column, and one at ``scan_in[33]``. Every
+failing ``clk_dma`` endpoint (31) starts at ``msix_ack``, which arrives 500 ps
+into the 1,250 ps cycle and fans out to the 256 window-running bits::
+
+    -329.2  u_reset  u_arm_dist  u_reset.core_rst$_DFF_P_/QN -> u_arm_dist.g_queue[7].u_queue.read_index[1]$_SDFFE_PP0P_/D
+     -31.0  (port)   u_msix      msix_ack -> u_msix.slot_free$_SDFF_PP1_/D
+    Failing endpoints on clk_core by unit: 45
+
+The ``clk_core`` miss is a third of the period and needs an RTL change, a
+registered copy of the core reset at each tap and in the east column, as the
+slices already have. The ``clk_dma`` miss is 2.5% of the period, and no
+register-to-register path on ``clk_dma`` fails (the worst has 91.2 ps).
 
 .. list-table::
    :header-rows: 1
@@ -66,28 +62,7 @@ reported ``Placement gate: 0 findings``. The chains were stitched as planned::
      - not reached
      - -0.9 ps
 
-Timing
-------
-
-Every failing ``clk_core`` endpoint (44) starts at the one reset register
-``u_reset.core_rst``, which sits at the west end and resets registers all along
-the 480 um channel and in the east column. Every failing ``clk_dma`` endpoint
-(31) starts at the ``msix_ack`` port, which arrives 500 ps into the 1,250 ps
-cycle and fans out to the 256 window-running bits. One ``clk_core`` path starts
-at ``scan_in[33]``::
-
-    -329.2  u_reset  u_arm_dist  u_reset.core_rst$_DFF_P_/QN -> u_arm_dist.g_queue[7].u_queue.read_index[1]$_SDFFE_PP0P_/D
-    -205.7  u_reset  u_arb       u_reset.core_rst$_DFF_P_/QN -> u_arb.above_last[1]$_SDFFE_PP0P_/D
-     -31.0  (port)   u_msix      msix_ack -> u_msix.slot_free$_SDFF_PP1_/D
-    Failing endpoints on clk_core by unit: 45
-      u_arm_dist 15, u_collect 8, u_ring_node 7, u_tick 7, u_arb 3, u_eq_producer 3, u_msix 2
-
-The worst ``clk_core`` miss is a third of the period. It needs a change in the
-RTL: a registered copy of the core reset at each tap and in the east column,
-as the slices already get through their own register stage. The ``clk_dma``
-miss is 2.5% of the period. No register-to-register path on ``clk_dma`` fails
-(the worst has 91.2 ps).
-
-The routing overflow that the placer estimates (1,141) is high. It has to be
-read from a global route of the middle channel before the channel width is
-final. Not run: clock tree, routing, IR drop.
+Attempt 2 (channel 9.99 um, timing-driven) diverged at iteration 450 and gave
+no figures. The overflow estimate of 1,141 is high and has to be read from a
+global route of the middle channel before its width is final. Not run: clock
+tree, routing and IR drop.

@@ -1,30 +1,26 @@
 005: slice placement on the committed floorplan
 ===============================================
 
-This run built the slice from the committed files with ``make slice-place``, on
-the 108.0 by 116.37 um die, and wrote the abstract that the top uses. It was run
-twice from the same RTL and gave the same figures both times, which confirms
-that the flow repeats with the seed fixed.
+This run built the slice from the committed files with ``make slice-place`` on
+the 108.0 by 116.37 um die, and wrote the abstract that the top uses. It ran
+twice from the same RTL and gave the same figures both times, so the flow
+repeats with the seed fixed.
 
 The narrower die raised utilization at the start of placement from 54.8% to
-55.9% and made every failing path shorter::
+55.9% and shortened every failing path. The cause is still the one of run
+001: ``evq_ready`` arrives 500 ps after the clock and enables the event
+queue's 163-bit output register::
 
     All corners, setup: worst slack max -7.6
     All corners, hold: worst slack min -25.1
     All corners, tns: tns max -175.3
       -7.6  (slice top)  u_evq  evq_ready -> u_evq.evq_data[103]$_DFFE_PP_/D
-      -7.2  (slice top)  u_evq  evq_ready -> u_evq.evq_data[107]$_DFFE_PP_/D
-      -7.1  (slice top)  u_evq  evq_ready -> u_evq.evq_data[112]$_DFFE_PP_/D
-      -6.7  (slice top)  u_evq  evq_ready -> u_evq.evq_data[114]$_DFFE_PP_/D
-      -6.4  (slice top)  u_evq  evq_ready -> u_evq.evq_data[98]$_DFFE_PP_/D
-    Worst register-to-register paths on clk_core (ps)
       66.7  u_wheel  u_wheel  u_wheel.bank_state[1][0]$_SDFFCE_PP0P_/QN -> u_wheel.u_timer_bank1.u_macro/wd_in[44]
     Failing endpoints on clk_core by unit: 48
       u_evq  48
 
-The cause is the one found in run 001: ``evq_ready`` arrives 500 ps after the
-clock and enables the event queue's 163-bit output register. The worst hold
-figure is at the fast corner with ideal clocks, before any hold repair.
+The hold figure is at the fast corner with ideal clocks, before any hold
+repair.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +40,7 @@ figure is at the fast corner with ideal clocks, before any hold repair.
    * - Failing endpoints
      - 52
      - 48
-   * - Global placement overflow (routing, RUDY)
+   * - Global placement overflow (RUDY)
      - 7.1
      - 5.1
    * - Placed cell area
@@ -58,6 +54,7 @@ figure is at the fast corner with ideal clocks, before any hold repair.
 ``signoff run signoff/eqm_slice.toml --early`` on ``3_place.odb`` passed lock,
 placement (taps), exceptions, constrained and sdc, ending ``SIGNOFF PARTIAL``.
 
-Not run: clock tree, routing, hold repair, IR drop at sign-off.
+Not run: clock tree, routing, hold repair and IR drop at sign-off. The picture
+below is the slice's current placement, drawn again since this run.
 
 .. image:: eqm_slice_placed.png

@@ -1,8 +1,11 @@
 008: the flow's own checks on bad inputs
 =========================================
 
-Each of the three checks that the flow adds was run once on an input made bad on
-purpose, and once on the matching good input.
+Each of the three checks that the flow adds was run once on an input made bad
+on purpose and once on the matching good input, so that a check that cannot
+read its input, or misses a fault, is seen to fail. Among its items,
+``scripts/check_floorplan.tcl`` holds each level's top routing layer and
+supply pins to M6 for the slice and M7 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +31,10 @@ purpose, and once on the matching good input.
      - ``[ERROR FLW-0740] check_setup: Warning: There are 4 output ports missing set_output_delay.``, exit 1
      - ``Placement gate: 0 findings``, exit 0
 
-The placement gate was run on a placed slice in a session of its own, with the
-slow Liberty files, the same as the flow's hook after detailed placement. The
-bank was turned with ``setOrient`` on a copy of ``3_place.odb`` in ``/tmp``.
+The placement gate ran on a placed slice in a session of its own, with the
+slow Liberty files, as the flow's hook does after detailed placement. The bank
+was turned with ``setOrient`` on a copy of ``3_place.odb`` in ``/tmp``.
+
 Not tried on a bad input: the gate's macro and supply findings, which no run
-has raised since the fixes of run 001.
+has raised since the fixes of run 001, and the layer items of the floorplan
+check.

@@ -2,36 +2,24 @@
 ============================================
 
 Run 007 placed the top with every failing ``clk_core`` endpoint on the
-management bus. The read data of the east owners came back to the west end in
-one cycle, and its mux select was the table field of the request, so the worst
-path went east and back across the die. The request valid also loaded about 100
-registers in the EQ producer and the MSI-X unit from a single flop.
-
-Fix
----
+management bus. The east owners' read data came back to the west end in one
+cycle, selected by the request's table field, so the worst path crossed the
+die and came back. The request valid also loaded about 100 registers in the EQ
+producer and the MSI-X unit from one flop.
 
 The bus now passes three registers in each direction, cleared by the reset
 copies of taps 1 to 3, and one more set in the east column. There each owner
-has its own request valid, and the read data of the two owners is muxed into
-a register before it leaves. Only address bits 7:0 travel east, since the ring
+has its own request valid, and the two owners' read data is muxed into a
+register before it leaves. Only address bits 7:0 travel east, since the ring
 node puts no larger address on the bus. An access takes six cycles more, and
 the ports see no other change.
 
 The first attempt still failed at -117.9 ps on 73 ``u_msix.request_*``
-endpoints, all from ``mgmt_east_table[0]``. That flop also selected the EQ
-producer's read data, 64 loads, before it reached the MSI-X decode and the
-launch enable. In the second attempt the MSI-X valid is decoded in the east
-column (target 9, table 0) and the unit gets its target and table as
-constants, so its launch starts at a flop.
-
-Both attempts ran ``make -o build/flow/eqm_slice/abstract/eqm_slice.lef
-top-place`` (absolute path), because make would otherwise rebuild the slice for
-a change to the top's RTL. The slice is the abstract of run 006.
-
-Results
--------
-
-Second attempt, slow corner, with the committed functional SDC::
+endpoints, all from ``mgmt_east_table[0]``, which also selected the EQ
+producer's read data (64 loads) before it reached the MSI-X decode. In the
+second attempt the MSI-X valid is decoded in the east column (target 9, table
+0) and the unit gets its target and table as constants, so its launch starts
+at a flop. Slow corner, committed functional SDC::
 
     All corners, setup: worst slack max -15.2
     All corners, hold: worst slack min -1.4
@@ -42,6 +30,8 @@ Second attempt, slow corner, with the committed functional SDC::
 
 The two failing endpoints are scan ports of the top's own chains, which are
 not stitched yet. No register-to-register path fails on any clock.
+``scripts/utilization.tcl`` gave ``3_place die 108202 33249 22585 51.6 6.5``
+on the die of 438.10 by 248.13 um (core 437.02 by 247.59 um).
 
 .. list-table::
    :header-rows: 1
@@ -79,30 +69,26 @@ not stitched yet. No register-to-register path fails on any clock.
      - not read
      - 51.6%
 
-``scripts/utilization.tcl`` gave ``3_place die 108202 33249 22585 51.6 6.5``.
-The ``clk_dma`` paths of attempt 1 are inside ``u_msix`` and do not touch the
-bus. They moved with the placement of the east column and were clean again in
-attempt 2.
+The ``clk_dma`` paths of attempt 1 lie inside ``u_msix``, moved with the east
+column's placement and were clean again in attempt 2. The placer did not
+spread the bus stages along the channel. The first request stage (64 write
+data flops) landed at x = 79 to 411 um, mean 384 um, so one hop still spans
+most of the channel. It meets timing because no hop carries logic or a wide
+fanout. If the routed top needs more margin, the floorplan can hold each
+stage in a region at its tap.
 
-The placer did not spread the stages along the channel. A chain of registers
-has the same wire length wherever its middle flops sit, and the first request
-stage (64 write data flops) landed at x = 79 to 411 um, mean 384 um, with the
-ring node at 6 um. So one hop still spans most of the channel. It meets timing
-because no hop carries logic or a wide fanout. If the routed top needs more
-margin, the top floorplan script can hold each stage in a region at its tap.
-
-Benches
--------
+Both attempts ran ``make -o build/flow/eqm_slice/abstract/eqm_slice.lef
+top-place`` (absolute path), because make would otherwise rebuild the slice
+for a change to the top's RTL. The slice is the abstract of run 006.
 
 Lint, ``tests/units/top_core/run.sh``, ``tests/units/top_io/run.sh`` and
-``scripts/reset_sim.sh`` passed. The top-level testbench (``signoff run
+``scripts/reset_sim.sh`` passed, and the top-level testbench (``signoff run
 --only design,bench``) passed 15 of 15 runs on the second attempt, on a clean
-copy of commit f66691c. On the testbench before that commit, ``reset_dma`` of
-the first attempt failed with ``cq 1551: 520 open orders, beyond what the model
-follows`` against the model's limit of 512. It passed with 0 errors in a
-scratch copy whose limit was raised, and that bench commit removed the timer
-deadlines that caused it.
+copy of commit f66691c. Before that commit, ``reset_dma`` failed on attempt 1
+with ``cq 1551: 520 open orders, beyond what the model follows`` (the model's
+limit is 512). That bench commit removed the timer deadlines behind it.
 
 Not run: the scan chain stitching, clock tree, global routing and hold repair.
+The picture below is the top's current placement, drawn again since this run.
 
 .. image:: eqm_top_placed.png

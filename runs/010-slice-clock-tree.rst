@@ -1,63 +1,49 @@
 010: slice clock tree and routing
 =================================
 
-The slice was taken from placement through the clock tree, routing, fill and
-GDS. The first tree missed the clock budgets by far, and the change that fixed
-them is in ``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``.
+The slice went from placement through the clock tree, routing, fill and GDS.
+The first tree missed the clock budgets by far, and the fix is in
+``flow/scripts/pre_cts.tcl`` and ``post_cts.tcl``.
 
-Attempt 1: stock tree
----------------------
-
-The tree builder's defaults took ``BUFx24_ASAP7_75t_R`` for every level and
-the platform's clock wire estimate (51 ohm/um). It treated the regional gate as
-a sink of ``clk_core`` and put it behind two buffers, and it balanced the 27
-registers of the ungated branch against the gated flops with 12 delay buffers.
-At the slow corner, with placement parasitics and the M5 estimate::
+The tree builder's defaults took ``BUFx24_ASAP7_75t_R`` for every level and the
+platform's clock wire estimate (51 ohm/um). It treated the regional gate as a
+sink of ``clk_core`` behind two buffers, and balanced the 27 registers of the
+ungated branch against the gated flops with 12 delay buffers. The slice alone
+used 557 ps of the 595 ps that the block allows from the root, which left the
+trunk 38 ps for its 250. Hold repair also started from 5,156 failing endpoints
+at -499 ps, every ``SE`` pin, because ``scan_en`` was timed against an input
+delay of 0 with a propagated clock. Both modes hold it constant, so the flow
+leaves it out of hold repair once the tree is built. Slow corner, placement
+parasitics::
 
     gate CLK arrival 97.2
     flop     n= 4224 min 541.3 max 556.8 mean 549.1
     macro    n=    6 min 487.4 max 538.7 mean 514.0
 
-The slice alone used 557 ps of the 595 ps that the block allows from the root,
-leaving the trunk 38 ps for its 250. Hold repair also started from 5,156
-failing endpoints at -499 ps: every ``SE`` pin, because ``scan_en`` was timed
-against an input delay of 0 with a propagated clock. Both modes hold it
-constant, so the flow now leaves it out of hold repair once the tree is built.
-
-Attempt 2: gate at the pin, own branches
-----------------------------------------
-
-The gate is placed on the first row under the pin and made an
+The gate is now placed on the first row under the clock pin and made an
 ``ICGx5_ASAP7_75t_SL`` (synthesis gives ``ICGx1``, which then drives the whole
 gated tree). The ungated registers move behind one buffer beside it, and the
 tree builder runs only on the gated and ungated nets (``-clk_nets``) with SLVT
-buffers and the M5 estimate. The run stopped with ``ODB-0370`` (a
+buffers and the M5 estimate. The second attempt stopped with ``ODB-0370`` (a
 ``dont_touch`` buffer could not be reconnected) and had found only 11 of the
 27 ungated registers, because odb escapes the brackets in instance names.
-
-Attempt 3 and the routed run
-----------------------------
-
 With both fixed, the delay chain took the ungated branch from 172.6 ps to
-273.1 ps in five stages, against a gated mean of 273.6 ps at that point. Setup
-after repair was +1.8 ps and hold +15.0 ps with 547 hold buffers. That run was
-stopped during routing, because the new clock buffers were ``dont_touch`` and
-the final ``global_connect`` would have skipped their supply pins. The buffers
-are now connected to ``VDD`` and ``VSS`` when they are made, and none is
+273.1 ps in five stages, against a gated mean of 273.6 ps, and repair ended
+at +1.8 ps setup and +15.0 ps hold with 547 hold buffers. That run was stopped
+in routing, because the new clock buffers were ``dont_touch`` and the final
+``global_connect`` would have skipped their supply pins. The buffers are now
+connected to ``VDD`` and ``VSS`` when they are made, and none is
 ``dont_touch``. The rerun reached GDS in 36 minutes on eight threads.
 
-Global routing left no overflow on any layer (M2 39%, M3 46%, M4 26%, M5 17%,
-M6 5% of resources used). Detailed routing ended with 0 violations after its
-optimization passes, from 9,903 after the first.
-
-The routed database at the slow corner, with the flow's SPEF and the SDC
-without driving cells (as the views are written)::
+Global routing left no overflow (M2 39%, M3 46%, M4 26%, M5 17%, M6 5% of
+resources used), and detailed routing ended with 0 violations after its
+optimization passes, from 9,903 after the first. The routed database at the
+slow corner, with the flow's SPEF and the SDC without driving cells::
 
     worst slack max -9.50
     worst slack min 19.57
     gate CLK 0.19
     flop     n= 4224 min 195.5 max 246.5 mean 203.8
-    macro    n=    6 min 151.9 max 211.1 mean 181.6
 
 .. list-table::
    :header-rows: 1
@@ -82,5 +68,6 @@ without driving cells (as the views are written)::
      - +19.6 ps
 
 The three failing setup endpoints are write data pins of timer bank 0, whose
-clock arrives about 20 ps before the flops' mean. They are left to the ECO
-stage and to sign-off's own extraction.
+clock arrives about 20 ps before the flops' mean. They were left to the ECO
+stage and to sign-off's own extraction (record 012). Not run here: sign-off,
+the fast corner on routed parasitics and IR drop.
