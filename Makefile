@@ -4,7 +4,8 @@
 # handoff collects the views of both levels, signoff rebuilds both levels and runs
 # the sign-off command and the project's own checks. ci-place runs the slice
 # through placement and holds it to the floorplan targets. ci runs every check of
-# a landing (scripts/ci.sh).
+# a landing (scripts/ci.sh). adopt-stamps stamps the results of a build folder
+# made before stage stamps existed.
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
@@ -14,20 +15,24 @@ FLOW_BUILD := $(CURDIR)/build/flow
 # DONT_USE_CELLS itself, so the whole list has to be given on make's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs_options = -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(NUM_CORES) OR_SEED=1 'DONT_USE_CELLS=$(DONT_USE)'
+orfs = $(MAKE) --no-print-directory $(call orfs_options,$(1))
 
 SLICE_RESULTS := $(FLOW_BUILD)/eqm_slice/results/asap7/eqm_slice/base
 TOP_RESULTS := $(FLOW_BUILD)/eqm_top/results/asap7/eqm_top/base
 SLICE_ABSTRACT := $(FLOW_BUILD)/eqm_slice/abstract
 
-RTL := $(wildcard rtl/*.sv) flow/cells/eqm_clock_gate.v
+# Both levels read cells/eqm_clock_gate.v in place of rtl/eqm_clock_gate.sv, and
+# the top reads the slice through its abstract instead of eqm_slice.sv
+RTL := $(filter-out rtl/eqm_clock_gate.sv,$(wildcard rtl/*.sv)) flow/cells/eqm_clock_gate.v
 # Units that only the top instantiates, so that a change in them leaves the slice
 TOP_ONLY_RTL := $(addprefix rtl/,eqm_top.sv eqm_arb.sv eqm_arm_dist.sv eqm_collect.sv \
 	eqm_eq_producer.sv eqm_eqe_fifo.sv eqm_eqe_out.sv eqm_msix.sv eqm_reset.sv eqm_ring_node.sv \
 	eqm_tick.sv eqm_rf64x64_ram.sv eqm_sp128x64_ram.sv)
 SLICE_RTL := $(filter-out $(TOP_ONLY_RTL),$(RTL))
+TOP_RTL := $(filter-out rtl/eqm_slice.sv,$(RTL))
 FLOORPLAN_SCRIPTS := flow/scripts/floorplan_util.tcl flow/scripts/supply_connect.tcl \
 	flow/scripts/post_floorplan.tcl flow/scripts/flow_constraints.tcl \
 	flow/scripts/scan_util.tcl flow/scripts/scan_swap.tcl
@@ -37,43 +42,6 @@ CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/f
 	flow/scripts/clock_util.tcl
 ROUTE_SCRIPTS := flow/scripts/pre_global_route.tcl flow/scripts/eco.tcl flow/scripts/extract_spef.tcl
 
-.PHONY: slice-synth slice-floorplan slice-place slice-abstract
-.PHONY: top-synth top-floorplan top-place ci-place flow-checks flow-pictures
-
-# Slice
-
-slice-synth: $(SLICE_RESULTS)/1_synth.odb
-slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
-slice-place: $(SLICE_RESULTS)/3_place.odb
-slice-abstract: $(SLICE_ABSTRACT)/eqm_slice.lef
-
-$(SLICE_RESULTS)/1_synth.odb: $(SLICE_RTL) flow/eqm_slice/config.mk
-	$(call orfs,eqm_slice) clean_synth synth
-
-$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
-		flow/scripts/slice_pins.tcl flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl
-	$(call orfs,eqm_slice) clean_floorplan floorplan
-
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
-	$(call orfs,eqm_slice) clean_place place
-
-slice-cts: $(SLICE_RESULTS)/4_cts.odb
-slice-route: $(SLICE_RESULTS)/5_route.odb
-slice-final: $(SLICE_RESULTS)/6_final.gds
-
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(CTS_SCRIPTS) constraints/eqm_slice.func.sdc
-	$(call orfs,eqm_slice) clean_cts cts
-
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
-	$(call orfs,eqm_slice) clean_route route
-
-$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/5_route.odb
-	$(call orfs,eqm_slice) clean_finish finish
-
-# Views of the routed slice for the top: the abstract LEF and one Liberty view
-# per corner, each corner in a session of its own
-slice-views: $(SLICE_ABSTRACT)/eqm_slice.lef
-
 SLICE_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 view = EQM_VIEW_KIND=$(1) EQM_VIEW_CORNER=$(2) EQM_VIEW_NAME=$(3) EQM_VIEW_ODB=$(strip $(4)) \
@@ -82,8 +50,130 @@ view = EQM_VIEW_KIND=$(1) EQM_VIEW_CORNER=$(2) EQM_VIEW_NAME=$(3) EQM_VIEW_ODB=$
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	openroad -no_init -no_splash -exit flow/scripts/write_view.tcl
 
-$(SLICE_ABSTRACT)/eqm_slice.lef: $(SLICE_RESULTS)/6_final.gds flow/scripts/write_view.tcl \
-		constraints/eqm_slice.func.sdc
+# Stages, their results and inputs
+
+SLICE_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
+TOP_STAGES := top-synth top-floorplan top-place top-cts top-route top-final
+STAGES := $(SLICE_STAGES) slice-views $(TOP_STAGES)
+
+RESULT.slice-synth := $(SLICE_RESULTS)/1_synth.odb
+RESULT.slice-floorplan := $(SLICE_RESULTS)/2_floorplan.odb
+RESULT.slice-place := $(SLICE_RESULTS)/3_place.odb
+RESULT.slice-cts := $(SLICE_RESULTS)/4_cts.odb
+RESULT.slice-route := $(SLICE_RESULTS)/5_route.odb
+RESULT.slice-final := $(SLICE_RESULTS)/6_final.gds
+RESULT.slice-views := $(SLICE_ABSTRACT)/eqm_slice.lef
+RESULT.top-synth := $(TOP_RESULTS)/1_synth.odb
+RESULT.top-floorplan := $(TOP_RESULTS)/2_floorplan.odb
+RESULT.top-place := $(TOP_RESULTS)/3_place.odb
+RESULT.top-cts := $(TOP_RESULTS)/4_cts.odb
+RESULT.top-route := $(TOP_RESULTS)/5_route.odb
+RESULT.top-final := $(TOP_RESULTS)/6_final.gds
+
+# ORFS copies the SDC into the synthesis results and every later stage reads that
+# copy, so the SDC is an input of synthesis.
+INPUTS.slice-synth := $(SLICE_RTL) flow/eqm_slice/config.mk constraints/eqm_slice.func.sdc
+INPUTS.slice-floorplan := $(FLOORPLAN_SCRIPTS) flow/scripts/slice_pins.tcl \
+	flow/scripts/slice_macros.tcl flow/scripts/slice_pdn.tcl
+INPUTS.slice-place := $(PLACE_SCRIPTS)
+INPUTS.slice-cts := $(CTS_SCRIPTS)
+INPUTS.slice-route := $(ROUTE_SCRIPTS)
+INPUTS.slice-views := flow/scripts/write_view.tcl constraints/eqm_slice.func.sdc
+INPUTS.top-synth := $(TOP_RTL) flow/eqm_top/config.mk constraints/eqm_top.func.sdc
+INPUTS.top-floorplan := $(FLOORPLAN_SCRIPTS) flow/scripts/top_floorplan.tcl \
+	flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
+INPUTS.top-place := $(PLACE_SCRIPTS) flow/scripts/top_global_place.tcl flow/scripts/top_bus_strips.tcl
+INPUTS.top-cts := $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl
+INPUTS.top-route := $(ROUTE_SCRIPTS)
+
+# Tool options of each stage. The checkout's own path is taken out, so that
+# another checkout of the same content keeps the stamps. Variables set on make's
+# command line reach ORFS and the view script as well, and so do EQM_* variables
+# in the environment. FLOW_HOME and NUM_CORES are left out of those, since the
+# ORFS options hold their values, so that NUM_CORES=8 given or not keeps a stamp.
+OPTIONS.slice := $(subst $(CURDIR)/,,$(call orfs_options,eqm_slice))
+OPTIONS.top := $(subst $(CURDIR)/,,$(call orfs_options,eqm_top))
+OPTIONS.slice-views := $(call view,,,eqm_slice,,,,,$(SLICE_MACRO_LIBS))
+OVERRIDES := $(strip $(foreach name,$(filter-out FLOW_HOME NUM_CORES,$(sort $(.VARIABLES))), \
+	$(if $(or $(filter command,$(firstword $(origin $(name)))), \
+	$(and $(filter EQM_%,$(name)),$(filter environment,$(firstword $(origin $(name)))))),$(name)=$($(name)))))
+$(foreach stage,$(SLICE_STAGES),$(eval OPTIONS.$(stage) := $$(OPTIONS.slice)))
+$(foreach stage,$(TOP_STAGES),$(eval OPTIONS.$(stage) := $$(OPTIONS.top)))
+
+# Stage stamps
+#
+# A stage's result depends on its stamp and on the result before it, never on the
+# dates of its sources. The stamp holds a hash of the stage's inputs and options
+# and is rewritten only when that hash changes, so a new checkout of the same
+# content reruns nothing. A missing stamp counts as changed.
+STAMPS := build/stamps
+
+quote = '$(subst ','\'',$(1))'
+content_hash = $(firstword $(shell { printf '%s\n' $(call quote,$(2)); \
+	$(if $(1),sha256sum $(sort $(1));) } | sha256sum))
+missing = $(filter-out $(wildcard $(INPUTS.$(1))),$(INPUTS.$(1)))
+
+$(foreach stage,$(STAGES),$(eval HASH.$(stage) := \
+	$(call content_hash,$(wildcard $(INPUTS.$(stage))),$(OPTIONS.$(stage)) $(OVERRIDES))))
+CHANGED := $(foreach stage,$(STAGES),$(if $(filter $(HASH.$(stage)),$(file <$(STAMPS)/$(stage))),,$(stage)))
+
+$(addprefix $(STAMPS)/,$(CHANGED)): FORCE
+	@$(if $(call missing,$(@F)),echo "$(@F): missing input $(call missing,$(@F))" >&2 && exit 1)
+	@echo "$(@F): inputs changed, new stamp"
+	@mkdir -p $(STAMPS)
+	@printf '%s\n' $(HASH.$(@F)) > $@
+
+FORCE:
+
+# A build folder made before stamps existed keeps its results when each is given
+# a stamp of the current inputs, dated as the result
+.PHONY: adopt-stamps
+adopt-stamps:
+	@mkdir -p $(STAMPS)
+	@$(foreach stage,$(STAGES),$(if $(wildcard $(RESULT.$(stage))), \
+		printf '%s\n' $(HASH.$(stage)) > $(STAMPS)/$(stage) && \
+		touch -r $(RESULT.$(stage)) $(STAMPS)/$(stage) && \
+		echo "adopt-stamps: stamped $(stage) for $(subst $(CURDIR)/,,$(RESULT.$(stage)))",\
+		echo "adopt-stamps: no result for $(stage) so no stamp") &&) true
+
+.PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-route slice-final slice-views
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: ci-place flow-checks flow-pictures
+
+# Slice
+
+slice-synth: $(RESULT.slice-synth)
+slice-floorplan: $(RESULT.slice-floorplan)
+slice-place: $(RESULT.slice-place)
+slice-abstract: $(RESULT.slice-views)
+
+$(RESULT.slice-synth): $(STAMPS)/slice-synth
+	$(call orfs,eqm_slice) clean_synth synth
+
+$(RESULT.slice-floorplan): $(RESULT.slice-synth) $(STAMPS)/slice-floorplan
+	$(call orfs,eqm_slice) clean_floorplan floorplan
+
+$(RESULT.slice-place): $(RESULT.slice-floorplan) $(STAMPS)/slice-place
+	$(call orfs,eqm_slice) clean_place place
+
+slice-cts: $(RESULT.slice-cts)
+slice-route: $(RESULT.slice-route)
+slice-final: $(RESULT.slice-final)
+
+$(RESULT.slice-cts): $(RESULT.slice-place) $(STAMPS)/slice-cts
+	$(call orfs,eqm_slice) clean_cts cts
+
+$(RESULT.slice-route): $(RESULT.slice-cts) $(STAMPS)/slice-route
+	$(call orfs,eqm_slice) clean_route route
+
+$(RESULT.slice-final): $(RESULT.slice-route) $(STAMPS)/slice-final
+	$(call orfs,eqm_slice) clean_finish finish
+
+# Views of the routed slice for the top: the abstract LEF and one Liberty view
+# per corner, each corner in a session of its own
+slice-views: $(RESULT.slice-views)
+
+$(RESULT.slice-views): $(RESULT.slice-final) $(STAMPS)/slice-views
 	mkdir -p $(SLICE_ABSTRACT)
 	$(foreach corner,slow typical fast,$(call view,lib,$(corner),eqm_slice,$(SLICE_RESULTS)/6_final.odb,\
 		$(SLICE_RESULTS)/6_final.spef,constraints/eqm_slice.func.sdc,$(SLICE_ABSTRACT)/eqm_slice_$(corner).lib,\
@@ -92,33 +182,30 @@ $(SLICE_ABSTRACT)/eqm_slice.lef: $(SLICE_RESULTS)/6_final.gds flow/scripts/write
 
 # Top
 
-top-synth: $(TOP_RESULTS)/1_synth.odb
-top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
-top-place: $(TOP_RESULTS)/3_place.odb
+top-synth: $(RESULT.top-synth)
+top-floorplan: $(RESULT.top-floorplan)
+top-place: $(RESULT.top-place)
 
-$(TOP_RESULTS)/1_synth.odb: $(RTL) flow/eqm_top/config.mk $(SLICE_ABSTRACT)/eqm_slice.lef
+$(RESULT.top-synth): $(RESULT.slice-views) $(STAMPS)/top-synth
 	$(call orfs,eqm_top) clean_synth synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS) \
-		flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
+$(RESULT.top-floorplan): $(RESULT.top-synth) $(STAMPS)/top-floorplan
 	$(call orfs,eqm_top) clean_floorplan floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS) \
-		flow/scripts/top_global_place.tcl flow/scripts/top_bus_strips.tcl
+$(RESULT.top-place): $(RESULT.top-floorplan) $(STAMPS)/top-place
 	$(call orfs,eqm_top) clean_place place
 
-top-cts: $(TOP_RESULTS)/4_cts.odb
-top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-cts: $(RESULT.top-cts)
+top-route: $(RESULT.top-route)
+top-final: $(RESULT.top-final)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl \
-		constraints/eqm_top.func.sdc
+$(RESULT.top-cts): $(RESULT.top-place) $(STAMPS)/top-cts
 	$(call orfs,eqm_top) clean_cts cts
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(RESULT.top-route): $(RESULT.top-cts) $(STAMPS)/top-route
 	$(call orfs,eqm_top) clean_route route
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb
+$(RESULT.top-final): $(RESULT.top-route) $(STAMPS)/top-final
 	$(call orfs,eqm_top) clean_finish finish
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and
@@ -152,9 +239,11 @@ signoff: handoff
 	bash scripts/signoff.sh
 
 # CI routes nothing, so it synthesizes the top against views of the placed slice,
-# written where the routed slice's views would be
+# written where the routed slice's views would be. The stamps of slice-views and
+# top-synth are removed first, so that both rebuild from the routed slice later.
 .PHONY: ci-top-synth
 ci-top-synth: slice-place
+	rm -f $(STAMPS)/slice-views $(STAMPS)/top-synth
 	mkdir -p $(SLICE_ABSTRACT)
 	for corner in slow typical fast; do \
 	  $(call orfs,eqm_slice) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract && \

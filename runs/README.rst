@@ -233,7 +233,7 @@ Area is the standard-cell area without macros.
      - not read
 
    * - :doc:`016 <016-top-clock-balance>`
-     - Top: late clock gates and leaves on shared chains from the trunk, ten global-route rounds
+     - Top: late clock gates and leaves on common delay chains from the trunk, ten global-route rounds
      - Global route
      -
      -
