@@ -209,31 +209,9 @@ $(RESULT.top-final): $(RESULT.top-route) $(STAMPS)/top-final
 	$(call orfs,eqm_top) clean_finish finish
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and
-# the SDC of both modes
-HANDOFF := build/handoff
-TOP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+# stand-alone SDC copies of both modes
+include flow/handoff.mk
 
-.PHONY: handoff
-handoff: $(SLICE_ABSTRACT)/eqm_slice.lef $(TOP_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF)/eqm_slice $(HANDOFF)/eqm_top
-	cp $(SLICE_RESULTS)/6_final.gds $(HANDOFF)/eqm_slice/eqm_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(HANDOFF)/eqm_slice/eqm_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(HANDOFF)/eqm_slice/eqm_slice.spef
-	cp $(SLICE_ABSTRACT)/eqm_slice.lef $(SLICE_ABSTRACT)/eqm_slice_*.lib $(HANDOFF)/eqm_slice/
-	cp constraints/eqm_slice.func.sdc constraints/eqm_slice.shift.sdc $(HANDOFF)/eqm_slice/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqm_top/eqm_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/eqm_top/eqm_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/eqm_top/eqm_top.spef
-	cp constraints/eqm_top.func.sdc constraints/eqm_top.shift.sdc $(HANDOFF)/eqm_top/
-	$(foreach corner,slow typical fast,$(call view,lib,$(corner),eqm_top,$(TOP_RESULTS)/6_final.odb,\
-		$(TOP_RESULTS)/6_final.spef,constraints/eqm_top.func.sdc,$(HANDOFF)/eqm_top/eqm_top_$(corner).lib,\
-		$(TOP_MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_$(corner).lib) &&) true
-	$(call view,lef,typical,eqm_top,$(TOP_RESULTS)/6_final.odb,,,$(HANDOFF)/eqm_top/eqm_top.lef,\
-		$(TOP_MACRO_LIBS) $(SLICE_ABSTRACT)/eqm_slice_typical.lib)
-
-# Sign-off of both levels from the routed databases, then the project's own checks
 .PHONY: signoff
 signoff: handoff
 	bash scripts/signoff.sh

@@ -1,35 +1,297 @@
 Integration
 ===========
 
-Clock arrival at the boundaries
--------------------------------
+Pollino-EQM reaches the chip as one hard block, ``eqm_top``, which holds eight
+placed instances of the hardened completion slice ``eqm_slice``. The chip sees
+only the top's ports. The slice's views come with it because the top's GDS,
+netlist and SPEF refer to the slice as a cell.
 
-Every port budget of Pollino-EQM counts from the mean clock arrival at the
-registers of its own level (see :doc:`constraints`). The budgets therefore hold
-only while the registers on the other side of each port see the clock at about
-the same time. The ranges below are what the budgets leave. An offset outside
-them does not have to fail, but it is then no longer covered by the budgets and
-has to be shown by flat timing.
+The block is not signed off. The slice passes ``signoff`` (record 017). The
+top's last whole sign-off run was on the routed top of record 016, whose
+detailed routing stopped with 35,590 violations, and it ended with
+``SIGNOFF FAIL``. Every figure below names the run that made it, and a figure
+that no run has made yet is left out.
 
-Chip neighbours of the top
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+Hand-off views
+--------------
 
-The transport engines, the doorbell source, the PCIe controller and the
-management complex must clock their port registers at the mean arrival of the
-same clock at our registers. That arrival is the clock pin's arrival plus the
-``clock_latency_ns`` figure of the top's signoff run (for ``clk_core`` about
-550 ps, since the top's registers are delayed to match the slices, and at most
-595 ps). The specification's budgets allow no offset of their own, so any
-difference between the two arrivals comes out of the setup uncertainty (30,
-35 and 300 ps on ``clk_core``, ``clk_dma`` and ``clk_ring``) and the 10 ps of
-hold uncertainty, which also hold the jitter.
+``make handoff`` writes the views into ``build/handoff`` from the routed
+databases, and ``make handoff-check`` reads them back in clean OpenROAD
+sessions that load nothing but the ASAP7 platform's files and that folder. The
+check times both levels in both modes at the slow and fast corners, the top
+with the slice's Liberty and its own SPEF, and prints the worst setup and hold
+slack of each session in a table. It fails on a missing view, on an SDC that
+sources another file, and on any error of a session.
 
-Slices and the top
-~~~~~~~~~~~~~~~~~~
+.. list-table::
+   :header-rows: 1
 
-Let a slice's mean arrival be the arrival at its clock pin (the tap, 220 to
-280 ps after the ``clk_core`` root) plus the ``clock_latency_ns`` figure of the
-slice's own signoff run. Then the slice's budgets hold when:
+   * - Files
+     - Contents
+   * - ``eqm_top/eqm_top.gds``
+     - Top layout with the eight slices' layout merged in
+   * - ``eqm_top/eqm_top.lef``
+     - Abstract of the top
+   * - ``eqm_top/eqm_top.v``
+     - Top netlist, with ``eqm_slice`` as a cell
+   * - ``eqm_top/eqm_top_{slow,typical,fast}.spef``
+     - Top parasitics
+   * - ``eqm_top/eqm_top.{func,shift}.{slow,typical,fast}.sdc``
+     - Top constraints for each mode and corner
+   * - ``eqm_slice/eqm_slice.gds``, ``.lef``, ``.v``
+     - Slice layout, abstract and netlist
+   * - ``eqm_slice/eqm_slice_{slow,typical,fast}.lib``
+     - Slice timing views, the ones the top was built and timed against
+   * - ``eqm_slice/eqm_slice_{slow,typical,fast}.spef``
+     - Slice parasitics
+   * - ``eqm_slice/eqm_slice.{func,shift}.{slow,typical,fast}.sdc``
+     - Slice constraints for each mode and corner
+
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same extraction. The corners are SS at 0.63 V and 100 C, TT and FF.
+
+Our own SDC files (:doc:`constraints`) take their port reference from the
+sign-off tool's ``at_mean_arrival``. The hand-off copies must stand alone, so
+``scripts/handoff/handoff_sdc.tcl`` loads each routed database with its
+parasitics at one corner, measures each clock's mean arrival at that level's
+registers in the same way, and writes it into the copy as a number in ps. Input
+delays add the number and output delays subtract it. A comment in each copy
+names the database, the corner and the commit. The copies also propagate every
+clock, as the layout has its trees. Sign-off's own sessions count the ports from
+the register nearest the mean, with that register's early and late arrival, so
+the port slacks of a session on the copies differ from sign-off's by that
+register's offset from the mean.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of the port's clock at the top's
+own registers, not from the clock pin. An input budget is the time after that
+arrival by which the neighbour's data must be stable at our pin, and an output
+budget is the time that the neighbour keeps for itself before the next edge at
+its registers. The minimum external delay of every port is 0, so the data at
+an input must not change before that arrival, and an output does not change
+before the arrival of the edge that captures it.
+
+For example, ``eqe_data`` has an output budget of 560 ps on the 1250 ps
+``clk_dma`` period, so the block must drive it by 1250 - 560 = 690 ps after the
+mean ``clk_dma`` arrival. With a mean arrival of 181.8 ps at the slow corner
+(see below), that is 871.8 ps after the edge at the ``clk_dma`` pin.
+
+.. list-table:: Top ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge and layer
+     - Budget
+   * - ``clk_core``
+     - in
+     -
+     - west, middle, M4
+     -
+   * - ``clk_dma``
+     - in
+     -
+     - east, middle, M6
+     -
+   * - ``clk_ring``
+     - in
+     -
+     - west, M4
+     -
+   * - ``rst_core_n``, ``rst_ring_n``
+     - in
+     - async
+     - west, M4
+     -
+   * - ``rst_dma_n``
+     - in
+     - async
+     - east, M6
+     -
+   * - ``cplS_valid``, ``cplS_data[127:0]``
+     - in
+     - ``clk_core``
+     - north for S = 0 to 3, south for S = 4 to 7, M5, over slice S's own pins
+     - 400 ps
+   * - ``cplS_wake``
+     - in
+     - ``clk_core``
+     - as ``cplS_data``
+     - 550 ps
+   * - ``cplS_ready``
+     - out
+     - ``clk_core``
+     - as ``cplS_data``
+     - 400 ps
+   * - ``arm_valid``, ``arm_data[31:0]``
+     - in
+     - ``clk_core``
+     - west, M4
+     - 550 ps
+   * - ``arm_ready``
+     - out
+     - ``clk_core``
+     - west, M4
+     - 550 ps
+   * - ``eqe_valid``, ``eqe_data[255:0]``, ``eqe_addr[63:0]``
+     - out
+     - ``clk_dma``
+     - east, M6
+     - 560 ps
+   * - ``eqe_credit``
+     - in
+     - ``clk_dma``
+     - east, M6
+     - 500 ps
+   * - ``msix_valid``, ``msix_vector[7:0]``
+     - out
+     - ``clk_dma``
+     - east, M6
+     - 560 ps
+   * - ``msix_ack``
+     - in
+     - ``clk_dma``
+     - east, M6
+     - 560 ps
+   * - ``ring_in_data[15:0]``, ``ring_in_frame``
+     - in
+     - ``clk_ring``
+     - west, M4
+     - 5000 ps
+   * - ``ring_out_data[15:0]``, ``ring_out_frame``
+     - out
+     - ``clk_ring``
+     - west, M4
+     - 5000 ps
+   * - ``scan_in[31:0]``, ``scan_out[31:0]``
+     - in, out
+     - ``clk_core``
+     - as ``cplS_data`` of slice S for bits 4S to 4S+3
+     - 450 ps in, 400 ps out
+   * - ``scan_in[33:32]``, ``scan_out[33:32]``
+     - in, out
+     - ``clk_core``
+     - west, M4
+     - 450 ps in, 400 ps out
+   * - ``scan_in[34]``, ``scan_out[34]``
+     - in, out
+     - ``clk_dma``
+     - west, M4
+     - 500 ps in, 560 ps out
+   * - ``scan_in[35]``, ``scan_out[35]``
+     - in, out
+     - ``clk_ring``
+     - west, M4
+     - 5000 ps
+   * - ``scan_en``
+     - in
+     -
+     - west, M4
+     - held at 0 in functional mode
+
+In shift mode every input and output has a budget of 5000 ps against
+``scan_clk``. Every input is timed with a ``BUFx2_ASAP7_75t_R`` driving it and
+every output with a 10 fF load.
+
+The transport engine must issue a CQE's write to host memory before it presents
+the completion on ``cplS``, on the posted-write path that the EQE writes take,
+and every CQ must have a power-of-two number of entries, at most 65,536. The
+reasons are in :doc:`interface`.
+
+Clock arrival at the ports
+--------------------------
+
+The budgets hold only while the neighbours' port registers see each clock at
+the time that our registers do on average. The transport engines, the doorbell
+source, the PCIe controller and the management complex must therefore clock
+their port registers at the mean arrival below, measured from the same clock
+pin edge. The specification gives no separate allowance for an offset, so an
+offset comes out of the clock uncertainty, which must also hold the jitter. A
+neighbour's register may lie at most 10 ps (the hold uncertainty) from the mean
+in either direction, and on the setup side at most 30 ps for ``clk_core``,
+35 ps for ``clk_dma`` and 300 ps for ``clk_ring``.
+
+.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 016's routed top
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Latest register, SS / FF
+   * - ``clk_core``
+     - 513.5 ps
+     - 394.9 ps
+     - 332.2 ps
+     - 771.7 / 558.6 ps
+   * - ``clk_dma``
+     - 181.8 ps
+     - 135.6 ps
+     - 111.5 ps
+     - 209.4 / 133.2 ps
+   * - ``clk_ring``
+     - 108.7 ps
+     - 82.2 ps
+     - 68.6 ps
+     -
+
+The latest registers are those of record 016's flat-timing run. The
+specification's limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``.
+These figures will change with the next routed top.
+
+Inside the block
+----------------
+
+The ``clk_core`` trunk runs from the west root along the middle channel to one
+tap per slice, where the slice's regional gate sits just inside its clock pin.
+The specification asks for 220 to 280 ps from the root to every gate, with at
+most 20 ps of spread. Record 016's flat-timing run on sign-off's extraction
+read these, on a route with 35,590 violations, and no run has read the
+typical corner:
+
+.. list-table:: Root to each regional gate (ps)
+   :header-rows: 1
+
+   * - Corner
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - Spread
+   * - SS
+     - 384.5
+     - 380.3
+     - 358.9
+     - 345.9
+     - 345.6
+     - 358.9
+     - 380.9
+     - 385.0
+     - 39.3
+   * - FF
+     - 274.9
+     - 270.9
+     - 251.0
+     - 238.5
+     - 238.2
+     - 251.0
+     - 271.5
+     - 275.4
+     - 37.2
+
+A slice's budgets count from the mean arrival at its own registers, measured
+from its clock pin. On the signed-off slice of record 017 the hand-off script
+reads 212.8 ps at SS, 167.9 ps at TT and 145.4 ps at FF in functional mode.
+The slice's registers therefore see the clock at the tap's latency plus that
+figure. The top's registers that face a slice must lie within these ranges of
+it, or their paths must be shown by flat timing (:doc:`flat_timing`):
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +309,187 @@ slice's own signoff run. Then the slice's budgets hold when:
      - the next slice at most 50 ps before or 65 ps after the previous one
      - ring setup over the 110 um hop (before), ring hold (after)
 
-For example, with the taps at 250 ps and a slice mean of 290 ps from its pin,
-the slices' registers see the clock at 540 ps. The top's registers at the taps
-must then lie between 485 and 565 ps, and the mean of all the top's
-``clk_core`` registers between 500 and 580 ps. The taps' planned spread of at
-most 20 ps keeps neighbouring slices well inside their range.
+The slice's ports are listed in :doc:`interface`. Its event port is 35 bits
+(``evq_data[34:0]``), but the slice databases of records 016 and 017 still
+have the 163-bit port of the earlier event path, so their views do not match
+that list until the slice is routed again.
 
-Hold outside these ranges is visible to the top's own timing, which reads the
-slices' views, so the top's hold repair can still close it there, at the cost
-of buffers in the middle channel.
+Resets
+------
+
+Each reset pin is asynchronous and is synchronized inside the block in its own
+domain and in every domain that shares a crossing with it. A reset must stay
+asserted for 40 ns on ``rst_core_n`` and ``rst_ring_n`` and 5 ns on
+``rst_dma_n``. Every ready falls before the logic behind it enters reset, so no
+transfer is accepted into logic that is in reset. Edge numbers count rising
+edges of the domain's clock from the first edge that samples the new level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Lost
+     - Kept
+     - First transfer honoured after the reset ends
+   * - ``rst_core_n``
+     - CQ contexts, timer wheels, event and arm queues, EQ contexts, the tick
+       period, EQEs in the FIFO that have not started to leave, a ring frame in
+       the core part of the ring
+     - an EQE whose first beat has left, credits, MSI-X state and table
+     - an arm about 130 ``clk_core`` cycles after ``rst_core_n`` rises (edge 133
+       in the testbench's sign-off runs), a completion about 260 cycles after
+       it (edge 263)
+   * - ``rst_dma_n``
+     - the EQE FIFO and output, credits, MSI-X pending and window state, the
+       MSI-X table, every EQ context
+     - CQ contexts, timer wheels, event queues
+     - ``eqe_credit`` and ``msix_ack`` from edge 4 after ``rst_dma_n`` rises
+   * - ``rst_ring_n``
+     - the frame being received or sent, and the frame in flight
+     - everything else
+     - ``ring_in`` word 0 from edge 4 after ``rst_ring_n`` rises
+
+Software must set up every EQ again after ``rst_dma_n``. Events that the slices
+produce for a cleared EQ meanwhile are dropped and counted. :doc:`interface`
+gives the edges at which the readies fall and the other details.
+
+Scan
+----
+
+The block has 36 scan chains, each within one clock domain. In shift mode ``scan_en`` is held high, every flop takes its
+scan input, and every clock gate is forced open through its test-enable pin.
+The chains shift at 100 MHz with ``scan_clk`` applied to all three clock pins.
+The kit's scan flop has only an inverting output, so every stage inverts, and a
+chain of odd length delivers its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (flops)
+     - Parity
+     - Source
+   * - ``scan_in[4S+3:4S]`` to ``scan_out[4S+3:4S]``, slice S
+     - ``clk_core``
+     - 1,056 each
+     - non-inverting
+     - record 017, signed-off slice
+   * - ``scan_in[32]``, ``scan_in[33]``
+     - ``clk_core``
+     - 3,164 each
+     - non-inverting
+     - record 016, routed top
+   * - ``scan_in[34]``
+     - ``clk_dma``
+     - 2,667
+     - inverting
+     - record 016
+   * - ``scan_in[35]``
+     - ``clk_ring``
+     - 151
+     - inverting
+     - record 016
+
+Note that in an OpenROAD or OpenSTA session of the shift SDC, the kit's
+``ICGx*`` Liberty model loses its ``CLK`` to ``GCLK`` arc once ``SE`` is held
+at 1 by case analysis, so the registers behind a clock gate have no clock
+there. The mean ``scan_clk`` arrival in the shift copies then comes from the
+ungated registers alone (in the slice, 258.9 ps at SS against 212.8 ps over all
+registers in functional mode), and shift timing in such a session covers only
+the ungated registers. We have not found a setting that keeps the arc.
+
+Management ring
+---------------
+
+A ring frame enters at ``ring_in`` on the west edge, visits the top's ring
+node, then slices 0 to 7 in that order, and the ring node again, and leaves at
+``ring_out`` on the west edge. Slices 0 to 3 stand west to east along the north
+edge and slices 4 to 7 east to west along the south edge, so the ring is a
+physical loop. The management complex must keep at most one frame in flight.
+
+Layout
+------
+
+The slices route on M1 to M6, with their supply pins on their M6 straps. The
+top routes up to M7, uses only M7 over the slices, and has its supply pins on
+its M7 straps, which land on the slices' M6 pins. The completion and slice scan
+ports stand on the north and south edges straight over the pins of the slice
+that they feed. The clock root, arm doorbell, ring, resets of ``clk_core`` and
+``clk_ring``, and the top's own scan chains are on the west edge, and the EQE,
+MSI-X, ``clk_dma`` and its reset on the east edge.
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% is shared out as 2.0% for the slice, from its
+own pins, and 1.0% for the top, because the drops of the two levels add.
+Sign-off counts each single-port SRAM at 3 mW and each two-clock register file
+at 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and level
+     - Power
+     - IR drop (limit)
+     - Run
+   * - functional workload, slice
+     - 27.51 mW
+     - 0.156% (2.0%)
+     - record 017, slice sign-off
+   * - functional workload, top (sign-off's ``power_mw``)
+     - 280.89 mW
+     - 2.10% on VDD and 2.51% on VSS (1.0%), missed
+     - record 017, ``signoff run --only power,ir`` on record 016's top
+   * - shift
+     - not measured
+     - not measured
+     -
+
+The top's drop is at the output buffers between the stacked EQE FIFO and EQ
+context macros at the east edge.
+
+Idle-to-load power
+------------------
+
+The specification asks that the standard-cell power with every slice idle be
+at most 15% of the figure under the sustained workload.
+``scripts/idle_power.sh`` takes both from gate-level simulations of the
+testbench at the typical corner, with slice 0's activity standing for all eight
+slices (:doc:`power`).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Window (ns)
+     - What happens
+     - Standard cells, top with eight slices
+   * - ``workload``
+     - 46817.5 to 60318.1 (13.5 us)
+     - 8,000 cycles of sustained completions on every slice, then every
+       completion solicited with the EQE output saturated
+     - 120.72 mW
+   * - ``idle``
+     - 714.5 to 10714.5 (10.0 us)
+     - no wake and no completions, every clock at its own period
+     - 14.59 mW
+
+The ratio is 12.09% on record 016's routed top, with the top's netlist and
+parasitics from the flow and the slice's from its sign-off run.
+
+What is not met
+---------------
+
+These items stand open in ``signoff/pending``:
+
+- the trunk's taps (345.6 to 385.0 ps at SS, spread 39.4 ps), the ``clk_core``
+  insertion (771.7 ps) and skew (303.9 ps across the block, 80.6 to 81.0 ps in
+  each slice with its SRAM read clocks), and flat timing, all on record 016's
+  routed top,
+- the top's setup, hold, electrical, routing, DRC, LVS and clock checks, on a
+  route that stopped with 35,590 violations,
+- the top's IR drop at the east edge,
+- the top's mutants (25 of 30 caught against 85%),
+- the die's utilization at the start of placement (51.6% against 56%).
