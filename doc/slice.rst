@@ -256,6 +256,29 @@ and its register stage in front, that is ``cplS_ready`` low from edge 6 after
 readies rise once the context sweep (128 cycles) and the timer sweep (256
 cycles) are done, 259 cycles after ``rst_n`` rose in the smoke bench.
 
+An idle slice must close its gate. The gate may pass no edge more than 64
+cycles after the slice's last port activity, where an edge counts as activity
+when, at that edge:
+
+* ``rst_n`` is low, or rose at most 256 edges before (the sweeps),
+* ``cpl_wake``, ``arm_valid``, ``ring_in_valid`` or ``tick`` is high,
+* ``evq_valid`` or ``ring_out_valid`` is high, or
+* ``evq_ready`` or ``ring_out_ready`` is low.
+
+A slice with a deadline due is not idle either. A deadline is due from P - 1
+ticks after it started until its fire has been worked, because the fires of a
+slot, stale ones included, take the pipe's control lane with nothing at the
+ports. The idle power target rests on this rule, since an idle chip is mostly
+eight closed gates.
+
+As built, the gate closes two edges after the last busy term falls, one edge
+for ``busy_q`` and one for the latched enable. A tick is the usual last
+activity. Its scan of an empty slot takes 12 cycles, so the gate passes edge 15
+after the tick. Deadline sets queued behind that scan keep it open longer. By
+our count the worst case is about 53 cycles: a scan, then twelve queued sets to
+different words of one bank at three cycles each. The top-level testbench has
+seen at most 17, and the limit of 64 leaves room above the worst case.
+
 Size
 ----
 
@@ -271,31 +294,33 @@ is counted for the total and is described in :doc:`cq_pipe`.
      - Cells
      - Flops
    * - ``eqm_intake``
-     - 1,178
-     - 259
+     - 110
+     - 25
    * - ``eqm_timer_wheel``
-     - 4,651
+     - 4,781
      - 579
    * - ``eqm_slice_ring``
-     - 808
+     - 816
      - 173
    * - ``eqm_slice_clock``
      - 20
      - 6, and one clock gate
    * - ``eqm_cq_pipe``
-     - 5,589
-     - 1,397
+     - 4,812
+     - 893
    * - ``eqm_evq``, ``EVQ_DEPTH`` = 8, 16, 32
-     - 8,389, 16,522, 32,461
-     - 1,485, 2,791, 5,401
+     - 1,884, 3,702, 7,209
+     - 333, 615, 1,177
    * - ``eqm_slice``, ``EVQ_DEPTH`` = 8, 16, 32
-     - 18,314, 25,590, 34,706
-     - 3,894, 5,200, 7,810
+     - 12,338, 13,856, 17,638
+     - 2,041, 2,323, 2,885
 
-Flattened into the slice the event queue costs about 910 cells per entry,
-because the control lane's events carry no record and their zero bits are
-optimized away. The event queue's flops need a hold multiplexer each, since the
-kit's flops have no enable.
+Flattened into the slice the event queue costs about 220 cells per 35-bit
+entry. The event queue's flops need a hold multiplexer each, since the kit's
+flops have no enable. The flow's own synthesis, with the scan-ready flop set
+and the buffers that it keeps, gives 14,639, 16,307, 17,967 and 19,517 cells at
+depths 8, 16, 24 and 32 (record 018), so ``EVQ_DEPTH`` is 32, the depth nearest
+the requirements' estimate of 20,000 cells within the accepted 8 to 32.
 
 Verification
 ------------

@@ -378,32 +378,34 @@ slices as black boxes onto ASAP7 RVT at SS, the way the flow does it
      - 3,175
      - 1,054
    * - ``eqm_collect``
-     - 8,800
-     - 3,321
+     - 2,198
+     - 761
    * - ``eqm_arb``
      - 250
      - 37
    * - ``eqm_eq_producer``
-     - 3,786
-     - 1,144
+     - 2,057
+     - 504
    * - ``eqm_top`` (all top units, without the slices)
-     - 32,114
-     - 8,919
+     - 25,427
+     - 5,946
 
-The reset copies and the first management bus stages added 517 cells and 170
-flops to ``eqm_top`` (31,597 cells and 8,749 flops before): 155 flops in the bus
-stages, 12 in the reset unit and three in the MSI-X unit. The table is from
-before the bus got three stages each way and its east column registers. The
-flow's own synthesis of the top counts 434 more flops for that change (8,919 to
-9,353) and 549 more cells (33,009 to 33,558).
+The table is from the RTL with the 35-bit events (record 018). Before, with
+the completion record in every event, the collection unit had 8,800 cells and
+3,321 flops, the producer 3,786 and 1,144, and the whole top 32,114 and 8,919.
+The flow's own synthesis of the top counts 26,013 cells of the top's own
+(record 018).
 
-The requirements estimate 12,000 cells for the top's own logic. The event
-buffers alone hold 2,608 flops, so that figure cannot be reached with two
-entries per slice.
+The requirements estimate 12,000 cells for the top's own logic. The arm
+distribution's queues, the event collection, the MSI-X unit's window timers and
+the management bus stages in the strips take most of the rest, so the planned
+size is corrected to about 26,000 cells.
 
-``tests/units/top_core/timing.sh`` times that netlist before placement at SS
-with ideal clocks, no wires and fanout repaired. The worst ``clk_core`` path is
-843 ps (97 ps of slack), from the forward flag through the low address add.
+``tests/units/top_core/timing.sh`` times the top's netlist before placement at
+SS with ideal clocks, no wires and fanout repaired. On the netlist with the
+record in every event, the worst ``clk_core`` path was 843 ps (97 ps of slack),
+from the forward flag through the low address add; it was not run again on the
+35-bit events, whose change leaves that path alone.
 The same path took 715 ps in the netlist from before the reset copies. The
 producer's logic is the same in both, and ABC maps the add to a longer carry
 chain in the newer one. Wire delay along the middle channel is not in these

@@ -10,9 +10,11 @@ where it stands, as ``dut.u_slice0`` to ``dut.u_slice7``, by the same runs.
 Bench
 -----
 
-Drivers and monitors work at the ports only. Inputs change on the falling edge
-of their clock and transfers are sampled on the rising edge, so the bench
-behaves the same on RTL and on a netlist with no delays.
+Drivers and monitors work at the ports. Inputs change on the falling edge of
+their clock and transfers are sampled on the rising edge, so the bench behaves
+the same on RTL and on a netlist with no delays. Two checks that the ports
+cannot show are bound into the slices in a separate build (see `Checks inside
+the slices`_).
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +26,9 @@ behaves the same on RTL and on a netlist with no delays.
      - One per slice. Each sends a queue of directed records and then, if
        enabled, a stream over a list of CQs (in rotation or at random, with an
        optional gap and a share of solicited and error records). Wake rises one
-       cycle before the first valid and falls after the last transfer.
+       cycle before the first valid and falls after the last transfer. Bits
+       127:14 of every record, which the block does not read, are random, so a
+       design that lets them into an EQE fails.
    * - Host
      - Returns credits (at full rate up to 64 outstanding, one at a time at
        random, or none), acknowledges interrupts after 0 to 3 cycles, and arms a
@@ -46,7 +50,7 @@ Port rules checked in every run:
 * A beat is sent only against a credit, with at most 127 outstanding.
 * An EQE has its two beats in order, addresses ``base + 64 * index`` and 32 more,
   the owner bit equal to its EQ's phase and every field that the specification
-  does not list at zero.
+  does not list at zero, beat 0's bits 127:0 included.
 * ``msix_valid`` rises for a vector only if an EQE of that vector finished its
   last beat at an earlier edge than the rise and after the vector's last
   acknowledge, only if the vector is unmasked, and not before its window has run
@@ -60,6 +64,41 @@ Port rules checked in every run:
 
 A run stops with ``BENCH FAIL`` after ten errors, and a watchdog ends it after
 400 us of simulated time.
+
+Checks inside the slices
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/eqm_watchers.svh`` holds two checkers, and ``tb/eqm_watch_bind.sv`` binds
+them into every instance of a slice unit. Sign-off's design check rejects a
+bench that reaches inside the design, and a bind counts, so the bench that
+sign-off runs leaves the binds out and prints that the checks were not made.
+``tb/run_watched.sh`` builds the same bench with the binds and runs all ten
+runs, and ``slice_smoke_tb`` binds them too. The checkers count their errors
+into the run's. Sign-off's mutant runs therefore do not see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Checker
+     - What it checks
+   * - ``eqm_gate_watch``, in ``eqm_slice_clock``
+     - The idle closing rule of the slice's clock gate (Slice units, Clock gate
+       and resets): the gate's enable, seen while ``clk_core`` is low, may not
+       let the gate pass an edge more than 64 cycles after the slice's last port
+       activity. The bench marks a slice as having a deadline due over the
+       model's fire window of each deadline (below). A run fails if a slice
+       never stays idle long enough for a closing to be checked.
+   * - ``eqm_bank_watch``, in ``eqm_cq_pipe``
+     - A context bank read at an edge must be followed, in the next cycle, by
+       S2 or K2 holding an operation on the CQ that was read, with the bank
+       word as its source (CQ context pipeline, Completion lane and Control
+       lane). A read that nothing takes fails.
+
+The checkers use the units' own signal names (``enable``, ``bank_rd_en``,
+``s2_select`` and so on), so a renamed signal stops the build of
+``tb/run_watched.sh``. A renamed unit binds nothing, and the script then fails
+on the line that says the checks were not made.
 
 Reference model
 ---------------
@@ -80,6 +119,14 @@ left. We take an arm as applied after every completion that was taken at the
 same or an earlier edge, since its path through the tap queue is longer than
 the completion's. A ring write to a busy CQ is held back in the same way from
 the cycle at which its frame starts until the frame comes back.
+
+An EQE names its CQ, event type, EQ and producer index, but not the completion
+that caused it. Copies that differ only in where a ring write landed therefore
+predict the same events, and only a ring read tells them apart. The host stops
+arming a CQ before a ring write to it while it is busy and does not arm it
+again in that run, because every arm would multiply the copies. With the host
+arming again, ``bank`` grew one CQ to more than the model's limit of 512
+copies.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +233,9 @@ are then read back over the ring and compared with the model.
    * - ``eq_credit``
      - EQs of 2, 4, 8 and 32,768 entries, bases with bits 5:0 set, four slices
        into one EQ. Credits one at a time, so beat 1 waits. Then no credits for
-       2,800 cycles: every ``cplS_ready`` must fall and no beat may leave, while
+       2,800 cycles while 56 armed CQs per slice fire once each, more events
+       than a slice's event queue of 32, its tap buffer and its share of the
+       EQE FIFO hold: every ``cplS_ready`` must fall and no beat may leave, while
        deadlines started on every slice are held up and the timer scan falls
        more than a turn behind. Then full rate. A disabled EQ drops four events
        and counts them in register 1, which a write clears.
@@ -322,6 +371,13 @@ shared machine, so they vary with its load. The top's run
      - 11
      -
 
+On the narrowed event path (35-bit events, ``EVQ_DEPTH`` 32) ``signoff run
+--only design,bench`` passed every run at both levels with the figures of the
+table unchanged. The bench's walls were 28 s for the ten runs of the slice's
+configuration on a loaded machine, 11 s of it in ``bank``. On the narrowed
+path every slice's gate stayed open at most 15 cycles after its last port
+activity, 17 in ``timer``.
+
 Every run also passed with six other seeds of ``$urandom`` (2 to 7) on the
 bench built in ``build/tbwork/top2``, three of them with registers starting at
 zero and three at all ones. Random starting values (``+verilator+rand+reset+2``) made the RTL's own
@@ -360,8 +416,9 @@ coverage from ``--only coverage --out build/tbwork/topcov``.
      - 99.4 % (1,306 of 1,314)
      - 99.2 % (587 of 592)
 
-The top misses its bar over all modules by one mutant. We read each of its
-five survivors in the RTL and found that it changes no port. This is not
+The figures above are from before the event path lost the record. The top
+missed its bar over all modules by one mutant. We read each of its five
+survivors in the RTL and found that it changes no port. This is not
 proved, since signoff does not try the proof that would replace them at this
 size.
 
@@ -373,6 +430,30 @@ size.
   next word opens it again before the collect logic uses it.
 * Read enable 1 of the context banks held high in ``u_slice2``. No stage takes
   the data of the extra reads.
+
+The checkers of ``tb/run_watched.sh`` catch four of these five. Each mutant
+was applied by hand, in its own slice, to a scratch copy of the narrowed RTL,
+and the ``idle`` run of the watched build failed on it. The same build passed
+all ten runs with the mutants off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - First error in ``idle``
+   * - Wake register input held high, ``u_slice2``
+     - slice 2 clock gate passes edge 65 after the last port activity (408 ns)
+   * - Event queue busy held high, ``u_slice0``
+     - slice 0 clock gate passes edge 65 after the last port activity (408 ns)
+   * - Busy OR held high, ``u_slice7``
+     - slice 7 clock gate passes edge 65 after the last port activity (405 ns)
+   * - Bank read enable 1 held high, ``u_slice2``
+     - slice 2 context bank 1 row 0 read with no operation taking the word (88.5 ns)
+   * - Bit 2 of the ring word count left out of busy, ``u_slice2``
+     - none. ``idle`` and ``arm_ring`` pass, because the mutant only lets the gate close sooner.
+
+Sign-off's own mutant runs use the bench without the binds, so these four stay
+survivors there.
 
 The branches left uncovered at the top are a control-lane branch that the
 lane's load condition already covers, an MSI-X table access still outstanding

@@ -16,7 +16,6 @@ package eqm_model_pkg;
     bit [2:0]   kind;
     bit [6:0]   eq;
     bit [15:0]  producer;
-    bit [127:0] record;
     bit         optional;
     longint     due;
     longint     stale;
@@ -100,13 +99,11 @@ package eqm_model_pkg;
   endfunction
 
   function automatic string event_text(event_t e);
-    return $sformatf("cq %0d %s eq %0d producer %0d record %h", e.cq, kind_name(e.kind), e.eq,
-                     e.producer, e.record);
+    return $sformatf("cq %0d %s eq %0d producer %0d", e.cq, kind_name(e.kind), e.eq, e.producer);
   endfunction
 
   function automatic bit same_event(event_t a, event_t b);
-    return a.cq == b.cq && a.kind == b.kind && a.eq == b.eq && a.producer == b.producer
-           && a.record == b.record;
+    return a.cq == b.cq && a.kind == b.kind && a.eq == b.eq && a.producer == b.producer;
   endfunction
 
   // One possible history of a CQ
@@ -172,6 +169,8 @@ package eqm_model_pkg;
     timer_window_t windows[$];
     settle_t settles[$];
     bit [4095:0] active;
+    // Last cycle in which a deadline of each slice may still fire
+    longint fire_close[8] = '{default: -1};
 
     // EQ context, with a copy held across a reset for EQEs already leaving
     bit [63:0] eq_base[128];
@@ -215,13 +214,12 @@ package eqm_model_pkg;
 
     // Moderation rules
 
-    function void add_event(cq_hypothesis h, int cq, bit [2:0] kind, bit [127:0] record);
+    function void add_event(cq_hypothesis h, int cq, bit [2:0] kind);
       event_t e;
       e.cq = cq[11:0];
       e.kind = kind;
       e.eq = h.state.eq;
       e.producer = h.state.producer;
-      e.record = record;
       e.optional = all_optional || !eq_enabled(h.state.eq);
       e.due = now + event_latency;
       e.stale = all_optional ? optional_stale : NEVER;
@@ -268,7 +266,7 @@ package eqm_model_pkg;
       else if (h.state.arm == 2'd2)
         fire = record[13] || record[12];
       if (fire)
-        add_event(h, cq, record[13] ? EVENT_ERROR : record[12] ? EVENT_SOLICITED : EVENT_COUNT, record);
+        add_event(h, cq, record[13] ? EVENT_ERROR : record[12] ? EVENT_SOLICITED : EVENT_COUNT);
       else if ((h.state.arm == 2'd1 || h.state.arm == 2'd3) && h.state.period != 0 && !h.state.timer_set)
         start_deadline(h, cq);
     endfunction
@@ -283,14 +281,14 @@ package eqm_model_pkg;
           return;
         h.state.timer_set = 1'b0;
         if ((h.state.arm == 2'd1 || h.state.arm == 2'd3) && h.state.pending != 0)
-          add_event(h, cq, EVENT_TIMER, 128'd0);
+          add_event(h, cq, EVENT_TIMER);
         return;
       end
       if (!h.state.enable)
         return;
       h.state.arm = op.solicited ? 2'd2 : 2'd1;
       if (!op.solicited && h.state.producer != op.consumer)
-        add_event(h, cq, EVENT_ARM, 128'd0);
+        add_event(h, cq, EVENT_ARM);
     endfunction
 
     // Hypothesis bookkeeping
@@ -387,6 +385,8 @@ package eqm_model_pkg;
       foreach (windows[i])
         if (!windows[i].opened && windows[i].open <= now) begin
           windows[i].opened = 1'b1;
+          if (windows[i].close > fire_close[windows[i].cq >> 9])
+            fire_close[windows[i].cq >> 9] = windows[i].close;
           op.kind = OP_FIRE;
           op.solicited = 1'b0;
           op.consumer = 16'd0;
@@ -658,7 +658,6 @@ package eqm_model_pkg;
       bit use_old;
       bit ok;
       ok = 1'b1;
-      seen.record = beat0[127:0];
       seen.cq = beat0[139:128];
       seen.kind = beat0[142:140];
       seen.eq = beat0[150:144];
@@ -668,12 +667,9 @@ package eqm_model_pkg;
       seen.stale = NEVER;
       eq = seen.eq;
       index = beat1[15:0];
-      if (beat0[143] || beat0[151] || beat0[255:168] != 0 || beat1[254:16] != 0) begin
-        error($sformatf("EQE of eq %0d index %0d has reserved bits set: %h %h", eq, index, beat0, beat1));
-        ok = 1'b0;
-      end
-      if ((seen.kind == EVENT_TIMER || seen.kind == EVENT_ARM) && seen.record != 0) begin
-        error($sformatf("EQE %s carries a record", event_text(seen)));
+      if (beat0[127:0] != 0 || beat0[143] || beat0[151] || beat0[255:168] != 0 || beat1[254:16] != 0) begin
+        error($sformatf("EQE %s index %0d has bits set outside its fields: %h %h", event_text(seen), index,
+                        beat0, beat1));
         ok = 1'b0;
       end
       if (seen.kind > EVENT_ARM) begin

@@ -26,6 +26,9 @@ for bench in cq_pipe slice top_core top_io; do
     bash tests/units/$bench/run.sh
 done
 
+step "top-level bench with the slice checkers bound in (gate closing, bank reads)"
+bash tb/run_watched.sh "$out/tb_watched"
+
 step "four-state reset simulation"
 bash scripts/reset_sim.sh
 

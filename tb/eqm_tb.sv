@@ -1,5 +1,7 @@
 // Top-level testbench of eqm_top, checked against the reference model
 `timescale 1ns/1ps
+`include "eqm_watchers.svh"
+
 module eqm_tb;
   import eqm_model_pkg::*;
 
@@ -130,11 +132,32 @@ module eqm_tb;
     $display("FIGURE %s %0.4f", name, value);
   endfunction
 
+  // Results of the checkers that tb/eqm_watch_bind.sv binds into the slices.
+  // Gate closings need an idle stretch on every slice in every run.
+  function automatic void report_watchers();
+    if (eqm_watch_pkg::gate_watchers == 0)
+      $display("clock gates not checked: no checker bound in this build");
+    else
+      for (int s = 0; s < 8; s++) begin
+        $display("slice %0d clock gate: %0d idle closings checked, open at most %0d cycles after the last port activity",
+                 s, eqm_watch_pkg::closings[s], eqm_watch_pkg::longest[s]);
+        if (eqm_watch_pkg::closings[s] == 0 && test_name != "")
+          fail($sformatf("slice %0d was never idle for %0d cycles, so its gate closing went unchecked", s,
+                         eqm_watch_pkg::GATE_LIMIT));
+      end
+    if (eqm_watch_pkg::bank_watchers == 0)
+      $display("context bank reads not checked: no checker bound in this build");
+    else
+      $display("context bank reads checked: %0d", eqm_watch_pkg::bank_reads);
+    errors += eqm_watch_pkg::errors;
+  endfunction
+
   // Ends the run once the model has seen every event that it owes.
   task automatic finish_run();
     finishing = 1'b1;
     void'(model.outstanding(1'b1));
     errors += model.errors;
+    report_watchers();
     $display("checks %0d, errors %0d, core cycles %0d, dma cycles %0d, ring cycles %0d, EQEs %0d, open orders at most %0d",
              checks, errors, core_cycle, dma_cycle, ring_cycle, eqes, model.most_hypotheses);
     if (errors == 0)
@@ -339,6 +362,8 @@ module eqm_tb;
     end else if (arm_valid)
       arm_stall_cycles++;
     model.advance(core_cycle);
+    for (int s = 0; s < 8; s++)
+      eqm_watch_pkg::timer_due[s] = core_cycle <= model.fire_close[s];
     if (core_cycle % 256 == 0)
       model.check_due();
     wake_sampled = cpl_wake;

@@ -238,6 +238,9 @@
 
   // A ring write that lands among the completions of a busy CQ. Host arms on
   // that CQ stop first, since the order between ring accesses and arms is free.
+  // They stay off afterwards: an EQE does not say which completion caused it,
+  // so the model cannot tell where the write landed until the CQ is read, and
+  // every host arm in between would multiply the histories that it keeps.
   task automatic write_busy_context(int cq, bit [63:0] word);
     auto_arm[cq] = 1'b0;
     while (model.busy(cq) || host_arm_pending(cq))
@@ -245,7 +248,6 @@
     model.start_write(cq, word);
     ring_write(4'(cq >> 9), 2'd0, 16'(cq % 512), word);
     model.finish_write(cq);
-    auto_arm[cq] = 1'b1;
   endtask
 
   task automatic test_bank();
@@ -506,7 +508,8 @@
         setup_cq(global_cq(slice, 40), 2'd1, 0, 1, 5, 1'b1);
     // Armed CQs that fill every slice's event queue, and deadlines that start while the scan lags
     periods = '{1, 5, 30, 60, 63, 2};
-    for (int i = 0; i < 24; i++)
+    // More events than a slice's event queue (32), its tap buffer and its share of the FIFO hold
+    for (int i = 0; i < 56; i++)
       crowd.push_back(100 + i);
     for (int slice = 0; slice < 8; slice++) begin
       foreach (crowd[i])

@@ -16,7 +16,8 @@ module cq_pipe_tb;
   // Ports
   logic                        cpl_valid = 1'b0;
   logic [8:0]                  cpl_cq = '0;
-  logic [127:0]                cpl_record = '0;
+  logic                        cpl_solicited = 1'b0;
+  logic                        cpl_error = 1'b0;
   logic                        cpl_take;
   logic                        cpl_hold;
   logic                        arm_valid = 1'b0;
@@ -68,8 +69,9 @@ module cq_pipe_tb;
   localparam int KIND_RING = 2;
 
   typedef struct {
-    logic [8:0]   cq;
-    logic [127:0] record;
+    logic [8:0] cq;
+    logic       solicited;
+    logic       error;
   } completion_item_t;
 
   completion_item_t cpl_queue[$];
@@ -133,16 +135,12 @@ module cq_pipe_tb;
     return slot_scan + 6'd63;
   endfunction
 
-  function automatic void model_completion(input logic [8:0] cq, input logic [127:0] record);
+  function automatic void model_completion(input logic [8:0] cq, input logic solicited, input logic error);
     cq_context_t c;
-    logic solicited;
-    logic error;
     logic fires;
     logic [7:0] threshold;
     logic [2:0] kind;
     c = model[cq];
-    solicited = record[RECORD_SOLICITED];
-    error = record[RECORD_ERROR];
     if (!c.enable)
       return;
     c.producer = c.producer + 16'd1;
@@ -156,7 +154,7 @@ module cq_pipe_tb;
       fires = 1'b1;
     if (fires) begin
       kind = error ? EVENT_ERROR : (solicited ? EVENT_SOLICITED : EVENT_COUNT);
-      expect_event0.push_back({c.producer, c.eq, kind, cq, record});
+      expect_event0.push_back({c.producer, c.eq, kind, cq});
       c.arm = 2'd0;
       c.pending = 8'd0;
       c.timer_set = 1'b0;
@@ -187,7 +185,7 @@ module cq_pipe_tb;
         fires = 1'b1;
     end
     if (fires) begin
-      expect_event1.push_back({c.producer, c.eq, (op.kind == KIND_ARM) ? EVENT_ARM : EVENT_TIMER, op.cq, 128'd0});
+      expect_event1.push_back({c.producer, c.eq, (op.kind == KIND_ARM) ? EVENT_ARM : EVENT_TIMER, op.cq});
       c.arm = 2'd0;
       c.pending = 8'd0;
       c.timer_set = 1'b0;
@@ -218,11 +216,11 @@ module cq_pipe_tb;
           fail("completion executed that was never taken");
         end else begin
           item = cpl_flight.pop_front();
-          if (item.cq != dut.s3.cq || item.record != dut.s3.record)
+          if (item.cq != dut.s3.cq || item.solicited != dut.s3.solicited || item.error != dut.s3.error)
             fail($sformatf("completion out of order: cq %0d expected %0d", dut.s3.cq, item.cq));
           if (dut.s3_input !== model[item.cq])
             fail($sformatf("completion on cq %0d saw %h, model %h", item.cq, dut.s3_input, model[item.cq]));
-          model_completion(item.cq, item.record);
+          model_completion(item.cq, item.solicited, item.error);
           if (dut.s3_rider_valid) begin
             riders++;
             if (control_flight.size() == 0 || !same_control(control_flight[0], dut.s3_rider, 1'b1))
@@ -366,7 +364,8 @@ module cq_pipe_tb;
     cpl_valid <= (cpl_queue.size() != 0) && ($urandom_range(99) >= gap_percent);
     if (cpl_queue.size() != 0) begin
       cpl_cq <= cpl_queue[0].cq;
-      cpl_record <= cpl_queue[0].record;
+      cpl_solicited <= cpl_queue[0].solicited;
+      cpl_error <= cpl_queue[0].error;
     end
     arm_valid <= (arm_queue.size() != 0) && (cycle >= arm_queue[0].not_before);
     if (arm_queue.size() != 0) begin
@@ -414,7 +413,8 @@ module cq_pipe_tb;
   task automatic completion(input int cq, input bit solicited = 0, input bit error = 0);
     completion_item_t item;
     item.cq = 9'(cq);
-    item.record = {$urandom(), $urandom(), $urandom(), 18'($urandom()), error, solicited, 12'(cq)};
+    item.solicited = solicited;
+    item.error = error;
     cpl_queue.push_back(item);
   endtask
 

@@ -20,7 +20,7 @@ status=0
 for bench in timer_wheel_tb:"$wheel_files" slice_smoke_tb:"$slice_files"; do
   top=${bench%%:*}
   files=${bench#*:}
-  verilator --binary --timing --assert -Wno-fatal -j 4 --top-module "$top" \
+  verilator --binary --timing --assert -Wno-fatal -j 4 -Itb --top-module "$top" \
     -Mdir "$out/$top" $files "tests/units/slice/$top.sv" > "$out/$top.build.log" 2>&1
   "$out/$top/V$top" > "$out/$top.log" 2>&1 || true
   if [ "$(grep -c '^BENCH PASS$' "$out/$top.log")" -eq 1 ] && ! grep -q 'BENCH FAIL\|Assertion failed' "$out/$top.log"; then

@@ -1,4 +1,6 @@
 // Smoke bench of eqm_slice: ring accesses, one completion, an arm to an idle slice
+`include "eqm_watchers.svh"
+
 module slice_smoke_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -11,11 +13,11 @@ module slice_smoke_tb;
   logic         rst_n = 1'b0;
   logic [2:0]   slice_id = SLICE;
   logic         cpl_valid = 1'b0;
-  logic [127:0] cpl_data = '0;
+  logic [13:0]  cpl_data = '0;
   logic         cpl_wake = 1'b0;
   logic         cpl_ready;
   logic         evq_valid;
-  logic [162:0] evq_data;
+  logic [34:0]  evq_data;
   logic         evq_ready = 1'b1;
   logic         arm_valid = 1'b0;
   logic [25:0]  arm_data = '0;
@@ -36,6 +38,33 @@ module slice_smoke_tb;
   always #0.5 clk_core = !clk_core;
 
   eqm_slice dut (.*);
+
+  bind eqm_slice_clock eqm_gate_watch u_gate_watch (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .enable(enable),
+    .cpl_wake(cpl_wake),
+    .arm_valid(arm_valid),
+    .tick(tick),
+    .ring_in_valid(u_ring.ring_in_valid),
+    .ring_out_valid(u_ring.ring_out_valid),
+    .ring_out_ready(u_ring.ring_out_ready),
+    .evq_valid(u_evq.evq_valid),
+    .evq_ready(u_evq.evq_ready)
+  );
+
+  bind eqm_cq_pipe eqm_bank_watch u_bank_watch (
+    .clk(clk),
+    .rst(rst),
+    .read_enable(bank_rd_en),
+    .read_row(bank_rd_addr),
+    .s2_valid(s2.valid),
+    .s2_cq(s2.cq),
+    .s2_select(s2_select),
+    .k2_valid(k2_valid),
+    .k2_cq(k2.cq),
+    .k2_select(k2_select)
+  );
 
   int errors = 0;
   int cycle = 0;
@@ -231,7 +260,7 @@ module slice_smoke_tb;
     cpl_wake = 1'b1;
     @(negedge clk_core);
     cpl_valid = 1'b1;
-    cpl_data = {112'h0123_4567_89ab_cdef_0011_2233_4455, 4'h0, 12'd5};
+    cpl_data = {2'b00, 3'd6, 9'd5};
     while (!cpl_ready)
       @(negedge clk_core);
     accepted = cycle + 1;
@@ -245,8 +274,6 @@ module slice_smoke_tb;
       entry = events.pop_front();
       if (entry.cq != 9'd5 || entry.kind != EVENT_COUNT || entry.eq != 7'd7 || entry.producer != 16'd1)
         fail($sformatf("completion event cq %0d kind %0d eq %0d producer %0d", entry.cq, entry.kind, entry.eq, entry.producer));
-      if (entry.record != {112'h0123_4567_89ab_cdef_0011_2233_4455, 4'h0, 12'd5})
-        fail("completion event carries the wrong record");
       $display("completion to event: %0d edges", event_cycle[0] - accepted);
       if (event_cycle[0] - accepted > 7)
         fail("event later than six cycles after acceptance");
@@ -260,7 +287,7 @@ module slice_smoke_tb;
     @(negedge clk_core);
     for (int cq = 8; cq < 16; cq++) begin
       cpl_valid = 1'b1;
-      cpl_data = {112'(cq), 4'h0, 12'(cq)};
+      cpl_data = {2'b00, 3'($urandom()), 9'(cq)};
       evq_ready = ($urandom % 3) != 0;
       while (!cpl_ready) begin
         @(negedge clk_core);
@@ -279,7 +306,7 @@ module slice_smoke_tb;
     if (events.size() != 8)
       fail($sformatf("%0d events for eight completions", events.size()));
     for (int index = 0; index < events.size() && index < 8; index++) begin
-      if (events[index].cq != 9'(8 + index) || events[index].record[127:16] != 112'(8 + index))
+      if (events[index].cq != 9'(8 + index))
         fail($sformatf("event %0d is for CQ %0d", index, events[index].cq));
     end
 
@@ -343,6 +370,15 @@ module slice_smoke_tb;
       fail($sformatf("context after reset %h", reply_data(reply)));
 
     wait_gate_closed();
+    wait_cycles(eqm_watch_pkg::GATE_LIMIT + 2);
+    $display("clock gate: %0d idle closings checked, open at most %0d cycles after the last port activity",
+             eqm_watch_pkg::closings[0], eqm_watch_pkg::longest[0]);
+    $display("context bank reads checked: %0d", eqm_watch_pkg::bank_reads);
+    if (eqm_watch_pkg::gate_watchers != 1 || eqm_watch_pkg::bank_watchers != 1)
+      fail("the gate and bank checks are not bound into the slice");
+    if (eqm_watch_pkg::closings[0] == 0)
+      fail("no idle closing of the gate was checked");
+    errors += eqm_watch_pkg::errors;
     if (errors == 0)
       $display("BENCH PASS");
     else

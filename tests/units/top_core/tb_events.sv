@@ -101,7 +101,6 @@ module tb_events;
 
   function automatic void queue_event(input int slice, input int eq, input logic [2:0] kind);
     event_t item;
-    item.record = {$urandom(), $urandom(), $urandom(), $urandom()};
     item.cq = 9'($urandom());
     item.kind = kind;
     item.eq = 7'(eq);
@@ -183,7 +182,6 @@ module tb_events;
     event_t      item;
     int          eq;
     logic [15:0] mask;
-    logic [127:0] record;
 
     number = int'(row0[167:152]);
     eqes++;
@@ -199,10 +197,9 @@ module tb_events;
     if (number < last_number[sent_slice[number]])
       fail($sformatf("event %0d of slice %0d overtook a later one", number, sent_slice[number]));
     last_number[sent_slice[number]] = number;
-    record = item.kind <= eqm_pkg::EVENT_ERROR ? item.record : 128'd0;
     if (!model_enable[eq])
       fail($sformatf("EQE for disabled EQ %0d", eq));
-    if (row0[127:0] !== record || row0[139:128] !== {3'(sent_slice[number]), item.cq}
+    if (row0[127:0] !== '0 || row0[139:128] !== {3'(sent_slice[number]), item.cq}
         || row0[142:140] !== item.kind || row0[150:144] !== item.eq || row0[255:168] !== '0
         || row0[143] !== 1'b0 || row0[151] !== 1'b0)
       fail($sformatf("row 0 of event %0d wrong: %h", number, row0));
