@@ -157,7 +157,7 @@ EOF
   depth=$(($(tr -cd . <<< "$scope" | wc -c) + 2))
   local start=$SECONDS
   timeout "$time_limit" verilator --binary --timing -j 4 --trace --trace-underscore --trace-depth $depth \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP +define+EQM_NO_WATCHERS \
     --prefix Veqm_power --Mdir "$work/obj" -o eqm_power_sim -I"$root/tb" \
     "+define+EQM_POWER_SCOPE=$scope" "$work/trace.vlt" "$@" \
     -v "$out/cells.v" -v scripts/power/icg_cells.v \

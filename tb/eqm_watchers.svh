@@ -26,6 +26,10 @@ package eqm_watch_pkg;
 
 endpackage
 
+// Builds with more than one top module (the power dumps) leave the checkers out,
+// since an unbound checker would stand as a top of its own
+`ifndef EQM_NO_WATCHERS
+
 module eqm_gate_watch (
   input logic clk_core,
   input logic rst_n,
@@ -138,3 +142,5 @@ module eqm_bank_watch (
   end
 
 endmodule
+
+`endif

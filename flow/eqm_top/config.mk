@@ -42,7 +42,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm
 # rows, the middle channel and the port-buffer strips up.
 export EQM_WEST_END = 6.48
 export EQM_SLICE_GAP = 2.16
-export EQM_EAST_COLUMN = 40.0
+# The east column holds its seven macros (2,361 um2) and about 2,930 um2 of the
+# producer, FIFO, output and MSI-X logic, 56% of 38 um by 247.6 um. It was 40 um
+# while the producer's queue and row 0 carried the completion record.
+export EQM_EAST_COLUMN = 38.0
 export EQM_PORT_STRIP = 2.43
 export EQM_MIDDLE_CHANNEL = 9.99
 export EQM_MACRO_GAP = 2.16
