@@ -8,6 +8,7 @@ module eqm_eqe_out (
   input  logic         clk_dma,
   input  logic         dma_rst,
   input  logic         dma_port_rst = 1'b0,
+  input  logic         scan_en,
 
   // FIFO read side
   input  logic         rd_available,
@@ -87,11 +88,39 @@ module eqm_eqe_out (
     end
   end
 
-  always_ff @(posedge clk_dma) begin
-    if (load_first)
-      row0_data <= rd_row;
-    if (load_second)
-      row1_data <= rd_row;
+  // The wide registers sit behind clock gates, so that they draw no clock
+  // power while no EQE moves.
+  logic row0_clk;
+  logic row1_clk;
+  logic beat_clk;
+
+  eqm_clock_gate u_row0_gate (
+    .clk(clk_dma),
+    .enable(load_first),
+    .test_enable(scan_en),
+    .gated_clk(row0_clk)
+  );
+
+  eqm_clock_gate u_row1_gate (
+    .clk(clk_dma),
+    .enable(load_second),
+    .test_enable(scan_en),
+    .gated_clk(row1_clk)
+  );
+
+  eqm_clock_gate u_beat_gate (
+    .clk(clk_dma),
+    .enable(send),
+    .test_enable(scan_en),
+    .gated_clk(beat_clk)
+  );
+
+  always_ff @(posedge row0_clk) begin
+    row0_data <= rd_row;
+  end
+
+  always_ff @(posedge row1_clk) begin
+    row1_data <= rd_row;
   end
 
   // A flush keeps the second row of an EQE whose first beat has left.
@@ -131,7 +160,7 @@ module eqm_eqe_out (
 
   // Row 1 carries the EQE address in bits 191:128 and the vector in 199:192.
   // Both are zero on the port, and the address is 64-byte aligned.
-  always_ff @(posedge clk_dma) begin
+  always_ff @(posedge beat_clk) begin
     if (send_first) begin
       eqe_data <= row0_data;
       eqe_addr <= row1_data[191:128] & ~64'd63;

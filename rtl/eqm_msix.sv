@@ -25,6 +25,7 @@ module eqm_msix (
   input  logic        clk_dma,
   input  logic        dma_rst,
   input  logic        dma_port_rst = 1'b0,
+  input  logic        scan_en,
   input  logic        core_rst_in_dma,
   input  logic        eqe_sent,
   input  logic [7:0]  eqe_vector,
@@ -305,16 +306,36 @@ module eqm_msix (
   assign sent_select = one_hot(eqe_vector, eqe_sent);
   assign table_select = one_hot(ram_addr, table_write);
 
+  // The 256-bit flag banks and the slots sit behind clock gates that open only
+  // for a change, because clocked every cycle they took most of the top's
+  // power in idle (record 018).
+  logic table_clk;
+  logic pending_clk;
+  logic running_clk;
+  logic slot_clk;
+
+  eqm_clock_gate u_table_gate (
+    .clk(clk_dma),
+    .enable(table_write),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  eqm_clock_gate u_pending_gate (
+    .clk(clk_dma),
+    .enable(dma_rst | eqe_sent | acknowledged),
+    .test_enable(scan_en),
+    .gated_clk(pending_clk)
+  );
+
   // Mask and window flags follow every table write, the sweep included.
-  always_ff @(posedge clk_dma) begin
-    if (table_write) begin
-      mask <= (mask & ~table_select) | (table_select & {256{ram_wdata[16]}});
-      window_on <= (window_on & ~table_select) | (table_select & {256{ram_wdata[15:0] != 16'd0}});
-    end
+  always_ff @(posedge table_clk) begin
+    mask <= (mask & ~table_select) | (table_select & {256{ram_wdata[16]}});
+    window_on <= (window_on & ~table_select) | (table_select & {256{ram_wdata[15:0] != 16'd0}});
   end
 
   // An EQE whose last beat leaves at the edge of the ack keeps the vector pending.
-  always_ff @(posedge clk_dma) begin
+  always_ff @(posedge pending_clk) begin
     if (dma_rst)
       pending <= '0;
     else
@@ -508,16 +529,28 @@ module eqm_msix (
     end
   end
 
-  always_ff @(posedge clk_dma) begin
-    if (window_start) begin
-      slot_vector[open_slot] <= msix_vector;
-      slot_deadline[open_slot] <= now + service_window;
-    end
+  eqm_clock_gate u_slot_gate (
+    .clk(clk_dma),
+    .enable(window_start),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  eqm_clock_gate u_running_gate (
+    .clk(clk_dma),
+    .enable(dma_rst | window_start | window_stop),
+    .test_enable(scan_en),
+    .gated_clk(running_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot_vector[open_slot] <= msix_vector;
+    slot_deadline[open_slot] <= now + service_window;
   end
 
   assign end_select = one_hot(slot_vector[end_slot], window_stop);
 
-  always_ff @(posedge clk_dma) begin
+  always_ff @(posedge running_clk) begin
     if (dma_rst)
       running <= '0;
     else

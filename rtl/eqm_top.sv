@@ -445,6 +445,7 @@ module eqm_top (
   eqm_eqe_out u_eqe_out (
     .clk_dma(clk_dma),
     .dma_rst(dma_rst),
+    .scan_en(scan_en),
     .dma_port_rst(dma_port_rst),
     .rd_available(rd_available),
     .rd_row_select(rd_row_select),
@@ -476,6 +477,7 @@ module eqm_top (
     .clk_dma(clk_dma),
     .dma_rst(dma_rst),
     .dma_port_rst(dma_port_rst),
+    .scan_en(scan_en),
     .core_rst_in_dma(core_rst_in_dma),
     .eqe_sent(eqe_sent),
     .eqe_vector(eqe_vector),

@@ -7,7 +7,7 @@ out=$root/build/units/top_io
 cd "$root"
 mkdir -p "$out"
 
-rtl="rtl/eqm_pkg.sv rtl/eqm_sync.sv rtl/eqm_rf64x64_ram.sv rtl/eqm_sp256x64_ram.sv
+rtl="rtl/eqm_pkg.sv rtl/eqm_sync.sv rtl/eqm_clock_gate.sv rtl/eqm_rf64x64_ram.sv rtl/eqm_sp256x64_ram.sv
      macros/models/fakeregfile_64x64.v macros/models/fakeram_256x64.v"
 units="rtl/eqm_eqe_fifo.sv rtl/eqm_eqe_out.sv rtl/eqm_msix.sv rtl/eqm_ring_node.sv"
 bench="tests/units/top_io"

@@ -62,7 +62,7 @@ module tb_eqe_path;
   );
 
   eqm_eqe_out u_out (
-    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst),
+    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .scan_en(1'b0),
     .rd_available(rd_available), .rd_row_select(rd_row_select), .rd_request(rd_request),
     .rd_row(rd_row), .rd_flush(rd_flush),
     .eqe_credit(eqe_credit), .eqe_valid(eqe_valid), .eqe_data(eqe_data), .eqe_addr(eqe_addr),
@@ -74,7 +74,7 @@ module tb_eqe_path;
     .mgmt_valid(1'b0), .mgmt_target(4'd0), .mgmt_table(2'd0), .mgmt_write(1'b0),
     .mgmt_addr(16'd0), .mgmt_wdata(64'd0),
     .mgmt_done_msix(mgmt_done_msix), .mgmt_fail_msix(mgmt_fail_msix), .mgmt_rdata_msix(mgmt_rdata_msix),
-    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .core_rst_in_dma(core_rst_in_dma),
+    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .scan_en(1'b0), .core_rst_in_dma(core_rst_in_dma),
     .eqe_sent(eqe_sent), .eqe_vector(eqe_vector),
     .msix_valid(msix_valid), .msix_vector(msix_vector), .msix_ack(msix_ack),
     .sweep_done(sweep_done)

@@ -50,7 +50,7 @@ module tb_msix;
     .mgmt_valid(mgmt_valid), .mgmt_target(mgmt_target), .mgmt_table(mgmt_table), .mgmt_write(mgmt_write),
     .mgmt_addr(mgmt_addr), .mgmt_wdata(mgmt_wdata),
     .mgmt_done_msix(mgmt_done_msix), .mgmt_fail_msix(mgmt_fail_msix), .mgmt_rdata_msix(mgmt_rdata_msix),
-    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .core_rst_in_dma(core_rst_in_dma),
+    .clk_dma(clk_dma), .dma_rst(dma_rst), .dma_port_rst(dma_port_rst), .scan_en(1'b0), .core_rst_in_dma(core_rst_in_dma),
     .eqe_sent(eqe_sent), .eqe_vector(eqe_vector),
     .msix_valid(msix_valid), .msix_vector(msix_vector), .msix_ack(msix_ack),
     .sweep_done(sweep_done)
