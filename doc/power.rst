@@ -225,3 +225,77 @@ What is left out
 - Differences between slices. Slice 0 stands for all eight, which see the same
   kind of traffic in both runs.
 - The runs of the testbench other than ``workload`` and ``idle``.
+
+Supply grid in the east column
+------------------------------
+
+The top's seven SRAMs are stacked along the east edge with gaps of about
+2.16 um, and each gap holds a few rows of cells, among them the output buffers
+of the EQE and MSI-X ports. The SRAM grid keeps the top grid's straps 1.08 um
+away from every macro, which covers the whole gap. So the M5 straps stopped on
+both sides of every gap, and its rows were fed only along their M1 and M2 rails
+from the column's west side, over 14 to 20 um. In the gap under the EQ control
+RAM, for example, the only vias from M2 up stand at x = 418.0 and 423.4 um,
+while its rows run to 437.6 um. The worst drop of sign-off's ``ir`` check on
+record 016's routed top was there (14.7 mV at ``output1580``, 17.6 mV on
+``VSS``).
+
+``flow/scripts/top_column_straps.tcl`` runs after the grid is built
+(``POST_PDN_TCL``). It finds every pair of macros stacked with a gap of at most
+5 um and puts M5 pairs into the gap every 2.16 um, where a macro lies on both
+sides, and an M6 pair along the gap's middle, from the wider macro's west edge
+to 1 um short of the east ports. The M6 pair crosses the die's M7 straps, so
+each gap is now fed from above. pdngen cannot limit a strap to an area, so the
+script draws the shapes itself and then runs pdngen once more over the
+existing grid, which adds only the new shapes' vias. On the current floorplan
+it fills six gaps with 28 M5 pairs.
+
+Both analyses below ran on record 016's ``6_final.odb``, once with its own grid
+and once with the straps added by the script. Sign-off's ``ir`` check (``signoff
+run --only power,ir``) counted 280.9 mW of workload power both times and feeds
+each rail over its M7 pins. Our own ``analyze_power_grid`` run used the typical
+corner (0.70 V), the flow's power (the SDC's clocks at the default activity,
+3 mW for each single-port SRAM, 2 mW for each two-clock SRAM and 27.55 mW for
+each slice, 289 mW in all) and the tool's default supply points, which read a
+larger drop everywhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Analysis
+     - Rail
+     - Before
+     - After
+   * - sign-off ``ir``
+     - ``VDD``
+     - 14.7 mV (2.10%) at ``output1580`` (437.3, 184.1)
+     - 14.6 mV (2.09%) at ``u_eqe_fifo.u_fifo_ram2.u_macro``
+   * - sign-off ``ir``
+     - ``VSS``
+     - 17.6 mV (2.51%) at ``output1601`` (437.2, 184.4)
+     - 14.3 mV (2.04%) at ``u_eqe_fifo.u_fifo_ram2.u_macro``
+   * - sign-off ``ir``, worst cell
+     - ``VDD`` / ``VSS``
+     - 14.7 / 17.6 mV in the gap under the EQ control RAM
+     - 9.2 / 11.0 mV at (427.5, 166.3), beside the FIFO banks
+   * - ``analyze_power_grid``
+     - ``VDD``
+     - 62.0 mV at ``output1646`` (437.3, 207.9)
+     - 18.3 mV at ``wire2704`` (397.1, 151.7)
+   * - ``analyze_power_grid``
+     - ``VSS``
+     - 63.6 mV at ``output1663`` (437.3, 208.2)
+     - 18.7 mV at ``_53069_`` (397.0, 151.5)
+
+The gap's output buffers now see 0.5 mV (``output1580``) and 0.4 mV
+(``output1601``). The rails stay over the top's 1.0% for two other reasons,
+which the straps do not touch. Each EQE FIFO bank (8.36 um wide) is crossed by
+a single M7 pair, and sign-off reads 14.6 mV at ``u_fifo_ram2`` with either
+grid. The cells just west of the FIFO banks (9.2 mV at (427.5, 166.3)) lie
+4 um past the last M5 strap, since the next one falls inside the banks' halo.
+In our own run the worst drop after the change lies at the column's west edge
+beside slice 3 (397.1, 151.7), where it was already 18.4 mV before.
+
+The straps have so far been drawn only on a copy of the current floorplan and
+on record 016's routed top. No layout with them has been routed or checked for
+DRC yet.

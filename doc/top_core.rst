@@ -328,6 +328,65 @@ so the gates save about 11,000 cells.
      - 1
      - row 0 written
 
+Clock trunk route
+-----------------
+
+The ``clk_core`` trunk runs from the west port along the middle channel to the
+four taps and on to the eight slices' clock pins. We route it before any signal
+net, so that it takes the straight way along the channel rather than the
+detours that the congested channel leaves later. Routed with the rest, it
+reached the regional gates at 345.6 to 385.0 ps (record 016).
+
+``flow/scripts/top_trunk_route.tcl`` runs from the global-route hook. It finds
+the trunk by walking back from each slice's clock pin through the buffers to the
+port (twelve nets on the current floorplan) and gives those nets a rule of twice
+the width on M6 and M7 and twice the spacing from M4 up. It then routes them
+alone, globally and in detail, on M5 to M7. The flow's own global route takes
+every other net around the finished wires, which it counts as used tracks and
+leaves in place. The wide rule is kept off M4 and M5 because the router could
+not keep the joints of wide wires and vias there rectangular, as the kit's LEF
+requires. With the wide rule on every layer, 123 such violations (108 on M5)
+were left after six iterations. The router still puts 152 um of the trunk's
+641 um on M4 at the default width, most of it on the root stage.
+
+Arrival at the slices' clock pins at the slow corner (the regional gate sits
+just inside each pin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Parasitics
+     - Arrival (ps)
+     - Spread (ps)
+   * - ``4_cts.odb``
+     - placement estimate
+     - 258.2 to 260.4
+     - 2.2
+   * - ``5_1_grt.odb``, trunk routed with the rest
+     - global-route estimate
+     - 295.9 to 308.7
+     - 12.9
+   * - ``5_1_grt.odb``, trunk routed first
+     - global-route estimate
+     - 247.0 to 248.8
+     - 1.8
+   * - ``5_1_grt.odb``, trunk routed first
+     - trunk wires extracted (OpenRCX)
+     - 222.4 to 224.0
+     - 1.6
+
+The global-route stage now takes about 41 minutes on four threads instead of
+18, because the trunk's detailed route needs the pins' access points and the
+flow computes them again for its own route. It left 1,875 tracks of overflow,
+against 2,010 with the trunk routed with the rest.
+
+Note that the tree step delays the top's own registers to match the first row,
+so with the trunk routed first the slices see the clock about 35 ps earlier than
+the top's registers were balanced for. The route stage's detailed router has not
+yet run on a database with the trunk routed first, so whether it leaves the
+trunk's wires in place is not known.
+
 Verification
 ------------
 

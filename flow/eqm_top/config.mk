@@ -66,6 +66,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 export EQM_TOP_M6_PITCH = 10.8
 export EQM_TOP_M6_OFFSET = 2.7
+# Straps in the gaps between the east column's stacked macros, whose rows the
+# grid otherwise feeds only from the column's west side
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_column_straps.tcl
+export EQM_COLUMN_GAP_MAX = 5.0
+export EQM_COLUMN_STRAP_PITCH = 2.16
 
 # Placement. Timing-driven global placement diverged here (wirelength from 0.38 to
 # 13 m after its first repair at iteration 256, overflow held at 0.95), because the
@@ -140,6 +145,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 # took the overflow from 49,610 to 28,761 tracks (record 014)
 export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
 export EQM_CLOCK_NDR_OFF = 1
+
+# The clk_core trunk, from the port to the slices' clock pins, is routed ahead
+# of the signal nets on M5 to M7, twice as wide on M6 and M7 and twice as far
+# from its neighbours from M4 up. The router stops early once the trunk is clean.
+export EQM_TRUNK_LAYERS = M5-M7
+export EQM_TRUNK_WIDE_LAYERS = M6:M7
+export EQM_TRUNK_SPACED_LAYERS = M4:M7
+export EQM_TRUNK_ROUTE_ITERATIONS = 10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
 # 35 minutes in, and ten rounds left 19,290 tracks in 5.5 minutes (record 015).

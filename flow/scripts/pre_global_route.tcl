@@ -25,6 +25,14 @@ if {[info exists ::env(EQM_CLOCK_NDR_OFF)]} {
   utl::info FLW 750 "Non-default rules taken off $cleared nets"
 }
 
+# Top: the clk_core trunk is routed first, along the channel's upper layers on
+# a wide rule, and the signal nets are then routed around it. Routed with the
+# rest, it took the channel's detours and reached the slices 90 to 115 ps later
+# than the placement estimate (record 016).
+if {[info exists ::env(EQM_TRUNK_WIDE_LAYERS)]} {
+  source [file join [file dirname [info script]] top_trunk_route.tcl]
+}
+
 # Top: nothing changes the design between the flow's incremental starts and
 # ends after global routing, since its repair is skipped and no power is
 # recovered. Run, they stop on the congestion that the first route was allowed

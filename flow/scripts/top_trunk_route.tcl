@@ -1,0 +1,57 @@
+# clk_core trunk, routed before the signal nets
+
+set block [ord::get_db_block]
+
+# Trunk nets: from each slice's clock pin back through the trunk's buffers to the port
+set trunk_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "eqm_slice"} {
+    continue
+  }
+  set net [[$inst findITerm clk_core] getNet]
+  while {$net ne "NULL" && $net ni $trunk_nets} {
+    lappend trunk_nets $net
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      utl::error FLW 770 "Trunk net [$net getName] has no driver"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set trunk_names [lmap net $trunk_nets {$net getName}]
+utl::info FLW 771 "Trunk nets: [join $trunk_names]"
+
+# Double width on the layers that carry the trunk's runs, double spacing from
+# M4 up. The wide rule stays off M4 and M5, where the router could not keep
+# the joints of wide wires and vias rectangular (LEF58_RECTONLY).
+create_ndr -name clock_trunk -width [list $::env(EQM_TRUNK_WIDE_LAYERS) *2] \
+  -spacing [list $::env(EQM_TRUNK_SPACED_LAYERS) *2]
+foreach name $trunk_names {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# Global and detailed route of the trunk alone
+pin_access
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(EQM_TRUNK_LAYERS)
+set_nets_to_route $trunk_names
+global_route -verbose
+detailed_route -no_pin_access -droute_end_iter $::env(EQM_TRUNK_ROUTE_ITERATIONS) -verbose 1
+report_wire_length -net $trunk_names -detailed_route -verbose
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(EQM_CLOCK_LAYERS)
+
+# The router keeps its list of nets to route for the rest of the session, so
+# every other net joins it for the flow's own global route. That route leaves
+# the trunk's wires in place and counts them as used tracks.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"} {
+    grt::add_net_to_route $net
+  }
+}
