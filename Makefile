@@ -39,7 +39,7 @@ FLOORPLAN_SCRIPTS := flow/scripts/floorplan_util.tcl flow/scripts/supply_connect
 PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl \
 	flow/scripts/flow_checks.tcl flow/scripts/placed_timing.tcl
 CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/flow_constraints.tcl \
-	flow/scripts/clock_util.tcl
+	flow/scripts/clock_util.tcl flow/scripts/scan_order.tcl flow/scripts/scan_util.tcl
 ROUTE_SCRIPTS := flow/scripts/pre_global_route.tcl flow/scripts/eco.tcl flow/scripts/extract_spef.tcl
 
 SLICE_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib \

@@ -8,7 +8,8 @@ location after global placement (``flow/scripts/scan_swap.tcl`` and
 chain needs a lockup latch. The flops of a domain are split into equal stripes
 in x, and each stripe is walked as a serpentine of 5 um rows from the north
 edge. The stitch report (``FLW-0722`` in the global placement log) gives each
-chain's length.
+chain's length. Once the clock tree is built, every chain is put in clock leaf
+order with the same flops (see `Chain order`_).
 
 In shift mode ``scan_en`` is high. Every clock gate (``ICGx1``) takes
 ``scan_en`` on its ``SE`` pin, so every gate is open, and every flop selects
@@ -52,6 +53,101 @@ Chains
 The top's chains on bits 0 to 31 run inside the eight slice instances, which
 the top's database holds as abstracts. Those chains are checked on the slice's
 own database, and the top run checks only its own four chains.
+
+Chain order
+-----------
+
+At global placement the leaves of the clock tree do not exist yet, so the
+stitch can only follow location. Consecutive flops then often hang on
+different leaf buffers, and every such shift path sees the difference of the
+two leaves' arrivals as skew. On the slice's former tree, 186 of the 796
+endpoints that missed the hold margin before repair were ``SI`` pins.
+``post_cts.tcl`` prints that count ahead of repair (``Hold before repair``),
+and its total equals repair's own ``RSZ-0046``.
+
+``flow/scripts/scan_order.tcl`` orders every chain again after the tree, at
+both levels. ``post_cts.tcl`` sources it after the slice's SRAM leaves and
+ungated branch, or after the top's trunk, and before the SDC is read again and
+timing is repaired. For each chain of ``EQM_SCAN_PLAN`` the script traces the
+flops back from ``scan_out`` through buffers and groups them by the net on
+their clock pin, their leaf. It visits the leaves as a serpentine of 10 um
+bands over the chain's area, starting at the end nearer the chain's input,
+and takes the flops of one leaf one after another, nearest first. A chain
+keeps its flops, its length, its ports, the net into its first ``SI`` and its
+port buffer, so a leaf that straddles two stripes is visited by both chains. A
+chain that would end on a synchronizer's first stage ends on another flop of
+that leaf, or else starts with the stage. Buffers that fed only the old order
+are removed.
+
+The script then traces every chain again and stops the run when one breaks
+(``FLW-0724``) or its flops change (``FLW-0725``). We saw the first stop on a
+copy of the slice's tree database in which one ``SI`` pin of chain 0 was
+disconnected::
+
+   [ERROR FLW-0724] Chain scan_out[0] breaks after 556 flops
+
+``FLW-0723`` in the tree step's log gives each chain's leaf changes and its
+flop-to-flop length before and after. The slice's figures at the tree, with
+placement parasitics, both runs on the SRAM leaves of :doc:`slice` (section
+Clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, tree step
+     - Stitch order
+     - Leaf order
+   * - Leaf changes, chains 0 to 3
+     - 388, 370, 333, 397
+     - 61, 68, 61, 60
+   * - Flop-to-flop length, chains 0 to 3 (um)
+     - 2,247, 2,302, 2,190, 2,196
+     - 1,756, 1,971, 1,656, 1,751
+   * - Endpoints below the 15 ps hold margin before repair
+     - 495
+     - 360
+   * - Of them ``SI`` pins
+     - 161
+     - 25
+   * - Hold buffers inserted after the tree
+     - 304
+     - 162
+
+In leaf order each chain changes leaf once less than it has leaves, so every
+leaf is visited in one run. That slice was routed from this order, and the
+shift simulation on its ``5_route.odb`` (``--db``) passed: four chains of
+1,056 flops, non-inverting, 1,136 bits compared on each, in 97 s of
+simulation.
+
+The top's tree step was run once with the new order, from the placement of
+record 017's second build and against the same slice views (four threads,
+``OR_SEED=1``). Its trunk and leaves came out as in that build (23 late clock
+gates and 37 late leaf nets moved onto the trunk), and every chain kept its
+length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, tree step
+     - Stitch order (record 017)
+     - Leaf order
+   * - Leaf changes, chains 32 to 35
+     - 2,407, 2,344, 1,000, 74
+     - 251, 254, 88, 15
+   * - Endpoints below the 5 ps hold margin before repair
+     - 1,153
+     - 520
+   * - Of them ``SI`` pins
+     - not counted
+     - 109
+   * - Delay cells inserted by hold repair
+     - 1,187
+     - 521
+   * - Worst setup slack after repair (ps)
+     - 0.2
+     - 0.8
+
+The top was not routed with the new order.
 
 How the shift test works
 ------------------------

@@ -279,6 +279,91 @@ our count the worst case is about 53 cycles: a scan, then twelve queued sets to
 different words of one bank at three cycles each. The top-level testbench has
 seen at most 17, and the limit of 64 leaves room above the worst case.
 
+Clock tree
+----------
+
+The regional gate's tree clocks the gated registers and the six SRAMs, whose
+ten clock pins (each context bank has a read and a write clock) count in the
+slice's skew budget of 60 ps. Neither SRAM view gives its clock pin an
+insertion delay (``fakeregfile_128x64`` and ``fakeram_256x64`` carry no clock
+latency or clock tree path attribute), so the pin's arrival is the SRAM's
+latency. The tree builder puts such pins on a macro tree of its own, here two
+buffers deep against four to the registers, and its latency balancing found no
+path in the gated tree (``CTS-0179``) and added nothing. On the tree step's
+database the SRAM pins then spread from 216.0 to 266.6 ps while most gated
+flops lay between 229 and 240 ps, and the routed top read 80.6 to 81.0 ps of
+skew in every slice.
+
+We therefore keep the SRAM clock pins off the nets that the tree builder sees
+(``pre_cts.tcl``), so that it builds one register tree. ``post_cts.tcl`` then
+gives each SRAM a leaf buffer of its own, of the same cell as the nearest
+register leaf buffer and fed from that leaf's parent net, so that the SRAM sits
+as deep in the tree as the flops around it. An SRAM that arrives more than
+``EQM_LEAF_TOLERANCE`` (10 ps) after the gated flops' mean moves up one net
+towards the root, and one that is that much early gets delay buffers ahead of
+its leaf buffer, where each stage drives a single input. On the tree step the
+four context banks, with two clock pins each, moved up a level and took one
+delay stage each, and the timer banks stayed beside their leaves.
+
+The same hook delays the ungated branch to the gated flops' mean. It used to
+measure that mean once, while the pin's net still carried the long wire to the
+ungated root buffer. The delay chain takes that load off the pin, which made
+the gated flops 37 ps earlier, and the ungated registers ended up latest of
+all. The mean is now measured again after every stage.
+
+The figures below are the slice's own, at the slow corner with the SDC's
+derates, as the latest rising arrival that ``scripts/clock_figures.tcl``
+takes. The tree step uses placement parasitics, and the routed database the
+flow's extraction after the ECO. Before is the slice build of record 017
+(eight threads), after is our run from its placement (four threads), both
+with ``OR_SEED=1``. The SRAM views are typical only, so the SRAM pin loads are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice, slow corner (ps)
+     - Tree, before
+     - Tree, after
+     - Routed, before
+     - Routed, after
+   * - Registers (gated and ungated)
+     - 228.5 to 271.0
+     - 192.8 to 210.5
+     - 220.3 to 280.1
+     - 185.3 to 208.3
+   * - SRAM clock pins
+     - 216.0 to 266.6
+     - 204.7 to 212.7
+     - 184.4 to 210.8
+     - 197.9 to 202.6
+   * - Skew over both
+     - 55.0
+     - 19.9
+     - 95.7
+     - 23.0
+   * - Hold buffers inserted after the tree
+     - 673
+     - 162
+     -
+     -
+   * - Hold buffers inserted at global routing
+     -
+     -
+     - 172
+     - 69
+   * - Worst setup and hold slack after the ECO
+     -
+     -
+     - 10.1 and 2.9
+     - 10.7 and 8.4
+
+The routed slice with the new tree and the chain order of :doc:`scan` (section
+Chain order) reached no detailed routing violation after seven iterations, and
+its four chains pass the shift simulation. With the new tree and the old chain
+order, repair after the tree put in 304 hold buffers, so the chain order
+accounts for 142 of the 511 fewer.
+
 Size
 ----
 

@@ -84,6 +84,9 @@ export EQM_REGIONAL_GATE = u_clock.u_gate.u_icg
 export EQM_REGIONAL_GATE_CELL = ICGx5_ASAP7_75t_SL
 export EQM_CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_R
+# SRAM clock pins more than this off the gated flops' mean move up the tree or
+# get delay buffers
+export EQM_LEAF_TOLERANCE = 10
 export EQM_CLOCK_RC_LAYER = M5
 export EQM_CLOCK_LAYERS = M4-M6
 export HOLD_SLACK_MARGIN = 15

@@ -52,11 +52,15 @@ proc refresh_timing {} {
 
 # Delay a branch by a chain of buffers between root_net and the branch's loads
 # until the mean arrival at measured_pins is within half a stage of target (ps).
-# The chain is placed in a row from (x, y) eastwards.
-proc delay_branch {prefix master root_net loads measured_pins target x y} {
+# The chain is placed in a row from (x, y) eastwards. With reference_pins, the
+# target is their mean arrival, measured again after every stage.
+proc delay_branch {prefix master root_net loads measured_pins target x y {reference_pins {}}} {
   set block [ord::get_db_block]
   set step [expr {[$master getWidth] + [ord::microns_to_dbu 0.5]}]
   refresh_timing
+  if {[llength $reference_pins] > 0} {
+    set target [mean_arrival $reference_pins]
+  }
   set arrival [mean_arrival $measured_pins]
   set stage_delay 0.0
   set stage 0
@@ -67,10 +71,13 @@ proc delay_branch {prefix master root_net loads measured_pins target x y} {
     set loads [list [[$block findInst $prefix$stage] findITerm A]]
     incr stage
     refresh_timing
+    if {[llength $reference_pins] > 0} {
+      set target [mean_arrival $reference_pins]
+    }
     set before $arrival
     set arrival [mean_arrival $measured_pins]
     set stage_delay [expr {$arrival - $before}]
-    puts [format "%s: stage %d, %.1f ps" $prefix $stage $arrival]
+    puts [format "%s: stage %d, %.1f ps, target %.1f ps" $prefix $stage $arrival $target]
     if {$stage_delay <= 0 || $stage >= 40} {
       utl::error FLW 741 "$prefix does not converge"
     }

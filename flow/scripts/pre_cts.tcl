@@ -37,6 +37,21 @@ if {[info exists ::env(EQM_REGIONAL_GATE)]} {
   $gate setPlacementStatus FIRM
   set gated_net [[$gate findITerm GCLK] getNet]
   lappend cts_args -clk_nets [list [$ungated_net getName] [$gated_net getName]]
+
+  # SRAM clock pins stay off the nets that the tree builder sees. It would give
+  # them a macro tree of their own, two stages deep against the registers' four,
+  # and its latency balancing finds no path in this tree (CTS-0179), so the
+  # SRAMs came 216 to 267 ps after the pin against 229 to 240 ps at most gated
+  # flops. post_cts.tcl hangs them on the register tree.
+  set ::sram_clock_loads [dict create]
+  foreach net [list $ungated_net $gated_net] {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isBlock] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        dict lappend ::sram_clock_loads [$net getName] [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        $iterm disconnect
+      }
+    }
+  }
 }
 
 # Top: slice clock pins leave the net, so the tree builder clocks only the top's

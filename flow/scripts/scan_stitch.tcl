@@ -1,28 +1,9 @@
 # Scan chains stitched by placement
-#
-# EQM_SCAN_PLAN lists each clock port followed by the scan port bits of its chains,
-# for example "clk_core 32 33 clk_dma 34 clk_ring 35".
 
 set db [ord::get_db]
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] scan_util.tcl]
-
-# Remove a tie cell and buffers left driving nothing
-proc remove_dead_driver {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
-    set inst [[lindex [$net getITerms] 0] getInst]
-    set master_name [[$inst getMaster] getName]
-    if {![regexp {^(BUF|TIE)} $master_name]} {
-      return
-    }
-    set input [$inst findITerm A]
-    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $next
-  }
-}
 
 # Flops by clock domain
 set flops [dict create]
@@ -39,15 +20,7 @@ foreach inst [$block getInsts] {
 }
 
 # Chains of each domain: equal stripes in x, each run as a serpentine of 5 um rows from the north
-set plan [dict create]
-set domain ""
-foreach token $::env(EQM_SCAN_PLAN) {
-  if {[string is integer $token]} {
-    dict lappend plan $domain $token
-  } else {
-    set domain $token
-  }
-}
+set plan [scan_plan]
 foreach port [dict keys $flops] {
   if {![dict exists $plan $port]} {
     utl::error FLW 721 "Scan flops on $port have no chain in the scan plan"
