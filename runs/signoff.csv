@@ -1,8 +1,8 @@
 name,figure,value
 eqm_slice,bench_bank_five_cqs_with_arms,0.9786
-eqm_slice,bench_bank_five_cqs_with_fires,0.9957
+eqm_slice,bench_bank_five_cqs_with_fires,0.9964
 eqm_slice,bench_bank_five_cqs_with_queued_arms,0.985
-eqm_slice,bench_bank_mixed,0.99
+eqm_slice,bench_bank_mixed,1
 eqm_slice,bench_bank_one_cq,1
 eqm_slice,bench_bank_ring_write_on_busy_cq,1
 eqm_slice,bench_bank_rotation_four_to_seven,1
@@ -17,18 +17,18 @@ eqm_slice,bench_idle_end_ns,10714.5
 eqm_slice,bench_idle_start_ns,714.5
 eqm_slice,bench_workload_end_ns,60318.1
 eqm_slice,bench_workload_start_ns,46817.5
-eqm_slice,cell_area_um2,3633.23
-eqm_slice,core_area_um2,10657.2
-eqm_slice,die_area_um2,11110.1
+eqm_slice,cell_area_um2,2751.23
+eqm_slice,core_area_um2,9349.69
+eqm_slice,die_area_um2,9777.87
 eqm_slice,excepted_endpoints,0
 eqm_slice,exceptions,2
-eqm_slice,hold_slack_ns,0.005195
+eqm_slice,hold_slack_ns,0.011788
 eqm_slice,period_ns,1
-eqm_slice,power_mw,27.5104
-eqm_slice,setup_slack_ns,0.010134
-eqm_slice,synth_cells,23687
-eqm_slice,timed_endpoints,18212
-eqm_slice,wire_length_um,181286
+eqm_slice,power_mw,26.2333
+eqm_slice,setup_slack_ns,0.010121
+eqm_slice,synth_cells,19511
+eqm_slice,timed_endpoints,12596
+eqm_slice,wire_length_um,139314
 eqm_top,bench_bank_five_cqs_with_arms,0.9786
 eqm_top,bench_bank_five_cqs_with_fires,0.9957
 eqm_top,bench_bank_five_cqs_with_queued_arms,0.985
