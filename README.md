@@ -8,7 +8,7 @@ slices' events, writes each as a 64-byte EQE into one of 128 event queues, sends
 the EQEs to the PCIe side on `clk_dma` against credits, and raises MSI-X
 interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
-222,000 cells.
+182,000 cells.
 
 ![The top with its eight slices, routed (record 016)](runs/eqm_top_routed.png)
 
@@ -19,72 +19,63 @@ in [runs/](runs/README.rst).
 
 ## Targets and results
 
-The design is **not signed off**. The slice passes `signoff run
-signoff/eqm_slice.toml` whole, last on its rebuild with the event pins spread
-along its inner edge (record [017](runs/017-channel-lanes.rst)). The top
-reached GDS once, dirty, in record [016](runs/016-top-clock-balance.rst):
-global routing left 14,680 tracks of overflow at the taps of the middle channel
-(design review R6) and detailed routing, stopped after two iterations, 35,590
-violations. Its whole sign-off run (figures in `runs/signoff.csv`) ended
-`SIGNOFF FAIL`: 20 checks passed, among them bench, coverage, equivalence,
-crossings and the gate-level simulation; power failed on a workload that set
-its tables up with `clk_ring` faster than specified (mended, and power then
-passed on that top, 280.9 mW) and IR drop could not run (2.10% and 2.51% once
-it did, against 1%); mutants, routing, DRC, LVS, slack, clocks and electrical
-stay open in `signoff/pending`. With the event bus's lanes facing each other
-across the channel, the top's global routing now leaves 1,783 tracks of
-overflow (record 017); a trial detailed route had 2,005 violations left after
-nine iterations, falling slowly, when the session had to land, so the current
-flow has no routed top yet. Figures marked "flow" come from the flow's own
-reports and extraction of record 016's routed top, and those marked
-"estimate" from record 015's clock-tree database on placement parasitics.
+The design is **not signed off**. An event no longer carries the completion
+record: the EQE names the CQ and its producer index, the slice's event port is
+35 bits and the top's event bus 38 (record [018](runs/018-event-path.rst),
+design review A and N1 to N7). The slice rebuilt on that RTL, at 84.024 um
+wide, passes `signoff run signoff/eqm_slice.toml` whole. The top built on it
+leaves 112 tracks of global-route overflow where record 017 left 1,783, all at
+the west end. Its detailed route and sign-off on this RTL are the next work;
+the last whole sign-off run of a top is record 016's (`SIGNOFF FAIL`, 20 checks
+passed, on the route with the record). The flow changes for the hold cells,
+the trunk, the slice's SRAM clocks and the east column's grid (design review B
+to E) were tried on record 017's databases and are in the flow, but no routed
+top has them yet. Figures marked "flow" come from the flow's own reports,
+"dev" from `scripts/idle_power.sh --dev` on the databases after the tree, and
+"estimate" from placement parasitics.
 
-**RTL freeze** is declared at commit c3faaff. Its change, the assertions'
-start after reset, sits under `SYNTHESIS`; the slice's synthesized netlist was
-compared and is byte-identical to the one before it (the top's was not
-compared). Later RTL changes need a reason from a report, a review or a failing
-test. Since the freeze, the management bus carries its data in 16-bit beats
-(commit 7496dcc), because the top's global route overflowed in the middle
-channel (record [014](runs/014-top-channel.rst)), and the event bus carries a
-south slice's word with its entry bits reversed (commit 52bd989), because the
-top's detailed routing did not converge at the taps (record
-[017](runs/017-channel-lanes.rst)).
+**RTL freeze** is declared at commit bae0a72. It holds two reasoned changes
+since the first freeze (c3faaff, with 7496dcc and 52bd989 after it): the event
+path without the record (08200c8, design review A, reviewed as N1 to N7), and
+clock gates on the MSI-X flag banks and the EQE output registers (bae0a72),
+because the idle-to-load ratio read 15.49% after the tree. Later RTL changes
+need a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Completions per slice-cycle, sustained workload | at least 1.0 | 1.0000 | slice sign-off, bench | [012](runs/012-slice-signoff.rst), c2bb479 |
-| `clk_dma` cycles per EQE, saturated | at most 2.0 | 1.9994 | slice sign-off, bench | [012](runs/012-slice-signoff.rst), c2bb479 |
+| Completions per slice-cycle, sustained workload | at least 1.0 | 1.0000 | slice sign-off, bench | [018](runs/018-event-path.rst), f9cb1e9 |
+| `clk_dma` cycles per EQE, saturated | at most 2.0 | 1.9994 | slice sign-off, bench | [018](runs/018-event-path.rst), f9cb1e9 |
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
-| Slice cells | about 20,000 | 23,687 synthesized, 25,938 placed | [012](runs/012-slice-signoff.rst) | c2bb479 |
-| Top's own cells at first synthesis | about 12,000 | 32,589 | [004](runs/004-cell-counts.rst) | 549fe3a |
-| Slice setup and hold, every mode and corner | not negative | +10.1 ps setup (SS), +5.2 ps hold (slice sign-off, rebuilt with the spread event pins) | [017](runs/017-channel-lanes.rst) | 52bd989 |
-| Top setup and hold | not negative | missed on a route with 35,590 violations: setup -32.6 ps (registers) and -103.4 ps (`scan_out[33]`) at SS, hold -157.2 ps in func and -331 ps in shift (sign-off's whole run) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| Slice outline | | die 95.472 x 116.37 um, core 93.312 x 114.21 um | [012](runs/012-slice-signoff.rst) | c2bb479 |
-| Top outline | | die 438.10 x 248.13 um, core 437.02 x 247.59 um | [009](runs/009-top-management-bus.rst) | 5b941af |
-| Slice utilization at the start of placement | 56% | 55.9% | [006](runs/006-scan-enable-and-depth.rst) | ac77624 |
-| Die utilization, both levels | 56% | 51.6% (open, see R7) | [009](runs/009-top-management-bus.rst) | 5b941af |
-| Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [007](runs/007-top-placement.rst) | 549fe3a |
-| SLVT share of cells | at most 28% | 6.6% of the routed slice's cells, 7.1% of the routed die's (`scripts/utilization.tcl`) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
+| Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
+| Slice setup and hold, every mode and corner | not negative | +10.1 ps setup, +11.8 ps hold (slice sign-off) | [018](runs/018-event-path.rst) | 08200c8 |
+| Top setup and hold | not negative | not routed on the current RTL; record 016's route missed by -103.4 ps setup and -331 ps hold | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
+| Top outline | die area at most 100,200 um2 | die 390.312 x 248.13 um (96,848 um2), core 389.232 x 247.59 um | [018](runs/018-event-path.rst) | 656595b |
+| Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
+| Die utilization, both levels | 56% | 50.2% (open, see R7) | [018](runs/018-event-path.rst) | 656595b |
+| Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
+| SLVT share of cells | at most 28% | 6.6% of record 016's routed slice, 7.1% of its routed die (`scripts/utilization.tcl`); not taken on the new build | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 345.6 to 385.0 ps, spread 39.4 ps, missed (flow, routed top); 254.6 to 270.5 ps before routing (estimate, record 015) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| `clk_core` insertion | at most 595 ps | 771.7 ps, missed (flow, routed top); 527.6 ps before routing (estimate) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| `clk_core` skew within a slice | 80 ps | 80.6 to 81.0 ps with the SRAM clocks, missed (flow, routed top); 53.7 ps over the registers (slice sign-off) | [016](runs/016-top-clock-balance.rst), [012](runs/012-slice-signoff.rst) | fb88eb4 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps and 303.9 ps, missed (flow, routed top) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 209.4 ps, 23.4 ps (flow, routed top) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| Idle-to-load standard-cell power | at most 15% | 12.09% (flow, routed top; `scripts/idle_power.sh`) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| Static IR drop | 2.0% slice, 1.0% top | 0.156% on the rebuilt slice (slice sign-off); top 2.10% VDD and 2.51% VSS at the east edge's output buffers, missed (sign-off `--only power,ir` on record 016's top) | [017](runs/017-channel-lanes.rst) | 2d07aa8 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 222.4 to 224.0 ps at the slices' clock pins with the trunk routed first and extracted (record 017's tree); 345.6 to 385.0 ps on record 016's route | [018](runs/018-event-path.rst) | df8a149 |
+| `clk_core` insertion | at most 595 ps | 771.7 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| `clk_core` skew within a slice | 80 ps | 23.0 ps over flops and SRAM pins on a routed slice with the new tree (record 017's placement); 80.6 to 81.0 ps in record 016's flat timing | [018](runs/018-event-path.rst) | afbe7c0 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 209.4 ps, 23.4 ps (flow, record 016's route) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
+| Idle-to-load standard-cell power | at most 15% | 11.98% (dev, both levels after the tree); 15.49% before the top's new clock gates | [018](runs/018-event-path.rst) | bae0a72 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 2.09% VDD and 2.04% VSS with the gap straps, on record 016's top, missed at the FIFO macros' feed | [018](runs/018-event-path.rst) | df8a149 |
 
-Closed: the specification and review table, the reference model and the
-self-checking bench (ten runs, every one passing on the RTL and on the slice's
-netlists), the RTL of every unit, constraints for both levels and modes, the
-slice from RTL to a signed-off GDS with its abstract and Liberty views, the
-four-state reset simulation, and the scan shift simulation through the routed
-slice's four chains and the routed top's own four ([scan](doc/scan.rst)).
-Open: the top's detailed routing on the current flow and a passing sign-off run, flat
-timing and the clock figures on a clean route
-([flat timing](doc/flat_timing.rst)), the items in `signoff/pending`, the die utilization
-(51.6%, held below 56% by the top's macro column, channel and strips, design
-review R7), and the cell counts against the plan's estimates.
+Closed: the specification and review tables, the reference model and the
+self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
+the RTL of every unit, constraints for both levels and modes, the slice from RTL
+to a signed-off GDS with its abstract and Liberty views, the four-state reset
+simulation, and the scan shift simulation through the slice's four chains.
+Open, each in `signoff/pending`: the top's detailed route and sign-off on the
+current RTL and flow, flat timing and the clock figures on that route, the
+top's IR drop at the FIFO macros, the top's mutant score (a `tool:` row: the
+survivors change no port, signoff does not try its proof at the top's size,
+and `tb/run_watched.sh` stands in for the four that hold a gate open or add
+bank reads), and the die utilization (design review R7).
 
 ## Tools
 
@@ -99,17 +90,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the macro-model and unit benches, the four-state reset simulation,
+It runs the macro-model and unit benches, the top-level bench with the
+slice checkers bound in (`tb/run_watched.sh`), the four-state reset simulation,
 `signoff run --only lock,design,bench,coverage,mutants` on both levels, the
 slice's flow through placement with its placement gate and floorplan targets,
 and `signoff run --early` on the placed slice and on the top's synthesized
 netlist (against views of the placed slice).
 
 `make signoff` builds both levels from the checkout to GDS, writes the
-hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF
-and the SDC of both modes in `build/handoff`), and runs `scripts/signoff.sh`:
+hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per
+corner and stand-alone SDC copies of both modes in `build/handoff`; `make
+handoff-check` times them in a clean session), and runs `scripts/signoff.sh`:
 `signoff run` on the slice and then on the top, and the project's own checks
 (scan shift, reset simulation, flat timing and clock figures, idle-to-load
 power, utilization and SLVT share). Only `SIGNOFF PASS` is signed off. The flow
 targets are listed in the [flow notes](flow/README.rst). Build products go to
-`build/`.
+`build/`, and each flow stage reruns only when the content of its inputs
+changes (`build/stamps`; `make adopt-stamps` takes over a build folder made
+before stamps existed).
