@@ -280,8 +280,9 @@ reports against the plan gave the cases below.
        the record's bits 13:0, its event port is 35 bits and the bus 38.
        ``EVQ_DEPTH`` is 32, nearest the estimate. The change had a review of
        its own (N1 to N7).
-     - Every bench run (EQE fields); first synthesis and the slice's new
-       outline (record 018); global route of the top (record 018)
+     - Every bench run (EQE fields); first synthesis, the slice's new outline
+       and its sign-off, and the top's global route, 112 tracks of overflow
+       against 1,783 (record 018)
    * - B
      - serious
      - After the top's tree, 1,153 endpoints failed hold, 800 of them scan
@@ -289,29 +290,33 @@ reports against the plan gave the cases below.
        location cross clock leaves at every few flops.
      - Each chain is put in order after the tree so that consecutive flops share
        a clock leaf.
-     - Hold endpoints and delay cells before and after (record 018)
+     - The tree step of record 017's top: 1,153 hold endpoints and 1,187 delay
+       cells before, 520 and 521 after (record 018); no routed top has it yet
    * - C
      - serious
      - The trunk's latency from the root to the taps grew from 254.6 to 270.5 ps
        at placement to 345.6 to 385.0 ps after routing, out of its 220 to 280 ps.
      - The trunk is routed before the signal nets, on the channel's upper
        layers with a double-width, double-spacing rule, and kept.
-     - Per-tap latencies at placement, after the tree and after routing
-       (``scripts/clock_figures.tcl``, record 018)
+     - Global route of record 017's tree with the trunk routed first: 247.0 to
+       248.8 ps estimated, 222.4 to 224.0 ps extracted (record 018); open until
+       a routed top has it
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,
        against 80 ps and the 60 ps budget of R16.
      - The macros' clock pins are balanced in the slice's tree, counting their
        internal insertion delay.
-     - ``scripts/clock_figures.tcl`` on the routed slice (record 018)
+     - Routed slice on record 017's placement: 95.7 ps before, 23.0 ps after
+       (record 018); open until a routed top has it in flat timing
    * - E
      - serious
      - The top's static drop is 2.10% on VDD and 2.51% on VSS against 1.0%, at
        cells in the 2.16 um gaps between the stacked east-column macros, where
        the straps stop at the macro halos.
      - The rows in those gaps are fed from straps that reach into them.
-     - signoff's ir check and the drop map (record 018)
+     - signoff's ir check on record 016's top: gap buffers 14.7 to 0.5 mV, but
+       2.09% and 2.04% remain at the FIFO macros' feed (record 018); open
    * - F
      - minor
      - Five mutants survive at the top (25 of 30). Four hold a slice's clock
@@ -319,7 +324,9 @@ reports against the plan gave the cases below.
      - The bench checks that every slice's gate closes within the stated number
        of idle cycles, and asserts that no context bank is read without an
        operation that takes the data. The design is unchanged.
-     - signoff's mutants check at the top (record 018)
+     - ``tb/run_watched.sh``, each checker failing on its mutant; signoff's
+       count stays 23 of 30, since its bench may not reach inside the design
+       (record 018, ``signoff/pending``)
    * - G
      - minor
      - make decides by file dates, so a new checkout reruns every stage even
@@ -355,9 +362,10 @@ requirements against the changed plan.
      - With fewer flops the load power falls while the top's clock trees in
        idle do not, so the idle-to-load ratio, 12.09% on record 016's top, is
        estimated at about 18% for the narrowed design at depth 32.
-     - The ratio is measured on the new top; if it is over 15%, the top's
-       idle registers get clock gates of their own.
-     - ``scripts/idle_power.sh`` on the new top (record 018)
+     - Measured on the new top at 15.49%, so the MSI-X unit's flag banks and
+       the EQE output's row and beat registers got clock gates of their own.
+     - ``scripts/idle_power.sh --dev``: 15.49% on 08200c8, 11.98% after clock
+       gates on the MSI-X flags and the EQE output (bae0a72, record 018)
    * - N2
      - serious
      - Choosing the depth nearest the 20,000-cell estimate always gives 32,
@@ -389,8 +397,8 @@ requirements against the changed plan.
        the plan put the clock pin.
      - The clock pin sits half a pin pitch east of the centre, between bits 17
        and 18.
-     - The slice's pin plan (``flow/scripts/slice_pins.tcl``) and the top's
-       detailed route (record 018)
+     - The slice's pin plan (``flow/scripts/slice_pins.tcl``) and its routed
+       sign-off (record 018)
    * - N6
      - minor
      - With a 128-bit slice port, 117 pins of each slice and 936 port buffers
