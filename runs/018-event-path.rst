@@ -98,6 +98,17 @@ share 6.48 um; the middle channel has none::
 
    Total          2706222        554353           20.48%             7 /  5 / 112
 
+Detailed routing (eight threads) went 13,287, 2,793, 2,146, 742, 552, 430, 371,
+343, 314, 281, 166, 93 and 77 violations, and stayed at 77, so it was stopped
+after two hours. Of the 134 violations in the router's report after its tenth
+iteration, 129 lie at the channel's west mouth (x 5 to 15 um, y 115 to 130 um),
+on the west end's nets into the channel (the management bus's ``west_beat``,
+the ring node's outputs)::
+
+   [INFO DRT-0199]   Number of violations = 77.
+
+The west end is therefore widened to 10.8 um in the next build.
+
 The slice built from 08200c8 passes ``signoff run signoff/eqm_slice.toml``
 whole (``SIGNOFF PASS``, 28 checks, figures in ``runs/signoff.csv``): setup
 +10.1 ps and hold +11.8 ps at SS, port skew 49.3 ps against 50, 26.23 mW on the

@@ -277,6 +277,24 @@ Area is the standard-cell area without macros.
      - 2,010 tracks
      - not routed
      - not read
+   * - :doc:`018 <018-event-path>`
+     - Slice with 35-bit events, 84.024 um wide
+     - GDS, ``SIGNOFF PASS``
+     - +10.1 (sign-off, SS)
+     - 0.0 (sign-off)
+     - +11.8 (sign-off)
+     - 0 tracks
+     - 0 (router, five iterations)
+     - 2,751.2
+   * - :doc:`018 <018-event-path>`
+     - Top with 35-bit events, die 390.312 um wide
+     - Detailed route stopped: 13,287 violations after the first iteration, 77 after the eleventh and twelfth, all at the channel's west mouth
+     - -17.7 (flow, after the tree)
+     -
+     - before repair: 617 endpoints, 614 hold buffers
+     - 112 tracks, all at the west end
+     - 77 (router), stopped
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
