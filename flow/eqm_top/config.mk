@@ -40,7 +40,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm
 # Floorplan. The die follows from the slice outline in its abstract: a west end,
 # four slice columns with their gaps and the east macro column across, two slice
 # rows, the middle channel and the port-buffer strips up.
-export EQM_WEST_END = 6.48
+# The west end holds the ring node's fence, the ring and arm ports and the clock
+# root. At 6.48 um, detailed routing stalled at 77 violations at the channel's
+# west mouth, where its nets turn into the channel (record 018).
+export EQM_WEST_END = 10.8
 export EQM_SLICE_GAP = 2.16
 # The east column holds its seven macros (2,361 um2) and about 2,930 um2 of the
 # producer, FIFO, output and MSI-X logic, 56% of 38 um by 247.6 um. It was 40 um
