@@ -394,10 +394,13 @@ chain of odd length delivers its input inverted.
 Note that in an OpenROAD or OpenSTA session of the shift SDC, the kit's
 ``ICGx*`` Liberty model loses its ``CLK`` to ``GCLK`` arc once ``SE`` is held
 at 1 by case analysis, so the registers behind a clock gate have no clock
-there. The mean ``scan_clk`` arrival in the shift copies then comes from the
-ungated registers alone (in the slice, 258.9 ps at SS against 212.8 ps over all
-registers in functional mode), and shift timing in such a session covers only
-the ungated registers. We have not found a setting that keeps the arc.
+there. ``scripts/handoff/handoff_sdc.tcl`` therefore measures the mean arrival
+with ``scan_en`` free, on the same tree, so that the shift copies count from the
+same registers as the functional ones (201.1 ps at SS on the slice of record
+018 in both modes; 258.9 ps over the ungated registers alone before this was
+done). Shift timing in such a session still covers only the ungated
+registers; signoff times the gated ones. We have not found a setting that keeps
+the arc.
 
 Management ring
 ---------------

@@ -49,6 +49,14 @@ if {![dict size $arrivals]} {
 }
 
 set delay_pattern {^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(-?[0-9.]+)\s+(\S.*)$}
+
+# With scan_en held at 1, OpenSTA takes the clock gates' CLK to GCLK arcs as
+# disabled and the gated registers drop out of the mean, although the gates pass
+# the clock in shift mode. The arrivals are measured with scan_en free, on the
+# same tree.
+if {[llength [get_ports -quiet scan_en]]} {
+  unset_case_analysis [get_ports scan_en]
+}
 set means {}
 dict for {variable clock} $arrivals {
   set mean [mean_clock_arrival $clock]
