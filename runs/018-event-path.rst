@@ -196,6 +196,54 @@ With the gap rows fed (the gap buffers fell from 14.7 mV to 0.5 mV), the top's
 drop is now set by the FIFO macros' own feed: only one M7 pair crosses each
 8.36 um FIFO bank, so E is not closed.
 
+Second top build
+----------------
+
+A second top was built from commit afbe7c0 (the RTL frozen at bae0a72 and every
+flow change above) with the west end at 10.8 um (commit 8268c97), through
+placement and the tree at four threads and the route at eight, against the same
+slice. Its die is 394.632 x 248.13 um and the die utilization 49.6% at the
+floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First top build
+     - Second top build
+   * - Hold endpoints before repair (of them scan inputs)
+     - 617
+     - 287 (44)
+   * - Hold buffers after the tree
+     - 614
+     - 331
+   * - Leaf changes along the four top chains
+     - 911, 972, 1,555, 69 (stitched order)
+     - 110, 118, 92, 15
+   * - Setup after the tree's repair (flow, SS)
+     - -17.7 ps
+     - +2.1 ps
+   * - Global-route overflow
+     - 112 tracks
+     - 0 tracks
+   * - Trunk arrival at the slices' clock pins, placement estimate
+     - 233.4 ps (mean)
+     - 238.5 to 241.7 ps
+   * - Same, trunk wires routed and extracted, at global route
+     -
+     - 204.6 to 206.8 ps, spread 2.1 ps
+
+::
+
+   Total          2892922        543795           18.80%             0 /  0 /  0
+
+With the trunk routed first on its wide rule it is now faster than the 220 ps
+that the specification asks as the least root-to-gate latency, by about 14 ps
+at the slices' pins, because the tree step still balances against the
+placement estimate. The trunk needs one more delay stage at its root and the
+top's branch a target taken from the trunk's routed delay. The second top's
+detailed route was still running when this record was written.
+
 What failed or was not run
 --------------------------
 
