@@ -24,13 +24,16 @@ record: the EQE names the CQ and its producer index, the slice's event port is
 35 bits and the top's event bus 38 (record [018](runs/018-event-path.rst),
 design review A and N1 to N7). The slice rebuilt on that RTL, at 84.024 um
 wide, passes `signoff run signoff/eqm_slice.toml` whole. The top built on it
-leaves 112 tracks of global-route overflow where record 017 left 1,783, all at
-the west end. Its detailed route and sign-off on this RTL are the next work;
+left 112 tracks of global-route overflow where record 017 left 1,783, all at
+the west end, and its detailed route stalled at 77 violations at the channel's
+west mouth. A second top on the current flow, with the west end widened to
+10.8 um, routes globally with no overflow; its detailed route and sign-off are
+the next work;
 the last whole sign-off run of a top is record 016's (`SIGNOFF FAIL`, 20 checks
 passed, on the route with the record). The flow changes for the hold cells,
 the trunk, the slice's SRAM clocks and the east column's grid (design review B
-to E) were tried on record 017's databases and are in the flow, but no routed
-top has them yet. Figures marked "flow" come from the flow's own reports,
+to E) are in the flow; the slice with the new tree has not been rebuilt, and no
+top with them has been routed in detail yet. Figures marked "flow" come from the flow's own reports,
 "dev" from `scripts/idle_power.sh --dev` on the databases after the tree, and
 "estimate" from placement parasitics.
 
@@ -51,13 +54,13 @@ need a reason from a report, a review or a failing test.
 | Slice setup and hold, every mode and corner | not negative | +10.1 ps setup, +11.8 ps hold (slice sign-off) | [018](runs/018-event-path.rst) | 08200c8 |
 | Top setup and hold | not negative | not routed on the current RTL; record 016's route missed by -103.4 ps setup and -331 ps hold | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
-| Top outline | die area at most 100,200 um2 | die 390.312 x 248.13 um (96,848 um2), core 389.232 x 247.59 um | [018](runs/018-event-path.rst) | 656595b |
+| Top outline | die area at most 100,200 um2 | die 394.632 x 248.13 um (97,920 um2), core 393.552 x 247.59 um, with the west end at 10.8 um | [018](runs/018-event-path.rst) | 8268c97 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
-| Die utilization, both levels | 56% | 50.2% (open, see R7) | [018](runs/018-event-path.rst) | 656595b |
+| Die utilization, both levels | 56% | 49.6% (open, see R7); 50.2% with the 6.48 um west end | [018](runs/018-event-path.rst) | 8268c97 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
 | SLVT share of cells | at most 28% | 6.6% of record 016's routed slice, 7.1% of its routed die (`scripts/utilization.tcl`); not taken on the new build | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 222.4 to 224.0 ps at the slices' clock pins with the trunk routed first and extracted (record 017's tree); 345.6 to 385.0 ps on record 016's route | [018](runs/018-event-path.rst) | df8a149 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 204.6 to 206.8 ps at the slices' clock pins, trunk routed first and extracted at global route, missed low by about 14 ps (second top of record 018); 345.6 to 385.0 ps on record 016's route | [018](runs/018-event-path.rst) | afbe7c0 |
 | `clk_core` insertion | at most 595 ps | 771.7 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | `clk_core` skew within a slice | 80 ps | 23.0 ps over flops and SRAM pins on a routed slice with the new tree (record 017's placement); 80.6 to 81.0 ps in record 016's flat timing | [018](runs/018-event-path.rst) | afbe7c0 |
 | `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
