@@ -296,6 +296,13 @@ grid. The cells just west of the FIFO banks (9.2 mV at (427.5, 166.3)) lie
 In our own run the worst drop after the change lies at the column's west edge
 beside slice 3 (397.1, 151.7), where it was already 18.4 mV before.
 
+The macro grid now also has M6 stripes at 2.7 um over each east-column macro,
+tied to the M7 straps above them. On the same database, with the grid rebuilt
+on a copy, sign-off reads 1.29% on ``VDD`` and 1.54% on ``VSS``, and the FIFO
+banks' worst falls from 14.6 to 5.4 mV. The worst is then the cells at x 427.5
+um west of the FIFO halos, which need straps of the top grid. M7 cannot go into
+the macro grid, because it would cut the M7 supply pins over the whole column.
+
 The straps have so far been drawn only on a copy of the current floorplan and
 on record 016's routed top. No layout with them has been routed or checked for
 DRC yet.

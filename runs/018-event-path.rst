@@ -193,8 +193,14 @@ commits df8a149 and afbe7c0 (design review B to E).
      - 2.09%, 2.04%
 
 With the gap rows fed (the gap buffers fell from 14.7 mV to 0.5 mV), the top's
-drop is now set by the FIFO macros' own feed: only one M7 pair crosses each
-8.36 um FIFO bank, so E is not closed.
+drop was set by the FIFO macros' own feed, since only one M7 pair crosses each
+8.36 um FIFO bank. M6 stripes at 2.7 um over every east-column macro, tied to
+the M7 straps, took signoff's figure on the same database (grid rebuilt on a
+copy) from 2.09% to 1.29% on VDD and from 2.04% to 1.54% on VSS, and the macros'
+worst from 14.6 to 5.4 mV. The worst is now the cells just west of the FIFO
+halos (x 427.5 um), which the top grid feeds, so E is not closed. The new
+stripes were added to a routed database here, where seven signal vias of the
+east ports landed on them; a build routes around them, which has not been run.
 
 Second top build
 ----------------
@@ -242,7 +248,8 @@ that the specification asks as the least root-to-gate latency, by about 14 ps
 at the slices' pins, because the tree step still balances against the
 placement estimate. The trunk needs one more delay stage at its root and the
 top's branch a target taken from the trunk's routed delay. The second top's
-detailed route was still running when this record was written.
+detailed route had 12,336 violations after its first iteration (26 minutes) and
+ended with the session, so it has no result.
 
 What failed or was not run
 --------------------------

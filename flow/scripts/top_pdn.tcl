@@ -29,3 +29,10 @@ define_pdn_grid -name srams -voltage_domains CORE -macro \
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+
+# Dense M6 over each macro, tied to the M7 straps above it. With M6 of its own
+# this grid cuts the top grid's M6 straps at every halo, which is why the pitch
+# is tight here. M7 must stay out of this grid, since it would also cut the M7
+# supply pins over the whole east column.
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch $v6_pitch
