@@ -66,7 +66,7 @@ need a reason from a report, a review or a failing test.
 | `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | `clk_dma` insertion and skew | 350 ps, 80 ps | 209.4 ps, 23.4 ps (flow, record 016's route) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
 | Idle-to-load standard-cell power | at most 15% | 11.98% (dev, both levels after the tree); 15.49% before the top's new clock gates | [018](runs/018-event-path.rst) | bae0a72 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 2.09% VDD and 2.04% VSS with the gap straps, on record 016's top, missed at the FIFO macros' feed | [018](runs/018-event-path.rst) | df8a149 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 1.29% VDD and 1.54% VSS with the gap straps and dense M6 over the east column's macros, on record 016's top with its grid rebuilt, missed | [018](runs/018-event-path.rst) | 8e1ec67 |
 
 Closed: the specification and review tables, the reference model and the
 self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
