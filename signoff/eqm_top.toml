@@ -24,6 +24,10 @@ sdc = ["constraints/eqm_top.shift.sdc"]
 workload = "test=workload +ring_setup_ns=10 +watchdog_us=1200"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+# The top grid carries the slices' current as well as its own cells'. A slice
+# is a macro here, so its power is its own sign-off's figure at the same
+# workload (runs/signoff.csv, eqm_slice power_mw).
+macro_mw.eqm_slice = 26.23
 
 # Macros
 

@@ -118,6 +118,16 @@ export EQM_CTS_CLUSTER_SIZE = 30
 export EQM_CTS_CLUSTER_DIAMETER = 60
 export EQM_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export EQM_TRUNK_STEP = 50
+# Delay stages ahead of the trunk's root stage bring the mean arrival at the
+# slices' clock pins to this (ps, slow corner), inside the 220 to 280 ps that
+# the requirements give from the root to each regional gate. Record 018's
+# trunk, balanced on the placement estimate, arrived at 204.6 to 206.8 ps once
+# routed on its wide rule and extracted. The trunk's wire is estimated with
+# half of M6's resistance (twice the width) and 0.140 fF/um (twice the
+# spacing): on record 018's second top this gives the extracted mean, where
+# M6's own figures give 29 ps more.
+export EQM_TRUNK_TAP_TARGET = 245
+export EQM_TRUNK_WIRE_RC = 0.00593 0.140
 # Delay buffers in the top's tree have the tree's threshold voltage: in record
 # 015, chains of BUFx4f_R that met the slices' mean at the slow corner arrived
 # 59 ps before the tree's SLVT leaves at the fast corner, and the paths from

@@ -114,14 +114,45 @@ repeated_line clk_core_trunk_column_north $trunk_master $column_net \
 repeated_line clk_core_trunk_column_south $trunk_master $column_net \
   [list $line_east_x $channel_y $line_east_x $south_y] $step
 
+# Root delay. The trunk is routed first on its wide, spaced rule
+# (top_trunk_route.tcl), whose wire is faster than the estimate for clock nets,
+# so its arrival is estimated here with a resistance and capacitance per micron
+# of its own (EQM_TRUNK_WIRE_RC). Delay buffers go in ahead of the root stage
+# until the mean arrival at the slices' clock pins reaches EQM_TRUNK_TAP_TARGET;
+# the stages are on the feed, so every tap gets the same delay.
+detailed_placement
+set_wire_rc -clock -resistance [lindex $::env(EQM_TRUNK_WIRE_RC) 0] \
+  -capacitance [lindex $::env(EQM_TRUNK_WIRE_RC) 1]
+refresh_timing
+set slice_pins_sta [get_pins -of_objects [get_cells -filter "ref_name == eqm_slice" *] -filter "name == clk_core"]
+set root_inst [$block findInst clk_core_trunk_root]
+set root_stages 0
+set slice_arrival [mean_arrival $slice_pins_sta]
+puts [format "Trunk: mean arrival at the slice clock pins %.1f ps on the trunk's own wire estimate" $slice_arrival]
+while {$slice_arrival < $::env(EQM_TRUNK_TAP_TARGET)} {
+  if {$root_stages >= 8} {
+    utl::error FLW 745 [format "Trunk: %.1f ps after %d root delay stages, short of %s ps" \
+      $slice_arrival $root_stages $::env(EQM_TRUNK_TAP_TARGET)]
+  }
+  set feed [[$root_inst findITerm A] getNet]
+  set x [expr {$root_x - ($root_stages + 1) * [dbu 2.0]}]
+  move_loads [list [$root_inst findITerm A]] \
+    [clock_buffer clk_core_trunk_delay$root_stages $delay_master $x $channel_y $feed]
+  incr root_stages
+  detailed_placement
+  refresh_timing
+  set slice_arrival [mean_arrival $slice_pins_sta]
+  puts [format "Trunk: %d root delay stages, mean arrival at the slice clock pins %.1f ps" \
+    $root_stages $slice_arrival]
+}
+set_wire_rc -clock -layer $::env(EQM_CLOCK_RC_LAYER)
+
 # Top branch delay. The top's registers are brought to the mean latency of the
 # slices' flops, which is the arrival at the slice pins plus the slice's own
 # tree: the late leaves of the top's tree move onto the trunk behind delay
 # chains, the early ones get delay buffers, and the whole branch is delayed if
 # its mean is still short.
-detailed_placement
 refresh_timing
-set slice_pins_sta [get_pins -of_objects [get_cells -filter "ref_name == eqm_slice" *] -filter "name == clk_core"]
 set top_pins_sta {}
 foreach pin [all_registers -clock clk_core -clock_pins] {
   set ref [get_property [get_cells -of_objects $pin] ref_name]
@@ -129,9 +160,7 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
     lappend top_pins_sta $pin
   }
 }
-set slice_arrival [mean_arrival $slice_pins_sta]
 set target [expr {$slice_arrival + $::env(EQM_SLICE_FLOP_LATENCY)}]
-puts [format "Trunk: mean arrival at the slice clock pins %.1f ps" $slice_arrival]
 set sources {}
 foreach inst [$block getInsts] {
   if {[string match clk_core_trunk_* [$inst getName]] || [string match clk_core_tap* [$inst getName]]} {
