@@ -381,11 +381,16 @@ The global-route stage now takes about 41 minutes on four threads instead of
 flow computes them again for its own route. It left 1,875 tracks of overflow,
 against 2,010 with the trunk routed with the rest.
 
-Note that the tree step delays the top's own registers to match the first row,
-so with the trunk routed first the slices see the clock about 35 ps earlier than
-the top's registers were balanced for. The route stage's detailed router has not
-yet run on a database with the trunk routed first, so whether it leaves the
-trunk's wires in place is not known.
+The table is from record 017's top. On record 018's second top the trunk
+routed first and extracted gave 204.6 to 206.8 ps, about 14 ps under the
+220 ps floor, because the tree step had balanced the trunk and the top's
+registers on the placement estimate for clock wires (M6), which reads 233.1 to
+236.2 ps there. The tree step now estimates the trunk with figures of its own
+(half of M6's resistance, 0.140 fF/um), which read 205.0 to 207.2 ps on the same
+database, and puts delay buffers ahead of the root stage until the slices' pins
+see 245 ps. On record 018's placement this took three stages of about 16 ps
+each, to 254.7 ps, and set the top's registers' target to 458.7 ps (a tree step
+run from commit 22497dd, record 019).
 
 Verification
 ------------

@@ -133,7 +133,10 @@ export EQM_TRUNK_WIRE_RC = 0.00593 0.140
 # 59 ps before the tree's SLVT leaves at the fast corner, and the paths from
 # them took hold buffers
 export EQM_BRANCH_DELAY_CELL = BUFx4f_ASAP7_75t_SL
-export EQM_SLICE_FLOP_LATENCY = 204
+# The routed slice's mean clk_core latency at its flops, slow corner, with the
+# SDC's derates and routed parasitics: 184.3 ps (173.3 to 195.1 ps) on the slice
+# built from commit 537a10a with its SRAMs on leaves of their own (record 019)
+export EQM_SLICE_FLOP_LATENCY = 184
 # Leaves of the top's tree more than this below the slices' mean flop latency get
 # delay buffers
 export EQM_LEAF_TOLERANCE = 15
