@@ -15,9 +15,15 @@ FLOW_BUILD := $(CURDIR)/build/flow
 # DONT_USE_CELLS itself, so the whole list has to be given on make's command line.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
+# Each level's flow runs at a thread count of its own, since a stage repeats
+# exactly only at the same count: the slice at 6 threads and the top at 8, which
+# leaves room for both levels' runs side by side on 15 cores. NUM_CORES sets the
+# threads of the other tools.
+CORES.eqm_slice := 6
+CORES.eqm_top := 8
 orfs_options = -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-	NUM_CORES=$(NUM_CORES) OR_SEED=1 'DONT_USE_CELLS=$(DONT_USE)'
+	NUM_CORES=$(CORES.$(1)) OR_SEED=1 'DONT_USE_CELLS=$(DONT_USE)'
 orfs = $(MAKE) --no-print-directory $(call orfs_options,$(1))
 
 SLICE_RESULTS := $(FLOW_BUILD)/eqm_slice/results/asap7/eqm_slice/base
@@ -89,8 +95,9 @@ INPUTS.top-route := $(ROUTE_SCRIPTS)
 # Tool options of each stage. The checkout's own path is taken out, so that
 # another checkout of the same content keeps the stamps. Variables set on make's
 # command line reach ORFS and the view script as well, and so do EQM_* variables
-# in the environment. FLOW_HOME and NUM_CORES are left out of those, since the
-# ORFS options hold their values, so that NUM_CORES=8 given or not keeps a stamp.
+# in the environment. FLOW_HOME and NUM_CORES are left out of those: the ORFS
+# options hold FLOW_HOME and each level's own thread count, and NUM_CORES does
+# not reach the flow, so that any NUM_CORES keeps a stamp.
 OPTIONS.slice := $(subst $(CURDIR)/,,$(call orfs_options,eqm_slice))
 OPTIONS.top := $(subst $(CURDIR)/,,$(call orfs_options,eqm_top))
 OPTIONS.slice-views := $(call view,,,eqm_slice,,,,,$(SLICE_MACRO_LIBS))
