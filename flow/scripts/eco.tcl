@@ -55,7 +55,8 @@ for {set round 1} {$round <= 30} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
-      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      # An output port ends the path and has no cell to swap
+      if {$previous ne "" && [get_property $pin direction] eq "output" && ![$pin is_top_level_port]} {
         set inst_name [get_full_name [get_cells -of_objects $pin]]
         set inst [$block findInst $inst_name]
         if {$inst ne "NULL" && ![string match hold* $inst_name]
