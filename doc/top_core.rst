@@ -339,11 +339,14 @@ reached the regional gates at 345.6 to 385.0 ps (record 016).
 
 ``flow/scripts/top_trunk_route.tcl`` runs from the global-route hook. It finds
 the trunk by walking back from each slice's clock pin through the buffers to the
-port (twelve nets on the current floorplan) and gives those nets a rule of twice
+first stage after the port and gives those nets a rule of twice
 the width on M6 and M7 and twice the spacing from M4 up. It then routes them
 alone, globally and in detail, on M5 to M7. The flow's own global route takes
 every other net around the finished wires, which it counts as used tracks and
-leaves in place. The wide rule is kept off M4 and M5 because the router could
+leaves in place. The port's own net is routed with the rest: routed with the
+trunk, it reached the three stages beside the west end but not the port pin on
+M4 at the die's edge, with no violation counted, and signoff's lvs found the
+open (record 019). The wide rule is kept off M4 and M5 because the router could
 not keep the joints of wide wires and vias there rectangular, as the kit's LEF
 requires. With the wide rule on every layer, 123 such violations (108 on M5)
 were left after six iterations. The router still puts 152 um of the trunk's

@@ -2,7 +2,11 @@
 
 set block [ord::get_db_block]
 
-# Trunk nets: from each slice's clock pin back through the trunk's buffers to the port
+# Trunk nets: from each slice's clock pin back through the trunk's buffers to
+# the first stage after the port. The port's own net is left to the flow's
+# route: routed here, it reached the three stages beside the west end but not
+# the port pin on M4 at the die's edge, and detailed routing counted no
+# violation for the open (record 019, found by signoff's lvs).
 set trunk_nets {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "eqm_slice"} {
@@ -10,10 +14,10 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm clk_core] getNet]
   while {$net ne "NULL" && $net ni $trunk_nets} {
-    lappend trunk_nets $net
     if {[llength [$net getBTerms]] > 0} {
       break
     }
+    lappend trunk_nets $net
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
