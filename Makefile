@@ -87,10 +87,10 @@ INPUTS.slice-route := $(ROUTE_SCRIPTS)
 INPUTS.slice-views := flow/scripts/write_view.tcl constraints/eqm_slice.func.sdc
 INPUTS.top-synth := $(TOP_RTL) flow/eqm_top/config.mk constraints/eqm_top.func.sdc
 INPUTS.top-floorplan := $(FLOORPLAN_SCRIPTS) flow/scripts/top_floorplan.tcl \
-	flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl
+	flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl flow/scripts/top_column_straps.tcl
 INPUTS.top-place := $(PLACE_SCRIPTS) flow/scripts/top_global_place.tcl flow/scripts/top_bus_strips.tcl
-INPUTS.top-cts := $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl
-INPUTS.top-route := $(ROUTE_SCRIPTS)
+INPUTS.top-cts := $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl flow/scripts/shift_hold.tcl
+INPUTS.top-route := $(ROUTE_SCRIPTS) flow/scripts/top_trunk_route.tcl
 
 # Tool options of each stage. The checkout's own path is taken out, so that
 # another checkout of the same content keeps the stamps. Variables set on make's

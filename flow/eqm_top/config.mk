@@ -106,7 +106,7 @@ export MAX_ROUTING_LAYER = M7
 # pins taken off the net, then the project's hook adds the clk_core trunk to the
 # four taps and delays the top's branch to the slices' flops.
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export EQM_CLOCK_RC_LAYER = M6
 export EQM_CLOCK_LAYERS = M5-M7
@@ -140,6 +140,9 @@ export EQM_SLICE_FLOP_LATENCY = 184
 # Leaves of the top's tree more than this below the slices' mean flop latency get
 # delay buffers
 export EQM_LEAF_TOLERANCE = 15
+# Heads of groups moved onto the trunk that drive more sinks than this take
+# the tree's middle buffer
+export EQM_HEAD_MAX_SINKS = 12
 # Leaves more than this above it move onto the trunk. The management bus stages
 # in the port strips reached 607 ps on the stock tree. Clock gates whose
 # registers are late by more than the tolerance move as well: the arm queues'
@@ -151,6 +154,11 @@ export EQM_LEAF_LATE_MARGIN = 20
 # paths are timed whole here, and every picosecond of margin costs hold buffers
 # on its scan chains.
 export HOLD_SLACK_MARGIN = 5
+# top_post_cts.tcl repairs once more after the shared hook, with more hold
+# margin at the SRAM pins and shift mode's input budgets (shift_hold.tcl)
+export EQM_MACRO_HOLD_MARGIN = 20
+export EQM_SHIFT_HOLD_CORNER = slow
+export EQM_SHIFT_HOLD_EARLY = 70
 # Hold repair after the tree may use the kit's delay cells, which the platform's
 # list of unused cells bars (*xp*). With buffers alone it put 2,433 BUFx2 in,
 # 1,546 of them in the middle channel; with the delay cells it put 1,187

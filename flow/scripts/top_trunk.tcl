@@ -216,6 +216,20 @@ set branch_names [lmap iterm $branch_loads {[$iterm getInst] getName}]
 rehome_groups clk_core_source $delay_master [$db findMaster [lindex $::env(EQM_CTS_BUFFERS) 1]] $groups \
   $target $::env(EQM_LEAF_TOLERANCE) $sources
 
+# A group's head drives a whole leaf or gate of the tree. As a delay buffer it
+# gave 63.2 ps of clock slew at TT at 22 registers on record 019's first routed
+# top (60 allowed), so heads of more than EQM_HEAD_MAX_SINKS sinks take the
+# tree's middle buffer.
+set strong_heads 0
+foreach inst [$block getInsts] {
+  if {[string match clk_core_source*_head [$inst getName]]
+      && [llength [[[$inst findITerm Y] getNet] getITerms]] - 1 > $::env(EQM_HEAD_MAX_SINKS)} {
+    $inst swapMaster [$db findMaster [lindex $::env(EQM_CTS_BUFFERS) 1]]
+    incr strong_heads
+  }
+}
+puts "Trunk: $strong_heads group heads of more than $::env(EQM_HEAD_MAX_SINKS) sinks take [lindex $::env(EQM_CTS_BUFFERS) 1]"
+
 # The branch's first stages that are still on the root net
 set branch_loads {}
 foreach name $branch_names {

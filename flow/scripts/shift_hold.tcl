@@ -1,0 +1,63 @@
+# Shift mode's hold checks at the ports, added to the flow's functional SDC
+#
+# In shift mode one scan clock enters on all three clock pins, and every port's
+# budget counts from the scan clock's mean arrival over the top's registers
+# (constraints/eqm_top.shift.sdc). The functional SDC counts each port from its
+# own clock's mean, and leaves the reset pins out of hold. Sign-off times both
+# modes, but the flow repairs against one SDC, so on record 019's first routed
+# top shift mode missed hold at 38 to 180 endpoints (reset synchronizers and
+# first scan flops behind the inputs, and outputs of the early clk_ring and
+# clk_dma registers) by up to 117 ps.
+#
+# A virtual clock whose ideal latency is the scan clock's mean arrival at the
+# slow corner, less EQM_SHIFT_HOLD_EARLY, launches every input once more for
+# hold alone (no maximum budget, so no setup check). Sign-off's shift run on
+# record 019's top launched the inputs from its reference register at 253.7 ps,
+# 69.4 ps before the scan clock's mean of 323.1 ps that the same SDC measures on
+# that database, and the flow's repair has to reach that launch. The reset
+# pins' functional launch keeps out of hold by a minimum input delay of 5 ns in
+# place of the functional SDC's exclusion, which would also hold back the shift
+# launch. The fast corner is not modelled: its latencies and the repair's
+# delays both scale down from the slow corner's. Outputs are left out, since a
+# slow-corner number would hold the fast corner's outputs to a time that no
+# fast-corner register reaches.
+
+proc shift_mean_arrival {corner} {
+  set total 0.0
+  set count 0
+  foreach clock {clk_core clk_dma clk_ring} {
+    set sinks 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set ref [get_property [get_cells -of_objects $pin] ref_name]
+      if {![string match fake* $ref] && $ref ne "eqm_slice" && ![string match ICG* $ref]} {
+        incr sinks
+      }
+    }
+    set mean [mean_clock_arrival $clock $corner]
+    puts [format "Shift hold: %s, %d registers, mean arrival %.1f ps" $clock $sinks $mean]
+    set total [expr {$total + $sinks * $mean}]
+    incr count $sinks
+  }
+  return [expr {$total / $count}]
+}
+
+set shift_mean [shift_mean_arrival $::env(EQM_SHIFT_HOLD_CORNER)]
+set shift_launch [expr {$shift_mean - $::env(EQM_SHIFT_HOLD_EARLY)}]
+puts [format "Shift hold: scan clock mean arrival %.1f ps at the %s corner, inputs launched at %.1f ps" \
+  $shift_mean $::env(EQM_SHIFT_HOLD_CORNER) $shift_launch]
+
+set reset_pins [get_ports {rst_core_n rst_dma_n rst_ring_n}]
+set_input_delay 5000 -min -clock clk_core [get_ports rst_core_n]
+set_input_delay 5000 -min -clock clk_dma [get_ports rst_dma_n]
+set_input_delay 5000 -min -clock clk_ring [get_ports rst_ring_n]
+unset_path_exceptions -hold -from $reset_pins
+
+create_clock -name shift_ports -period 10000
+set_clock_latency $shift_launch [get_clocks shift_ports]
+set shift_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_en"} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay 0 -min -clock shift_ports -add_delay $shift_inputs
