@@ -291,7 +291,9 @@ reports against the plan gave the cases below.
      - Each chain is put in order after the tree so that consecutive flops share
        a clock leaf.
      - The tree step of record 017's top: 1,153 hold endpoints and 1,187 delay
-       cells before, 520 and 521 after (record 018); no routed top has it yet
+       cells before, 520 and 521 after (record 018); record 018's second top,
+       routed clean, 287 and 331 (record 019); the third top's tree step, 273
+       and 344 (record 019)
    * - C
      - serious
      - The trunk's latency from the root to the taps grew from 254.6 to 270.5 ps
@@ -299,8 +301,11 @@ reports against the plan gave the cases below.
      - The trunk is routed before the signal nets, on the channel's upper
        layers with a double-width, double-spacing rule, and kept.
      - Global route of record 017's tree with the trunk routed first: 247.0 to
-       248.8 ps estimated, 222.4 to 224.0 ps extracted (record 018); open until
-       a routed top has it
+       248.8 ps estimated, 222.4 to 224.0 ps extracted (record 018). Record
+       018's second top, routed clean: 199.5 to 202.6 ps at the slice pins on
+       signoff's extraction, spread 3.1 ps, under the 220 ps floor, so the tree
+       step now adds delay at the trunk's root on the trunk's own wire estimate
+       (254.7 ps in the third top's tree step, record 019)
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,
@@ -308,7 +313,9 @@ reports against the plan gave the cases below.
      - The macros' clock pins are balanced in the slice's tree, counting their
        internal insertion delay.
      - Routed slice on record 017's placement: 95.7 ps before, 23.0 ps after
-       (record 018); open until a routed top has it in flat timing
+       (record 018); the slice rebuilt with it, routed: flops and SRAM clock
+       pins within 27.9 ps (95.2 ps before), port register skew 9.7 ps, slice
+       sign-off passes (record 019)
    * - E
      - serious
      - The top's static drop is 2.10% on VDD and 2.51% on VSS against 1.0%, at
@@ -316,7 +323,10 @@ reports against the plan gave the cases below.
        the straps stop at the macro halos.
      - The rows in those gaps are fed from straps that reach into them.
      - signoff's ir check on record 016's top: gap buffers 14.7 to 0.5 mV, but
-       2.09% and 2.04% remain at the FIFO macros' feed (record 018); open
+       2.09% and 2.04% remain at the FIFO macros' feed (record 018). With dense
+       M6 over the east column's macros and the slices' power counted, signoff
+       reads 0.78% and 0.70% on record 018's second top's placement (record
+       019)
    * - F
      - minor
      - Five mutants survive at the top (25 of 30). Four hold a slice's clock

@@ -248,11 +248,14 @@ Inside the block
 The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
-most 20 ps of spread. Record 016's flat-timing run on sign-off's extraction
-read these, on a route with 35,590 violations, and no run has read the
-typical corner:
+most 20 ps of spread. No top is signed off yet, so these come from the best
+routed database: record 019's first clean route (commit afbe7c0 with the west
+end at 10.8 um), timed with sign-off's extraction at each corner, at the
+slices' clock pins (each regional gate sits just inside its pin). That route's
+``clk_core`` port net was left open, so the port's few microns of wire carry
+no parasitics here, and flat timing did not run on it:
 
-.. list-table:: Root to each regional gate (ps)
+.. list-table:: Root to each slice's clock pin (ps), record 019's first clean route
    :header-rows: 1
 
    * - Corner
@@ -266,29 +269,46 @@ typical corner:
      - 7
      - Spread
    * - SS
-     - 384.5
-     - 380.3
-     - 358.9
-     - 345.9
-     - 345.6
-     - 358.9
-     - 380.9
-     - 385.0
-     - 39.3
+     - 199.9
+     - 199.9
+     - 200.7
+     - 202.5
+     - 202.6
+     - 200.2
+     - 200.1
+     - 199.5
+     - 3.1
+   * - TT
+     - 156.4
+     - 156.4
+     - 157.0
+     - 158.6
+     - 158.7
+     - 156.4
+     - 156.5
+     - 156.0
+     - 2.7
    * - FF
-     - 274.9
-     - 270.9
-     - 251.0
-     - 238.5
-     - 238.2
-     - 251.0
-     - 271.5
-     - 275.4
-     - 37.2
+     - 134.0
+     - 134.0
+     - 134.4
+     - 136.1
+     - 136.1
+     - 133.8
+     - 134.1
+     - 133.6
+     - 2.5
+
+The spread is met and the least latency is missed by about 18 ps at SS. The
+flow now adds delay at the trunk's root (record 019): the third top's trunk,
+extracted at global route, gives 230.7 to 232.7 ps at SS, not yet on a routed
+top.
 
 A slice's budgets count from the mean arrival at its own registers, measured
-from its clock pin. On the signed-off slice of record 017 the hand-off script
-reads 212.8 ps at SS, 167.9 ps at TT and 145.4 ps at FF in functional mode.
+from its clock pin. On the slice signed off in record 019, ``mean_clock_arrival``
+on sign-off's extraction reads 169.7 ps at SS, 133.1 ps at TT and 114.3 ps at FF
+in functional mode (212.8, 167.9 and 145.4 ps on record 017's slice, before its
+SRAM clock pins had leaves of their own).
 The slice's registers therefore see the clock at the tap's latency plus that
 figure. The top's registers that face a slice must lie within these ranges of
 it, or their paths must be shown by flat timing (:doc:`flat_timing`):
@@ -480,19 +500,25 @@ slices (:doc:`power`).
      - 14.59 mW
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
-parasitics from the flow and the slice's from its sign-off run.
+parasitics from the flow and the slice's from its sign-off run. On the current
+RTL it is 11.98% from the databases after the tree (``--dev``, record 018); on
+record 019's first clean route the script stopped, since ``clk_core``'s port
+net had no parasitics, so no routed figure of the current RTL exists yet.
 
 What is not met
 ---------------
 
 These items stand open in ``signoff/pending``:
 
-- the trunk's taps (345.6 to 385.0 ps at SS, spread 39.4 ps), the ``clk_core``
-  insertion (771.7 ps) and skew (303.9 ps across the block, 80.6 to 81.0 ps in
-  each slice with its SRAM read clocks), and flat timing, all on record 016's
-  routed top,
-- the top's setup, hold, electrical, routing, DRC, LVS and clock checks, on a
-  route that stopped with 35,590 violations,
-- the top's IR drop at the east edge,
-- the top's mutants (25 of 30 caught against 85%),
-- the die's utilization at the start of placement (51.6% against 56%).
+- the trunk's taps (199.5 to 202.6 ps at the slice pins at SS on record 019's
+  first clean route, about 18 ps under the floor),
+- the ``clk_core`` insertion and skew, flat timing and the routed idle-to-load
+  figure, which did not run on that route because of its open ``clk_core``
+  port net,
+- the top's hold at the SRAM pins (-8.7 ps at FF) and in shift mode (-117.3 ps
+  from the inputs, -20.8 to -49.0 ps at the outputs), the slew on its
+  reordered scan nets, 63.2 ps of clock slew behind one group head, and its IR
+  drop on a grid older than the build, each with a fix in the flow that no
+  routed top has yet,
+- the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
+- the die's utilization at the start of placement (49.6% against 56%).

@@ -295,6 +295,24 @@ Area is the standard-cell area without macros.
      - 112 tracks, all at the west end
      - 77 (router), stopped
      - not read
+   * - :doc:`019 <019-first-clean-top-route>`
+     - Slice with SRAM clock leaves, 84.024 um wide
+     - GDS, ``SIGNOFF PASS``
+     - +12.3 (sign-off, SS)
+     - 0.0 (sign-off)
+     - +9.5 (sign-off)
+     - 0 tracks
+     - 0 (router)
+     - 2,732.0
+   * - :doc:`019 <019-first-clean-top-route>`
+     - Top with 35-bit events, die 394.632 um wide (record 018's second top)
+     - GDS, ``SIGNOFF FAIL``, 19 checks passed
+     - setup met (sign-off, every mode and corner)
+     - 0.0 (sign-off, setup)
+     - -8.7 (func, FF), -117.3 (shift, SS)
+     - 0 tracks
+     - 0 (router, seven iterations), deck clean; one open net (``clk_core``)
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

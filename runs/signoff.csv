@@ -17,18 +17,18 @@ eqm_slice,bench_idle_end_ns,10714.5
 eqm_slice,bench_idle_start_ns,714.5
 eqm_slice,bench_workload_end_ns,60318.1
 eqm_slice,bench_workload_start_ns,46817.5
-eqm_slice,cell_area_um2,2751.23
+eqm_slice,cell_area_um2,2732.01
 eqm_slice,core_area_um2,9349.69
 eqm_slice,die_area_um2,9777.87
 eqm_slice,excepted_endpoints,0
 eqm_slice,exceptions,2
-eqm_slice,hold_slack_ns,0.011788
+eqm_slice,hold_slack_ns,0.009519
 eqm_slice,period_ns,1
-eqm_slice,power_mw,26.2333
-eqm_slice,setup_slack_ns,0.010121
+eqm_slice,power_mw,26.2194
+eqm_slice,setup_slack_ns,0.012281
 eqm_slice,synth_cells,19511
 eqm_slice,timed_endpoints,12596
-eqm_slice,wire_length_um,139314
+eqm_slice,wire_length_um,137885
 eqm_top,bench_bank_five_cqs_with_arms,0.9786
 eqm_top,bench_bank_five_cqs_with_fires,0.9957
 eqm_top,bench_bank_five_cqs_with_queued_arms,0.985

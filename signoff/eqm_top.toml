@@ -27,7 +27,7 @@ to_ns = "workload_end_ns"
 # The top grid carries the slices' current as well as its own cells'. A slice
 # is a macro here, so its power is its own sign-off's figure at the same
 # workload (runs/signoff.csv, eqm_slice power_mw).
-macro_mw.eqm_slice = 26.23
+macro_mw.eqm_slice = 26.22
 
 # Macros
 
