@@ -112,7 +112,9 @@ exceptions, sdc, gatesim, macros and power, and failed:
        signoff reads 0.78% and 0.70% at 263.4 mW (``--only power,ir``)
 
 The port register spread, whose miss record 016 listed, now passes, and every
-setup check passes in both modes at every corner. The DRC deck, on 200 of the
+setup check passes in both modes at every corner (worst +9.1 ps; the
+sign-off's figures are in ``runs/signoff.csv``: 264.9 mW on the workload,
+4,561.7 um2 of the top's own cells, 315 mm of wire). The DRC deck, on 200 of the
 die's 1,000 windows, found nothing to judge (the drc check failed only because
 ``signoff/pending`` still listed record 016's violations), and levels and goals
 pass. Mutants stay at 23 of 30 with signoff 1.6d (a ``tool:`` row). The whole

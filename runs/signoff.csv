@@ -30,9 +30,9 @@ eqm_slice,synth_cells,19511
 eqm_slice,timed_endpoints,12596
 eqm_slice,wire_length_um,137885
 eqm_top,bench_bank_five_cqs_with_arms,0.9786
-eqm_top,bench_bank_five_cqs_with_fires,0.9957
+eqm_top,bench_bank_five_cqs_with_fires,0.9964
 eqm_top,bench_bank_five_cqs_with_queued_arms,0.985
-eqm_top,bench_bank_mixed,0.99
+eqm_top,bench_bank_mixed,1
 eqm_top,bench_bank_one_cq,1
 eqm_top,bench_bank_ring_write_on_busy_cq,1
 eqm_top,bench_bank_rotation_four_to_seven,1
@@ -47,15 +47,16 @@ eqm_top,bench_idle_end_ns,10714.5
 eqm_top,bench_idle_start_ns,714.5
 eqm_top,bench_workload_end_ns,60318.1
 eqm_top,bench_workload_start_ns,46817.5
-eqm_top,cell_area_um2,6545.24
-eqm_top,core_area_um2,108202
-eqm_top,die_area_um2,108706
-eqm_top,excepted_endpoints,724
-eqm_top,exceptions,12
-eqm_top,hold_slack_ns,-0.331005
+eqm_top,cell_area_um2,4561.66
+eqm_top,core_area_um2,97439.5
+eqm_top,die_area_um2,97920
+eqm_top,excepted_endpoints,1142
+eqm_top,exceptions,13
+eqm_top,hold_slack_ns,-0.117325
 eqm_top,max_delays_ns,1
 eqm_top,period_ns,1
-eqm_top,setup_slack_ns,-0.10344
-eqm_top,synth_cells,34048
-eqm_top,timed_endpoints,41352
-eqm_top,wire_length_um,463425
+eqm_top,power_mw,264.905
+eqm_top,setup_slack_ns,0.009126
+eqm_top,synth_cells,25528
+eqm_top,timed_endpoints,26470
+eqm_top,wire_length_um,315416
