@@ -249,13 +249,12 @@ The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
 most 20 ps of spread. No top is signed off yet, so these come from the best
-routed database: record 019's first clean route (commit afbe7c0 with the west
-end at 10.8 um), timed with sign-off's extraction at each corner, at the
-slices' clock pins (each regional gate sits just inside its pin). That route's
-``clk_core`` port net was left open, so the port's few microns of wire carry
-no parasitics here, and flat timing did not run on it:
+routed database: record 019's third top (commit da7ddf4, routed with no
+violation), in ``scripts/flat_timing.sh`` on sign-off's extraction at each
+regional gate's clock pin. Flat timing runs SS and FF only, so the typical
+corner is not given:
 
-.. list-table:: Root to each slice's clock pin (ps), record 019's first clean route
+.. list-table:: Root to each regional gate (ps), record 019's third top
    :header-rows: 1
 
    * - Corner
@@ -269,40 +268,30 @@ no parasitics here, and flat timing did not run on it:
      - 7
      - Spread
    * - SS
-     - 199.9
-     - 199.9
-     - 200.7
-     - 202.5
-     - 202.6
-     - 200.2
-     - 200.1
-     - 199.5
-     - 3.1
-   * - TT
-     - 156.4
-     - 156.4
-     - 157.0
-     - 158.6
-     - 158.7
-     - 156.4
-     - 156.5
-     - 156.0
+     - 285.6
+     - 286.0
+     - 285.0
+     - 287.2
+     - 287.1
+     - 284.5
+     - 285.9
+     - 285.3
      - 2.7
    * - FF
-     - 134.0
-     - 134.0
-     - 134.4
-     - 136.1
-     - 136.1
-     - 133.8
-     - 134.1
-     - 133.6
+     - 181.3
+     - 181.6
+     - 180.6
+     - 182.5
+     - 182.4
+     - 180.0
+     - 181.6
+     - 181.0
      - 2.5
 
-The spread is met and the least latency is missed by about 18 ps at SS. The
-flow now adds delay at the trunk's root (record 019): the third top's trunk,
-extracted at global route, gives 230.7 to 232.7 ps at SS, not yet on a routed
-top.
+The spread is met and the ceiling is passed by up to 7.2 ps at SS. The first
+clean route of record 019, without the root's delay stages, read 199.5 to
+202.6 ps at SS at the slices' clock pins (156.0 to 158.7 ps at TT, 133.6 to
+136.1 ps at FF).
 
 A slice's budgets count from the mean arrival at its own registers, measured
 from its clock pin. On the slice signed off in record 019, ``mean_clock_arrival``
@@ -501,24 +490,22 @@ slices (:doc:`power`).
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
 parasitics from the flow and the slice's from its sign-off run. On the current
-RTL it is 11.98% from the databases after the tree (``--dev``, record 018); on
-record 019's first clean route the script stopped, since ``clk_core``'s port
-net had no parasitics, so no routed figure of the current RTL exists yet.
+RTL it is 11.91% on record 019's third top as routed (idle 9.620 mW, workload
+80.745 mW; the top's own cells 7.357 and 10.291 mW), with the netlists and
+parasitics of the sign-off runs of both levels; that top is not signed off.
 
 What is not met
 ---------------
 
-These items stand open in ``signoff/pending``:
+These items stand open in ``signoff/pending``, with figures of record 019's
+third top:
 
-- the trunk's taps (199.5 to 202.6 ps at the slice pins at SS on record 019's
-  first clean route, about 18 ps under the floor),
-- the ``clk_core`` insertion and skew, flat timing and the routed idle-to-load
-  figure, which did not run on that route because of its open ``clk_core``
-  port net,
-- the top's hold at the SRAM pins (-8.7 ps at FF) and in shift mode (-117.3 ps
-  from the inputs, -20.8 to -49.0 ps at the outputs), the slew on its
-  reordered scan nets, 63.2 ps of clock slew behind one group head, and its IR
-  drop on a grid older than the build, each with a fix in the flow that no
-  routed top has yet,
+- the trunk's latency (284.5 to 287.2 ps at SS, over the 280 ps ceiling),
+- the ``clk_core`` skew across the block and within the top (104.5 ps),
+- flat timing (functional setup -23.6 ps into the slices' intake, shift-mode
+  hold at the ring outputs),
+- the top's setup (-9.0 ps), hold (-2.3 ps at FF, and in shift mode at the
+  inputs at FF and at the outputs), slew on long routed nets (70 pins) and
+  the clock slew of one ``clk_dma`` leaf (67.1 ps at TT),
 - the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
 - the die's utilization at the start of placement (49.6% against 56%).

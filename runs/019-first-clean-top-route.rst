@@ -12,7 +12,7 @@ Runs
   fill, and signed off whole from commit 6ba48e8's configuration (its RTL,
   bench and SDCs are those of afbe7c0).
 - A third top from commit da7ddf4 against the rebuilt slice, with every fix
-  below.
+  below, built by ``make top-final``, routed clean and signed off in part.
 
 Slice
 -----
@@ -144,3 +144,102 @@ estimate. Global routing ended with no overflow after 12:57 at eight threads;
 the trunk, extracted there, gives 230.7 to 232.7 ps at SS at the slice pins
 (287.9 to 291.1 ps on M6's placement estimate after the tree), within the
 220 to 280 ps.
+
+Detailed routing ended with no violation after 59:07 at eight threads (peak
+14.9 GB)::
+
+   7,959 -> ... -> 655 -> 58 -> 7 -> 6 -> 6 -> 6 -> 0 violations
+
+The ECO's 44 threshold swaps took the flow's setup from -145.4 ps to -7.5 ps,
+where the last path had no cell left to swap, and its slew round swapped 142
+drivers. ``make -n top-final`` on the build then reruns nothing.
+
+Sign-off of the third top was run without drc, mutants, bench, coverage,
+gatesim and rtl (``--only``, 22 checks, 11 minutes at twelve cores): the RTL,
+bench and SDCs are those of the first clean route, whose whole run passed
+those checks, and the DRC deck was left for the next whole run. Against the
+first clean route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - First clean route (afbe7c0)
+     - Third top (da7ddf4)
+   * - routing, lvs, parasitics
+     - ``clk_core`` open at its port
+     - pass (only the stale pending rows failed)
+   * - ir, VDD and VSS
+     - 2.08%, 2.05%
+     - 0.805%, 0.804% (at ``delaybuf_0_clk_dma``), pass
+   * - setup, worst
+     - +9.1 ps
+     - -9.0 ps at SS, one endpoint (``arm_data[30]``)
+   * - hold, functional
+     - -8.7 ps at FF, nine SRAM pins
+     - -2.3 ps at FF, one endpoint
+   * - hold, shift, from the inputs
+     - -117.3 ps (SS), 180 endpoints at FF
+     - -6.7 ps (SS), -16.7 ps at FF on 132 endpoints (``cpl*_valid`` into
+       the slices)
+   * - output hold, shift (SS, TT, FF)
+     - -20.8, -36.4, -49.0 ps
+     - -4.7, -28.8, -45.1 ps
+   * - slew over 320 ps at SS
+     - 74 pins, worst 805.3 ps
+     - 70 pins, worst 461.1 ps (repair buffers on long routed nets)
+   * - clock slew at TT
+     - 63.2 ps, 22 pins
+     - 67.1 ps, 8 pins of one ``clk_dma`` leaf
+
+``scripts/flat_timing.sh`` on sign-off's extraction (SS judged):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Target
+   * - Root to each regional gate, SS (FF)
+     - 284.5 to 287.2 ps, spread 2.7 (180.6 to 182.5)
+     - 220 to 280, spread 20
+   * - ``clk_core`` insertion
+     - 517.3 ps
+     - at most 595
+   * - ``clk_core`` skew, block and top
+     - 104.5 ps (``west_rdata[39]`` to ``u_eq_producer``)
+     - 100, 80
+   * - ``clk_core`` skew in each slice
+     - 27.9 ps
+     - 80
+   * - ``clk_dma`` insertion, skew
+     - 302.8 ps, 65.2 ps
+     - 350, 80
+   * - Flat setup, func SS
+     - -23.6 ps, 93 endpoints (``cpl*_valid`` into the slices' intake)
+     - not negative
+   * - Flat hold, func FF / shift SS / shift FF
+     - -2.3 / -103.2 / -92.1 ps (shift: 18 ring outputs)
+     - not negative
+
+The trunk overshoots: three root delay stages of about 16 ps each, aimed at
+245 ps at the slice pins on the trunk's own wire estimate, came to 284.5 to
+287.2 ps at the gates once routed, where the first clean route without them
+read about 200 ps at the pins. The estimate and the extraction at global route
+(230.7 to 232.7 ps) both read low here, so the next attempt takes one stage
+fewer. The cost of shift mode's input launch shows in flat timing: the hold
+buffers it put on ``cpl*_valid`` cost the functional setup into the slices
+23.6 ps.
+
+``scripts/idle_power.sh`` on this route: 11.91% (idle 9.620 mW against
+80.745 mW on the workload, typical corner; the top's own cells 7.357 and 10.291
+mW), within 15%. ``scripts/utilization.tcl``: 49.6% of the die at the
+floorplan, SLVT 8.1% of the routed die and 7.4% of the routed slice.
+
+What was not run
+----------------
+
+The third top's DRC deck, mutants, bench, coverage, gatesim and rtl (see
+above), the hand-off views (``make handoff``) and the top's scan shift on this
+route. No whole sign-off of the third top exists, so ``runs/signoff.csv``
+keeps the first clean route's top figures.

@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 182,000 cells.
 
-![The top with its eight slices, routed with no violation (record 019)](runs/eqm_top_routed.png)
+![The top with its eight slices, routed with no violation (record 019's third top)](runs/eqm_top_routed.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -31,7 +31,11 @@ DRC clean on the deck, and open on one `clk_core` open (routing, lvs,
 parasitics), slew on the reordered scan nets, hold at the SRAM pins and in
 shift mode, 63.2 ps of clock slew behind one group head, and an IR drop from a
 grid older than the build. Each has a fix in the flow (commits 2355f7c and
-da7ddf4, record 019), and a third top with them is the next sign-off. Figures
+da7ddf4). A third top with them, built by `make top-final` and routed clean,
+passes routing, LVS, parasitics and IR drop in a partial sign-off (drc and the
+RTL checks not run), and still misses setup by 9.0 ps, hold in shift mode, slew
+on 70 long routed nets, the trunk's 280 ps ceiling by 7.2 ps and the block's
+100 ps skew by 4.5 ps (record 019). Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
 from placement parasitics.
@@ -51,21 +55,21 @@ need a reason from a report, a review or a failing test.
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
 | Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off) | [019](runs/019-first-clean-top-route.rst) | 537a10a |
-| Top setup and hold | not negative | setup met in both modes at every corner; hold -8.7 ps at FF at nine SRAM pins, -117 ps at SS in shift mode from the inputs, -21 to -49 ps at shift mode's outputs (sign-off of record 019's first clean route), missed | [019](runs/019-first-clean-top-route.rst) | afbe7c0 |
+| Top setup and hold | not negative | record 019's third top (routed clean, partial sign-off): setup -9.0 ps at SS on one endpoint, hold -2.3 ps at FF, shift-mode hold -16.7 ps at FF from the inputs and -45.1 ps at the outputs; flat timing -23.6 ps setup into the slices; missed | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 394.632 x 248.13 um (97,920 um2), core 393.552 x 247.59 um, with the west end at 10.8 um | [018](runs/018-event-path.rst) | 8268c97 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
 | Die utilization, both levels | 56% | 49.6% (open, see R7); 50.2% with the 6.48 um west end | [018](runs/018-event-path.rst) | 8268c97 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
-| SLVT share of cells | at most 28% | 7.2% of the routed slice, 8.0% of the routed die (`scripts/utilization.tcl`, record 018's slice and record 019's first clean top) | [019](runs/019-first-clean-top-route.rst) | afbe7c0 |
+| SLVT share of cells | at most 28% | 7.4% of the routed slice, 8.1% of the routed die (`scripts/utilization.tcl`, record 019's third top) | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 199.5 to 202.6 ps at the slices' clock pins on sign-off's extraction of record 019's first clean route, spread 3.1 ps, missed low; the tree step now adds delay at the root (254.7 ps estimated in the third top) | [019](runs/019-first-clean-top-route.rst) | afbe7c0 |
-| `clk_core` insertion | at most 595 ps | 771.7 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| `clk_core` skew within a slice | 80 ps | 27.9 ps over the flops and SRAM clock pins of the rebuilt slice (its own extraction, SS); 80.6 to 81.0 ps in record 016's flat timing | [019](runs/019-first-clean-top-route.rst) | 537a10a |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 303.9 ps on record 016's route, missed | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 209.4 ps, 23.4 ps (flow, record 016's route) | [016](runs/016-top-clock-balance.rst) | fb88eb4 |
-| Idle-to-load standard-cell power | at most 15% | 11.98% (dev, both levels after the tree); 15.49% before the top's new clock gates | [018](runs/018-event-path.rst) | bae0a72 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.78% VDD and 0.70% VSS with the current grid on record 018's second top's placement, the slices' 26.22 mW each counted (`signoff --only power,ir`); 2.08% and 2.05% on that top as routed, whose grid predates the dense M6 | [019](runs/019-first-clean-top-route.rst) | 22497dd |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 284.5 to 287.2 ps at SS, spread 2.7 ps (flat timing, record 019's third top), over the ceiling by 7.2 ps; 199.5 to 202.6 ps at the slice pins on the first clean route, without root delay | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| `clk_core` insertion | at most 595 ps | 517.3 ps (flat timing, SS, record 019's third top), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS) | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 104.5 ps, both (flat timing, SS, record 019's third top), missed | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 302.8 ps, 65.2 ps (flat timing, SS), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| Idle-to-load standard-cell power | at most 15% | 11.91% on record 019's third top as routed (`scripts/idle_power.sh`), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.805% VDD and 0.804% VSS with the slices' power counted (sign-off's ir on record 019's third top), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
 
 Closed: the specification and review tables, the reference model and the
 self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
@@ -74,15 +78,13 @@ to a signed-off GDS with its abstract and Liberty views, the four-state reset
 simulation, the scan shift simulation through the slice's four chains and the
 top's own four (record 019's first clean route, 5,414 shift cycles), and a top
 that routes in detail with no violation and passes the DRC deck.
-Open, each in `signoff/pending`: the top's sign-off with the fixes of record
-019 (hold at the SRAM pins and in shift mode, slew on the scan nets, the
-`clk_core` port's route, clock slew, the grid's IR drop), flat timing, the
-clock figures and idle-to-load power on a routed top (the first clean route's
-open `clk_core` stopped them), the trunk's latency, shift mode's output hold,
-the top's mutant score (a `tool:` row: the survivors change no port, signoff
-1.6d still does not try its proof at the top's size, and `tb/run_watched.sh`
-stands in for the four that hold a gate open or add bank reads), and the die
-utilization (design review R7).
+Open, each in `signoff/pending`: the top's setup, hold (shift mode above
+all), slew on long routed nets and one `clk_dma` leaf's clock slew, flat
+timing, the trunk's latency, the block's skew, the top's mutant score (a
+`tool:` row: the survivors change no port, signoff 1.6d still does not try its
+proof at the top's size, and `tb/run_watched.sh` stands in for the four that
+hold a gate open or add bank reads), and the die utilization (design review
+R7). No whole sign-off of the current top exists, so release 1.0 is not made.
 
 ## Tools
 
