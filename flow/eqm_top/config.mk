@@ -126,7 +126,11 @@ export EQM_TRUNK_STEP = 50
 # half of M6's resistance (twice the width) and 0.140 fF/um (twice the
 # spacing): on record 018's second top this gives the extracted mean, where
 # M6's own figures give 29 ps more.
-export EQM_TRUNK_TAP_TARGET = 245
+# Record 019's third top took three stages at a target of 245 ps (254.7 ps on
+# the estimate) and came to 284.5 to 287.2 ps at the regional gates, 31 ps over
+# its estimate; at 215 ps one stage is taken (about 222 ps on the estimate),
+# which puts the gates near 253 ps, the middle of the 220 to 280 ps.
+export EQM_TRUNK_TAP_TARGET = 215
 export EQM_TRUNK_WIRE_RC = 0.00593 0.140
 # Delay buffers in the top's tree have the tree's threshold voltage: in record
 # 015, chains of BUFx4f_R that met the slices' mean at the slow corner arrived
@@ -143,6 +147,11 @@ export EQM_LEAF_TOLERANCE = 15
 # Heads of groups moved onto the trunk that drive more sinks than this take
 # the tree's middle buffer
 export EQM_HEAD_MAX_SINKS = 12
+# Clock nets whose sinks see more than this at the slow corner on the placement
+# estimate get a larger driver (top_post_cts.tcl): about 45 ps at TT, against
+# sign-off's 60 ps, which leaves room for the routed wire
+export EQM_CLOCK_SLEW_MAX = 60
+export EQM_CLOCK_SLEW_LADDER = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # Leaves more than this above it move onto the trunk. The management bus stages
 # in the port strips reached 607 ps on the stock tree. Clock gates whose
 # registers are late by more than the tolerance move as well: the arm queues'
@@ -180,22 +189,21 @@ export EQM_TRUNK_ROUTE_ITERATIONS = 10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
 # 35 minutes in, and ten rounds left 19,290 tracks in 5.5 minutes (record 015).
-# Ten rounds are run, the overflow that is left goes to detailed routing, and
-# the congestion map is kept for the record.
+# Ten rounds are run, and the congestion map is kept for the record.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 10 \
   -allow_congestion -verbose
-export EQM_SKIP_INCREMENTAL_ROUTE = 1
 # The platform has no diode cell, and antenna repair on the congested route
 # dropped the routes that parasitic estimation needs (EST-0005)
 export SKIP_ANTENNA_REPAIR = 1
 
-# The flow's repair after global routing is skipped: in record 016's congestion
-# each of its incremental reroutes ran for over 15 minutes. Setup is repaired
-# by the threshold swaps of the ECO after detailed routing. With the slices'
-# event pins spread and the south slices' bus lanes reversed, global routing
-# left 1,783 tracks of overflow instead of 14,680 (record 017), and detailed
-# routing runs its iterations to the end again.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The flow's repair after global routing runs on the global route's parasitics.
+# It was skipped while the channel overflowed (record 016: each incremental
+# reroute over 15 minutes). Record 019's third top routed globally with no
+# overflow, and then missed the slew limit on 70 pins at SS on long routed nets
+# that placement's estimate read within it (461 ps worst), and setup by 9.0 ps
+# at arm_data[30]: both are repaired here on the routed lengths.
+export SKIP_INCREMENTAL_REPAIR = 0
+export SKIP_LAST_GASP = 1
 
 # Timing ECO on the routed database: threshold swaps ahead of fill
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
