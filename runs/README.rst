@@ -316,3 +316,5 @@ Area is the standard-cell area without macros.
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
+
+Record :doc:`020 <020-rebuild-and-fourth-top>` rebuilt both levels after the build folder was lost; its fourth top did not reach detailed routing's end.
