@@ -29,6 +29,15 @@ set crossing_receivers [get_cells {u_eqe_fifo.*_sync.stage1* u_msix.*_sync.stage
   u_ring_node.ring_word* u_msix.ring_* u_msix.mgmt_rdata_msix*}]
 set_false_path -hold -to [get_pins -of_objects $crossing_receivers -filter "direction == input && name == D"]
 
+# Completion inputs
+# In this mode the completion inputs reach only the D pins of the slices' intake
+# scan flops, which take SI while scan_en is 1 (scripts/shift_inputs.sh walks
+# every path). Those flops see the scan clock about 120 ps after the register
+# that the port budgets count from, and the hold buffers that the check would
+# need sit in front of the intake's functional setup paths, so hold from these
+# ports is left out. The argument is in doc/constraints.rst, shift mode.
+set_false_path -hold -from [get_ports {cpl*_valid cpl*_data* cpl*_wake}]
+
 # Drivers and loads
 # The timing views are written with EQM_TIMING_VIEW set, because a driving cell
 # would be counted into every arc of the view.

@@ -355,6 +355,18 @@ So no receiver samples its ``D`` pin while ``scan_en`` is 1, and a hold miss
 there cannot corrupt the shift. Setup at those pins stays timed at the shift
 period.
 
+The completion inputs (``cpl*_valid``, ``cpl*_data*``, ``cpl*_wake``) get the
+same treatment, for the same reason, with their hold checks removed from the
+ports in shift mode. Their paths end inside the slices, whose registers see
+the scan clock about 120 ps after the register that the port budgets count
+from, so the check would put hold buffers in front of the intake's functional
+setup paths. ``scripts/shift_inputs.sh`` reads both final netlists flat and
+walks every path from these ports. It passes only when every endpoint is the
+``D`` pin of an ``SDFH`` flop whose ``SE`` comes from ``scan_en`` through
+buffers alone. On the routed slice with the placed top it found 26 such pins a
+slice (the intake's count, ready and two entries, and the wake register) and
+nothing else. The ports above bit 13 of ``cpl*_data`` have no load.
+
 .. list-table::
    :header-rows: 1
 

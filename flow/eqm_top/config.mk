@@ -151,7 +151,9 @@ export EQM_HEAD_MAX_SINKS = 12
 # estimate get a larger driver (top_post_cts.tcl): about 45 ps at TT, against
 # sign-off's 60 ps, which leaves room for the routed wire
 export EQM_CLOCK_SLEW_MAX = 60
-export EQM_CLOCK_SLEW_LADDER = BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+# Sizes by family, smallest first; a driver keeps its threshold voltage
+export EQM_CLOCK_SLEW_FAMILIES = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24 \
+  | ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 | INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
 # Leaves more than this above it move onto the trunk. The management bus stages
 # in the port strips reached 607 ps on the stock tree. Clock gates whose
 # registers are late by more than the tolerance move as well: the arm queues'
@@ -168,6 +170,10 @@ export HOLD_SLACK_MARGIN = 5
 export EQM_MACRO_HOLD_MARGIN = 20
 export EQM_SHIFT_HOLD_CORNER = slow
 export EQM_SHIFT_HOLD_EARLY = 70
+# Shift mode's output hold at the outputs that the clk_ring registers drive
+# (shift_hold.tcl)
+export EQM_SHIFT_HOLD_OUTPUTS = ring_out_data* ring_out_frame scan_out[35]
+export EQM_SHIFT_OUTPUT_MARGIN = 20
 # Hold repair after the tree may use the kit's delay cells, which the platform's
 # list of unused cells bars (*xp*). With buffers alone it put 2,433 BUFx2 in,
 # 1,546 of them in the middle channel; with the delay cells it put 1,187

@@ -18,9 +18,19 @@
 # pins' functional launch keeps out of hold by a minimum input delay of 5 ns in
 # place of the functional SDC's exclusion, which would also hold back the shift
 # launch. The fast corner is not modelled: its latencies and the repair's
-# delays both scale down from the slow corner's. Outputs are left out, since a
-# slow-corner number would hold the fast corner's outputs to a time that no
-# fast-corner register reaches.
+# delays both scale down from the slow corner's.
+#
+# Outputs. Sign-off's shift run on record 019's top read output hold misses of
+# -4.7, -28.8 and -45.1 ps at SS, TT and FF at the ring outputs, and flat
+# timing (scripts/flat_timing.sh), whose mean arrival counts the slices' own
+# registers, -103.2 ps at SS: the clk_ring registers behind them see the
+# scan clock long before its mean. The outputs in EQM_SHIFT_HOLD_OUTPUTS are
+# held, for hold alone, to a second virtual clock whose latency is the later of
+# the top's mean and the slices' registers' mean (the slice clock pins plus
+# EQM_SLICE_FLOP_LATENCY) at the slow corner, plus EQM_SHIFT_OUTPUT_MARGIN.
+# The flow checks that time at the fast corner too, where every register sees
+# the clock sooner, so the repair adds more delay than the fast corner needs;
+# these outputs have 5 ns of setup budget in both modes.
 
 proc shift_mean_arrival {corner} {
   set total 0.0
@@ -61,3 +71,22 @@ foreach port [all_inputs -no_clocks] {
   }
 }
 set_input_delay 0 -min -clock shift_ports -add_delay $shift_inputs
+
+# Output hold, after the inputs' launch above
+set slice_pins {}
+foreach slice [get_cells -filter "ref_name == eqm_slice" *] {
+  foreach pin [get_pins -of_objects $slice -filter "is_clock == 1"] {
+    lappend slice_pins $pin
+  }
+}
+if {[llength $slice_pins] == 0} {
+  utl::error FLW 748 "No slice clock pins found for shift mode's output hold"
+}
+set slice_mean [expr {[mean_arrival $slice_pins] + $::env(EQM_SLICE_FLOP_LATENCY)}]
+set capture [expr {max($shift_mean, $slice_mean) + $::env(EQM_SHIFT_OUTPUT_MARGIN)}]
+set shift_outputs [get_ports $::env(EQM_SHIFT_HOLD_OUTPUTS)]
+puts [format "Shift hold: the slices' registers' mean arrival %.1f ps, %d outputs held to %.1f ps" \
+  $slice_mean [llength $shift_outputs] $capture]
+create_clock -name shift_outputs -period 10000
+set_clock_latency $capture [get_clocks shift_outputs]
+set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs

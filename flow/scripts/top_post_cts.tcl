@@ -29,11 +29,40 @@ set_clock_uncertainty -hold [expr {10 + $::env(EQM_MACRO_HOLD_MARGIN)}] $macro_c
 # leaf on record 019's third top; the tree builder sizes its leaf buffers for
 # the kit's slew limit, not for the clock's. The driver of every clock net
 # whose sinks see more than EQM_CLOCK_SLEW_MAX at the slow corner on the
-# estimate goes one size up the tree's buffers (EQM_CLOCK_SLEW_LADDER).
+# estimate goes one size up its family (EQM_CLOCK_SLEW_FAMILIES: lists of
+# sizes separated by '|', each size a cell name without the kit's suffix, and
+# the driver keeps its threshold voltage). Record 020's fourth top left three
+# such drivers unsized, since the pass knew only the tree's buffer sizes; each
+# driver that can't go up is now listed with its cell.
+proc clock_slew_families {} {
+  set families {}
+  foreach family [split $::env(EQM_CLOCK_SLEW_FAMILIES) |] {
+    if {[llength $family] > 1} {
+      lappend families $family
+    }
+  }
+  if {[llength $families] == 0} {
+    utl::error FLW 747 "EQM_CLOCK_SLEW_FAMILIES names no family"
+  }
+  return $families
+}
+
+proc larger_master {master_name} {
+  if {![regexp {^(.+)(_ASAP7_75t_[A-Z]+)$} $master_name -> base suffix]} {
+    return ""
+  }
+  foreach family [clock_slew_families] {
+    set index [lsearch -exact $family $base]
+    if {$index >= 0 && $index < [llength $family] - 1} {
+      return "[lindex $family [expr {$index + 1}]]$suffix"
+    }
+  }
+  return ""
+}
+
 proc clock_slew_pass {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set ladder $::env(EQM_CLOCK_SLEW_LADDER)
   set limit $::env(EQM_CLOCK_SLEW_MAX)
   set drivers [dict create]
   set worst 0.0
@@ -46,19 +75,25 @@ proc clock_slew_pass {} {
       continue
     }
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+        dict set drivers $name $slew
+      }
     }
   }
   set sized 0
   set left 0
-  foreach name [dict keys $drivers] {
+  dict for {name slew} $drivers {
     set inst [$block findInst $name]
-    set index [expr {$inst eq "NULL" ? -1 : [lsearch -exact $ladder [[$inst getMaster] getName]]}]
-    if {$index < 0 || $index == [llength $ladder] - 1} {
+    set master_name [expr {$inst eq "NULL" ? "port" : [[$inst getMaster] getName]}]
+    set larger [expr {$inst eq "NULL" ? "" : [larger_master $master_name]}]
+    set master [expr {$larger eq "" ? "NULL" : [$db findMaster $larger]}]
+    if {$master eq "NULL"} {
+      puts [format "Clock slew: %s (%s) drives %.1f ps and has no larger size" $name $master_name $slew]
       incr left
       continue
     }
-    $inst swapMaster [$db findMaster [lindex $ladder [expr {$index + 1}]]]
+    $inst swapMaster $master
     incr sized
   }
   puts [format "Clock slew: worst %.1f ps at the slow corner, %d drivers over %s ps, %d sized up, %d left" \
