@@ -25,12 +25,18 @@
 # timing (scripts/flat_timing.sh), whose mean arrival counts the slices' own
 # registers, -103.2 ps at SS: the clk_ring registers behind them see the
 # scan clock long before its mean. The outputs in EQM_SHIFT_HOLD_OUTPUTS are
-# held, for hold alone, to a second virtual clock whose latency is the later of
-# the top's mean and the slices' registers' mean (the slice clock pins plus
-# EQM_SLICE_FLOP_LATENCY) at the slow corner, plus EQM_SHIFT_OUTPUT_MARGIN.
-# The flow checks that time at the fast corner too, where every register sees
-# the clock sooner, so the repair adds more delay than the fast corner needs;
-# these outputs have 5 ns of setup budget in both modes.
+# held, for hold alone, to a second virtual clock at the later of the top's
+# mean and the slices' registers' mean (the slice clock pins plus
+# EQM_SLICE_FLOP_LATENCY) at the slow corner, scaled to the fast corner by
+# clk_core's mean arrivals, plus EQM_SHIFT_OUTPUT_MARGIN. A virtual clock has
+# one latency for both corners, so the fast corner binds, and the data delays
+# that meet it scale up with the clock at the slow corner. Held to the slow
+# corner's time, the fast corner needed 205 HB4xp67 on these outputs beside
+# the ring pins, and global routing left 1,046 tracks of overflow there
+# (record 021).
+#
+# The completion inputs are not launched, since the shift SDC leaves their
+# hold out.
 
 proc shift_mean_arrival {corner} {
   set total 0.0
@@ -65,8 +71,11 @@ unset_path_exceptions -hold -from $reset_pins
 create_clock -name shift_ports -period 10000
 set_clock_latency $shift_launch [get_clocks shift_ports]
 set shift_inputs {}
+# The completion inputs reach only scan flops' D pins, and the shift SDC leaves
+# their hold out
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ne "scan_en"} {
+  set name [get_name $port]
+  if {$name ne "scan_en" && ![regexp {^cpl\d+_(valid|data|wake)} $name]} {
     lappend shift_inputs $port
   }
 }
@@ -83,10 +92,11 @@ if {[llength $slice_pins] == 0} {
   utl::error FLW 748 "No slice clock pins found for shift mode's output hold"
 }
 set slice_mean [expr {[mean_arrival $slice_pins] + $::env(EQM_SLICE_FLOP_LATENCY)}]
-set capture [expr {max($shift_mean, $slice_mean) + $::env(EQM_SHIFT_OUTPUT_MARGIN)}]
+set fast_scale [expr {[mean_clock_arrival clk_core fast] / [mean_clock_arrival clk_core slow]}]
+set capture [expr {$fast_scale * max($shift_mean, $slice_mean) + $::env(EQM_SHIFT_OUTPUT_MARGIN)}]
 set shift_outputs [get_ports $::env(EQM_SHIFT_HOLD_OUTPUTS)]
-puts [format "Shift hold: the slices' registers' mean arrival %.1f ps, %d outputs held to %.1f ps" \
-  $slice_mean [llength $shift_outputs] $capture]
+puts [format "Shift hold: the slices' registers' mean arrival %.1f ps at the slow corner, %d outputs held to %.1f ps (fast corner, scale %.3f)" \
+  $slice_mean [llength $shift_outputs] $capture $fast_scale]
 create_clock -name shift_outputs -period 10000
 set_clock_latency $capture [get_clocks shift_outputs]
 set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs
