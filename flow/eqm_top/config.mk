@@ -174,6 +174,10 @@ export EQM_SHIFT_HOLD_EARLY = 70
 # (shift_hold.tcl)
 export EQM_SHIFT_HOLD_OUTPUTS = ring_out_data* ring_out_frame scan_out[35]
 export EQM_SHIFT_OUTPUT_MARGIN = 20
+# The clk_ring registers' mean arrival at the slow corner after the root delay
+# (top_post_cts.tcl), near the scan clock's mean, so that shift mode's ring
+# inputs and outputs both need little hold delay
+export EQM_RING_LATENCY = 300
 # Hold repair after the tree may use the kit's delay cells, which the platform's
 # list of unused cells bars (*xp*). With buffers alone it put 2,433 BUFx2 in,
 # 1,546 of them in the middle channel; with the delay cells it put 1,187

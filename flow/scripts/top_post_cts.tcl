@@ -11,6 +11,33 @@ source [file join [file dirname [info script]] post_cts.tcl]
 estimate_parasitics -placement
 repair_design_helper
 
+# clk_ring root delay. The ring's 151 registers saw the scan clock at 81.6 ps
+# against a mean of 313.8 ps at the slow corner (record 021), so shift mode's
+# output hold at the ring outputs took 139 to 205 HB4xp67 beside the ring pins,
+# where the west end is densest, and detailed routing stalled there. A chain
+# of delay buffers between the clk_ring pin and its tree lifts the ring
+# registers to EQM_RING_LATENCY at the slow corner. The ring's ports count from
+# its own mean in the functional SDC, and its crossings are bounded without
+# clock latency, so only shift mode sees the change.
+set block [ord::get_db_block]
+set ring_net [$block findNet clk_ring]
+set ring_loads {}
+foreach iterm [$ring_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend ring_loads $iterm
+  }
+}
+set ring_pins {}
+foreach pin [all_registers -clock clk_ring -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend ring_pins $pin
+  }
+}
+set ring_box [[$block findBTerm clk_ring] getBBox]
+delay_branch clk_ring_delay [[ord::get_db] findMaster $::env(EQM_BRANCH_DELAY_CELL)] $ring_net $ring_loads \
+  $ring_pins $::env(EQM_RING_LATENCY) [expr {[$ring_box xMax] + [ord::microns_to_dbu 2.0]}] [$ring_box yMin]
+detailed_placement
+
 # Hold at the SRAM pins. Sign-off read 9 macro data pins 8.7 ps short of hold at
 # FF on record 019's first routed top, where the flow's repair had left them
 # above its 5 ps margin, so those pins get EQM_MACRO_HOLD_MARGIN more.
