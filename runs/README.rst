@@ -313,6 +313,15 @@ Area is the standard-cell area without macros.
      - 0 tracks
      - 0 (router, seven iterations), deck clean; one open net (``clk_core``)
      - not read
+   * - :doc:`021 <021-west-end-crowding>`
+     - Top, ring outputs held in shift mode (6016e8c, f1e4ccd, ae2d028)
+     - Detailed routing, stopped
+     - not read
+     - not read
+     - not read
+     - 1,046, 203 and 124 tracks, at the west end
+     - 2,520 and 365 violations when stopped
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every endpoint behind the completion inputs must be a scan flop's D pin on scan_en
+# Every endpoint behind the functional inputs must be a scan flop's D pin on scan_en
 set -euo pipefail
 
 fail() {
@@ -69,7 +69,7 @@ unparsed=$(awk -F'\t' '
 # and is counted apart. A port with a load that reaches nothing means the walk
 # failed.
 {
-  echo "Completion inputs in scan shift mode"
+  echo "Functional inputs in scan shift mode"
   echo
   echo "Top netlist    $EQM_TOP_NETLIST"
   echo "Slice netlist  $EQM_SLICE_NETLIST"
@@ -106,8 +106,9 @@ unparsed=$(awk -F'\t' '
   fi
 
   problems=()
-  groups=$(awk -F'\t' '$1 == "port"' "$records" | cut -f2 | sort -u | wc -l)
-  [[ $groups -eq 8 ]] || problems+=("$groups port groups, not 8")
+  groups=$(awk -F'\t' '$1 == "port"' "$records" | cut -f2 | sort -u | tr '\n' ' ')
+  expected="arm cpl0 cpl1 cpl2 cpl3 cpl4 cpl5 cpl6 cpl7 eqe_credit msix_ack ring_in "
+  [[ $groups == "$expected" ]] || problems+=("port groups $groups, not $expected")
   lost=$(awk -F'\t' '$1 == "port" && $4 > 0 && $5 == 0' "$records" | wc -l)
   [[ $lost -eq 0 ]] || problems+=("$lost ports with loads reach no endpoint")
   [[ $failing -eq 0 ]] || problems+=("$failing endpoints are not scan D pins on scan_en")

@@ -1,4 +1,4 @@
-# Endpoints behind the completion inputs in the flat netlist, in sta, started by shift_inputs.sh
+# Endpoints behind the functional inputs in the flat netlist, in sta, started by shift_inputs.sh
 
 set record [open $env(EQM_SHIFT_INPUTS_RECORD) w]
 
@@ -129,18 +129,19 @@ proc classify {pin} {
   return [list "other" fail "$cell $name"]
 }
 
-# Walk from every completion input
+# Walk from every functional input
 # The walk follows wires and combinational arcs only, so it stops at every
 # register and macro pin. No SDC is read and -trace_arcs all passes
 # disabled and constant arcs, so no case value can hide an endpoint.
-set ports [get_ports -quiet -filter "direction == input" {cpl*_valid cpl*_data* cpl*_wake}]
+set patterns {cpl*_valid cpl*_data* cpl*_wake arm_valid arm_data* eqe_credit msix_ack ring_in_data* ring_in_frame}
+set ports [get_ports -quiet -filter "direction == input" $patterns]
 if {![llength $ports]} {
-  error "no input port matches cpl*_valid, cpl*_data* or cpl*_wake"
+  error "no input port matches $patterns"
 }
 foreach port $ports {
   set name [get_full_name $port]
-  if {![regexp {^(cpl\d+)_} $name -> group]} {
-    error "port $name belongs to no completion group"
+  if {![regexp {^(cpl\d+|arm|eqe_credit|msix_ack|ring_in)(_|$|\[)} $name -> group]} {
+    error "port $name belongs to no input group"
   }
   set loads [llength [flat_pins [sta::get_port_pin_error port $port] load]]
   set endpoints [get_fanout -from $port -endpoints_only -flat -trace_arcs all]

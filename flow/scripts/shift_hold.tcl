@@ -10,7 +10,7 @@
 # clk_dma registers) by up to 117 ps.
 #
 # A virtual clock whose ideal latency is the scan clock's mean arrival at the
-# slow corner, less EQM_SHIFT_HOLD_EARLY, launches every input once more for
+# slow corner, less EQM_SHIFT_HOLD_EARLY, launches those inputs once more for
 # hold alone (no maximum budget, so no setup check). Sign-off's shift run on
 # record 019's top launched the inputs from its reference register at 253.7 ps,
 # 69.4 ps before the scan clock's mean of 323.1 ps that the same SDC measures on
@@ -35,8 +35,8 @@
 # the ring pins, and global routing left 1,046 tracks of overflow there
 # (record 021).
 #
-# The completion inputs are not launched, since the shift SDC leaves their
-# hold out.
+# Only the scan inputs and the resets are launched. The functional inputs reach
+# only scan flops' D pins, and the shift SDC leaves their hold out.
 
 proc shift_mean_arrival {corner} {
   set total 0.0
@@ -71,11 +71,9 @@ unset_path_exceptions -hold -from $reset_pins
 create_clock -name shift_ports -period 10000
 set_clock_latency $shift_launch [get_clocks shift_ports]
 set shift_inputs {}
-# The completion inputs reach only scan flops' D pins, and the shift SDC leaves
-# their hold out
 foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
-  if {$name ne "scan_en" && ![regexp {^cpl\d+_(valid|data|wake)} $name]} {
+  if {[string match scan_in* $name] || [string match rst_* $name]} {
     lappend shift_inputs $port
   }
 }
