@@ -29,17 +29,6 @@ set crossing_receivers [get_cells {u_eqe_fifo.*_sync.stage1* u_msix.*_sync.stage
   u_ring_node.ring_word* u_msix.ring_* u_msix.mgmt_rdata_msix*}]
 set_false_path -hold -to [get_pins -of_objects $crossing_receivers -filter "direction == input && name == D"]
 
-# Functional inputs
-# In this mode every functional input reaches only D pins of scan flops, which
-# take SI while scan_en is 1 (scripts/shift_inputs.sh walks every path). Their
-# registers see the scan clock up to 160 ps after the register that the port
-# budgets count from, and the hold buffers that the check would need crowd the
-# west end beside the arm and ring pins, or sit in front of the slices' intake
-# setup paths. Hold from these ports is left out. The argument is in
-# doc/constraints.rst, shift mode.
-set_false_path -hold -from [get_ports {cpl*_valid cpl*_data* cpl*_wake arm_valid arm_data*
-  eqe_credit msix_ack ring_in_data* ring_in_frame}]
-
 # Drivers and loads
 # The timing views are written with EQM_TIMING_VIEW set, because a driving cell
 # would be counted into every arc of the view.

@@ -355,23 +355,6 @@ So no receiver samples its ``D`` pin while ``scan_en`` is 1, and a hold miss
 there cannot corrupt the shift. Setup at those pins stays timed at the shift
 period.
 
-Every functional input gets the same treatment, for the same reason, with its
-hold checks removed from the port in shift mode: the completion inputs
-(``cpl*_valid``, ``cpl*_data*``, ``cpl*_wake``), the arm port, ``eqe_credit``,
-``msix_ack`` and the ring inputs. The resets, ``scan_in`` and ``scan_en`` keep
-theirs. The completion inputs end inside the slices, whose registers see the
-scan clock about 120 ps after the register that the port budgets count from,
-and the arm inputs end on the trunk's late leaves, about 160 ps after it. The
-check would put hold buffers in front of the intake's functional setup paths
-and at the crowded west end. ``scripts/shift_inputs.sh`` reads both final
-netlists flat and walks every path from these ports. It passes only when every
-endpoint is the ``D`` pin of an ``SDFH`` flop whose ``SE`` comes from
-``scan_en`` through buffers alone. On the routed slice with a placed top it
-found 26 such pins a slice (the intake's count, ready and two entries, and the
-wake register), 30 behind the arm port, one behind ``eqe_credit``, two behind
-``msix_ack`` and 17 behind the ring inputs, and nothing else. The ports above
-bit 13 of ``cpl*_data`` have no load.
-
 .. list-table::
    :header-rows: 1
 

@@ -314,13 +314,13 @@ Area is the standard-cell area without macros.
      - 0 (router, seven iterations), deck clean; one open net (``clk_core``)
      - not read
    * - :doc:`021 <021-west-end-crowding>`
-     - Top, ring outputs held in shift mode (6016e8c, f1e4ccd, ae2d028)
+     - Top, ring outputs held in shift mode (6016e8c, f1e4ccd, ae2d028, be15e2a)
      - Detailed routing, stopped
      - not read
      - not read
      - not read
-     - 1,046, 203 and 124 tracks, at the west end
-     - 2,520 and 365 violations when stopped
+     - 1,046, 203, 124 and 0 tracks (the last without the inputs' shift hold)
+     - 2,520, 365 and 557 violations when stopped
      - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the

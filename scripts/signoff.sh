@@ -38,7 +38,6 @@ step top signoff run signoff/eqm_top.toml
 step scan_slice bash scripts/scan_shift.sh slice
 step scan_top bash scripts/scan_shift.sh top
 step reset_sim bash scripts/reset_sim.sh
-step shift_inputs bash scripts/shift_inputs.sh
 step flat_timing bash scripts/flat_timing.sh
 step idle_power bash scripts/idle_power.sh
 step utilization openroad -no_init -no_splash -exit scripts/utilization.tcl

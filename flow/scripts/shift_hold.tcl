@@ -10,7 +10,7 @@
 # clk_dma registers) by up to 117 ps.
 #
 # A virtual clock whose ideal latency is the scan clock's mean arrival at the
-# slow corner, less EQM_SHIFT_HOLD_EARLY, launches those inputs once more for
+# slow corner, less EQM_SHIFT_HOLD_EARLY, launches every input once more for
 # hold alone (no maximum budget, so no setup check). Sign-off's shift run on
 # record 019's top launched the inputs from its reference register at 253.7 ps,
 # 69.4 ps before the scan clock's mean of 323.1 ps that the same SDC measures on
@@ -35,8 +35,8 @@
 # the ring pins, and global routing left 1,046 tracks of overflow there
 # (record 021).
 #
-# Only the scan inputs and the resets are launched. The functional inputs reach
-# only scan flops' D pins, and the shift SDC leaves their hold out.
+# Every input but scan_en is launched, since sign-off's constraint check holds
+# every port that is timed for setup to its hold check as well.
 
 proc shift_mean_arrival {corner} {
   set total 0.0
@@ -73,7 +73,7 @@ set_clock_latency $shift_launch [get_clocks shift_ports]
 set shift_inputs {}
 foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
-  if {[string match scan_in* $name] || [string match rst_* $name]} {
+  if {$name ne "scan_en"} {
     lappend shift_inputs $port
   }
 }

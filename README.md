@@ -37,10 +37,9 @@ RTL checks not run), and still misses setup by 9.0 ps, hold in shift mode, slew
 on 70 long routed nets, the trunk's 280 ps ceiling by 7.2 ps and the block's
 100 ps skew by 4.5 ps (record 019). The slice was rebuilt and passes its
 whole sign-off and the release bars (`signoff run --release`, record
-[021](runs/021-west-end-crowding.rst)). Shift mode's hold from the functional
-inputs is now left out, with a structural check (`scripts/shift_inputs.sh`)
-behind it, and the tops built since hold the ring outputs in shift mode, which
-crowded the west end: none of them has routed clean yet (record 021). Figures
+[021](runs/021-west-end-crowding.rst)). The tops built since hold the ring outputs in shift mode,
+which crowded the west end, and none of them has routed clean yet (record 021).
+Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
 from placement parasitics.
@@ -116,9 +115,8 @@ hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per
 corner and stand-alone SDC copies of both modes in `build/handoff`; `make
 handoff-check` times them in a clean session), and runs `scripts/signoff.sh`:
 `signoff run` on the slice and then on the top, and the project's own checks
-(scan shift, reset simulation, the structural check behind shift mode's
-input exception, flat timing and clock figures, idle-to-load power,
-utilization and SLVT share). Only `SIGNOFF PASS` is signed off. The flow
+(scan shift, reset simulation, flat timing and clock figures, idle-to-load
+power, utilization and SLVT share). Only `SIGNOFF PASS` is signed off. The flow
 targets are listed in the [flow notes](flow/README.rst). Build products go to
 `build/`, and each flow stage reruns only when the content of its inputs
 changes (`build/stamps`; `make adopt-stamps` takes over a build folder made
