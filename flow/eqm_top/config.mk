@@ -42,8 +42,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm
 # rows, the middle channel and the port-buffer strips up.
 # The west end holds the ring node's fence, the ring and arm ports and the clock
 # root. At 6.48 um, detailed routing stalled at 77 violations at the channel's
-# west mouth, where its nets turn into the channel (record 018).
-export EQM_WEST_END = 10.8
+# west mouth, where its nets turn into the channel (record 018). At 10.8 um,
+# shift mode's hold buffers on the arm and ring ports left 124 to 1,046 tracks
+# of global-route overflow beside the ring pins (record 021).
+export EQM_WEST_END = 15.12
 export EQM_SLICE_GAP = 2.16
 # The east column holds its seven macros (2,361 um2) and about 2,930 um2 of the
 # producer, FIFO, output and MSI-X logic, 56% of 38 um by 247.6 um. It was 40 um
