@@ -33,9 +33,12 @@ foreach pin [all_registers -clock clk_ring -clock_pins] {
     lappend ring_pins $pin
   }
 }
-set ring_box [[$block findBTerm clk_ring] getBBox]
+# The chain starts at the tree's root, not at the pin: a first stage beside the
+# pin takes the long wire off the port's weak driver and made the ring earlier
+# on the wider west end.
+lassign [[[lindex $ring_loads 0] getInst] getLocation] ring_x ring_y
 delay_branch clk_ring_delay [[ord::get_db] findMaster $::env(EQM_BRANCH_DELAY_CELL)] $ring_net $ring_loads \
-  $ring_pins $::env(EQM_RING_LATENCY) [expr {[$ring_box xMax] + [ord::microns_to_dbu 2.0]}] [$ring_box yMin]
+  $ring_pins $::env(EQM_RING_LATENCY) $ring_x $ring_y
 detailed_placement
 
 # Hold at the SRAM pins. Sign-off read 9 macro data pins 8.7 ps short of hold at
