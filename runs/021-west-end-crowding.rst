@@ -1,4 +1,4 @@
-021: shift-mode hold at the west end, and four tops that crowd it
+021: shift-mode hold at the west end, and five tops that crowd it
 ================================================================
 
 Runs
@@ -6,13 +6,14 @@ Runs
 
 - The build folder was lost again, so ``make top-final`` rebuilt the slice
   from the content of commit 537a10a at six threads (the same content and
-  figures as records 019 and 020), then built tops from four commits at eight
+  figures as records 019 and 020), then built tops from five commits at eight
   threads, each from the tree step on: 6016e8c, f1e4ccd, ae2d028 (from
-  synthesis, since its settings changed) and be15e2a.
+  synthesis, since its settings changed), be15e2a and c383499 (from synthesis,
+  with the west end at 15.12 um).
 - ``signoff run signoff/eqm_slice.toml -j 3 --record`` and
   ``signoff run signoff/eqm_slice.toml -j 3 --release`` on the rebuilt slice.
-- A CI rehearsal of ``.ci/run`` from a fresh clone of be15e2a with an empty
-  HOME, which failed at the top's early sign-off (below).
+- CI rehearsals of ``.ci/run`` from fresh clones with an empty HOME: be15e2a
+  failed at the top's early sign-off (below), and 88efbd7 passed every step.
 
 The slice passes both runs: ``SIGNOFF PASS eqm_slice: 28 passed`` in the
 whole run and ``29 passed`` with the release bars, setup +12.3 ps, hold
@@ -111,6 +112,27 @@ and its check were taken out again, and the tree step launches every input
 but ``scan_en`` once more. Hold at these inputs stays a repair task, and the
 west end has to make room for it.
 
+A wider west end
+----------------
+
+Commit 88efbd7 widened the west end from 10.8 to 15.12 um (die 398.952 um
+wide, about 98,990 um2 against the goal of 100,200 um2). Its first stage of
+the ``clk_ring`` delay, beside the pin, made the ring earlier (94.2 to
+93.3 ps) and stopped the tree step (FLW-0741), so c383499 starts the chain at
+the tree's root. With every input but ``scan_en`` launched for shift-mode hold
+again::
+
+   clk_ring_delay: stage 13, 293.4 ps, target 300.0 ps
+   Shift hold: clk_ring, 151 registers, mean arrival 278.2 ps
+   Total          3018646        557536           18.47%             8 /  1 / 254
+
+The tree step put in 188 and 357 hold buffers, and the repair after global
+routing 441 more. Of the 195 tracks of overflow in the congestion report, 174
+lie within 44 um of the west edge between y = 100 and 140 um, and 21 near
+x = 340 um. That window still holds 3,057 cells, 115 of them HB4xp67: the
+placer keeps the same cluster at the channel's west mouth, so the extra width
+did not spread it. Detailed routing was left running when the session ended.
+
 What failed or went unchecked
 -----------------------------
 
@@ -122,6 +144,8 @@ What failed or went unchecked
   hold buffers make the difference between no overflow and 124 tracks.
 - The tree step's ring output time is scaled from the slow corner by
   ``clk_core``'s mean arrivals. The fast corner's own figure was not read.
-- Next: room for the hold buffers at the west end (a wider west end, within the
-  die goal, or the arm registers off the trunk's late leaves where they talk
-  to no slice), judged at global route with every input launched.
+- The west end stays 15.12 um wide in the flow, although the first run at
+  that width did not relieve the channel's west mouth. Next, judged at global
+  route with every input launched: the arm and ring pins spread along the west
+  edge away from the channel's mouth, a lower placement density there, or the
+  arm registers off the trunk's late leaves where they talk to no slice.

@@ -314,12 +314,12 @@ Area is the standard-cell area without macros.
      - 0 (router, seven iterations), deck clean; one open net (``clk_core``)
      - not read
    * - :doc:`021 <021-west-end-crowding>`
-     - Top, ring outputs held in shift mode (6016e8c, f1e4ccd, ae2d028, be15e2a)
+     - Top, ring outputs held in shift mode (6016e8c, f1e4ccd, ae2d028, be15e2a, c383499)
      - Detailed routing, stopped
      - not read
      - not read
      - not read
-     - 1,046, 203, 124 and 0 tracks (the last without the inputs' shift hold)
+     - 1,046, 203, 124, 0 (without the inputs' shift hold) and 254 tracks
      - 2,520, 365 and 557 violations when stopped
      - not read
 

@@ -38,7 +38,10 @@ on 70 long routed nets, the trunk's 280 ps ceiling by 7.2 ps and the block's
 100 ps skew by 4.5 ps (record 019). The slice was rebuilt and passes its
 whole sign-off and the release bars (`signoff run --release`, record
 [021](runs/021-west-end-crowding.rst)). The tops built since hold the ring outputs in shift mode,
-which crowded the west end, and none of them has routed clean yet (record 021).
+which crowded the channel's west mouth beside the ring and arm pins, and none
+of them has routed clean yet (record 021). The flow now has a 15.12 um west
+end, so its die would be 398.952 um wide; the outline in the table is record
+019's.
 Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
