@@ -131,7 +131,9 @@ routing 441 more. Of the 195 tracks of overflow in the congestion report, 174
 lie within 44 um of the west edge between y = 100 and 140 um, and 21 near
 x = 340 um. That window still holds 3,057 cells, 115 of them HB4xp67: the
 placer keeps the same cluster at the channel's west mouth, so the extra width
-did not spread it. Detailed routing was left running when the session ended.
+did not spread it. Detailed routing read 15,549 and 2,772 violations after
+iterations 0 and 1 (the other tops read 13,221 to 17,414 and 1,966 to 4,209),
+and was still running when the session ended.
 
 What failed or went unchecked
 -----------------------------
