@@ -46,6 +46,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_ABSTRACT)/eqm
 # shift mode's hold buffers on the arm and ring ports left 124 to 1,046 tracks
 # of global-route overflow beside the ring pins (record 021).
 export EQM_WEST_END = 15.12
+# The ring node's fence in the west end: its height, around the ring ports, and
+# the strip along the west edge that it leaves free for the ports' own cells
+export EQM_RING_FENCE_HEIGHT = 80.0
+export EQM_WEST_PORT_STRIP = 4.32
 export EQM_SLICE_GAP = 2.16
 # The east column holds its seven macros (2,361 um2) and about 2,930 um2 of the
 # producer, FIFO, output and MSI-X logic, 56% of 38 um by 247.6 um. It was 40 um

@@ -84,12 +84,18 @@ foreach inst [concat $slices $eq_context $fifo $msix] {
 # 80 um around the ring ports only: the detailed placer keeps every other cell out
 # of a region, and a fence over the whole west end left 1,315 cells that the
 # global placer had put there without a legal site (DPL-0036).
+# A strip along the west edge stays outside the fence, for the cells that the
+# ring ports need outside the node: shift mode's hold buffers. With the fence
+# over the whole width, they went east of it, into the channel's west mouth,
+# whose global route overflowed beside them (record 021).
 set west_end [odb::dbRegion_create $block west_end]
 $west_end setRegionType INCLUSIVE
 set fence_centre [expr {[$core yMin] + [$core dy] / 2 - [ord::microns_to_dbu 5.0]}]
-odb::dbBox_create $west_end [$core xMin] [expr {$fence_centre - [ord::microns_to_dbu 40.0]}] \
+set fence_half [ord::microns_to_dbu [expr {$::env(EQM_RING_FENCE_HEIGHT) / 2.0}]]
+odb::dbBox_create $west_end [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_PORT_STRIP)]}] \
+  [expr {$fence_centre - $fence_half}] \
   [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_END)]}] \
-  [expr {$fence_centre + [ord::microns_to_dbu 40.0]}]
+  [expr {$fence_centre + $fence_half}]
 set ring_node [odb::dbGroup_create $west_end ring_node]
 set frontier {}
 foreach inst [$block getInsts] {

@@ -27,14 +27,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# West edge: clk_core at mid height, the arm doorbell above it, ring, resets and
-# the top's own scan chain ends below it
+# West edge: clk_core at mid height; ring, resets and the top's own scan chain
+# ends below it, facing the ring node's fence. The arm doorbell starts above the
+# fence's north end, at twice the pitch, so that the arm bus's first stage and
+# the inputs' shift-mode hold buffers have the free west end to the north. At
+# mid height, beside the fence, they went into the channel's west mouth
+# (record 021).
 set pitch 0.192
 set above [ports_matching {rst_core_n arm_valid arm_ready arm_data*}]
 set below [ports_matching {scan_out* scan_in* scan_en rst_ring_n clk_ring ring_out_* ring_in_*}]
 set below [lsearch -all -inline -regexp -not $below {scan_(in|out)\[([0-9]|[12][0-9]|3[01])\]}]
+# The fence's north end, as top_floorplan.tcl sets it
+set core [$block getCoreArea]
+set fence_top [expr {[ord::dbu_to_microns [expr {[$core yMin] + [$core dy] / 2}]] - 5.0 \
+  + $::env(EQM_RING_FENCE_HEIGHT) / 2.0}]
 place_pin_on_edge clk_core west $centre_y M4
-place_pin_row $above west [expr {$centre_y + 2 * $pitch}] $pitch M4
+place_pin_row $above west [expr {$fence_top + 2.0}] [expr {2 * $pitch}] M4
 place_pin_row [lreverse $below] west [expr {$centre_y - 2 * $pitch}] [expr {-$pitch}] M4
 
 # East edge: clk_dma at mid height, EQE and MSI-X ports on either side. They sit on
