@@ -55,6 +55,9 @@ export EQM_SLICE_GAP = 2.16
 # producer, FIFO, output and MSI-X logic, 56% of 38 um by 247.6 um. It was 40 um
 # while the producer's queue and row 0 carried the completion record.
 export EQM_EAST_COLUMN = 38.0
+# The channel's last this many um are kept free of placement (top_floorplan.tcl,
+# record 022)
+export EQM_CHANNEL_EAST_KEEPOUT = 12.0
 export EQM_PORT_STRIP = 2.43
 export EQM_MIDDLE_CHANNEL = 9.99
 export EQM_MACRO_GAP = 2.16

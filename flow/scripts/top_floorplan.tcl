@@ -78,6 +78,42 @@ foreach inst [concat $slices $eq_context $fifo $msix] {
   $inst setPlacementStatus FIRM
 }
 
+# Puts a unit's registers into a fence's group, with the logic in front of them
+# back to the nearest register. Synthesis leaves the unit's gates without its
+# name; left outside, the ring node's gates sat just east of its fence, and 878
+# nets crossed the channel's west mouth.
+proc fence_unit {group pattern} {
+  set frontier {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} {
+          continue
+        }
+        foreach driver [$net getITerms] {
+          set gate [$driver getInst]
+          set master [$gate getMaster]
+          if {![$driver isOutputSignal] || [$gate getGroup] ne "NULL" || [$master isBlock]
+              || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
+            continue
+          }
+          $group addInst $gate
+          lappend next $gate
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+
 # West end: the ring node is fenced there, beside the ring ports and the ring's
 # first and last slices. Left free, the placer pulled it 440 um east towards the
 # management bus, and its nets to the west edge crossed the die. The fence spans
@@ -97,41 +133,27 @@ odb::dbBox_create $west_end [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQ
   [expr {[$core xMin] + [ord::microns_to_dbu $::env(EQM_WEST_END)]}] \
   [expr {$fence_centre + $fence_half}]
 set ring_node [odb::dbGroup_create $west_end ring_node]
-set frontier {}
-foreach inst [$block getInsts] {
-  if {[string match u_ring_node.* [$inst getName]]} {
-    $ring_node addInst $inst
-    lappend frontier $inst
-  }
-}
-
-# Synthesis leaves the ring node's gates without its name, so the fence also
-# takes the logic in front of its registers, back to the nearest register. Left
-# outside, those gates sat just east of the fence, and 878 nets crossed the
-# channel's west mouth.
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach inst $frontier {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        set gate [$driver getInst]
-        set master [$gate getMaster]
-        if {![$driver isOutputSignal] || [$gate getGroup] ne "NULL" || [$master isBlock]
-            || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]} {
-          continue
-        }
-        $ring_node addInst $gate
-        lappend next $gate
-      }
-    }
-  }
-  set frontier $next
-}
+fence_unit $ring_node u_ring_node.*
 utl::info FLW 733 "Ring node fence: [llength [$ring_node getInsts]] cells"
+
+# A placement blockage over the channel's east end, where its wires turn into
+# the east column. Left free, the placer filled the column's middle, where the
+# management bus ends beside the EQE FIFO and the producer, to the 70% density,
+# and put the rest of the MSI-X unit into the channel's east end: 1,879 cells
+# there, and 113 of the 178 tracks of global-route overflow (record 022). The
+# blockage is soft: the global placer keeps cells out of it, and the repair's
+# buffers may still go there. A fence for the MSI-X unit in the column's south
+# part failed instead: the detailed placer keeps every other cell out of a
+# fence, and the buffers at the EQE FIFO's pins found no site (DPL-0036).
+if {$::env(EQM_CHANNEL_EAST_KEEPOUT) > 0} {
+  set channel_bottom [expr {$south_y + $slice_height}]
+  set keepout [odb::dbBlockage_create $block \
+    [ord::microns_to_dbu [expr {$slices_right - $::env(EQM_CHANNEL_EAST_KEEPOUT)}]] \
+    [ord::microns_to_dbu $channel_bottom] [ord::microns_to_dbu [expr {$slices_right + $gap}]] \
+    [ord::microns_to_dbu $north_y]]
+  $keepout setSoft
+  utl::info FLW 735 "Channel east end kept free from x = [format %.2f [expr {$slices_right - $::env(EQM_CHANNEL_EAST_KEEPOUT)}]] um"
+}
 
 # Ports
 source [file join [file dirname [info script]] top_pins.tcl]
