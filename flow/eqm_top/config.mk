@@ -78,6 +78,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/post_floorplan.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/top_pdn.tcl
 export EQM_TOP_M6_PITCH = 10.8
 export EQM_TOP_M6_OFFSET = 2.7
+# The M7 strap pairs stand at least 3 um from every slice edge. At an offset of
+# 3.0 um, a VDD strap lay across slice 3's west edge, and the top's and the
+# slice grid's V6 arrays met there, 25 V6.S.1-2-3 markers in the deck (record 022).
+export EQM_TOP_M7_OFFSET = 7.86
 # Straps in the gaps between the east column's stacked macros, whose rows the
 # grid otherwise feeds only from the column's west side
 export POST_PDN_TCL = $(FLOW_DIR)/scripts/top_column_straps.tcl
@@ -157,9 +161,10 @@ export EQM_LEAF_TOLERANCE = 15
 # the tree's middle buffer
 export EQM_HEAD_MAX_SINKS = 12
 # Clock nets whose sinks see more than this at the slow corner on the placement
-# estimate get a larger driver (top_post_cts.tcl): about 45 ps at TT, against
-# sign-off's 60 ps, which leaves room for the routed wire
-export EQM_CLOCK_SLEW_MAX = 60
+# estimate get a larger driver (top_post_cts.tcl). At 60 ps, the worst leaf
+# (u_msix.member_pointer, clk_dma) read 60.2 ps here and 66.4 ps at TT in
+# sign-off once routed (record 022), against sign-off's 60 ps.
+export EQM_CLOCK_SLEW_MAX = 50
 # Sizes by family, smallest first; a driver keeps its threshold voltage
 export EQM_CLOCK_SLEW_FAMILIES = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24 \
   | ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 | INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
