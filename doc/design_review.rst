@@ -305,7 +305,9 @@ reports against the plan gave the cases below.
        018's second top, routed clean: 199.5 to 202.6 ps at the slice pins on
        signoff's extraction, spread 3.1 ps, under the 220 ps floor, so the tree
        step now adds delay at the trunk's root on the trunk's own wire estimate
-       (254.7 ps in the third top's tree step, record 019)
+       (254.7 ps in the third top's tree step, record 019). Record 022's top,
+       routed clean: 255.7 to 259.3 ps at the regional gates at SS in flat
+       timing on sign-off's extraction, spread 3.5 ps, met
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,
@@ -336,7 +338,7 @@ reports against the plan gave the cases below.
        operation that takes the data. The design is unchanged.
      - ``tb/run_watched.sh``, each checker failing on its mutant; signoff's
        count stays 23 of 30, since its bench may not reach inside the design
-       (record 018, ``signoff/pending``)
+       (records 018 and 022, ``signoff/pending``)
    * - G
      - minor
      - make decides by file dates, so a new checkout reruns every stage even

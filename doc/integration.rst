@@ -214,7 +214,7 @@ neighbour's register may lie at most 10 ps (the hold uncertainty) from the mean
 in either direction, and on the setup side at most 30 ps for ``clk_core``,
 35 ps for ``clk_dma`` and 300 ps for ``clk_ring``.
 
-.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 016's routed top
+.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 022's routed top
    :header-rows: 1
 
    * - Clock
@@ -223,24 +223,26 @@ in either direction, and on the setup side at most 30 ps for ``clk_core``,
      - FF
      - Latest register, SS / FF
    * - ``clk_core``
-     - 513.5 ps
-     - 394.9 ps
-     - 332.2 ps
-     - 771.7 / 558.6 ps
+     - 384.4 ps
+     - 290.5 ps
+     - 240.6 ps
+     - 510.1 / 325.9 ps
    * - ``clk_dma``
-     - 181.8 ps
-     - 135.6 ps
-     - 111.5 ps
-     - 209.4 / 133.2 ps
+     - 230.6 ps
+     - 171.8 ps
+     - 140.6 ps
+     - 300.9 / 197.6 ps
    * - ``clk_ring``
-     - 108.7 ps
-     - 82.2 ps
-     - 68.6 ps
+     - 281.7 ps
+     - 211.3 ps
+     - 173.4 ps
      -
 
-The latest registers are those of record 016's flat-timing run. The
-specification's limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``.
-These figures will change with the next routed top.
+The mean arrivals come from the flow's final database and extraction (commit
+adf9e24), and the latest registers from record 022's flat-timing run on
+sign-off's extraction, counting the slices' registers. The specification's
+limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``. These figures
+will change with the next routed top.
 
 Inside the block
 ----------------
@@ -249,12 +251,11 @@ The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
 most 20 ps of spread. No top is signed off yet, so these come from the best
-routed database: record 019's third top (commit da7ddf4, routed with no
-violation), in ``scripts/flat_timing.sh`` on sign-off's extraction at each
-regional gate's clock pin. Flat timing runs SS and FF only, so the typical
-corner is not given:
+routed database: record 022's top (commit adf9e24, routed with no violation),
+in ``scripts/flat_timing.sh`` on sign-off's extraction at each regional gate's
+clock pin. Flat timing runs SS and FF only, so the typical corner is not given:
 
-.. list-table:: Root to each regional gate (ps), record 019's third top
+.. list-table:: Root to each regional gate (ps), record 022's top
    :header-rows: 1
 
    * - Corner
@@ -268,30 +269,29 @@ corner is not given:
      - 7
      - Spread
    * - SS
-     - 285.6
-     - 286.0
-     - 285.0
-     - 287.2
-     - 287.1
-     - 284.5
-     - 285.9
-     - 285.3
-     - 2.7
+     - 256.9
+     - 259.3
+     - 255.9
+     - 259.2
+     - 258.9
+     - 255.7
+     - 259.0
+     - 257.0
+     - 3.5
    * - FF
-     - 181.3
-     - 181.6
-     - 180.6
-     - 182.5
-     - 182.4
-     - 180.0
-     - 181.6
-     - 181.0
-     - 2.5
+     - 165.2
+     - 167.4
+     - 163.2
+     - 166.4
+     - 166.1
+     - 163.0
+     - 167.1
+     - 165.3
+     - 4.3
 
-The spread is met and the ceiling is passed by up to 7.2 ps at SS. The first
-clean route of record 019, without the root's delay stages, read 199.5 to
-202.6 ps at SS at the slices' clock pins (156.0 to 158.7 ps at TT, 133.6 to
-136.1 ps at FF).
+Both the range and the spread are met at SS. Record 019's third top, with
+three delay stages at the root, read 284.5 to 287.2 ps, and the tree step now
+aims one stage lower.
 
 A slice's budgets count from the mean arrival at its own registers, measured
 from its clock pin. On the slice signed off in record 019, ``mean_clock_arrival``
@@ -477,35 +477,34 @@ slices (:doc:`power`).
    * - Run
      - Window (ns)
      - What happens
-     - Standard cells, top with eight slices
+     - Standard cells, top with eight slices (record 022)
    * - ``workload``
      - 46817.5 to 60318.1 (13.5 us)
      - 8,000 cycles of sustained completions on every slice, then every
        completion solicited with the EQE output saturated
-     - 120.72 mW
+     - 80.668 mW
    * - ``idle``
      - 714.5 to 10714.5 (10.0 us)
      - no wake and no completions, every clock at its own period
-     - 14.59 mW
+     - 9.550 mW
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
 parasitics from the flow and the slice's from its sign-off run. On the current
-RTL it is 11.91% on record 019's third top as routed (idle 9.620 mW, workload
-80.745 mW; the top's own cells 7.357 and 10.291 mW), with the netlists and
+RTL it is 11.84% on record 022's top as routed (idle 9.550 mW, workload
+80.668 mW; the top's own cells 7.287 and 10.214 mW), with the netlists and
 parasitics of the sign-off runs of both levels; that top is not signed off.
 
 What is not met
 ---------------
 
-These items stand open in ``signoff/pending``, with figures of record 019's
-third top:
+These items stand open in ``signoff/pending``, with figures of record 022's
+top:
 
-- the trunk's latency (284.5 to 287.2 ps at SS, over the 280 ps ceiling),
-- the ``clk_core`` skew across the block and within the top (104.5 ps),
-- flat timing (functional setup -23.6 ps into the slices' intake, shift-mode
-  hold at the ring outputs),
-- the top's setup (-9.0 ps), hold (-2.3 ps at FF, and in shift mode at the
-  inputs at FF and at the outputs), slew on long routed nets (70 pins) and
-  the clock slew of one ``clk_dma`` leaf (67.1 ps at TT),
+- the ``clk_core`` skew across the block and within the top (121.0 ps),
+- flat timing (functional setup -19.8 ps and hold -24.5 ps at FF),
+- the top's setup (-19.8 ps), hold (-24.5 ps at FF in functional mode, and
+  -30.5 ps at FF in shift mode at the slices' scan inputs), slew on long routed
+  nets (41 to 44 pins) and the clock slew of one ``clk_dma`` leaf (66.4 ps at
+  TT),
 - the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
-- the die's utilization at the start of placement (49.6% against 56%).
+- the die's utilization at the start of placement (49.1% against 56%).

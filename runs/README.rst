@@ -322,6 +322,15 @@ Area is the standard-cell area without macros.
      - 1,046, 203, 124, 0 (without the inputs' shift hold) and 254 tracks
      - 2,520, 365 and 557 violations when stopped
      - not read
+   * - :doc:`022 <022-channel-mouths-and-clean-route>`
+     - Top, both channel mouths kept clear (4aa1a7e, adf9e24)
+     - GDS, ``SIGNOFF FAIL`` (drc), 24 checks passed
+     - -19.8 (sign-off, SS)
+     - -55.4 (sign-off, SS)
+     - -24.5 (func, FF), -30.5 (shift, FF)
+     - 178 tracks (4aa1a7e), 0 (adf9e24)
+     - 0 (router, 20 iterations)
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

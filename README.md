@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 182,000 cells.
 
-![The top with its eight slices, routed with no violation (record 019's third top)](runs/eqm_top_routed.png)
+![The top with its eight slices, routed with no violation (record 022, commit adf9e24)](runs/eqm_top_routed.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -22,26 +22,20 @@ in [runs/](runs/README.rst).
 The design is **not signed off**. An event no longer carries the completion
 record: the EQE names the CQ and its producer index, the slice's event port is
 35 bits and the top's event bus 38 (record [018](runs/018-event-path.rst),
-design review A and N1 to N7). The slice, rebuilt with its SRAM clock pins on
-leaves of their own, passes `signoff run signoff/eqm_slice.toml` whole
-(record [019](runs/019-first-clean-top-route.rst)). The first top on the current
-RTL to route in detail with no violation (record 019, commit afbe7c0 with the
-west end at 10.8 um) was signed off whole: `SIGNOFF FAIL`, 19 checks passed,
-DRC clean on the deck, and open on one `clk_core` open (routing, lvs,
-parasitics), slew on the reordered scan nets, hold at the SRAM pins and in
-shift mode, 63.2 ps of clock slew behind one group head, and an IR drop from a
-grid older than the build. Each has a fix in the flow (commits 2355f7c and
-da7ddf4). A third top with them, built by `make top-final` and routed clean,
-passes routing, LVS, parasitics and IR drop in a partial sign-off (drc and the
-RTL checks not run), and still misses setup by 9.0 ps, hold in shift mode, slew
-on 70 long routed nets, the trunk's 280 ps ceiling by 7.2 ps and the block's
-100 ps skew by 4.5 ps (record 019). The slice was rebuilt and passes its
-whole sign-off and the release bars (`signoff run --release`, record
-[021](runs/021-west-end-crowding.rst)). The tops built since hold the ring outputs in shift mode,
-which crowded the channel's west mouth beside the ring and arm pins, and none
-of them has routed clean yet (record 021). The flow now has a 15.12 um west
-end, so its die would be 398.952 um wide; the outline in the table is record
-019's.
+design review A and N1 to N7). The slice passes `signoff run
+signoff/eqm_slice.toml` whole and with the release bars (record
+[021](runs/021-west-end-crowding.rst)). The top of commit adf9e24, with the
+west end at 15.12 um, routes in detail with no violation once both mouths of
+the middle channel are kept clear (record
+[022](runs/022-channel-mouths-and-clean-route.rst)). Its whole sign-off ends
+`SIGNOFF FAIL` on 25 V6 spacing markers in the DRC deck, where an M7
+strap crosses slice 3's west edge (moved clear in the flow by commit 686510c,
+not yet routed). It passes routing, LVS, parasitics, IR drop, power
+and the RTL and netlist checks, meets the trunk's 220 to 280 ps and shift
+mode's hold at the ring outputs, and still misses setup by 19.8 ps, hold by
+24.5 ps in functional mode and 30.5 ps in shift mode at the fast corner, slew
+on 41 to 44 long routed nets, one `clk_dma` leaf's clock slew (66.4 ps) and the
+block's 100 ps skew (121.0 ps). Each is listed in `signoff/pending`.
 Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
@@ -62,36 +56,38 @@ need a reason from a report, a review or a failing test.
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
 | Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off) | [019](runs/019-first-clean-top-route.rst) | 537a10a |
-| Top setup and hold | not negative | record 019's third top (routed clean, partial sign-off): setup -9.0 ps at SS on one endpoint, hold -2.3 ps at FF, shift-mode hold -16.7 ps at FF from the inputs and -45.1 ps at the outputs; flat timing -23.6 ps setup into the slices; missed | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| Top setup and hold | not negative | record 022's top (routed clean, sign-off): setup -19.8 ps at SS on 8 endpoints, hold -24.5 ps at FF in func and -30.5 ps at FF in shift (scan inputs into the slices); flat timing -19.8 ps setup, -24.5 ps hold, shift met; missed | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
-| Top outline | die area at most 100,200 um2 | die 394.632 x 248.13 um (97,920 um2), core 393.552 x 247.59 um, with the west end at 10.8 um | [018](runs/018-event-path.rst) | 8268c97 |
+| Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
-| Die utilization, both levels | 56% | 49.6% (open, see R7); 50.2% with the 6.48 um west end | [018](runs/018-event-path.rst) | 8268c97 |
+| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`) | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
-| SLVT share of cells | at most 28% | 7.4% of the routed slice, 8.1% of the routed die (`scripts/utilization.tcl`, record 019's third top) | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| SLVT share of cells | at most 28% | 7.4% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 284.5 to 287.2 ps at SS, spread 2.7 ps (flat timing, record 019's third top), over the ceiling by 7.2 ps; 199.5 to 202.6 ps at the slice pins on the first clean route, without root delay | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
-| `clk_core` insertion | at most 595 ps | 517.3 ps (flat timing, SS, record 019's third top), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
-| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS) | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 104.5 ps, both (flat timing, SS, record 019's third top), missed | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 302.8 ps, 65.2 ps (flat timing, SS), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
-| Idle-to-load standard-cell power | at most 15% | 11.91% on record 019's third top as routed (`scripts/idle_power.sh`), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.805% VDD and 0.804% VSS with the slices' power counted (sign-off's ir on record 019's third top), met | [019](runs/019-first-clean-top-route.rst) | da7ddf4 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 255.7 to 259.3 ps at SS, spread 3.5 ps (flat timing), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| `clk_core` insertion | at most 595 ps | 510.1 ps (flat timing, SS), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 121.0 ps, both (flat timing, SS), missed | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 300.9 ps, 73.8 ps (flat timing, SS), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| Idle-to-load standard-cell power | at most 15% | 11.84% on record 022's top as routed (`scripts/idle_power.sh`), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.915% (6.4 mV) on the worse rail with the slices' power counted (sign-off's ir on record 022's top), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 
 Closed: the specification and review tables, the reference model and the
 self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
 the RTL of every unit, constraints for both levels and modes, the slice from RTL
 to a signed-off GDS with its abstract and Liberty views, the four-state reset
 simulation, the scan shift simulation through the slice's four chains and the
-top's own four (record 019's first clean route, 5,414 shift cycles), and a top
-that routes in detail with no violation and passes the DRC deck.
-Open, each in `signoff/pending`: the top's setup, hold (shift mode above
-all), slew on long routed nets and one `clk_dma` leaf's clock slew, flat
-timing, the trunk's latency, the block's skew, the top's mutant score (a
-`tool:` row: the survivors change no port, signoff 1.6d still does not try its
-proof at the top's size, and `tb/run_watched.sh` stands in for the four that
-hold a gate open or add bank reads), and the die utilization (design review
-R7). No whole sign-off of the current top exists, so release 1.0 is not made.
+top's own four (record 022's top, 5,414 shift cycles), the trunk's latency,
+the insertion of both clocks and the idle-to-load power, a top that routes in
+detail with no violation, and the hand-off views of both levels (`make
+handoff`, timed by `make handoff-check`, record 022).
+Open, each in `signoff/pending`: the top's V6 spacing markers (drc), setup,
+hold, slew on long routed nets and one `clk_dma` leaf's clock slew, flat
+timing, the block's skew, the top's mutant score (a `tool:` row: the
+survivors change no port, signoff 1.6d still does not try its proof at the
+top's size, and `tb/run_watched.sh` stands in for the four that hold a gate
+open or add bank reads), and the die utilization (design review R7). No whole
+sign-off of the top passes, so release 1.0 is not made.
 
 ## Tools
 
