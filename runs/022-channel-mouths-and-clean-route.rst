@@ -180,19 +180,79 @@ floorplan script's later changes were comments and the fence code that the
 run had left out. A fresh ``make`` gives a top from the same files that has
 not been routed.
 
+A second top with the straps moved
+----------------------------------
+
+``make top-final`` at 686510c rebuilt the top from synthesis with the M7
+straps at an offset of 7.86 um and the tree step's clock slew bound at 50 ps.
+Global route had no overflow, and detailed routing reached zero violations in
+20 iterations (41.5 minutes, beside a CI rehearsal). The clock slew pass found
+the worst leaf, ``clkbuf_leaf_2_clk_dma_regs``, already a BUFx24 at 60.2 ps, so
+the lower bound changed nothing there. ``signoff run signoff/eqm_top.toml
+--record -j 6`` on it:
+
+::
+
+   FAIL  drc   fail pending/*: nothing fails under the pending row eqm_top:drc: remove the row
+   SIGNOFF FAIL eqm_top (not signed off): 24 passed; failed: drc;
+     open: mutants, slack, clocks, electrical
+
+The deck found no violation, so the V6 markers are gone, and drc failed only
+on the pending row that listed them. That row is now removed, and the run
+would read ``SIGNOFF OPEN``. It was not rerun.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - adf9e24
+     - 686510c
+   * - Setup, SS
+     - -19.8 ps, 8 endpoints
+     - -42.7 ps, 12 endpoints (the same RAM address path)
+   * - Hold, func FF
+     - -24.5 ps, 7 endpoints
+     - -27.6 ps, 8 endpoints
+   * - Hold, shift FF
+     - -30.5 ps, 19 endpoints
+     - -29.6 ps, 19 endpoints
+   * - Slew over 320 ps
+     - 41 to 44 pins, worst 447.7 ps (FF)
+     - 39 to 46 pins, worst 395.8 ps (FF)
+   * - Clock slew, TT
+     - 66.4 ps
+     - 67.8 ps, the same ``clk_dma`` leaf
+   * - DRC (deck)
+     - 25 V6.S.1-2-3 markers
+     - clean
+   * - IR drop
+     - 0.915%
+     - 0.898%
+   * - Trunk, SS (flat timing)
+     - 255.7 to 259.3 ps
+     - 254.5 to 258.4 ps
+   * - Block skew, SS (flat timing)
+     - 121.0 ps
+     - 121.2 ps
+   * - Idle to load
+     - 11.84%
+     - 11.83%
+
 What failed or went unchecked
 -----------------------------
 
-- Release 1.0 is not made: the top fails drc and has slack, clocks,
-  electrical and mutants open.
+- Release 1.0 is not made: the top has slack, clocks, electrical and mutants
+  open.
 - Setup, hold, slew and the clock slew above are left for a scripted ECO
   stage on the routed database with new cells and an incremental route. The
   flow's ECO makes threshold swaps only, and left 39 drivers over 288 ps.
 - Shift hold at the slices' scan inputs reads -30.5 ps at FF in sign-off but
   +2.1 ps in flat timing and -7.2 ps from the hand-off views. The difference
   was not resolved.
-- The strap offset of 686510c and its slew bound are not proven by a route in
-  this record.
+- The lower clock slew bound of 686510c changed nothing, since the worst leaf
+  is already the largest buffer. It needs a split leaf or the ECO.
+- The figures in ``signoff/pending`` and the README's table are adf9e24's,
+  from its whole sign-off. 686510c's are in the table above.
 - The skew across the block (121.0 ps) has no fix yet.
 - The MSI-X fence was taken out, so its frontier count (12,008 cells) was
   read only at the floorplan.
