@@ -16,11 +16,13 @@ FLOW_BUILD := $(CURDIR)/build/flow
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_*
 
 # Each level's flow runs at a thread count of its own, since a stage repeats
-# exactly only at the same count: the slice at 6 threads and the top at 8, which
-# leaves room for both levels' runs side by side on 15 cores. NUM_CORES sets the
-# threads of the other tools.
+# exactly only at the same count: the slice at 6 threads and the top at 12. The
+# top ran at 8 beside the slice's runs until record 022; the slice has not
+# changed since, and on record 023's machine the slice's detailed route took
+# twice as long as on record 022's, so the top takes most of the 15 cores.
+# NUM_CORES sets the threads of the other tools.
 CORES.eqm_slice := 6
-CORES.eqm_top := 8
+CORES.eqm_top := 12
 orfs_options = -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	NUM_CORES=$(CORES.$(1)) OR_SEED=1 'DONT_USE_CELLS=$(DONT_USE)'

@@ -63,7 +63,13 @@ set_clock_uncertainty -hold [expr {10 + $::env(EQM_MACRO_HOLD_MARGIN)}] $macro_c
 # sizes separated by '|', each size a cell name without the kit's suffix, and
 # the driver keeps its threshold voltage). Record 020's fourth top left three
 # such drivers unsized, since the pass knew only the tree's buffer sizes; each
-# driver that can't go up is now listed with its cell.
+# driver that can't go up is now listed with its cell. A buffer already at its
+# family's largest size is split instead: the clk_dma leaf
+# clkbuf_leaf_2_clk_dma_regs was a BUFx24 at 60.2 ps on the estimate, and
+# sign-off read 66.4 and 67.8 ps at TT on two routed tops (record 022), so
+# half of its loads, the far half along the wider side of their spread, take a
+# second buffer of the same cell from the same input net, placed at their
+# centre, and the first buffer moves to the centre of the loads it keeps.
 proc clock_slew_families {} {
   set families {}
   foreach family [split $::env(EQM_CLOCK_SLEW_FAMILIES) |] {
@@ -90,6 +96,48 @@ proc larger_master {master_name} {
   return ""
 }
 
+proc split_clock_driver {inst serial} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set points {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  if {[llength $points] < 2} {
+    return 0
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  set master [$inst getMaster]
+  set centres {}
+  foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
+    set sum_x 0
+    set sum_y 0
+    foreach point $part {
+      incr sum_x [lindex $point 0]
+      incr sum_y [lindex $point 1]
+    }
+    lappend centres [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+  }
+  lassign $centres near_x near_y far_x far_y
+  set net [clock_buffer clock_slew_split_$serial $master $far_x $far_y [$input getNet]]
+  move_loads [lmap point [lrange $points $half end] {lindex $point 2}] $net
+  $inst setLocation [expr {int($near_x - [$master getWidth] / 2)}] [expr {int($near_y - [$master getHeight] / 2)}]
+  puts [format "Clock slew: %s (%s) split, %d loads moved to clock_slew_split_%d" [$inst getName] \
+    [$master getName] [expr {[llength $points] - $half}] $serial]
+  return 1
+}
+
 proc clock_slew_pass {} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -112,6 +160,7 @@ proc clock_slew_pass {} {
     }
   }
   set sized 0
+  set split 0
   set left 0
   dict for {name slew} $drivers {
     set inst [$block findInst $name]
@@ -119,6 +168,11 @@ proc clock_slew_pass {} {
     set larger [expr {$inst eq "NULL" ? "" : [larger_master $master_name]}]
     set master [expr {$larger eq "" ? "NULL" : [$db findMaster $larger]}]
     if {$master eq "NULL"} {
+      if {$inst ne "NULL" && [regexp {^BUF} $master_name] && [split_clock_driver $inst $::clock_slew_splits]} {
+        incr ::clock_slew_splits
+        incr split
+        continue
+      }
       puts [format "Clock slew: %s (%s) drives %.1f ps and has no larger size" $name $master_name $slew]
       incr left
       continue
@@ -126,10 +180,11 @@ proc clock_slew_pass {} {
     $inst swapMaster $master
     incr sized
   }
-  puts [format "Clock slew: worst %.1f ps at the slow corner, %d drivers over %s ps, %d sized up, %d left" \
-    $worst [dict size $drivers] $limit $sized $left]
-  return $sized
+  puts [format "Clock slew: worst %.1f ps at the slow corner, %d drivers over %s ps, %d sized up, %d split, %d left" \
+    $worst [dict size $drivers] $limit $sized $split $left]
+  return [expr {$sized + $split}]
 }
+set ::clock_slew_splits 0
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -placement
   if {[clock_slew_pass] == 0} {
