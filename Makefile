@@ -30,6 +30,9 @@ orfs = $(MAKE) --no-print-directory $(call orfs_options,$(1))
 
 SLICE_RESULTS := $(FLOW_BUILD)/eqm_slice/results/asap7/eqm_slice/base
 TOP_RESULTS := $(FLOW_BUILD)/eqm_top/results/asap7/eqm_top/base
+# The top's final database, netlist, SPEF and GDS come from the ECO stage, a
+# flow variant of its own
+TOP_ECO := $(FLOW_BUILD)/eqm_top/results/asap7/eqm_top/eco
 SLICE_ABSTRACT := $(FLOW_BUILD)/eqm_slice/abstract
 
 # Both levels read cells/eqm_clock_gate.v in place of rtl/eqm_clock_gate.sv, and
@@ -61,7 +64,7 @@ view = EQM_VIEW_KIND=$(1) EQM_VIEW_CORNER=$(2) EQM_VIEW_NAME=$(3) EQM_VIEW_ODB=$
 # Stages, their results and inputs
 
 SLICE_STAGES := slice-synth slice-floorplan slice-place slice-cts slice-route slice-final
-TOP_STAGES := top-synth top-floorplan top-place top-cts top-route top-final
+TOP_STAGES := top-synth top-floorplan top-place top-cts top-route top-final top-eco
 STAGES := $(SLICE_STAGES) slice-views $(TOP_STAGES)
 
 RESULT.slice-synth := $(SLICE_RESULTS)/1_synth.odb
@@ -77,6 +80,7 @@ RESULT.top-place := $(TOP_RESULTS)/3_place.odb
 RESULT.top-cts := $(TOP_RESULTS)/4_cts.odb
 RESULT.top-route := $(TOP_RESULTS)/5_route.odb
 RESULT.top-final := $(TOP_RESULTS)/6_final.gds
+RESULT.top-eco := $(TOP_ECO)/6_final.gds
 
 # ORFS copies the SDC into the synthesis results and every later stage reads that
 # copy, so the SDC is an input of synthesis.
@@ -91,8 +95,12 @@ INPUTS.top-synth := $(TOP_RTL) flow/eqm_top/config.mk constraints/eqm_top.func.s
 INPUTS.top-floorplan := $(FLOORPLAN_SCRIPTS) flow/scripts/top_floorplan.tcl \
 	flow/scripts/top_pins.tcl flow/scripts/top_pdn.tcl flow/scripts/top_column_straps.tcl
 INPUTS.top-place := $(PLACE_SCRIPTS) flow/scripts/top_global_place.tcl flow/scripts/top_bus_strips.tcl
-INPUTS.top-cts := $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl flow/scripts/shift_hold.tcl
+INPUTS.top-cts := $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl flow/scripts/shift_hold.tcl \
+	flow/scripts/buffer_split.tcl
 INPUTS.top-route := $(ROUTE_SCRIPTS) flow/scripts/top_trunk_route.tcl
+INPUTS.top-eco := flow/scripts/top_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/flow_constraints.tcl flow/scripts/clock_util.tcl \
+	flow/scripts/buffer_split.tcl \
+	flow/scripts/shift_hold.tcl
 
 # Tool options of each stage. The checkout's own path is taken out, so that
 # another checkout of the same content keeps the stamps. Variables set on make's
@@ -146,7 +154,7 @@ adopt-stamps:
 		echo "adopt-stamps: no result for $(stage) so no stamp") &&) true
 
 .PHONY: slice-synth slice-floorplan slice-place slice-abstract slice-cts slice-route slice-final slice-views
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco
 .PHONY: ci-place flow-checks flow-pictures
 
 # Slice
@@ -216,6 +224,18 @@ $(RESULT.top-route): $(RESULT.top-cts) $(STAMPS)/top-route
 
 $(RESULT.top-final): $(RESULT.top-route) $(STAMPS)/top-final
 	$(call orfs,eqm_top) clean_finish finish
+
+# ECO on the finished top (flow/scripts/top_eco.tcl): it writes the eco
+# variant's 6_1_fill.odb and .sdc, from which ORFS writes the final views
+top-eco: $(RESULT.top-eco)
+
+$(RESULT.top-eco): $(RESULT.top-final) $(STAMPS)/top-eco
+	rm -rf $(foreach kind,results logs objects reports,$(FLOW_BUILD)/eqm_top/$(kind)/asap7/eqm_top/eco)
+	$(call orfs,eqm_top) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  EQM_ECO_IN_ODB=../base/6_final.odb EQM_ECO_IN_SDC=../base/6_final.sdc \
+	  EQM_ECO_OUT_ODB=$(TOP_ECO)/6_1_fill.odb EQM_ECO_OUT_SDC=$(TOP_ECO)/6_1_fill.sdc run
+	test -f $(TOP_ECO)/6_1_fill.odb
+	$(call orfs,eqm_top) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and
 # stand-alone SDC copies of both modes

@@ -2,7 +2,8 @@
 # placement, placed and routed; fails where the routed SLVT share exceeds 28%
 #
 # usage: openroad -no_init -exit scripts/utilization.tcl
-# EQM_SLICE_RESULTS and EQM_TOP_RESULTS override the results folders of the two flows.
+# EQM_SLICE_RESULTS and EQM_TOP_RESULTS override the results folders of the two flows,
+# and EQM_TOP_FINAL the top's routed database.
 
 set build_folder [file normalize [file join [file dirname [info script]] .. build flow]]
 
@@ -12,6 +13,18 @@ proc results_folder {level} {
     return $::env($variable)
   }
   return [file join $::build_folder eqm_$level results asap7 eqm_$level base]
+}
+
+# The top's routed database is the ECO stage's (flow variant eco);
+# EQM_TOP_FINAL overrides it
+proc stage_database {level stage} {
+  if {$level eq "top" && $stage eq "6_final"} {
+    if {[info exists ::env(EQM_TOP_FINAL)]} {
+      return $::env(EQM_TOP_FINAL)
+    }
+    return [file join $::build_folder eqm_top results asap7 eqm_top eco 6_final.odb]
+  }
+  return [file join [results_folder $level] $stage.odb]
 }
 
 # Core, standard-cell (taps included) and macro areas of one database in um2, with
@@ -52,8 +65,8 @@ proc block_areas {odb_file} {
 # The slice over its own core, and the die over the top's core with each slice
 # counted as its cells and macros
 proc utilization {stage} {
-  set slice [block_areas [file join [results_folder slice] $stage.odb]]
-  set top [block_areas [file join [results_folder top] $stage.odb]]
+  set slice [block_areas [stage_database slice $stage]]
+  set top [block_areas [stage_database top $stage]]
   if {[dict get $top slices] != 8} {
     error "the top at $stage holds [dict get $top slices] slices, not 8"
   }

@@ -70,72 +70,14 @@ set_clock_uncertainty -hold [expr {10 + $::env(EQM_MACRO_HOLD_MARGIN)}] $macro_c
 # half of its loads, the far half along the wider side of their spread, take a
 # second buffer of the same cell from the same input net, placed at their
 # centre, and the first buffer moves to the centre of the loads it keeps.
-proc clock_slew_families {} {
-  set families {}
-  foreach family [split $::env(EQM_CLOCK_SLEW_FAMILIES) |] {
-    if {[llength $family] > 1} {
-      lappend families $family
-    }
-  }
-  if {[llength $families] == 0} {
-    utl::error FLW 747 "EQM_CLOCK_SLEW_FAMILIES names no family"
-  }
-  return $families
-}
-
-proc larger_master {master_name} {
-  if {![regexp {^(.+)(_ASAP7_75t_[A-Z]+)$} $master_name -> base suffix]} {
-    return ""
-  }
-  foreach family [clock_slew_families] {
-    set index [lsearch -exact $family $base]
-    if {$index >= 0 && $index < [llength $family] - 1} {
-      return "[lindex $family [expr {$index + 1}]]$suffix"
-    }
-  }
-  return ""
-}
-
+source [file join [file dirname [info script]] buffer_split.tcl]
 proc split_clock_driver {inst serial} {
-  set input [$inst findITerm A]
-  set output [$inst findITerm Y]
-  if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL" || [$output getNet] eq "NULL"} {
-    return 0
+  set moved [split_buffer $inst clock_slew_split_$serial]
+  if {$moved > 0} {
+    puts [format "Clock slew: %s (%s) split, %d loads moved to clock_slew_split_%d" [$inst getName] \
+      [[$inst getMaster] getName] $moved $serial]
   }
-  set points {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend points [list $x $y $iterm]
-    }
-  }
-  if {[llength $points] < 2} {
-    return 0
-  }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  set master [$inst getMaster]
-  set centres {}
-  foreach part [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]] {
-    set sum_x 0
-    set sum_y 0
-    foreach point $part {
-      incr sum_x [lindex $point 0]
-      incr sum_y [lindex $point 1]
-    }
-    lappend centres [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-  }
-  lassign $centres near_x near_y far_x far_y
-  set net [clock_buffer clock_slew_split_$serial $master $far_x $far_y [$input getNet]]
-  move_loads [lmap point [lrange $points $half end] {lindex $point 2}] $net
-  $inst setLocation [expr {int($near_x - [$master getWidth] / 2)}] [expr {int($near_y - [$master getHeight] / 2)}]
-  puts [format "Clock slew: %s (%s) split, %d loads moved to clock_slew_split_%d" [$inst getName] \
-    [$master getName] [expr {[llength $points] - $half}] $serial]
-  return 1
+  return [expr {$moved > 0}]
 }
 
 proc clock_slew_pass {} {
