@@ -338,7 +338,7 @@ reports against the plan gave the cases below.
        operation that takes the data. The design is unchanged.
      - ``tb/run_watched.sh``, each checker failing on its mutant; signoff's
        count stays 23 of 30, since its bench may not reach inside the design
-       (records 018 and 022, ``signoff/pending``)
+       (records 018, 022 and 023, ``signoff/pending``)
    * - G
      - minor
      - make decides by file dates, so a new checkout reruns every stage even

@@ -331,6 +331,15 @@ Area is the standard-cell area without macros.
      - 178 tracks (4aa1a7e), 0 (adf9e24)
      - 0 (router, 20 iterations)
      - not read
+   * - :doc:`023 <023-top-eco-stage>`
+     - Top with a split clock leaf (a856895), then the ECO stage
+     - GDS; sign-off's groups before the ECO: clocks pass, slack and electrical fail
+     - -20.7 (sign-off, SS, before the ECO)
+     - -189.6 (sign-off, SS, before the ECO)
+     - -30.2 (func and shift, FF, before the ECO)
+     - 0
+     - 0 (router, 20 iterations); the ECO's route not finished
+     - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -24,22 +24,23 @@ record: the EQE names the CQ and its producer index, the slice's event port is
 35 bits and the top's event bus 38 (record [018](runs/018-event-path.rst),
 design review A and N1 to N7). The slice passes `signoff run
 signoff/eqm_slice.toml` whole and with the release bars (record
-[021](runs/021-west-end-crowding.rst)). The top of commit adf9e24, with the
-west end at 15.12 um, routes in detail with no violation once both mouths of
-the middle channel are kept clear (record
-[022](runs/022-channel-mouths-and-clean-route.rst)). Its whole sign-off ends
-`SIGNOFF FAIL` on 25 V6 spacing markers in the DRC deck, where an M7
-strap crosses slice 3's west edge. The top of commit 686510c, with the straps
-moved clear, routes clean too, and its deck is clean. Its sign-off failed
-only on the pending row that had listed those markers, now removed, and leaves
-slack, clocks, electrical and mutants open (record 022). Both tops pass
-routing, LVS, parasitics, IR drop, power
-and the RTL and netlist checks, meets the trunk's 220 to 280 ps and shift
-mode's hold at the ring outputs, and still misses setup by 19.8 ps, hold by
-24.5 ps in functional mode and 30.5 ps in shift mode at the fast corner, slew
-on 41 to 44 long routed nets, one `clk_dma` leaf's clock slew (66.4 ps) and the
-block's 100 ps skew (121.0 ps). Each is listed in `signoff/pending`.
-Figures
+[021](runs/021-west-end-crowding.rst)), and passed whole again when it was
+rebuilt from RTL on a new machine, with every figure unchanged (record
+[023](runs/023-top-eco-stage.rst)). Record 023's top routes in detail with no
+violation, and the tree step now splits a clock buffer that is already at its
+largest size, so sign-off's clocks check passes on it (55.0 ps of clock slew at
+TT, against 60). On that top, before any ECO, sign-off reads setup -20.7 ps at
+SS (28 endpoints, into the EQ base RAM's address), hold -30.2 ps at FF in both
+modes (13 and 19 endpoints) and slew over 320 ps on 40 to 49 pins (443.2 ps
+worst), and passes LVS, routing, crossings, grid, equivalence, placement,
+parasitics, corners and the bench; its DRC, IR, power and gate-level runs did
+not finish in the session. Record 022's tops passed those (DRC clean on
+686510c, IR drop 0.898%). A scripted ECO stage on the routed top (`make
+top-eco`, `flow/scripts/top_eco.tcl`) now repairs slew, setup, hold and
+shift mode's launch on the top's own extraction and routes the changes again;
+its first whole run was still in its detailed route when record 023 was written, so no top after an ECO has been signed off yet. The block's skew (126.2 ps against 100) and die utilization are
+still missed, and the top's mutant score is a `tool:` row. Each miss is in
+`signoff/pending`. Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
 from placement parasitics.
@@ -58,8 +59,8 @@ need a reason from a report, a review or a failing test.
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
-| Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off) | [019](runs/019-first-clean-top-route.rst) | 537a10a |
-| Top setup and hold | not negative | record 022's top (routed clean, sign-off): setup -19.8 ps at SS on 8 endpoints, hold -24.5 ps at FF in func and -30.5 ps at FF in shift (scan inputs into the slices); flat timing -19.8 ps setup, -24.5 ps hold, shift met; missed | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off, again on the rebuilt slice) | [019](runs/019-first-clean-top-route.rst), [023](runs/023-top-eco-stage.rst) | 537a10a |
+| Top setup and hold | not negative | record 023's top before the ECO (routed clean, sign-off): setup -20.7 ps at SS on 28 endpoints, hold -30.2 ps at FF in func (13) and shift (19); flat timing -20.7 ps setup, -30.2 ps hold, shift -1.2 ps at FF; the ECO stage's own session read setup +40.7 ps and hold +10.0 ps at FF (-7.7 ps at SS on 8 `cpl_valid` pins) after its repairs, before its route; missed | [023](runs/023-top-eco-stage.rst) | a856895 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
@@ -67,11 +68,11 @@ need a reason from a report, a review or a failing test.
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
 | SLVT share of cells | at most 28% | 7.4% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 255.7 to 259.3 ps at SS, spread 3.5 ps (flat timing), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
-| `clk_core` insertion | at most 595 ps | 510.1 ps (flat timing, SS), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
-| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 121.0 ps, both (flat timing, SS), missed | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 300.9 ps, 73.8 ps (flat timing, SS), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 254.6 to 258.5 ps at SS, spread 3.9 ps (flat timing, record 023's top before the ECO), met | [023](runs/023-top-eco-stage.rst) | a856895 |
+| `clk_core` insertion | at most 595 ps | 512.5 ps (flat timing, SS), met | [023](runs/023-top-eco-stage.rst) | a856895 |
+| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [023](runs/023-top-eco-stage.rst) | a856895 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 126.2 ps, both (flat timing, SS), missed: the producer's gated registers in the east column are the latest (507 to 513 ps) | [023](runs/023-top-eco-stage.rst) | a856895 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 308.2 ps, 79.7 ps (flat timing, SS), met | [023](runs/023-top-eco-stage.rst) | a856895 |
 | Idle-to-load standard-cell power | at most 15% | 11.84% on record 022's top as routed (`scripts/idle_power.sh`), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.915% (6.4 mV) on the worse rail with the slices' power counted (sign-off's ir on record 022's top), met | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 
@@ -81,16 +82,17 @@ the RTL of every unit, constraints for both levels and modes, the slice from RTL
 to a signed-off GDS with its abstract and Liberty views, the four-state reset
 simulation, the scan shift simulation through the slice's four chains and the
 top's own four (record 022's top, 5,414 shift cycles), the trunk's latency,
-the insertion of both clocks and the idle-to-load power, a top that routes in
-detail with no violation, and the hand-off views of both levels (`make
-handoff`, timed by `make handoff-check`, record 022).
-Open, each in `signoff/pending`: the top's setup,
-hold, slew on long routed nets and one `clk_dma` leaf's clock slew, flat
-timing, the block's skew, the top's mutant score (a `tool:` row: the
-survivors change no port, signoff 1.6d still does not try its proof at the
-top's size, and `tb/run_watched.sh` stands in for the four that hold a gate
-open or add bank reads), and the die utilization (design review R7). No whole
-sign-off of the top passes, so release 1.0 is not made.
+the insertion of both clocks, the top's clock slew and port registers
+(sign-off's clocks check, record 023), the idle-to-load power, a top that
+routes in detail with no violation, and the hand-off views of both levels
+(`make handoff`, timed by `make handoff-check`, record 022).
+Open, each in `signoff/pending`: the top's setup, hold and slew on long
+routed nets, which the ECO stage addresses (record 023), flat timing, the
+block's skew, the top's mutant score (a `tool:` row: the survivors change no
+port, signoff 1.6d still does not try its proof at the top's size, and
+`tb/run_watched.sh` stands in for the four that hold a gate open or add bank
+reads), and the die utilization (design review R7). No whole sign-off of the
+top passes, so release 1.0 is not made.
 
 ## Tools
 
@@ -112,7 +114,8 @@ slice's flow through placement with its placement gate and floorplan targets,
 and `signoff run --early` on the placed slice and on the top's synthesized
 netlist (against views of the placed slice).
 
-`make signoff` builds both levels from the checkout to GDS, writes the
+`make signoff` builds both levels from the checkout to GDS, with the ECO
+stage on the routed top (`make top-eco`, record 023), writes the
 hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per
 corner and stand-alone SDC copies of both modes in `build/handoff`; `make
 handoff-check` times them in a clean session), and runs `scripts/signoff.sh`:
