@@ -70,6 +70,12 @@ that top (the slice's parasitics from ``signoff run signoff/eqm_slice.toml
    clk_dma insertion, skew       308.2, 79.7                           met
    func SS setup -20.7 (116 failing), func FF hold -30.2 (13), shift SS met, shift FF hold -1.2 (1)
 
+On the same top, ``scripts/scan_shift.sh top --db`` with its ``6_final.odb``
+passes through the top's four chains in 5,414 shift cycles, and
+``scripts/utilization.tcl`` with ``EQM_TOP_FINAL`` set to it reads 49.1% of
+the die at the start of placement and 7.9% SLVT in the routed die, as in
+record 022.
+
 The ECO stage
 -------------
 
@@ -160,16 +166,32 @@ The repairs: 74 drivers sized up and 32 repeaters halfway on long wires for
 slew, 5 clock drivers sized up, setup repair on 43 endpoints (16 cells
 resized, 14 of them to a lower threshold), and 134 hold buffers; 417 cells new
 or changed, and 6,071 nets routed again, 5,264 of them only beside a changed
-cell. The router's first two iterations read 17,239 and 4,311 violations. When
-this record was written it was in its third, so the result has neither been
-extracted again nor signed off here.
+cell. The router's iterations read 17,239, 4,311, 3,948, 2,345, 2,128 and then
+2,115 to 2,093 violations up to its 64th, so the stage stopped with FLW-0761
+and wrote no final files. Its report on the extracted result, violations and
+all::
+
+   slow: setup -29.2 ps (1 endpoint, answer_data[0]/D), hold -13.4 ps (8 endpoints, u_slice3/cpl_valid)
+   fast: setup 212.9 ps, hold 8.6 ps
+   slew over 320 ps: 24 pins, worst 470.6 ps
+   clock pin slew: worst 54.7 ps, 0 pins over 60 ps
+
+The violations are shorts (998), end-of-line keep-outs (829), spacing (112
+and 98) and cut spacing (37), on M2 and M3 (846 and 811) and M4 (255), and
+1,143 of the 2,093 lie at x = 360 to 380 um, between y = 40 and 200 um: the
+channel's east end and the east column, where the stage's repeaters (BUFx24)
+and hold buffers went among the producer, FIFO and MSI-X logic. The router
+took all nets up again from their guides, so the edits were routed into an
+area that the flow's own route had left full. The next attempt should use
+smaller repeaters, keep them out of the east column's dense rows, and judge
+the change at global route before the detailed route.
 
 
 What failed or went unchecked
 -----------------------------
 
-- No whole sign-off of record 023's top finished in the session, before or
-  after the ECO. The figures above come from the groups named, and the
+- No whole sign-off of record 023's top finished, and the ECO's result did
+  not route clean, so it was not signed off. The figures above come from the groups named, and the
   figures in ``signoff/pending`` say which run gave them.
 - The skew step of the ECO found the 75 ps window that holds the most top
   registers starting at the earliest one (2,985 of 3,130 registers), so it
@@ -183,4 +205,4 @@ What failed or went unchecked
 - The hand-off views were not built again, and ``scripts/idle_power.sh``
   was not run on this top; the README keeps record 022's idle-to-load ratio
   and IR drop.
-- The top's mutant score stays a ``tool:`` row after this session's retry.
+- The top's mutant score stays a ``tool:`` row after the retry above.

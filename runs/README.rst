@@ -338,7 +338,7 @@ Area is the standard-cell area without macros.
      - -189.6 (sign-off, SS, before the ECO)
      - -30.2 (func and shift, FF, before the ECO)
      - 0
-     - 0 (router, 20 iterations); the ECO's route not finished
+     - 0 (router, 20 iterations); 2,093 after the ECO's route (64 iterations)
      - not read
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the

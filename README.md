@@ -38,7 +38,7 @@ not finish in the session. Record 022's tops passed those (DRC clean on
 686510c, IR drop 0.898%). A scripted ECO stage on the routed top (`make
 top-eco`, `flow/scripts/top_eco.tcl`) now repairs slew, setup, hold and
 shift mode's launch on the top's own extraction and routes the changes again;
-its first whole run was still in its detailed route when record 023 was written, so no top after an ECO has been signed off yet. The block's skew (126.2 ps against 100) and die utilization are
+its first whole run's detailed route stalled at 2,093 violations at the channel's east end and in the east column, where its repeaters and hold buffers went, so no top after an ECO has been signed off yet. The block's skew (126.2 ps against 100) and die utilization are
 still missed, and the top's mutant score is a `tool:` row. Each miss is in
 `signoff/pending`. Figures
 marked "flow" come from the flow's own reports, "dev" from
@@ -60,7 +60,7 @@ need a reason from a report, a review or a failing test.
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
 | Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off, again on the rebuilt slice) | [019](runs/019-first-clean-top-route.rst), [023](runs/023-top-eco-stage.rst) | 537a10a |
-| Top setup and hold | not negative | record 023's top before the ECO (routed clean, sign-off): setup -20.7 ps at SS on 28 endpoints, hold -30.2 ps at FF in func (13) and shift (19); flat timing -20.7 ps setup, -30.2 ps hold, shift -1.2 ps at FF; the ECO stage's own session read setup +40.7 ps and hold +10.0 ps at FF (-7.7 ps at SS on 8 `cpl_valid` pins) after its repairs, before its route; missed | [023](runs/023-top-eco-stage.rst) | a856895 |
+| Top setup and hold | not negative | record 023's top before the ECO (routed clean, sign-off): setup -20.7 ps at SS on 28 endpoints, hold -30.2 ps at FF in func (13) and shift (19); flat timing -20.7 ps setup, -30.2 ps hold, shift -1.2 ps at FF; the ECO stage's own session read setup +40.7 ps and hold +10.0 ps at FF after its repairs, and -29.2 ps setup once rerouted with 2,093 routing violations left; missed | [023](runs/023-top-eco-stage.rst) | a856895 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
