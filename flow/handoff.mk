@@ -51,20 +51,20 @@ $(SLICE_HANDOFF): $(SLICE_ABSTRACT)/eqm_slice.lef $(SLICE_RESULTS)/6_final.gds
 
 # Top: the merged layout, its abstract, and SDC copies timed against the
 # slice's views above
-$(TOP_HANDOFF): $(SLICE_HANDOFF) $(TOP_ECO)/6_final.gds
+$(TOP_HANDOFF): $(SLICE_HANDOFF) $(TOP_RESULTS)/6_final.gds
 	rm -rf $(HANDOFF)/eqm_top
 	mkdir -p $(HANDOFF)/eqm_top
-	cp $(TOP_ECO)/6_final.gds $(HANDOFF)/eqm_top/eqm_top.gds
-	cp $(TOP_ECO)/6_final.v $(HANDOFF)/eqm_top/eqm_top.v
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/eqm_top/eqm_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/eqm_top/eqm_top.v
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(TOP_ECO)/6_final.spef $(HANDOFF)/eqm_top/eqm_top_$$corner.spef || exit 1; \
+	  cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/eqm_top/eqm_top_$$corner.spef || exit 1; \
 	done
-	EQM_VIEW_KIND=lef EQM_VIEW_CORNER=typical EQM_VIEW_ODB=$(TOP_ECO)/6_final.odb \
+	EQM_VIEW_KIND=lef EQM_VIEW_CORNER=typical EQM_VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
 	  EQM_VIEW_OUT=$(HANDOFF)/eqm_top/eqm_top.lef \
 	  EQM_VIEW_MACRO_LIBS='$(TOP_MACRO_LIBS) $(HANDOFF)/eqm_slice/eqm_slice_typical.lib' \
 	  $(handoff_openroad) flow/scripts/write_view.tcl > $(HANDOFF_LOGS)/eqm_top.lef.log 2>&1
 	for mode in func shift; do for corner in $(HANDOFF_CORNERS); do \
-	  $(call handoff_sdc,eqm_top,$$mode,$$corner,$(TOP_ECO)/6_final.odb,$(TOP_ECO)/6_final.spef,\
+	  $(call handoff_sdc,eqm_top,$$mode,$$corner,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,\
 	    $(TOP_MACRO_LIBS) $(HANDOFF)/eqm_slice/eqm_slice_$$corner.lib) \
 	    || { echo "SDC copy failed, see $(HANDOFF_LOGS)"; exit 1; }; \
 	done; done

@@ -41,9 +41,7 @@ done
 platform=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 [[ -d $platform/lib/NLDM ]] || fail "no ASAP7 Liberty under $platform"
 if [[ -z $db ]]; then
-  # The top's routed database is the ECO stage's (flow variant eco)
   db=$results/6_final.odb
-  [[ $design != eqm_top ]] || db=${results%/base}/eco/6_final.odb
   [[ -f $db ]] || db=$results/3_place.odb
 fi
 [[ -f $db ]] || fail "no database $db"

@@ -15,14 +15,11 @@ proc results_folder {level} {
   return [file join $::build_folder eqm_$level results asap7 eqm_$level base]
 }
 
-# The top's routed database is the ECO stage's (flow variant eco);
-# EQM_TOP_FINAL overrides it
+# EQM_TOP_FINAL names another routed top, such as the ECO stage's
+# (build/flow/eqm_top/results/asap7/eqm_top/eco/6_final.odb)
 proc stage_database {level stage} {
-  if {$level eq "top" && $stage eq "6_final"} {
-    if {[info exists ::env(EQM_TOP_FINAL)]} {
-      return $::env(EQM_TOP_FINAL)
-    }
-    return [file join $::build_folder eqm_top results asap7 eqm_top eco 6_final.odb]
+  if {$level eq "top" && $stage eq "6_final" && [info exists ::env(EQM_TOP_FINAL)]} {
+    return $::env(EQM_TOP_FINAL)
   }
   return [file join [results_folder $level] $stage.odb]
 }

@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/eqm_top/results/asap7/eqm_top/base/1_2_yosys.v"
-odb = "build/flow/eqm_top/results/asap7/eqm_top/eco/6_final.odb"
-gds = "build/flow/eqm_top/results/asap7/eqm_top/eco/6_final.gds"
+odb = "build/flow/eqm_top/results/asap7/eqm_top/base/6_final.odb"
+gds = "build/flow/eqm_top/results/asap7/eqm_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -114,8 +114,8 @@ slice's flow through placement with its placement gate and floorplan targets,
 and `signoff run --early` on the placed slice and on the top's synthesized
 netlist (against views of the placed slice).
 
-`make signoff` builds both levels from the checkout to GDS, with the ECO
-stage on the routed top (`make top-eco`, record 023), writes the
+`make signoff` builds both levels from the checkout to GDS (the ECO stage,
+`make top-eco`, runs on its own until it routes clean, record 023), writes the
 hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per
 corner and stand-alone SDC copies of both modes in `build/handoff`; `make
 handoff-check` times them in a clean session), and runs `scripts/signoff.sh`:
