@@ -191,7 +191,9 @@ What failed or went unchecked
 -----------------------------
 
 - No whole sign-off of record 023's top finished, and the ECO's result did
-  not route clean, so it was not signed off. The figures above come from the groups named, and the
+  not route clean, so it was not signed off. The hand-off, sign-off's
+  ``[files]`` and the own scripts read the base variant's finished top again
+  until the stage routes clean. The figures above come from the groups named, and the
   figures in ``signoff/pending`` say which run gave them.
 - The skew step of the ECO found the 75 ps window that holds the most top
   registers starting at the earliest one (2,985 of 3,130 registers), so it
