@@ -102,6 +102,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Repair aims 20% inside the slew and capacitance limits, as in the slice
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Signal nets longer than this (um) are split by repair after the tree
+# (top_post_cts.tcl): sign-off read 370 to 430 ps of slew at the far end of
+# 170 to 190 um nets on record 023's top
+export EQM_MAX_WIRE_LENGTH = 100
 
 # Scan stitch and the placement gate
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_place.tcl
@@ -160,6 +164,11 @@ export EQM_LEAF_TOLERANCE = 15
 # Heads of groups moved onto the trunk that drive more sinks than this take
 # the tree's middle buffer
 export EQM_HEAD_MAX_SINKS = 12
+# A group moved onto the trunk takes the nearest trunk net whose arrival leaves
+# room for the chain's first stage, its tap and its driver (this, in ps: 24,
+# 25 and 18 to 31 ps at SS on record 023's top) and the group's own delay
+# (clock_util.tcl)
+export EQM_REHOME_PATH_DELAY = 80
 # Clock nets whose sinks see more than this at the slow corner on the placement
 # estimate get a larger driver (top_post_cts.tcl). At 60 ps, the worst leaf
 # (u_msix.member_pointer, clk_dma) read 60.2 ps here and 66.4 ps at TT in

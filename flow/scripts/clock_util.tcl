@@ -213,8 +213,17 @@ proc output_arrival {inst} {
 # name, the load pins to move (odb), the register clock pins that measure it
 # (sta) and its centre (x, y in dbu). Each group gets a new driver at its
 # centre, fed from the nearest of the source nets (a list of net name, x and y
-# in dbu). Every source used gets one chain of delay buffers beside it, and
-# each group a tap buffer of its own beside the chain, which drives the group's
+# in dbu) that is early enough: its arrival, the group's own delay from its
+# loads to the mean of its registers (a clock gate and its subtree) and
+# path_delay (ps, the chain's first stage, the tap and the driver) must come to
+# no more than target. Where no source is early enough, the earliest one serves.
+# On record 023's top, the producer's three gated groups in the east column
+# took the nearest source, the column's trunk at 347 ps, and came to 481 to
+# 500 ps at the slow corner against a target of 407.5 ps; their registers were
+# the latest of the block (126.2 ps of skew), and the hold buffers on paths into
+# them made the EQ base RAM's address path miss setup. Every source used gets
+# one chain of delay buffers beside it, and each group a tap buffer of its own
+# beside the chain, which drives the group's
 # driver and takes the clock from one stage of the chain. A stage so carries
 # one small input a group, and a group's long wire loads only its own tap. A
 # group first hangs on stage 1; from the arrivals measured there, the chain is
@@ -225,17 +234,46 @@ proc output_arrival {inst} {
 # of target without passing the other side, growing the chain where needed.
 # Stages past the last tap are removed. Groups still outside the tolerance are
 # reported, and pad_leaves takes the early ones.
-proc rehome_groups {prefix master tap_master groups target tolerance sources} {
+proc rehome_groups {prefix master tap_master groups target tolerance sources path_delay} {
   set block [ord::get_db_block]
   set chains [dict create]
   set state [dict create]
   set old_nets {}
+
+  # Arrival at each source's driver output
+  set source_arrivals [dict create]
+  foreach {source sx sy} $sources {
+    set arrival ""
+    foreach iterm [[$block findNet $source] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set arrival [output_arrival [$iterm getInst]]
+      }
+    }
+    if {$arrival eq ""} {
+      utl::error FLW 747 "Clock source $source has no driver"
+    }
+    dict set source_arrivals $source $arrival
+  }
+
   foreach group $groups {
     set x [dict get $group x]
     set y [dict get $group y]
+    set load_pins [lmap iterm [dict get $group loads] {
+      get_pins [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }]
+    set own [expr {[mean_arrival [dict get $group pins]] - [mean_arrival $load_pins]}]
+    set latest [expr {$target - $own - $path_delay}]
     set best ""
     set best_distance 0
+    set earliest ""
     foreach {source sx sy} $sources {
+      set arrival [dict get $source_arrivals $source]
+      if {$earliest eq "" || $arrival < [dict get $source_arrivals [lindex $earliest 0]]} {
+        set earliest [list $source $sx $sy]
+      }
+      if {$arrival > $latest} {
+        continue
+      }
       set distance [expr {abs($sx - $x) + abs($sy - $y)}]
       if {$best eq "" || $distance < $best_distance} {
         set best $source
@@ -243,6 +281,11 @@ proc rehome_groups {prefix master tap_master groups target tolerance sources} {
         set best_y $sy
         set best_distance $distance
       }
+    }
+    if {$best eq ""} {
+      lassign $earliest best best_x best_y
+      puts [format "%s: %s (own delay %.1f ps) has no source by %.1f ps, takes the earliest, %s" $prefix \
+        [dict get $group name] $own $latest $best]
     }
     if {![dict exists $chains $best]} {
       dict set chains $best [dict create index [dict size $chains] x $best_x y $best_y stages [list $best]]

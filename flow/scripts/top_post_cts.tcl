@@ -8,8 +8,15 @@ source [file join [file dirname [info script]] post_cts.tcl]
 # their new nets, and the scan enable's, were never seen by placement's
 # repair_design. On record 019's first routed top 74 pins were over the 320 ps
 # slew limit at SS, the worst at scan inputs (805 ps) and scan enable pins.
+# Repair also splits every signal net longer than EQM_MAX_WIRE_LENGTH (um). On
+# record 023's top, sign-off read 370 to 430 ps of slew at SS (320 ps allowed)
+# at the far end of nets of 170 to 190 um between the middle channel and the
+# port strips, each driven by a BUFx16f that repair had judged strong enough on
+# the platform's wire estimate: the routed wires' resistance, not the driver,
+# sets that slew.
 estimate_parasitics -placement
-repair_design_helper
+log_cmd repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $::env(SLEW_MARGIN) \
+  -max_wire_length $::env(EQM_MAX_WIRE_LENGTH)
 
 # clk_ring root delay. The ring's 151 registers saw the scan clock at 81.6 ps
 # against a mean of 313.8 ps at the slow corner (record 021), so shift mode's

@@ -214,7 +214,7 @@ puts [format "Trunk: %d late clock gates and %d late leaf nets move onto the tru
   $gates [expr {[llength $groups] - $gates}] $target]
 set branch_names [lmap iterm $branch_loads {[$iterm getInst] getName}]
 rehome_groups clk_core_source $delay_master [$db findMaster [lindex $::env(EQM_CTS_BUFFERS) 1]] $groups \
-  $target $::env(EQM_LEAF_TOLERANCE) $sources
+  $target $::env(EQM_LEAF_TOLERANCE) $sources $::env(EQM_REHOME_PATH_DELAY)
 
 # A group's head drives a whole leaf or gate of the tree. As a delay buffer it
 # gave 63.2 ps of clock slew at TT at 22 registers on record 019's first routed
