@@ -55,13 +55,15 @@ liberty_files() {
 }
 
 liberty_files SS > /dev/null
+liberty_files TT > /dev/null
 liberty_files FF > /dev/null
 
 # Sessions: level, mode, corner, clock figures
 if [[ $only_clocks -eq 1 ]]; then
   sessions=("flat func SS 1")
 else
-  sessions=("flat func SS 1" "flat func FF 1" "flat shift SS 0" "flat shift FF 0"
+  # The typical corner is timed in functional mode for the clock figures
+  sessions=("flat func SS 1" "flat func TT 1" "flat func FF 1" "flat shift SS 0" "flat shift FF 0"
     "slice func SS 0" "slice func FF 0" "slice shift SS 0" "slice shift FF 0")
 fi
 
@@ -127,10 +129,10 @@ clock_report=$work/clock_figures.rpt
   echo "port with the SDC's driving cell to the pin, with the functional SDC's"
   echo "derates (cells and nets 1.05, typical-only macros 1.10). Skew is the latest"
   echo "minus the earliest of these late latencies over register and macro clock pins."
-  corners=(SS FF)
+  corners=(SS TT FF)
   [[ $only_clocks -eq 0 ]] || corners=(SS)
   for corner in "${corners[@]}"; do
-    [[ $corner == SS ]] && title="SS, judged" || title="FF, for information"
+    [[ $corner == SS ]] && title="SS, judged" || title="$corner, for information"
     echo
     echo "$title (ps)"
     awk -F'\t' -v corner=$corner '
@@ -162,7 +164,7 @@ fi
 # Timing report
 timing_report=$work/flat_timing.rpt
 negative=$(awk -F'\t' '$1 == "summary" && $2 == "flat" && ($6 < 0 || $9 < 0)' "$records" | wc -l)
-[[ $negative -eq 0 ]] || problems+=("negative slack in $negative of the four flat sessions")
+[[ $negative -eq 0 ]] || problems+=("negative slack in $negative of the five flat sessions")
 {
   echo "Flat timing of eqm_top with its eight slices"
   echo
@@ -171,7 +173,7 @@ negative=$(awk -F'\t' '$1 == "summary" && $2 == "flat" && ($6 < 0 || $9 < 0)' "$
   echo "Top SPEF       $top_spef"
   echo "Slice SPEF     $slice_spef"
   echo "Constraints    $EQM_CONSTRAINTS"
-  echo "Liberty        ASAP7 RVT, LVT and SLVT at SS or FF, macros typical only"
+  echo "Liberty        ASAP7 RVT, LVT and SLVT at SS, TT or FF, macros typical only"
   echo
   echo "Flat slack (ps)"
   awk -F'\t' '
