@@ -307,7 +307,9 @@ reports against the plan gave the cases below.
        step now adds delay at the trunk's root on the trunk's own wire estimate
        (254.7 ps in the third top's tree step, record 019). Record 022's top,
        routed clean: 255.7 to 259.3 ps at the regional gates at SS in flat
-       timing on sign-off's extraction, spread 3.5 ps, met
+       timing on sign-off's extraction, spread 3.5 ps, met; record 024's top:
+       257.3 to 266.7 ps at SS (spread 9.3), 196.1 to 204.2 ps at TT and 163.5
+       to 171.3 ps at FF
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,
@@ -338,14 +340,15 @@ reports against the plan gave the cases below.
        operation that takes the data. The design is unchanged.
      - ``tb/run_watched.sh``, each checker failing on its mutant; signoff's
        count stays 23 of 30, since its bench may not reach inside the design
-       (records 018, 022 and 023, ``signoff/pending``)
+       (records 018, 022, 023 and 024, ``signoff/pending``)
    * - G
      - minor
      - make decides by file dates, so a new checkout reruns every stage even
        with its build folder brought back.
      - Each stage is keyed on a hash of its inputs' content.
      - A second make on a fresh checkout with the build folder brought back
-       runs nothing (flow notes)
+       runs nothing (flow notes); ``make handoff`` on a fresh checkout with
+       the build folder brought back ran no flow stage (record 024)
    * - H
      - minor
      - Run records had grown to 3,000 words, and the layout pictures had no

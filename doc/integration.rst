@@ -6,11 +6,12 @@ placed instances of the hardened completion slice ``eqm_slice``. The chip sees
 only the top's ports. The slice's views come with it because the top's GDS,
 netlist and SPEF refer to the slice as a cell.
 
-The block is not signed off. The slice passes ``signoff`` (record 017). The
-top's last whole sign-off run was on the routed top of record 016, whose
-detailed routing stopped with 35,590 violations, and it ended with
-``SIGNOFF FAIL``. Every figure below names the run that made it, and a figure
-that no run has made yet is left out.
+The block is not signed off. The slice passes ``signoff`` whole and with the
+release bars (records 021 and 024). The top's last whole sign-off run, on
+record 024's top (commit 2ff945c, routed by the router with no violation),
+left slack, electrical, routing and mutants open (see the end of this page).
+Every figure below names the run that made it, and a figure that no run has
+made yet is left out.
 
 Hand-off views
 --------------
@@ -75,8 +76,8 @@ before the arrival of the edge that captures it.
 
 For example, ``eqe_data`` has an output budget of 560 ps on the 1250 ps
 ``clk_dma`` period, so the block must drive it by 1250 - 560 = 690 ps after the
-mean ``clk_dma`` arrival. With a mean arrival of 181.8 ps at the slow corner
-(see below), that is 871.8 ps after the edge at the ``clk_dma`` pin.
+mean ``clk_dma`` arrival. With a mean arrival of 231.0 ps at the slow corner
+(see below), that is 921.0 ps after the edge at the ``clk_dma`` pin.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -214,7 +215,7 @@ neighbour's register may lie at most 10 ps (the hold uncertainty) from the mean
 in either direction, and on the setup side at most 30 ps for ``clk_core``,
 35 ps for ``clk_dma`` and 300 ps for ``clk_ring``.
 
-.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 022's routed top
+.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 024's routed top
    :header-rows: 1
 
    * - Clock
@@ -223,24 +224,26 @@ in either direction, and on the setup side at most 30 ps for ``clk_core``,
      - FF
      - Latest register, SS / FF
    * - ``clk_core``
-     - 384.4 ps
-     - 290.5 ps
-     - 240.6 ps
-     - 510.1 / 325.9 ps
+     - 388.4 ps
+     - 291.8 ps
+     - 240.4 ps
+     - 495.5 / 313.6 ps
    * - ``clk_dma``
-     - 230.6 ps
-     - 171.8 ps
-     - 140.6 ps
-     - 300.9 / 197.6 ps
+     - 231.0 ps
+     - 172.2 ps
+     - 141.0 ps
+     - 309.8 / 205.2 ps
    * - ``clk_ring``
-     - 281.7 ps
-     - 211.3 ps
-     - 173.4 ps
+     - 280.9 ps
+     - 210.9 ps
+     - 173.0 ps
      -
 
 The mean arrivals come from the flow's final database and extraction (commit
-adf9e24), and the latest registers from record 022's flat-timing run on
-sign-off's extraction, counting the slices' registers. The specification's
+2ff945c, hand-off copies written at 4a977ba), and the latest clock pins from
+record 024's flat-timing run on sign-off's extraction, counting the slices'
+registers and the SRAMs (the latest ``clk_core`` pin is the EQE FIFO's second
+RAM's write clock). The specification's
 limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``. These figures
 will change with the next routed top.
 
@@ -251,11 +254,11 @@ The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
 most 20 ps of spread. No top is signed off yet, so these come from the best
-routed database: record 022's top (commit adf9e24, routed with no violation),
-in ``scripts/flat_timing.sh`` on sign-off's extraction at each regional gate's
-clock pin. Flat timing runs SS and FF only, so the typical corner is not given:
+routed database: record 024's top (commit 2ff945c, routed by the router with
+no violation), in ``scripts/flat_timing.sh`` (commit 4a977ba) on sign-off's
+extraction at each regional gate's clock pin:
 
-.. list-table:: Root to each regional gate (ps), record 022's top
+.. list-table:: Root to each regional gate (ps), record 024's top
    :header-rows: 1
 
    * - Corner
@@ -269,27 +272,39 @@ clock pin. Flat timing runs SS and FF only, so the typical corner is not given:
      - 7
      - Spread
    * - SS
-     - 256.9
-     - 259.3
-     - 255.9
-     - 259.2
-     - 258.9
-     - 255.7
-     - 259.0
-     - 257.0
-     - 3.5
+     - 257.4
+     - 260.0
+     - 263.4
+     - 266.7
+     - 266.4
+     - 263.1
+     - 259.8
+     - 257.3
+     - 9.3
+   * - TT
+     - 196.2
+     - 198.6
+     - 201.1
+     - 204.2
+     - 204.0
+     - 200.9
+     - 198.3
+     - 196.1
+     - 8.2
    * - FF
-     - 165.2
-     - 167.4
-     - 163.2
-     - 166.4
-     - 166.1
-     - 163.0
-     - 167.1
-     - 165.3
-     - 4.3
+     - 163.6
+     - 166.0
+     - 168.2
+     - 171.3
+     - 171.1
+     - 167.9
+     - 165.8
+     - 163.5
+     - 7.8
 
-Both the range and the spread are met at SS. Record 019's third top, with
+Both the range and the spread are met at SS, the corner that the
+specification judges (record 022's top read 255.7 to 259.3 ps, spread 3.5).
+Record 019's third top, with
 three delay stages at the root, read 284.5 to 287.2 ps, and the tree step now
 aims one stage lower.
 
@@ -386,19 +401,19 @@ chain of odd length delivers its input inverted.
      - record 017, signed-off slice
    * - ``scan_in[32]``, ``scan_in[33]``
      - ``clk_core``
-     - 3,164 each
+     - 1,564 each
      - non-inverting
-     - record 016, routed top
+     - record 024, ``scripts/scan_shift.sh top``
    * - ``scan_in[34]``
      - ``clk_dma``
      - 2,667
      - inverting
-     - record 016
+     - record 024
    * - ``scan_in[35]``
      - ``clk_ring``
      - 151
      - inverting
-     - record 016
+     - record 024
 
 Note that in an OpenROAD or OpenSTA session of the shift SDC, the kit's
 ``ICGx*`` Liberty model loses its ``CLK`` to ``GCLK`` arc once ``SE`` is held
@@ -451,16 +466,18 @@ at 2 mW.
      - 0.156% (2.0%)
      - record 017, slice sign-off
    * - functional workload, top (sign-off's ``power_mw``)
-     - 280.89 mW
-     - 2.10% on VDD and 2.51% on VSS (1.0%), missed
-     - record 017, ``signoff run --only power,ir`` on record 016's top
+     - 265.1 mW
+     - 0.898% on VDD and 0.846% on VSS (1.0%), met
+     - record 024, whole sign-off of record 024's top
    * - shift
      - not measured
      - not measured
      -
 
-The top's drop is at the output buffers between the stacked EQE FIFO and EQ
-context macros at the east edge.
+The top's worst drop on VDD is at the EQE FIFO's third macro in the east
+column, and on VSS at a clock buffer of the trunk's east end (record 024).
+Record 016's top read 2.10% and 2.51% before the east column's gaps got straps
+(design review E).
 
 Idle-to-load power
 ------------------
@@ -477,34 +494,38 @@ slices (:doc:`power`).
    * - Run
      - Window (ns)
      - What happens
-     - Standard cells, top with eight slices (record 022)
+     - Standard cells, top with eight slices (record 024)
    * - ``workload``
      - 46817.5 to 60318.1 (13.5 us)
      - 8,000 cycles of sustained completions on every slice, then every
        completion solicited with the EQE output saturated
-     - 80.668 mW
+     - 80.892 mW
    * - ``idle``
      - 714.5 to 10714.5 (10.0 us)
      - no wake and no completions, every clock at its own period
-     - 9.550 mW
+     - 9.794 mW
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
 parasitics from the flow and the slice's from its sign-off run. On the current
-RTL it is 11.84% on record 022's top as routed (idle 9.550 mW, workload
-80.668 mW; the top's own cells 7.287 and 10.214 mW), with the netlists and
-parasitics of the sign-off runs of both levels; that top is not signed off.
+RTL it is 12.11% on record 024's top as routed (idle 9.794 mW, workload
+80.892 mW; the top's own cells 7.532 and 10.438 mW), with the netlists and
+parasitics of the sign-off runs of both levels (11.84% on record 022's top);
+that top is not signed off.
 
 What is not met
 ---------------
 
-These items stand open in ``signoff/pending``, with figures of record 022's
-top:
+These items stand open in ``signoff/pending``, with figures of record 024's
+top (commit 2ff945c):
 
-- the ``clk_core`` skew across the block and within the top (121.0 ps),
-- flat timing (functional setup -19.8 ps and hold -24.5 ps at FF),
-- the top's setup (-19.8 ps), hold (-24.5 ps at FF in functional mode, and
-  -30.5 ps at FF in shift mode at the slices' scan inputs), slew on long routed
-  nets (41 to 44 pins) and the clock slew of one ``clk_dma`` leaf (66.4 ps at
-  TT),
+- the ``clk_core`` skew across the block and within the top (106.9 ps) and the
+  ``clk_dma`` skew (84.1 ps),
+- flat timing (functional setup -23.7 ps at SS and hold -18.0 ps at FF),
+- the top's setup (-6.7 ps at SS), hold (-18.0 ps at FF in functional mode,
+  and -23.5 ps at FF in shift mode at the slices' scan inputs) and slew on 13
+  to 18 long nets that cross a slice (366.6 ps),
+- the clk_core trunk's double width on M6 and M7, an even multiple of the
+  minimum (14 markers each of M6.W.3 and M7.W.3), and two M6 spacing markers
+  between trunk nets in sign-off's routing check,
 - the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
 - the die's utilization at the start of placement (49.1% against 56%).

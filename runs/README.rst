@@ -340,6 +340,15 @@ Area is the standard-cell area without macros.
      - 0
      - 0 (router, 20 iterations); 2,093 after the ECO's route (64 iterations)
      - not read
+   * - :doc:`024 <024-earlier-gated-branches>`
+     - Top, gated groups fed earlier, long nets split (2ff945c)
+     - GDS, ``SIGNOFF FAIL`` (routing, drc: trunk width and spacing), 23 checks passed
+     - -6.7 (sign-off, SS)
+     - -10.5 (sign-off, SS)
+     - -18.0 (func, FF), -23.5 (shift, FF)
+     - 0
+     - 0 (router, 20 iterations); 28 deck markers and 2 routing-check markers on the trunk
+     - 4,700.7 (sign-off)
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
