@@ -129,7 +129,12 @@ What failed or went unchecked
   multiple of the minimum), all on the clk_core trunk in the middle channel,
   which is routed at twice the minimum width on M6 and M7. Record 023's top has
   the same rule; its deck run passed on the 200 windows it drew, which were not
-  read for the trunk. A width of three times the minimum needs a new route.
+  read for the trunk. The technology LEF allows only 0.032, 0.16, 0.288,
+  0.416 and 0.544 um on M6 and M7 (LEF58_WIDTHTABLE), and asks 0.072 um of
+  spacing beside any wire wider than 0.033 um (SPACINGTABLE), against the
+  rule's 0.064 um (twice 0.032): this explains both the deck's markers and the
+  routing check's. The trunk's rule needs a width of 0.16 um and a spacing of
+  at least 0.072 um on M6 and M7, and a new route.
 - Shift mode's hold at FF on the scan inputs into the slices: the tree step's
   launch for shift mode is a virtual clock with one latency, taken from the
   slow corner, so the fast corner is not held (sign-off's launch there is
