@@ -147,8 +147,12 @@ export EQM_TRUNK_STEP = 50
 # the estimate) and came to 284.5 to 287.2 ps at the regional gates, 31 ps over
 # its estimate; at 215 ps one stage is taken (about 222 ps on the estimate),
 # which puts the gates near 253 ps, the middle of the 220 to 280 ps.
+# The estimate's resistance follows the rule's width: M6's own figure scaled
+# from 0.032 to 0.16 um (0.00237), where twice the width gave half of it
+# (0.00593); the capacitance per um is raised from 0.140 to 0.19 fF/um for
+# the wider wire, which has not yet been measured on an extracted top.
 export EQM_TRUNK_TAP_TARGET = 215
-export EQM_TRUNK_WIRE_RC = 0.00593 0.140
+export EQM_TRUNK_WIRE_RC = 0.00237 0.19
 # Delay buffers in the top's tree have the tree's threshold voltage: in record
 # 015, chains of BUFx4f_R that met the slices' mean at the slow corner arrived
 # 59 ps before the tree's SLVT leaves at the fast corner, and the paths from
@@ -193,6 +197,17 @@ export HOLD_SLACK_MARGIN = 5
 export EQM_MACRO_HOLD_MARGIN = 20
 export EQM_SHIFT_HOLD_CORNER = slow
 export EQM_SHIFT_HOLD_EARLY = 70
+# The clk_core scan inputs are also launched at the fast corner from the
+# register that sign-off's shift SDC takes, earlier by this margin (ps), for
+# the extraction's difference from the estimate (shift_hold.tcl)
+export EQM_SHIFT_FAST_MARGIN = 10
+# clk_core registers whose slow-corner arrival is more than the window above
+# the top registers' mean get this much more hold margin (ps) in the last
+# repair (top_post_cts.tcl). On record 024's tree, 40 ps above the mean (452.3
+# ps on the estimate) takes the 425 registers behind the producer's gated
+# branches and no other; 20 ps took 727.
+export EQM_LATE_HOLD_WINDOW = 40
+export EQM_LATE_HOLD_MARGIN = 15
 # Shift mode's output hold at the outputs that the clk_ring registers drive
 # (shift_hold.tcl)
 export EQM_SHIFT_HOLD_OUTPUTS = ring_out_data* ring_out_frame scan_out[35]
@@ -213,11 +228,25 @@ export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
 export EQM_CLOCK_NDR_OFF = 1
 
 # The clk_core trunk, from the port to the slices' clock pins, is routed ahead
-# of the signal nets on M5 to M7, twice as wide on M6 and M7 and twice as far
-# from its neighbours from M4 up. The router stops early once the trunk is clean.
+# of the signal nets on M5 to M7, 0.16 um wide and 0.08 um from its neighbours
+# on M6 and M7 (top_trunk_route.tcl gives the technology's rules for both), and
+# twice as far from its neighbours as the minimum on M4 and M5. The router
+# stops early once the trunk is clean.
 export EQM_TRUNK_LAYERS = M5-M7
 export EQM_TRUNK_WIDE_LAYERS = M6:M7
-export EQM_TRUNK_SPACED_LAYERS = M4:M7
+export EQM_TRUNK_WIDE_WIDTH = 0.16
+export EQM_TRUNK_WIDE_SPACING = 0.08
+export EQM_TRUNK_SPACED_LAYERS = M4:M5
+
+# The gaps between the slices carry no cells, so a net that ran down a gap on
+# M3 from the middle channel to a port strip (118 um) could not be buffered:
+# on record 024's top those nets (121 to 177 um) gave all 18 of sign-off's slew
+# misses at SS, up to 366.6 ps against 320 ps. M2 to M5 are blocked in the
+# gaps over the slices' height while the top is routed, so such nets cross
+# over the slices on M7, which has a third of M3's resistance per um. The
+# slices' ring pins, on M6 at their flanks, stay reachable. The blockages are
+# removed again before fill (top_pre_fill.tcl), so that no layout view holds them.
+export EQM_GAP_BLOCK_LAYERS = M2 M3 M4 M5
 export EQM_TRUNK_ROUTE_ITERATIONS = 10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,
@@ -239,5 +268,5 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_LAST_GASP = 1
 
 # Timing ECO on the routed database: threshold swaps ahead of fill
-export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/top_pre_fill.tcl
 export EQM_ECO_SETUP_MARGIN = 10

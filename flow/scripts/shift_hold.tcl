@@ -17,8 +17,7 @@
 # that database, and the flow's repair has to reach that launch. The reset
 # pins' functional launch keeps out of hold by a minimum input delay of 5 ns in
 # place of the functional SDC's exclusion, which would also hold back the shift
-# launch. The fast corner is not modelled: its latencies and the repair's
-# delays both scale down from the slow corner's.
+# launch. The fast corner is held at the end of this file.
 #
 # Outputs. Sign-off's shift run on record 019's top read output hold misses of
 # -4.7, -28.8 and -45.1 ps at SS, TT and FF at the ring outputs, and flat
@@ -98,3 +97,70 @@ puts [format "Shift hold: the slices' registers' mean arrival %.1f ps at the slo
 create_clock -name shift_outputs -period 10000
 set_clock_latency $capture [get_clocks shift_outputs]
 set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs
+
+# Fast corner. Sign-off's shift SDC launches every input from the register
+# nearest the scan clock's mean over the registers of all three trees at every
+# corner (at_mean_arrival), which lies between the early clk_dma and clk_ring
+# registers and the later clk_core ones, so the register found may be well off
+# the mean. The same register is found here from each register's arrival at
+# each corner (sdc.tcl's own measure, per clock, since the three trees are the
+# scan clock's). The clk_core scan inputs (bits 33 to 0, into the slices' and
+# the top's clk_core chains) are then launched, for hold alone, from clk_core's
+# mean register, which the functional SDC already references, earlier by the
+# two registers' difference at the fast corner and by EQM_SHIFT_FAST_MARGIN.
+# This replaces the functional SDC's minimum delay on those inputs, which is
+# later. An input delay has one value for every corner, so at the slow corner
+# this launch is later than sign-off's register (by 46.8 ps on record 023's
+# top), which the virtual clock above holds instead. Record 024's top, whose
+# tree held the slow corner alone, missed shift hold at FF by 23.5 ps at 10 of
+# the slices' scan inputs.
+set register_times [dict create]
+foreach clock {clk_core clk_dma clk_ring} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    dict set register_times $pin $corners
+  }
+}
+set scan_means [dict create]
+foreach corner $::env(CORNERS) {
+  set times [lmap corners [dict values $register_times] {dict get $corners $corner}]
+  dict set scan_means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set best ""
+set best_off 0.0
+dict for {pin corners} $register_times {
+  set off 0.0
+  dict for {corner time} $corners {
+    set off [expr {max($off, abs($time - [dict get $scan_means $corner]))}]
+  }
+  if {$best eq "" || $off < $best_off} {
+    set best $pin
+    set best_off $off
+  }
+}
+set core_reference [lindex [at_mean_arrival clk_core] end]
+set core_times [dict get [lindex [::clock_arrival::measure clk_core] 1] $core_reference]
+set offsets {}
+set shift_offsets [dict create]
+dict for {corner time} [dict get $register_times $best] {
+  set offset [expr {$time - [dict get $core_times $corner]}]
+  dict set shift_offsets $corner $offset
+  lappend offsets [format "%s %.1f ps" $corner [expr {1e12 * $offset}]]
+}
+set shift_offset [expr {[sta::time_sta_ui [dict get $shift_offsets fast]] - $::env(EQM_SHIFT_FAST_MARGIN)}]
+# The clk_core scan inputs, as the functional SDC lists them (bits 33 to 0);
+# the clk_dma and clk_ring chains' inputs count from their own trees there
+set core_scan_in {}
+for {set bit 0} {$bit <= 33} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+}
+set scan_inputs [get_ports $core_scan_in]
+if {[llength $scan_inputs] != 34} {
+  utl::error FLW 760 "Found [llength $scan_inputs] of the 34 clk_core scan inputs"
+}
+set_input_delay $shift_offset -min -clock clk_core -reference_pin $core_reference $scan_inputs
+set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean), clk_core's %s; offsets %s; %d scan inputs launched %.1f ps from clk_core's (margin $::env(EQM_SHIFT_FAST_MARGIN) ps)" \
+  [join [lmap {corner time} $scan_means {format "%s %.1f ps" $corner [expr {1e12 * $time}]}] {, }] \
+  [get_full_name $best] [expr {1e12 * $best_off}] [get_full_name $core_reference] [join $offsets {, }] \
+  [llength $scan_inputs] $shift_offset]
+puts $::shift_fast_launch_note

@@ -414,66 +414,10 @@ if {[info exists ::env(EQM_HOLD_DELAY_CELLS)]} {
 }
 figures "Before, the routed database on its own extraction"
 
-# Shift mode's scan inputs. Sign-off's shift SDC launches every input from the
-# register nearest the scan clock's mean over the registers of all three trees
-# at every corner (at_mean_arrival), which lies between the early clk_dma and
-# clk_ring registers and the later clk_core ones, so the register found may be
-# well off the mean (69.4 ps before it at SS on record 019's top). The same
-# register is found here from each register's arrival at each corner (sdc.tcl's
-# own measure, per clock, since the three trees are the scan clock's). The
-# clk_core scan inputs, where sign-off read the misses (into the slices' scan
-# inputs), are then launched, for hold alone, from clk_core's mean register
-# (which the functional SDC already references), earlier by the two registers'
-# difference at the fast corner, where sign-off read the misses. An input delay
-# has one value for every corner, so at the slow corner this launch is later
-# than sign-off's register (by 46.8 ps on record 023's top), and the slow
-# corner is held instead by shift_hold.tcl's launch at the slow corner's mean
-# less EQM_SHIFT_HOLD_EARLY.
+# Shift mode's launch of the inputs, at the slow corner from the scan clock's
+# mean and at the fast corner from sign-off's shift register (shift_hold.tcl)
 source [file join $::script_dir shift_hold.tcl]
-set register_times [dict create]
-foreach clock {clk_core clk_dma clk_ring} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {pin corners} $pins {
-    dict set register_times $pin $corners
-  }
-}
-set scan_means [dict create]
-foreach corner $::env(CORNERS) {
-  set times [lmap corners [dict values $register_times] {dict get $corners $corner}]
-  dict set scan_means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-set best ""
-set best_off 0.0
-dict for {pin corners} $register_times {
-  set off 0.0
-  dict for {corner time} $corners {
-    set off [expr {max($off, abs($time - [dict get $scan_means $corner]))}]
-  }
-  if {$best eq "" || $off < $best_off} {
-    set best $pin
-    set best_off $off
-  }
-}
-set core_reference [lindex [at_mean_arrival clk_core] end]
-set core_times [dict get [lindex [::clock_arrival::measure clk_core] 1] $core_reference]
-set offsets {}
-dict for {corner time} [dict get $register_times $best] {
-  set offset [expr {$time - [dict get $core_times $corner]}]
-  dict set shift_offsets $corner $offset
-  lappend offsets [format "%s %.1f ps" $corner [expr {1e12 * $offset}]]
-}
-set shift_offset [dict get $shift_offsets fast]
-# The clk_core scan inputs, as the functional SDC lists them (bits 33 to 0);
-# the clk_dma and clk_ring chains' inputs count from their own trees there
-if {![info exists ::core_scan_in] || [llength $::core_scan_in] == 0} {
-  utl::error FLW 760 "The functional SDC named no clk_core scan inputs (core_scan_in)"
-}
-set scan_inputs [get_ports $::core_scan_in]
-set_input_delay [sta::time_sta_ui $shift_offset] -min -clock clk_core -reference_pin $core_reference $scan_inputs
-note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean), clk_core's %s; offsets %s; %d scan inputs launched %.1f ps from clk_core's" \
-  [join [lmap {corner time} $scan_means {format "%s %.1f ps" $corner [expr {1e12 * $time}]}] {, }] \
-  [get_full_name $best] [expr {1e12 * $best_off}] [get_full_name $core_reference] [join $offsets {, }] \
-  [llength $scan_inputs] [sta::time_sta_ui $shift_offset]]
+note $::shift_fast_launch_note
 figures "Before, with shift mode's launch"
 
 # Repairs

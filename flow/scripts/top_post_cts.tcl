@@ -143,6 +143,36 @@ for {set round 1} {$round <= 3} {incr round} {
 detailed_placement
 estimate_parasitics -placement
 
+# Hold at late clk_core registers. On record 024's top, sign-off read -18.0 ps
+# of hold at FF (-12.2 at TT) on a scan link into u_eq_producer.control_next[38],
+# a register of the producer's gated result branch, whose clock arrived 76 ps
+# after its launching register's; the flow had left that path above its 5 ps
+# margin, its estimate being shorter than the routed wire from the branch's
+# tap. The top's clk_core registers whose slow-corner arrival is more than
+# EQM_LATE_HOLD_WINDOW above the registers' mean get EQM_LATE_HOLD_MARGIN more
+# hold margin. A late capture clock also gives the setup paths into them as
+# much slack, so the hold delay costs them little.
+set core_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match fake* $ref] && $ref ne "eqm_slice" && ![string match ICG* $ref]} {
+    lappend core_pins $pin
+  }
+}
+set core_mean [mean_arrival $core_pins]
+set late_pins {}
+foreach pin $core_pins {
+  if {[get_property $pin arrival_max_rise] > $core_mean + $::env(EQM_LATE_HOLD_WINDOW)} {
+    lappend late_pins $pin
+  }
+}
+puts [format "Late hold margin: clk_core registers' mean arrival %.1f ps, %d of %d registers over %.1f ps get %s ps more" \
+  $core_mean [llength $late_pins] [llength $core_pins] [expr {$core_mean + $::env(EQM_LATE_HOLD_WINDOW)}] \
+  $::env(EQM_LATE_HOLD_MARGIN)]
+if {[llength $late_pins] > 0} {
+  set_clock_uncertainty -hold [expr {10 + $::env(EQM_LATE_HOLD_MARGIN)}] $late_pins
+}
+
 source [file join [file dirname [info script]] shift_hold.tcl]
 repair_timing_helper
 detailed_placement

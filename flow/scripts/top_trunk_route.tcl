@@ -1,5 +1,8 @@
 # clk_core trunk, routed before the signal nets
 
+# The slice gaps are blocked first, so that the trunk keeps out of them too
+source [file join [file dirname [info script]] top_gap_block.tcl]
+
 set block [ord::get_db_block]
 
 # Trunk nets: from each slice's clock pin back through the trunk's buffers to
@@ -33,11 +36,17 @@ foreach inst [$block getInsts] {
 set trunk_names [lmap net $trunk_nets {$net getName}]
 utl::info FLW 771 "Trunk nets: [join $trunk_names]"
 
-# Double width on the layers that carry the trunk's runs, double spacing from
-# M4 up. The wide rule stays off M4 and M5, where the router could not keep
-# the joints of wide wires and vias rectangular (LEF58_RECTONLY).
-create_ndr -name clock_trunk -width [list $::env(EQM_TRUNK_WIDE_LAYERS) *2] \
-  -spacing [list $::env(EQM_TRUNK_SPACED_LAYERS) *2]
+# A wide rule on the layers that carry the trunk's runs, and double spacing on
+# M4 and M5. The wide rule stays off M4 and M5, where the router could not keep
+# the joints of wide wires and vias rectangular (LEF58_RECTONLY). Its width is
+# the technology's next allowed width above the minimum (M6 and M7's
+# LEF58_WIDTHTABLE: 0.032, 0.16, 0.288, 0.416 and 0.544 um), and its spacing is
+# at least the 0.072 um that the spacing table asks beside any wire wider than
+# 0.033 um. At twice the width and spacing (0.064 um), record 024's top had 14
+# M6.W.3 and 14 M7.W.3 markers in the deck and 2 M6 spacing markers in the
+# routing check, all on the trunk.
+create_ndr -name clock_trunk -width [list $::env(EQM_TRUNK_WIDE_LAYERS) $::env(EQM_TRUNK_WIDE_WIDTH)] \
+  -spacing [list $::env(EQM_TRUNK_SPACED_LAYERS) *2 $::env(EQM_TRUNK_WIDE_LAYERS) $::env(EQM_TRUNK_WIDE_SPACING)]
 foreach name $trunk_names {
   assign_ndr -ndr clock_trunk -net $name
 }

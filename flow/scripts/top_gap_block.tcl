@@ -1,0 +1,48 @@
+# Routing blockages in the slice gaps, made before global routing
+#
+# M2 to M5 are blocked in the gaps between the slices (EQM_GAP_BLOCK_LAYERS),
+# from each slice's east edge to the next slice's west edge, or to the end of
+# the gap before the east column, over the slice's height. The gaps have no
+# rows, so a net routed down one could not be buffered (config.mk).
+# top_pre_fill.tcl removes the blockages again before fill.
+if {[info exists ::env(EQM_GAP_BLOCK_LAYERS)]} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "eqm_slice"} {
+      lappend slices $inst
+    }
+  }
+  set gap [ord::microns_to_dbu $::env(EQM_SLICE_GAP)]
+  set blocked 0
+  foreach inst $slices {
+    set box [$inst getBBox]
+    set east ""
+    foreach other $slices {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]
+          && ($east eq "" || [$other_box xMin] < $east)} {
+        set east [$other_box xMin]
+      }
+    }
+    if {$east eq ""} {
+      set east [expr {[$box xMax] + $gap}]
+    }
+    if {$east - [$box xMax] > 2 * $gap} {
+      utl::error FLW 775 "Slice [$inst getName]: the next slice east stands [ord::dbu_to_microns [expr {$east - [$box xMax]}]] um away"
+    }
+    foreach name $::env(EQM_GAP_BLOCK_LAYERS) {
+      set layer [$tech findLayer $name]
+      if {$layer eq "NULL"} {
+        utl::error FLW 776 "No layer $name for the gap blockages"
+      }
+      odb::dbObstruction_create $block $layer [$box xMax] [$box yMin] $east [$box yMax]
+      incr blocked
+    }
+  }
+  if {$blocked == 0} {
+    utl::error FLW 777 "No slices found for the gap blockages"
+  }
+  utl::info FLW 778 "Gap blockages: $blocked rectangles on $::env(EQM_GAP_BLOCK_LAYERS) beside [llength $slices] slices"
+}
