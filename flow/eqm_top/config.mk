@@ -241,12 +241,14 @@ export EQM_TRUNK_SPACED_LAYERS = M4:M5
 # The gaps between the slices carry no cells, so a net that ran down a gap on
 # M3 from the middle channel to a port strip (118 um) could not be buffered:
 # on record 024's top those nets (121 to 177 um) gave all 18 of sign-off's slew
-# misses at SS, up to 366.6 ps against 320 ps. M2 to M5 are blocked in the
-# gaps over the slices' height while the top is routed, so such nets cross
-# over the slices on M7, which has a third of M3's resistance per um. The
-# slices' ring pins, on M6 at their flanks, stay reachable. The blockages are
-# removed again before fill (top_pre_fill.tcl), so that no layout view holds them.
-export EQM_GAP_BLOCK_LAYERS = M2 M3 M4 M5
+# misses at SS, up to 366.6 ps against 320 ps. M2 to M4 are blocked in the
+# gaps over the slices' height while the top is routed, so such nets run down
+# a gap on M5 or over the slices on M7, which have a half and a third of M3's
+# resistance per um. With M5 blocked too, global routing left 12 nets over
+# the north slices with no track (2,563 tracks of overflow). The slices' ring
+# pins, on M6 at their flanks, stay reachable. The blockages are removed again
+# before fill (top_pre_fill.tcl), so that no layout view holds them.
+export EQM_GAP_BLOCK_LAYERS = M2 M3 M4
 export EQM_TRUNK_ROUTE_ITERATIONS = 10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,

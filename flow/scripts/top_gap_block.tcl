@@ -26,8 +26,12 @@ if {[info exists ::env(EQM_GAP_BLOCK_LAYERS)]} {
         set east [$other_box xMin]
       }
     }
+    # East of the last column the gap ends at the east column's rows, a row
+    # halo from the slice: blocked up to the gap's end, as a first trial did,
+    # the layers covered 1,294 of the column's cells and left the detailed
+    # router about 700 shorts on each blocked layer after five iterations
     if {$east eq ""} {
-      set east [expr {[$box xMax] + $gap}]
+      set east [expr {[$box xMax] + [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]}]
     }
     if {$east - [$box xMax] > 2 * $gap} {
       utl::error FLW 775 "Slice [$inst getName]: the next slice east stands [ord::dbu_to_microns [expr {$east - [$box xMax]}]] um away"
@@ -43,6 +47,26 @@ if {[info exists ::env(EQM_GAP_BLOCK_LAYERS)]} {
   }
   if {$blocked == 0} {
     utl::error FLW 777 "No slices found for the gap blockages"
+  }
+  # No cell may stand under a blockage
+  set boxes [lsort -unique [lmap obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }]]
+  set covered 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach rect $boxes {
+      lassign $rect x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0
+          && [[$inst getMaster] getName] ne "eqm_slice"} {
+        incr covered
+        break
+      }
+    }
+  }
+  if {$covered > 0} {
+    utl::error FLW 781 "$covered cells stand under the gap blockages"
   }
   utl::info FLW 778 "Gap blockages: $blocked rectangles on $::env(EQM_GAP_BLOCK_LAYERS) beside [llength $slices] slices"
 }
