@@ -249,6 +249,8 @@ export EQM_TRUNK_SPACED_LAYERS = M4:M5
 # pins, on M6 at their flanks, stay reachable. The blockages are removed again
 # before fill (top_pre_fill.tcl), so that no layout view holds them.
 export EQM_GAP_BLOCK_LAYERS = M2 M3 M4
+# East of the last column, the blockage ends at the east column's rows
+export EQM_EAST_GAP_BLOCK = $(MACRO_ROWS_HALO_X)
 export EQM_TRUNK_ROUTE_ITERATIONS = 10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,

@@ -31,7 +31,7 @@ if {[info exists ::env(EQM_GAP_BLOCK_LAYERS)]} {
     # the layers covered 1,294 of the column's cells and left the detailed
     # router about 700 shorts on each blocked layer after five iterations
     if {$east eq ""} {
-      set east [expr {[$box xMax] + [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]}]
+      set east [expr {[$box xMax] + [ord::microns_to_dbu $::env(EQM_EAST_GAP_BLOCK)]}]
     }
     if {$east - [$box xMax] > 2 * $gap} {
       utl::error FLW 775 "Slice [$inst getName]: the next slice east stands [ord::dbu_to_microns [expr {$east - [$box xMax]}]] um away"
