@@ -309,7 +309,11 @@ reports against the plan gave the cases below.
        routed clean: 255.7 to 259.3 ps at the regional gates at SS in flat
        timing on sign-off's extraction, spread 3.5 ps, met; record 024's top:
        257.3 to 266.7 ps at SS (spread 9.3), 196.1 to 204.2 ps at TT and 163.5
-       to 171.3 ps at FF
+       to 171.3 ps at FF; record 025's top, on a rule of the technology's allowed
+       width (0.16 um on M6 and M7, where twice the minimum broke the width
+       table): 238.6 to 243.0 ps at SS (spread 4.4), 182.0 to 186.2 ps at TT,
+       152.5 to 156.5 ps at FF; sign-off's routing check marks 50 places where
+       other nets stand at the minimum spacing beside the wide wires (open)
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,

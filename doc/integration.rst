@@ -7,8 +7,8 @@ only the top's ports. The slice's views come with it because the top's GDS,
 netlist and SPEF refer to the slice as a cell.
 
 The block is not signed off. The slice passes ``signoff`` whole and with the
-release bars (records 021 and 024). The top's last whole sign-off run, on
-record 024's top (commit 2ff945c, routed by the router with no violation),
+release bars (records 021, 024 and 025). The top's last whole sign-off run, on
+record 025's top (commit ebb4dad, routed by the router with no violation),
 left slack, electrical, routing and mutants open (see the end of this page).
 Every figure below names the run that made it, and a figure that no run has
 made yet is left out.
@@ -215,7 +215,7 @@ neighbour's register may lie at most 10 ps (the hold uncertainty) from the mean
 in either direction, and on the setup side at most 30 ps for ``clk_core``,
 35 ps for ``clk_dma`` and 300 ps for ``clk_ring``.
 
-.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 024's routed top
+.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 025's routed top
    :header-rows: 1
 
    * - Clock
@@ -224,24 +224,24 @@ in either direction, and on the setup side at most 30 ps for ``clk_core``,
      - FF
      - Latest register, SS / FF
    * - ``clk_core``
-     - 388.4 ps
-     - 291.8 ps
-     - 240.4 ps
-     - 495.5 / 313.6 ps
+     - 377.3 ps
+     - 285.0 ps
+     - 236.2 ps
+     - 507.3 / 319.7 ps
    * - ``clk_dma``
-     - 231.0 ps
-     - 172.2 ps
+     - 231.8 ps
+     - 172.5 ps
      - 141.0 ps
-     - 309.8 / 205.2 ps
+     - 310.1 / 204.2 ps
    * - ``clk_ring``
-     - 280.9 ps
-     - 210.9 ps
-     - 173.0 ps
+     - 281.6 ps
+     - 211.4 ps
+     - 173.4 ps
      -
 
 The mean arrivals come from the flow's final database and extraction (commit
-2ff945c, hand-off copies written at 4a977ba), and the latest clock pins from
-record 024's flat-timing run on sign-off's extraction, counting the slices'
+ebb4dad, hand-off copies written at ebb4dad), and the latest clock pins from
+record 025's flat-timing run on sign-off's extraction, counting the slices'
 registers and the SRAMs (the latest ``clk_core`` pin is the EQE FIFO's second
 RAM's write clock). The specification's
 limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``. These figures
@@ -254,11 +254,11 @@ The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
 most 20 ps of spread. No top is signed off yet, so these come from the best
-routed database: record 024's top (commit 2ff945c, routed by the router with
-no violation), in ``scripts/flat_timing.sh`` (commit 4a977ba) on sign-off's
+routed database: record 025's top (commit ebb4dad, routed by the router with
+no violation), in ``scripts/flat_timing.sh`` (commit ebb4dad) on sign-off's
 extraction at each regional gate's clock pin:
 
-.. list-table:: Root to each regional gate (ps), record 024's top
+.. list-table:: Root to each regional gate (ps), record 025's top
    :header-rows: 1
 
    * - Corner
@@ -272,35 +272,35 @@ extraction at each regional gate's clock pin:
      - 7
      - Spread
    * - SS
-     - 257.4
-     - 260.0
-     - 263.4
-     - 266.7
-     - 266.4
-     - 263.1
-     - 259.8
-     - 257.3
-     - 9.3
+     - 240.7
+     - 239.9
+     - 238.8
+     - 243.0
+     - 243.0
+     - 238.6
+     - 239.6
+     - 240.5
+     - 4.4
    * - TT
-     - 196.2
-     - 198.6
-     - 201.1
-     - 204.2
-     - 204.0
-     - 200.9
-     - 198.3
-     - 196.1
-     - 8.2
+     - 185.2
+     - 184.5
+     - 182.2
+     - 186.2
+     - 186.1
+     - 182.0
+     - 184.2
+     - 185.0
+     - 4.1
    * - FF
-     - 163.6
-     - 166.0
-     - 168.2
-     - 171.3
-     - 171.1
-     - 167.9
-     - 165.8
-     - 163.5
-     - 7.8
+     - 156.2
+     - 155.5
+     - 152.6
+     - 156.5
+     - 156.5
+     - 152.5
+     - 155.2
+     - 156.0
+     - 4.1
 
 Both the range and the spread are met at SS, the corner that the
 specification judges (record 022's top read 255.7 to 259.3 ps, spread 3.5).
@@ -403,17 +403,17 @@ chain of odd length delivers its input inverted.
      - ``clk_core``
      - 1,564 each
      - non-inverting
-     - record 024, ``scripts/scan_shift.sh top``
+     - record 025, ``scripts/scan_shift.sh top``
    * - ``scan_in[34]``
      - ``clk_dma``
      - 2,667
      - inverting
-     - record 024
+     - record 025
    * - ``scan_in[35]``
      - ``clk_ring``
      - 151
      - inverting
-     - record 024
+     - record 025
 
 Note that in an OpenROAD or OpenSTA session of the shift SDC, the kit's
 ``ICGx*`` Liberty model loses its ``CLK`` to ``GCLK`` arc once ``SE`` is held
@@ -466,16 +466,17 @@ at 2 mW.
      - 0.156% (2.0%)
      - record 017, slice sign-off
    * - functional workload, top (sign-off's ``power_mw``)
-     - 265.1 mW
-     - 0.898% on VDD and 0.846% on VSS (1.0%), met
-     - record 024, whole sign-off of record 024's top
+     - 264.9 mW
+     - 0.898% on VDD and 0.884% on VSS (1.0%), met
+     - record 025, whole sign-off of record 025's top
    * - shift
      - not measured
      - not measured
      -
 
 The top's worst drop on VDD is at the EQE FIFO's third macro in the east
-column, and on VSS at a clock buffer of the trunk's east end (record 024).
+column, and on VSS at a delay buffer of the clk_core tree near the trunk's
+east end (record 025).
 Record 016's top read 2.10% and 2.51% before the east column's gaps got straps
 (design review E).
 
@@ -494,38 +495,38 @@ slices (:doc:`power`).
    * - Run
      - Window (ns)
      - What happens
-     - Standard cells, top with eight slices (record 024)
+     - Standard cells, top with eight slices (record 025)
    * - ``workload``
      - 46817.5 to 60318.1 (13.5 us)
      - 8,000 cycles of sustained completions on every slice, then every
        completion solicited with the EQE output saturated
-     - 80.892 mW
+     - 80.719 mW
    * - ``idle``
      - 714.5 to 10714.5 (10.0 us)
      - no wake and no completions, every clock at its own period
-     - 9.794 mW
+     - 9.633 mW
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
 parasitics from the flow and the slice's from its sign-off run. On the current
-RTL it is 12.11% on record 024's top as routed (idle 9.794 mW, workload
-80.892 mW; the top's own cells 7.532 and 10.438 mW), with the netlists and
-parasitics of the sign-off runs of both levels (11.84% on record 022's top);
+RTL it is 11.93% on record 025's top as routed (idle 9.633 mW, workload
+80.719 mW; the top's own cells 7.370 and 10.265 mW), with the netlists and
+parasitics of the sign-off runs of both levels (12.11% on record 024's top);
 that top is not signed off.
 
 What is not met
 ---------------
 
-These items stand open in ``signoff/pending``, with figures of record 024's
-top (commit 2ff945c):
+These items stand open in ``signoff/pending``, with figures of record 025's
+top (commit ebb4dad):
 
-- the ``clk_core`` skew across the block and within the top (106.9 ps) and the
-  ``clk_dma`` skew (84.1 ps),
-- flat timing (functional setup -23.7 ps at SS and hold -18.0 ps at FF),
-- the top's setup (-6.7 ps at SS), hold (-18.0 ps at FF in functional mode,
-  and -23.5 ps at FF in shift mode at the slices' scan inputs) and slew on 13
-  to 18 long nets that cross a slice (366.6 ps),
-- the clk_core trunk's double width on M6 and M7, an even multiple of the
-  minimum (14 markers each of M6.W.3 and M7.W.3), and two M6 spacing markers
-  between trunk nets in sign-off's routing check,
+- the ``clk_core`` skew across the block and within the top (124.5 ps) and the
+  ``clk_dma`` skew (83.5 ps),
+- flat timing (functional setup -19.1 ps at SS on the completion ports' valid
+  bits into the slices; hold met),
+- the top's setup (-16.5 ps at SS), shift mode's hold at FF on the completion
+  ports into the slices (-14.3 ps) and slew on 2 to 6 long nets that run down
+  a slice gap (364.8 ps),
+- 50 M6 spacing markers beside the clk_core trunk's 0.16 um wires in
+  sign-off's routing check,
 - the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
 - the die's utilization at the start of placement (49.1% against 56%).

@@ -332,15 +332,21 @@ Clock trunk route
 -----------------
 
 The ``clk_core`` trunk runs from the west port along the middle channel to the
-four taps and on to the eight slices' clock pins. We route it before any signal
+four taps and on to the eight slices' clock pins. It is routed before any signal
 net, so that it takes the straight way along the channel rather than the
 detours that the congested channel leaves later. Routed with the rest, it
 reached the regional gates at 345.6 to 385.0 ps (record 016).
 
 ``flow/scripts/top_trunk_route.tcl`` runs from the global-route hook. It finds
 the trunk by walking back from each slice's clock pin through the buffers to the
-first stage after the port and gives those nets a rule of twice
-the width on M6 and M7 and twice the spacing from M4 up. It then routes them
+first stage after the port and gives those nets a rule of 0.16 um width and
+0.08 um spacing on M6 and M7 and twice the minimum spacing on M4 and M5. The
+width is the technology's next allowed width above the minimum on M6 and M7
+(0.032, 0.16, 0.288, 0.416 and 0.544 um in the LEF's width table), and beside
+any wire wider than 0.033 um its spacing table asks 0.072 um. Until record 025
+the rule was twice the minimum width and spacing (0.064 um), which sign-off's
+deck marked 28 times on the trunk (M6.W.3, M7.W.3) and its routing check twice
+(M6 spacing), on record 024's top. It then routes them
 alone, globally and in detail, on M5 to M7. The flow's own global route takes
 every other net around the finished wires, which it counts as used tracks and
 leaves in place. The port's own net is routed with the rest: routed with the

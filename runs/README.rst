@@ -349,6 +349,15 @@ Area is the standard-cell area without macros.
      - 0
      - 0 (router, 20 iterations); 28 deck markers and 2 routing-check markers on the trunk
      - 4,700.7 (sign-off)
+   * - :doc:`025 <025-trunk-width-and-gaps>`
+     - Top, trunk at 0.16 um on M6 and M7, slice gaps blocked on M2 to M4 (ebb4dad)
+     - GDS, ``SIGNOFF FAIL`` (drc: its pending row, now removed), 24 checks passed
+     - -16.5 (sign-off, SS)
+     - -134.8 (sign-off, SS)
+     - met in func; -14.3 (shift, FF)
+     - 0
+     - 0 (router, 20 iterations); deck clean on its windows; 50 routing-check markers beside the trunk
+     - 4,661.5 (sign-off)
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
