@@ -147,12 +147,14 @@ export EQM_TRUNK_STEP = 50
 # the estimate) and came to 284.5 to 287.2 ps at the regional gates, 31 ps over
 # its estimate; at 215 ps one stage is taken (about 222 ps on the estimate),
 # which puts the gates near 253 ps, the middle of the 220 to 280 ps.
-# The estimate's resistance follows the rule's width: M6's own figure scaled
-# from 0.032 to 0.16 um (0.00237), where twice the width gave half of it
-# (0.00593); the capacitance per um is raised from 0.140 to 0.19 fF/um for
-# the wider wire, which has not yet been measured on an extracted top.
+# The estimate's resistance follows the rule's width. The rule is now the
+# technology's minimum width on M6 and M7 (top_trunk_route.tcl), so the
+# resistance is the mean of M6's and M7's own figures (0.0122); the
+# capacitance is record 018's figure for twice the minimum spacing (0.140
+# fF/um), which gave that top's extracted mean. At 0.16 um (0.00237 and 0.19)
+# record 025's top came to 238.6 to 243.0 ps at the regional gates.
 export EQM_TRUNK_TAP_TARGET = 215
-export EQM_TRUNK_WIRE_RC = 0.00237 0.19
+export EQM_TRUNK_WIRE_RC = 0.0122 0.140
 # Delay buffers in the top's tree have the tree's threshold voltage: in record
 # 015, chains of BUFx4f_R that met the slices' mean at the slow corner arrived
 # 59 ps before the tree's SLVT leaves at the fast corner, and the paths from
@@ -197,8 +199,8 @@ export HOLD_SLACK_MARGIN = 5
 export EQM_MACRO_HOLD_MARGIN = 20
 export EQM_SHIFT_HOLD_CORNER = slow
 export EQM_SHIFT_HOLD_EARLY = 70
-# The clk_core scan inputs are also launched at the fast corner from the
-# register that sign-off's shift SDC takes, earlier by this margin (ps), for
+# Every input is also launched at the fast corner from the register that
+# sign-off's shift SDC takes, earlier by this margin (ps), for
 # the extraction's difference from the estimate (shift_hold.tcl)
 export EQM_SHIFT_FAST_MARGIN = 10
 # clk_core registers whose slow-corner arrival is more than the window above
@@ -228,14 +230,14 @@ export EQM_UPPER_LAYER_ADJUSTMENT = 0.10
 export EQM_CLOCK_NDR_OFF = 1
 
 # The clk_core trunk, from the port to the slices' clock pins, is routed ahead
-# of the signal nets on M5 to M7, 0.16 um wide and 0.08 um from its neighbours
-# on M6 and M7 (top_trunk_route.tcl gives the technology's rules for both), and
-# twice as far from its neighbours as the minimum on M4 and M5. The router
-# stops early once the trunk is clean.
+# of the signal nets on M5 to M7, at the minimum width and twice the minimum
+# spacing on M6 and M7 and twice the minimum spacing on M4 and M5
+# (top_trunk_route.tcl gives the reasons). The router stops early once the
+# trunk is clean.
 export EQM_TRUNK_LAYERS = M5-M7
 export EQM_TRUNK_WIDE_LAYERS = M6:M7
-export EQM_TRUNK_WIDE_WIDTH = 0.16
-export EQM_TRUNK_WIDE_SPACING = 0.08
+export EQM_TRUNK_WIDE_WIDTH = 0.032
+export EQM_TRUNK_WIDE_SPACING = 0.064
 export EQM_TRUNK_SPACED_LAYERS = M4:M5
 
 # The gaps between the slices carry no cells, so a net that ran down a gap on
@@ -270,7 +272,19 @@ export SKIP_ANTENNA_REPAIR = 1
 # at arm_data[30]: both are repaired here on the routed lengths.
 export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_LAST_GASP = 1
+# After that repair, the drivers of nets over this slew on the global route's
+# parasitics (ps, any corner) go one size up, for up to this many rounds
+# (top_post_grt.tcl): record 025's routed nets across the slice rows read at
+# least 1.43 times the estimate there, so 320 ps / 1.43 less about 10%
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/top_post_grt.tcl
+export EQM_GRT_SLEW_MAX = 200
+export EQM_GRT_SLEW_ROUNDS = 6
 
-# Timing ECO on the routed database: threshold swaps ahead of fill
+# Timing ECO on the routed database: threshold swaps ahead of fill. On record
+# 025's top the swaps took setup from -30.1 to -0.8 ps on the flow's
+# extraction, and sign-off read -16.5 ps on the same path (the producer's step
+# into the EQE FIFO's RAM): the swaps and the flow's repairs after the tree
+# and after global routing (SETUP_SLACK_MARGIN) aim 20 ps inside.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/top_pre_fill.tcl
-export EQM_ECO_SETUP_MARGIN = 10
+export EQM_ECO_SETUP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 20

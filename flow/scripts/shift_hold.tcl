@@ -104,16 +104,17 @@ set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs
 # registers and the later clk_core ones, so the register found may be well off
 # the mean. The same register is found here from each register's arrival at
 # each corner (sdc.tcl's own measure, per clock, since the three trees are the
-# scan clock's). The clk_core scan inputs (bits 33 to 0, into the slices' and
-# the top's clk_core chains) are then launched, for hold alone, from clk_core's
-# mean register, which the functional SDC already references, earlier by the
-# two registers' difference at the fast corner and by EQM_SHIFT_FAST_MARGIN.
-# This replaces the functional SDC's minimum delay on those inputs, which is
-# later. An input delay has one value for every corner, so at the slow corner
-# this launch is later than sign-off's register (by 46.8 ps on record 023's
-# top), which the virtual clock above holds instead. Record 024's top, whose
-# tree held the slow corner alone, missed shift hold at FF by 23.5 ps at 10 of
-# the slices' scan inputs.
+# scan clock's). Every input is then launched, for hold alone, from the mean
+# register of its own clock, which the functional SDC already references,
+# earlier by the two registers' difference at the fast corner and by
+# EQM_SHIFT_FAST_MARGIN. This replaces the functional SDC's minimum delay on
+# those inputs, which is later. An input delay has one value for every corner,
+# so at the slow corner this launch is later than sign-off's register (by 46.8
+# ps on record 023's top), which the virtual clock above holds instead. Record
+# 024's top, whose tree held the slow corner alone, missed shift hold at FF by
+# 23.5 ps at 10 of the slices' scan inputs; record 025's, with the clk_core
+# scan inputs alone launched so, by 14.3 ps at 82 completion inputs into the
+# slices.
 set register_times [dict create]
 foreach clock {clk_core clk_dma clk_ring} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -138,29 +139,52 @@ dict for {pin corners} $register_times {
     set best_off $off
   }
 }
-set core_reference [lindex [at_mean_arrival clk_core] end]
-set core_times [dict get [lindex [::clock_arrival::measure clk_core] 1] $core_reference]
-set offsets {}
-set shift_offsets [dict create]
-dict for {corner time} [dict get $register_times $best] {
-  set offset [expr {$time - [dict get $core_times $corner]}]
-  dict set shift_offsets $corner $offset
-  lappend offsets [format "%s %.1f ps" $corner [expr {1e12 * $offset}]]
+# Each input is launched from the mean register of the clock that the
+# functional SDC times it from, earlier by sign-off's register's difference
+# from that register at the fast corner and by EQM_SHIFT_FAST_MARGIN. Where
+# sign-off's register is the later one, the functional launch (0 ps from the
+# mean register) stays, since it is the earlier. The reset pins keep the
+# virtual clock above alone.
+set input_clocks [dict create]
+foreach port [all_inputs -no_clocks] {
+  set name [get_name $port]
+  if {$name eq "scan_en" || [string match rst_*_n $name]} {
+    continue
+  }
+  if {$name in {eqe_credit msix_ack} || $name eq "scan_in\[34\]"} {
+    dict lappend input_clocks clk_dma $port
+  } elseif {[string match ring_in_* $name] || $name eq "scan_in\[35\]"} {
+    dict lappend input_clocks clk_ring $port
+  } else {
+    dict lappend input_clocks clk_core $port
+  }
 }
-set shift_offset [expr {[sta::time_sta_ui [dict get $shift_offsets fast]] - $::env(EQM_SHIFT_FAST_MARGIN)}]
-# The clk_core scan inputs, as the functional SDC lists them (bits 33 to 0);
-# the clk_dma and clk_ring chains' inputs count from their own trees there
-set core_scan_in {}
-for {set bit 0} {$bit <= 33} {incr bit} {
-  lappend core_scan_in "scan_in\[$bit\]"
+set launches {}
+set launched 0
+dict for {clock ports} $input_clocks {
+  set reference [lindex [at_mean_arrival $clock] end]
+  set reference_times [dict get [lindex [::clock_arrival::measure $clock] 1] $reference]
+  set offsets {}
+  set fast_offset 0.0
+  dict for {corner time} [dict get $register_times $best] {
+    set offset [expr {$time - [dict get $reference_times $corner]}]
+    lappend offsets [format "%s %.1f ps" $corner [expr {1e12 * $offset}]]
+    if {$corner eq "fast"} {
+      set fast_offset $offset
+    }
+  }
+  set shift_offset [expr {min(0.0, [sta::time_sta_ui $fast_offset] - $::env(EQM_SHIFT_FAST_MARGIN))}]
+  set_input_delay $shift_offset -min -clock $clock -reference_pin $reference $ports
+  incr launched [llength $ports]
+  lappend launches [format "%s: %d inputs from %s (offsets %s) at %.1f ps" $clock [llength $ports] \
+    [get_full_name $reference] [join $offsets {, }] $shift_offset]
 }
-set scan_inputs [get_ports $core_scan_in]
-if {[llength $scan_inputs] != 34} {
-  utl::error FLW 760 "Found [llength $scan_inputs] of the 34 clk_core scan inputs"
+# Every input but the clocks, scan_en and the three resets
+set expected [expr {[llength [all_inputs -no_clocks]] - 4}]
+if {$launched != $expected} {
+  utl::error FLW 760 "Shift launch: $launched inputs launched, $expected expected"
 }
-set_input_delay $shift_offset -min -clock clk_core -reference_pin $core_reference $scan_inputs
-set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean), clk_core's %s; offsets %s; %d scan inputs launched %.1f ps from clk_core's (margin $::env(EQM_SHIFT_FAST_MARGIN) ps)" \
+set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean); margin %s ps; %s" \
   [join [lmap {corner time} $scan_means {format "%s %.1f ps" $corner [expr {1e12 * $time}]}] {, }] \
-  [get_full_name $best] [expr {1e12 * $best_off}] [get_full_name $core_reference] [join $offsets {, }] \
-  [llength $scan_inputs] $shift_offset]
+  [get_full_name $best] [expr {1e12 * $best_off}] $::env(EQM_SHIFT_FAST_MARGIN) [join $launches {; }]]
 puts $::shift_fast_launch_note

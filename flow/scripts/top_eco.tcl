@@ -16,8 +16,8 @@
 # - Shift mode's scan inputs launch from the register nearest the scan clock's
 #   mean over all three clocks' registers (sign-off's shift SDC), at each
 #   corner's own time, where the flow's hold step launched them at one time
-#   taken from the slow corner (shift_hold.tcl). Here the clk_core scan inputs
-#   are launched at that register's time at the fast corner as well.
+#   taken from the slow corner (shift_hold.tcl). Here every input is launched
+#   at that register's time at the fast corner as well.
 # - Setup, then hold: repair_timing on the extracted parasitics, with
 #   EQM_TOP_ECO_SETUP_MARGIN and EQM_TOP_ECO_HOLD_MARGIN.
 #

@@ -36,15 +36,18 @@ foreach inst [$block getInsts] {
 set trunk_names [lmap net $trunk_nets {$net getName}]
 utl::info FLW 771 "Trunk nets: [join $trunk_names]"
 
-# A wide rule on the layers that carry the trunk's runs, and double spacing on
-# M4 and M5. The wide rule stays off M4 and M5, where the router could not keep
-# the joints of wide wires and vias rectangular (LEF58_RECTONLY). Its width is
-# the technology's next allowed width above the minimum (M6 and M7's
-# LEF58_WIDTHTABLE: 0.032, 0.16, 0.288, 0.416 and 0.544 um), and its spacing is
-# at least the 0.072 um that the spacing table asks beside any wire wider than
-# 0.033 um. At twice the width and spacing (0.064 um), record 024's top had 14
-# M6.W.3 and 14 M7.W.3 markers in the deck and 2 M6 spacing markers in the
-# routing check, all on the trunk.
+# The rule on the layers that carry the trunk's runs (EQM_TRUNK_WIDE_LAYERS,
+# M6 and M7), at the technology's minimum width and twice its minimum
+# spacing, and twice the minimum spacing on M4 and M5. A wider wire meets two of the
+# technology's tables: M6 and M7 allow only 0.032, 0.16, 0.288, 0.416 and
+# 0.544 um (LEF58_WIDTHTABLE), and the spacing table asks 0.072 um beside any
+# wire wider than 0.033 um. At 0.064 um record 024's top had 14 M6.W.3 and 14
+# M7.W.3 markers in the deck; at 0.16 um record 025's top had none, but 50 M6
+# spacing markers in sign-off's routing check, where the flow's router put
+# other nets 0.032 um from the wide wires and reported no violation. A
+# minimum-width wire takes neither table. No wide rule goes on M4 and M5,
+# where the router could not keep the joints of wide wires and vias
+# rectangular (LEF58_RECTONLY).
 create_ndr -name clock_trunk -width [list $::env(EQM_TRUNK_WIDE_LAYERS) $::env(EQM_TRUNK_WIDE_WIDTH)] \
   -spacing [list $::env(EQM_TRUNK_SPACED_LAYERS) *2 $::env(EQM_TRUNK_WIDE_LAYERS) $::env(EQM_TRUNK_WIDE_SPACING)]
 foreach name $trunk_names {
