@@ -160,6 +160,25 @@ foreach pin [all_registers -clock clk_core -clock_pins] {
     lappend top_pins_sta $pin
   }
 }
+# SRAM clock pins on clk_core join the registers. all_registers takes the
+# single-port RAMs' clock pins but not the register files' (the EQE FIFO's
+# write clocks and the MSI-X table's clock), which the tree builder clocks
+# behind delay chains of its own: on the tree of commit a8cf1c0 the FIFO's
+# write clocks came at 458 to 502 ps on the estimate, against 403.5 ps for the
+# registers, and the MSI-X table's at 264 ps, and record 025's flat timing read
+# its 124.5 ps of skew to the FIFO's second write clock. As registers, the late
+# ones move onto the trunk and the early ones are padded.
+set sram_pins 0
+foreach macro [get_cells -hierarchical -filter "ref_name =~ fake*"] {
+  foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+    if {"clk_core" in [lmap found [get_property $pin clocks] {get_name $found}]
+        && [get_full_name $pin] ni [lmap known $top_pins_sta {get_full_name $known}]} {
+      lappend top_pins_sta $pin
+      incr sram_pins
+    }
+  }
+}
+puts "Trunk: $sram_pins SRAM clock pins join the top's [llength $top_pins_sta] clk_core sinks"
 set target [expr {$slice_arrival + $::env(EQM_SLICE_FLOP_LATENCY)}]
 set sources {}
 foreach inst [$block getInsts] {
