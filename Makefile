@@ -98,7 +98,8 @@ INPUTS.top-place := $(PLACE_SCRIPTS) flow/scripts/top_global_place.tcl flow/scri
 INPUTS.top-cts := $(CTS_SCRIPTS) flow/scripts/top_trunk.tcl flow/scripts/top_post_cts.tcl flow/scripts/shift_hold.tcl \
 	flow/scripts/buffer_split.tcl
 INPUTS.top-route := $(ROUTE_SCRIPTS) flow/scripts/top_trunk_route.tcl flow/scripts/top_gap_block.tcl \
-	flow/scripts/top_pre_fill.tcl flow/scripts/top_post_grt.tcl flow/scripts/buffer_split.tcl
+	flow/scripts/top_pre_fill.tcl flow/scripts/top_post_grt.tcl flow/scripts/buffer_split.tcl \
+	flow/scripts/top_gap_cross.tcl
 INPUTS.top-eco := flow/scripts/top_eco.tcl flow/scripts/extract_spef.tcl flow/scripts/flow_constraints.tcl flow/scripts/clock_util.tcl \
 	flow/scripts/buffer_split.tcl \
 	flow/scripts/shift_hold.tcl

@@ -147,14 +147,17 @@ export EQM_TRUNK_STEP = 50
 # the estimate) and came to 284.5 to 287.2 ps at the regional gates, 31 ps over
 # its estimate; at 215 ps one stage is taken (about 222 ps on the estimate),
 # which puts the gates near 253 ps, the middle of the 220 to 280 ps.
-# The estimate's resistance follows the rule's width. The rule is now the
-# technology's minimum width on M6 and M7 (top_trunk_route.tcl), so the
-# resistance is the mean of M6's and M7's own figures (0.0122); the
-# capacitance is record 018's figure for twice the minimum spacing (0.140
-# fF/um), which gave that top's extracted mean. At 0.16 um (0.00237 and 0.19)
-# record 025's top came to 238.6 to 243.0 ps at the regional gates.
+# The estimate's resistance and capacitance are those of the trunk as routed at
+# the technology's minimum width (top_trunk_route.tcl): sign-off's extraction
+# of commit 9103430's top gives its feed nets 16.3 to 17.8 ohm and 0.155 fF
+# per um and the root's net 14.4 ohm and 0.160 fF per um, against the 12.2
+# ohm and 0.140 fF that tree was estimated with (M6's and M7's own
+# resistance). Routed, the trunk's stages took 1.5 to 2.2 times their delay on
+# the global route's estimate, and the register that the port budgets count
+# from, behind the trunk, came 64.5 ps later than there, so the arm inputs'
+# hold delay, sized against it, made their setup miss by 51.7 ps in sign-off.
 export EQM_TRUNK_TAP_TARGET = 215
-export EQM_TRUNK_WIRE_RC = 0.0122 0.140
+export EQM_TRUNK_WIRE_RC = 0.0160 0.158
 # Delay buffers in the top's tree have the tree's threshold voltage: in record
 # 015, chains of BUFx4f_R that met the slices' mean at the slow corner arrived
 # 59 ps before the tree's SLVT leaves at the fast corner, and the paths from
@@ -198,7 +201,9 @@ export HOLD_SLACK_MARGIN = 5
 # margin at the SRAM pins and shift mode's input budgets (shift_hold.tcl)
 export EQM_MACRO_HOLD_MARGIN = 20
 export EQM_SHIFT_HOLD_CORNER = slow
-export EQM_SHIFT_HOLD_EARLY = 70
+# Shift mode's inputs are launched for hold at the slow corner this much
+# (ps) before sign-off's shift register (shift_hold.tcl)
+export EQM_SHIFT_HOLD_EARLY = 10
 # Every input is also launched at the fast corner from the register that
 # sign-off's shift SDC takes, earlier by this margin (ps), for
 # the extraction's difference from the estimate (shift_hold.tcl)
@@ -253,6 +258,9 @@ export EQM_TRUNK_SPACED_LAYERS = M4:M5
 export EQM_GAP_BLOCK_LAYERS = M2 M3 M4
 # East of the last column, the blockage ends at the east column's rows
 export EQM_EAST_GAP_BLOCK = $(MACRO_ROWS_HALO_X)
+# A net across a slice row whose repeaters stand further from a gap than this
+# (um, to the gap and back) has them moved beside the gap (top_gap_cross.tcl)
+export EQM_CROSS_LATERAL_MAX = 10
 export EQM_TRUNK_ROUTE_ITERATIONS = 10
 
 # A trial global route of the top still had overflow after 20 of its 30 rounds,

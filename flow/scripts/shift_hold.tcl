@@ -9,12 +9,15 @@
 # first scan flops behind the inputs, and outputs of the early clk_ring and
 # clk_dma registers) by up to 117 ps.
 #
-# A virtual clock whose ideal latency is the scan clock's mean arrival at the
-# slow corner, less EQM_SHIFT_HOLD_EARLY, launches every input once more for
-# hold alone (no maximum budget, so no setup check). Sign-off's shift run on
-# record 019's top launched the inputs from its reference register at 253.7 ps,
-# 69.4 ps before the scan clock's mean of 323.1 ps that the same SDC measures on
-# that database, and the flow's repair has to reach that launch. The reset
+# A virtual clock whose ideal latency is the arrival at the slow corner of the
+# register that sign-off's shift SDC launches the inputs from (found below),
+# less EQM_SHIFT_HOLD_EARLY, launches every input once more for hold alone (no
+# maximum budget, so no setup check). Until record 026 it stood at the scan
+# clock's mean less 70 ps, since sign-off's register on record 019's top lay
+# 69.4 ps before the mean; on commit 9103430's top the register lay within
+# 15.0 ps of the mean, so the launch came at least 55 ps early at SS, hold
+# repair put 354 ps of buffers and delay cells on arm_data[23], and its setup
+# missed by 50.8 ps on the flow's own extraction. The reset
 # pins' functional launch keeps out of hold by a minimum input delay of 5 ns in
 # place of the functional SDC's exclusion, which would also hold back the shift
 # launch. The fast corner is held at the end of this file.
@@ -57,9 +60,40 @@ proc shift_mean_arrival {corner} {
 }
 
 set shift_mean [shift_mean_arrival $::env(EQM_SHIFT_HOLD_CORNER)]
-set shift_launch [expr {$shift_mean - $::env(EQM_SHIFT_HOLD_EARLY)}]
-puts [format "Shift hold: scan clock mean arrival %.1f ps at the %s corner, inputs launched at %.1f ps" \
-  $shift_mean $::env(EQM_SHIFT_HOLD_CORNER) $shift_launch]
+
+# Sign-off's shift register: the register nearest the scan clock's mean over
+# the registers of all three trees at every corner (at_mean_arrival in
+# sign-off's shift SDC), found from each register's arrival at each corner
+# (sdc.tcl's own measure, per clock, since the three trees are the scan
+# clock's). It may lie well off the mean.
+set register_times [dict create]
+foreach clock {clk_core clk_dma clk_ring} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin corners} $pins {
+    dict set register_times $pin $corners
+  }
+}
+set scan_means [dict create]
+foreach corner $::env(CORNERS) {
+  set times [lmap corners [dict values $register_times] {dict get $corners $corner}]
+  dict set scan_means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+set best ""
+set best_off 0.0
+dict for {pin corners} $register_times {
+  set off 0.0
+  dict for {corner time} $corners {
+    set off [expr {max($off, abs($time - [dict get $scan_means $corner]))}]
+  }
+  if {$best eq "" || $off < $best_off} {
+    set best $pin
+    set best_off $off
+  }
+}
+set shift_launch [expr {1e12 * [dict get $register_times $best $::env(EQM_SHIFT_HOLD_CORNER)] - $::env(EQM_SHIFT_HOLD_EARLY)}]
+puts [format "Shift hold: scan clock mean arrival %.1f ps at the %s corner, sign-off's register %s at %.1f ps, inputs launched at %.1f ps" \
+  $shift_mean $::env(EQM_SHIFT_HOLD_CORNER) [get_full_name $best] \
+  [expr {1e12 * [dict get $register_times $best $::env(EQM_SHIFT_HOLD_CORNER)]}] $shift_launch]
 
 set reset_pins [get_ports {rst_core_n rst_dma_n rst_ring_n}]
 set_input_delay 5000 -min -clock clk_core [get_ports rst_core_n]
@@ -115,30 +149,6 @@ set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs
 # 23.5 ps at 10 of the slices' scan inputs; record 025's, with the clk_core
 # scan inputs alone launched so, by 14.3 ps at 82 completion inputs into the
 # slices.
-set register_times [dict create]
-foreach clock {clk_core clk_dma clk_ring} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {pin corners} $pins {
-    dict set register_times $pin $corners
-  }
-}
-set scan_means [dict create]
-foreach corner $::env(CORNERS) {
-  set times [lmap corners [dict values $register_times] {dict get $corners $corner}]
-  dict set scan_means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-set best ""
-set best_off 0.0
-dict for {pin corners} $register_times {
-  set off 0.0
-  dict for {corner time} $corners {
-    set off [expr {max($off, abs($time - [dict get $scan_means $corner]))}]
-  }
-  if {$best eq "" || $off < $best_off} {
-    set best $pin
-    set best_off $off
-  }
-}
 # Each input is launched from the mean register of the clock that the
 # functional SDC times it from, earlier by sign-off's register's difference
 # from that register at the fast corner and by EQM_SHIFT_FAST_MARGIN. Where

@@ -2,6 +2,10 @@
 
 # The slice gaps are blocked first, so that the trunk keeps out of them too
 source [file join [file dirname [info script]] top_gap_block.tcl]
+# and the repeaters of nets across a slice row move beside a gap
+if {[info exists ::env(EQM_CROSS_LATERAL_MAX)]} {
+  source [file join [file dirname [info script]] top_gap_cross.tcl]
+}
 
 set block [ord::get_db_block]
 
