@@ -75,3 +75,16 @@ foreach net [$block getNets] {
     grt::add_net_to_route $net
   }
 }
+
+# The flow's estimate after global routing gives the trunk nets no wire, since
+# their wires are the detailed router's and global routing leaves them alone:
+# on commit 9103430's top the root stage's load read 5.7 fF there and 33.2 fF
+# extracted, and the trunk's stages took 1.5 to 2.2 times their estimated
+# delay once routed. Every register behind the trunk so looks up to 64.5 ps
+# early to the repair after global routing, and its hold buffers on the arm
+# inputs, which count from such a register, made their setup miss by 51.7 ps
+# in sign-off. The repair's hold margin for the rest of this stage is -1000
+# ps, far enough below zero that it adds no hold buffer; hold stays with the
+# repair after the tree, on the tree step's estimate.
+set ::env(HOLD_SLACK_MARGIN) -1000
+utl::info FLW 784 "Hold margin of the repair after global routing: $::env(HOLD_SLACK_MARGIN) ps"
