@@ -47,16 +47,16 @@ eqm_top,bench_idle_end_ns,10714.5
 eqm_top,bench_idle_start_ns,714.5
 eqm_top,bench_workload_end_ns,60318.1
 eqm_top,bench_workload_start_ns,46817.5
-eqm_top,cell_area_um2,4651.44
+eqm_top,cell_area_um2,4647.62
 eqm_top,core_area_um2,98509.1
 eqm_top,die_area_um2,98992
 eqm_top,excepted_endpoints,1142
 eqm_top,exceptions,13
-eqm_top,hold_slack_ns,-3.9e-05
+eqm_top,hold_slack_ns,-0.025847
 eqm_top,max_delays_ns,1
 eqm_top,period_ns,1
-eqm_top,power_mw,264.766
-eqm_top,setup_slack_ns,-0.051679
+eqm_top,power_mw,264.851
+eqm_top,setup_slack_ns,0.000133
 eqm_top,synth_cells,25528
 eqm_top,timed_endpoints,26470
-eqm_top,wire_length_um,312055
+eqm_top,wire_length_um,310369

@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 182,000 cells.
 
-![The top with its eight slices as routed in record 025 (commit ebb4dad), with its legend of units and macros](runs/eqm_top_routed.png)
+![The top with its eight slices as routed in record 026 (commit 6a56ec9), with its legend of units and macros](runs/eqm_top_routed.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -27,25 +27,7 @@ signoff/eqm_slice.toml` whole and with the release bars (records
 [021](runs/021-west-end-crowding.rst), [023](runs/023-top-eco-stage.rst) and
 [024](runs/024-earlier-gated-branches.rst)), and its `--release` run from a
 clean checkout of 7609ef8 passes again (record
-[025](runs/025-trunk-width-and-gaps.rst)). Record 025's top (commit ebb4dad)
-routes the clk_core trunk on the technology's allowed width (0.16 um on M6 and
-M7) and blocks M2 to M4 in the slice gaps while routing, so that nets from the
-middle channel to the port strips no longer run down a gap on M3; the router
-leaves no violation on it. Its whole sign-off passes 24 checks, among them DRC on the deck's
-windows (the trunk's width markers are gone), LVS, clocks, IR drop (0.898%),
-power and the gate-level runs; drc failed only on its stale pending row, now
-removed, so every failure left is listed. Hold is met in
-functional mode at every corner (record 024's top read -18.0 ps at FF), and
-shift mode's scan inputs hold at FF; left open are setup (-16.5 ps at SS, 21
-endpoints), shift hold at FF on the completion ports into the slices (-14.3
-ps), slew on 6 nets that run down a gap on M5 (364.8 ps worst, 18 pins on
-record 024's top) and 50 M6 spacing markers beside the trunk in the routing
-check, which the router did not report. The block's skew (124.5 ps against
-100), the `clk_dma` skew (83.5 ps against 80) and the die utilization are
-still missed, and the top's mutant score is a `tool:` row. A scripted ECO
-stage on the routed top (`make top-eco`, `flow/scripts/top_eco.tcl`) exists,
-but its first whole run's detailed route stalled at 2,093 violations (record
-023) and it was not run on the later tops. Each miss is in `signoff/pending`. Figures
+[025](runs/025-trunk-width-and-gaps.rst)), and on this machine it was rebuilt and passes again (record [026](runs/026-trunk-rule-and-register-files.rst)). Record 026's second top (commit 6a56ec9) routes the clk_core trunk at the technology's minimum width, balances the EQE FIFO's write clocks with the registers, moves the repeaters of nets across a slice row beside a gap, and launches shift mode's inputs from sign-off's own shift register. The router leaves no violation on it, and its whole sign-off passes 25 checks: setup at every corner (+0.13 ps), slew, the routing check, DRC on the deck's windows, LVS, clocks, IR drop (0.899%), power and the gate-level runs. Routing and electrical failed only on their stale pending rows, now removed. Left open are hold, -0.4 ps on one functional path at FF and -25.8 ps in shift mode at FF on the completion valid ports and one reset pin, and the top's mutant score, a `tool:` row. Flat timing meets clk_core skew (49.1 ps across the block, 124.5 ps on record 025's top) and setup; the `clk_dma` skew (84.9 ps against 80) and the die utilization are still missed. A scripted ECO stage on the routed top (`make top-eco`, `flow/scripts/top_eco.tcl`) exists, but its first whole run's detailed route stalled at 2,093 violations (record 023) and it was not run on the later tops. Each miss is in `signoff/pending`. Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
 from placement parasitics.
@@ -65,40 +47,39 @@ need a reason from a report, a review or a failing test.
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
 | Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off, again on the rebuilt slice) | [019](runs/019-first-clean-top-route.rst), [023](runs/023-top-eco-stage.rst) | 537a10a |
-| Top setup and hold | not negative | record 025's top (router clean, sign-off): setup -16.5 ps at SS on 21 endpoints, hold met at SS, TT and FF in func, -14.3 ps at FF in shift (completion ports into the slices); flat timing -19.1 ps setup at SS, hold met; record 024's top read -6.7 ps setup and -18.0 ps hold; missed | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
+| Top setup and hold | not negative | record 026's second top (router clean, sign-off): setup met (+0.13 ps at SS), hold -0.4 ps at FF on one functional path and -4.5 / -17.7 / -25.8 ps at SS / TT / FF in shift (`cplN_valid` into the slices, `rst_dma_n`); flat timing: setup +0.1 ps, hold -0.4 ps; record 025's top read setup -16.5 ps; missed | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
 | Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`) | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
-| SLVT share of cells | at most 28% | 7.4% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
+| SLVT share of cells | at most 28% | 7.4% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 238.6 to 243.0 ps at SS, spread 4.4 ps; 182.0 to 186.2 ps at TT, 152.5 to 156.5 ps at FF (flat timing), met at SS | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
-| `clk_core` insertion | at most 595 ps | 507.3 ps (flat timing, SS), met | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
-| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 124.5 ps, both (flat timing, SS; 99.8 ps at TT), missed: from the arm queue's write index to the EQE FIFO's second RAM's write clock; 106.9 ps on record 024's top | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 310.1 ps, met; 83.5 ps, missed (flat timing, SS; 84.1 ps on record 024's top) | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
-| Idle-to-load standard-cell power | at most 15% | 11.93% on record 025's top as routed (`scripts/idle_power.sh`, idle 9.633 mW, workload 80.719 mW), met | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.898% on VDD and 0.884% on VSS with the slices' power counted (sign-off's ir on record 025's top), met | [025](runs/025-trunk-width-and-gaps.rst) | ebb4dad |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 239.7 to 246.3 ps at SS, spread 6.7 ps; 182.7 to 188.4 ps at TT, 152.6 to 158.0 ps at FF (flat timing), met at SS | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| `clk_core` insertion | at most 595 ps | 444.5 ps (flat timing, SS), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 49.1 ps across the block, 40.6 ps within the top (flat timing, SS), met; 124.5 ps on record 025's top | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 312.6 ps, met; 84.9 ps, missed (flat timing, SS; 83.5 ps on record 025's top) | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| Idle-to-load standard-cell power | at most 15% | 11.88% on record 026's second top as routed (`scripts/idle_power.sh`, idle 9.587 mW, workload 80.684 mW), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.899% on VDD and 0.873% on VSS with the slices' power counted (sign-off's ir on record 026's second top), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
 
 Closed: the specification and review tables, the reference model and the
 self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
 the RTL of every unit, constraints for both levels and modes, the slice from RTL
 to a signed-off GDS with its abstract and Liberty views, the four-state reset
 simulation, the scan shift simulation through the slice's four chains and the
-top's own four (record 025's top, 5,414 shift cycles), the trunk's latency,
-the insertion of both clocks, the top's clock slew and port registers
-(sign-off's clocks check, records 023 to 025), the top's functional hold, the
-idle-to-load power, the top's IR drop, and the hand-off views of both levels
-(`make handoff` from a clean checkout, timed by `make handoff-check`).
-Open, each in `signoff/pending`: the top's setup, shift hold at FF on the
-completion ports and slew (long nets down the slice gaps), the 50 spacing
-markers beside the trunk in the routing check, flat timing, the
-block's skew and the `clk_dma` skew, the top's mutant score (a `tool:` row:
-the survivors change no port, signoff 1.6d still does not try its proof at
-the top's size, and `tb/run_watched.sh` stands in for the four that hold a
-gate open or add bank reads), and the die utilization (design review R7). No
-whole sign-off of the top passes, so release 1.0 is not made.
+top's own four (record 026's second top, 5,414 shift cycles), the trunk's
+latency, the insertion of both clocks, the clk_core skew, the top's clock slew
+and port registers (sign-off's clocks check), the top's setup, slew, routing
+check and DRC, the idle-to-load power, the top's IR drop, and the hand-off views
+of both levels (`make handoff` from a clean checkout, timed by `make
+handoff-check`). Open, each in `signoff/pending`: the top's hold (one
+functional path at FF, and shift mode at the completion valid ports and one
+reset pin), flat timing's one hold path, the `clk_dma` skew, the top's mutant
+score (a `tool:` row: the survivors change no port, signoff still does not try
+its proof at the top's size, and `tb/run_watched.sh` stands in for the four
+that hold a gate open or add bank reads), and the die utilization (design
+review R7).
 
 ## Tools
 
