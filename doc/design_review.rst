@@ -313,7 +313,11 @@ reports against the plan gave the cases below.
        width (0.16 um on M6 and M7, where twice the minimum broke the width
        table): 238.6 to 243.0 ps at SS (spread 4.4), 182.0 to 186.2 ps at TT,
        152.5 to 156.5 ps at FF; sign-off's routing check marks 50 places where
-       other nets stand at the minimum spacing beside the wide wires (open)
+       other nets stand at the minimum spacing beside the wide wires. Record
+       026's tops, on the minimum width with twice the minimum spacing on M6
+       and M7 (a wider wire meets the width and spacing tables): routing check
+       and deck clean; the second top (6a56ec9) reads 239.7 to 246.3 ps at SS
+       (spread 6.7), 182.7 to 188.4 ps at TT and 152.6 to 158.0 ps at FF (met)
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,

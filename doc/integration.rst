@@ -7,9 +7,9 @@ only the top's ports. The slice's views come with it because the top's GDS,
 netlist and SPEF refer to the slice as a cell.
 
 The block is not signed off. The slice passes ``signoff`` whole and with the
-release bars (records 021, 024 and 025). The top's last whole sign-off run, on
-record 025's top (commit ebb4dad, routed by the router with no violation),
-left slack, electrical, routing and mutants open (see the end of this page).
+release bars (records 021, 024, 025 and 026). The top's last whole sign-off
+run, on record 026's second top (commit 6a56ec9, routed by the router with no
+violation), left slack (hold) and mutants open (see the end of this page).
 Every figure below names the run that made it, and a figure that no run has
 made yet is left out.
 
@@ -254,11 +254,11 @@ The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
 most 20 ps of spread. No top is signed off yet, so these come from the best
-routed database: record 025's top (commit ebb4dad, routed by the router with
-no violation), in ``scripts/flat_timing.sh`` (commit ebb4dad) on sign-off's
-extraction at each regional gate's clock pin:
+routed database: record 026's second top (commit 6a56ec9, routed by the router
+with no violation), in ``scripts/flat_timing.sh`` on sign-off's extraction at
+each regional gate's clock pin:
 
-.. list-table:: Root to each regional gate (ps), record 025's top
+.. list-table:: Root to each regional gate (ps), record 026's second top
    :header-rows: 1
 
    * - Corner
@@ -272,38 +272,39 @@ extraction at each regional gate's clock pin:
      - 7
      - Spread
    * - SS
-     - 240.7
-     - 239.9
-     - 238.8
-     - 243.0
-     - 243.0
-     - 238.6
-     - 239.6
-     - 240.5
-     - 4.4
+     - 239.8
+     - 240.3
+     - 243.9
+     - 246.3
+     - 246.3
+     - 243.7
+     - 240.1
+     - 239.7
+     - 6.7
    * - TT
-     - 185.2
-     - 184.5
-     - 182.2
-     - 186.2
+     - 182.9
+     - 183.3
      - 186.1
-     - 182.0
-     - 184.2
-     - 185.0
-     - 4.1
+     - 188.4
+     - 188.4
+     - 186.0
+     - 183.1
+     - 182.7
+     - 5.7
    * - FF
-     - 156.2
+     - 152.8
+     - 153.2
+     - 155.7
+     - 158.0
+     - 157.9
      - 155.5
+     - 153.0
      - 152.6
-     - 156.5
-     - 156.5
-     - 152.5
-     - 155.2
-     - 156.0
-     - 4.1
+     - 5.4
 
 Both the range and the spread are met at SS, the corner that the
-specification judges (record 022's top read 255.7 to 259.3 ps, spread 3.5).
+specification judges (record 025's top, on a 0.16 um trunk, read 238.6 to
+243.0 ps, spread 4.4).
 Record 019's third top, with
 three delay stages at the root, read 284.5 to 287.2 ps, and the tree step now
 aims one stage lower.
@@ -403,17 +404,17 @@ chain of odd length delivers its input inverted.
      - ``clk_core``
      - 1,564 each
      - non-inverting
-     - record 025, ``scripts/scan_shift.sh top``
+     - record 026, ``scripts/scan_shift.sh top``
    * - ``scan_in[34]``
      - ``clk_dma``
      - 2,667
      - inverting
-     - record 025
+     - record 026
    * - ``scan_in[35]``
      - ``clk_ring``
      - 151
      - inverting
-     - record 025
+     - record 026
 
 Note that in an OpenROAD or OpenSTA session of the shift SDC, the kit's
 ``ICGx*`` Liberty model loses its ``CLK`` to ``GCLK`` arc once ``SE`` is held
@@ -467,8 +468,8 @@ at 2 mW.
      - record 017, slice sign-off
    * - functional workload, top (sign-off's ``power_mw``)
      - 264.9 mW
-     - 0.898% on VDD and 0.884% on VSS (1.0%), met
-     - record 025, whole sign-off of record 025's top
+     - 0.899% on VDD and 0.873% on VSS (1.0%), met
+     - record 026, whole sign-off of record 026's second top
    * - shift
      - not measured
      - not measured
@@ -476,7 +477,7 @@ at 2 mW.
 
 The top's worst drop on VDD is at the EQE FIFO's third macro in the east
 column, and on VSS at a delay buffer of the clk_core tree near the trunk's
-east end (record 025).
+east end (record 026).
 Record 016's top read 2.10% and 2.51% before the east column's gaps got straps
 (design review E).
 
@@ -495,38 +496,34 @@ slices (:doc:`power`).
    * - Run
      - Window (ns)
      - What happens
-     - Standard cells, top with eight slices (record 025)
+     - Standard cells, top with eight slices (record 026)
    * - ``workload``
      - 46817.5 to 60318.1 (13.5 us)
      - 8,000 cycles of sustained completions on every slice, then every
        completion solicited with the EQE output saturated
-     - 80.719 mW
+     - 80.684 mW
    * - ``idle``
      - 714.5 to 10714.5 (10.0 us)
      - no wake and no completions, every clock at its own period
-     - 9.633 mW
+     - 9.587 mW
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
 parasitics from the flow and the slice's from its sign-off run. On the current
-RTL it is 11.93% on record 025's top as routed (idle 9.633 mW, workload
-80.719 mW; the top's own cells 7.370 and 10.265 mW), with the netlists and
-parasitics of the sign-off runs of both levels (12.11% on record 024's top);
-that top is not signed off.
+RTL it is 11.88% on record 026's second top as routed (idle 9.587 mW,
+workload 80.684 mW; the top's own cells 7.324 and 10.230 mW), with the
+netlists and parasitics of the sign-off runs of both levels (11.93% on record
+025's top); that top is not signed off.
 
 What is not met
 ---------------
 
-These items stand open in ``signoff/pending``, with figures of record 025's
-top (commit ebb4dad):
+These items stand open in ``signoff/pending``, with figures of record 026's
+second top (commit 6a56ec9):
 
-- the ``clk_core`` skew across the block and within the top (124.5 ps) and the
-  ``clk_dma`` skew (83.5 ps),
-- flat timing (functional setup -19.1 ps at SS on the completion ports' valid
-  bits into the slices; hold met),
-- the top's setup (-16.5 ps at SS), shift mode's hold at FF on the completion
-  ports into the slices (-14.3 ps) and slew on 2 to 6 long nets that run down
-  a slice gap (364.8 ps),
-- 50 M6 spacing markers beside the clk_core trunk's 0.16 um wires in
-  sign-off's routing check,
+- the ``clk_dma`` skew (84.9 ps against 80); the ``clk_core`` skew is met
+  (49.1 ps across the block, 40.6 ps within the top),
+- the top's hold: -0.4 ps at FF on one functional path in the MSI-X unit (flat
+  timing reads the same), and shift mode's hold at the completion valid ports
+  into the slices and at ``rst_dma_n`` (-25.8 ps at FF, 10 endpoints),
 - the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
 - the die's utilization at the start of placement (49.1% against 56%).

@@ -45,7 +45,8 @@ skew across the block and within the top (124.5 ps on record 025's top).
 Other changes in this top: shift mode's fast-corner launch for every input
 (``shift_hold.tcl``), drivers sized up after global routing where the global
 route's estimate reads over 200 ps of slew (``top_post_grt.tcl``: 102 drivers
-on 179), and 20 ps of setup margin in repair and in the threshold swaps.
+sized up, 179 of them over the limit in the first round), and 20 ps of setup
+margin in repair and in the threshold swaps.
 
 Sign-off (``--record``): ``SIGNOFF FAIL eqm_top (not signed off): 25 passed;
 failed: routing; open: mutants, slack, electrical``. Routing failed only
@@ -165,3 +166,44 @@ taken out again in this record, since it needs the slice and the top rebuilt.
      - 264.89 mW
      - 264.77 mW
      - 264.85 mW
+
+Own scripts on the second top, on sign-off's netlists and extraction:
+
+- ``scripts/flat_timing.sh`` fails on one figure and one path: regional gates
+  239.7 to 246.3 ps at SS (spread 6.7 ps), clk_core insertion 444.5 ps, skew
+  49.1 ps across the block and 40.6 ps within the top (EQE base RAM's clock
+  latest), 27.9 ps within each slice, all met; clk_dma insertion 312.6 ps met,
+  skew 84.9 ps missed (``u_msix.pending[148]`` to
+  ``u_reset.u_core_in_dma_sync.stage1``). Flat setup +0.1 ps at SS; flat hold
+  -0.4 ps at FF on the same MSI-X path as sign-off; shift mode met (+5.8 ps at
+  FF, counting from the mean arrival itself, where sign-off counts from its
+  register).
+- ``scripts/idle_power.sh``: 11.88% (idle 9.587 mW, workload 80.684 mW), pass.
+- ``scripts/scan_shift.sh top``: four chains, 5,414 shift cycles, pass.
+- ``scripts/utilization.tcl``: die 49.1% at the floorplan and 48.9% at the
+  start of placement, SLVT 7.9% of the routed die.
+
+On the first top the same scripts read skew 68.4 ps (met), clk_dma skew 83.2
+ps (missed), flat setup -52.9 ps, idle-to-load 11.79%.
+
+Checks seen failing on bad inputs: ``top_gap_cross.tcl`` on the slice's
+database, which has no slices, stops with ``[ERROR FLW-0782] No slices found
+for the gap crossings``; ``shift_hold.tcl`` on the top's tree, with the scan
+enable port read under another name, stops with ``[ERROR FLW-0760] Shift
+launch: 1129 inputs launched, 1128 expected``.
+
+What failed or went unchecked
+-----------------------------
+
+- Hold on the second top (above): the completion valid ports need hold repair
+  inside the slice, which was not run here; the reset pins need the fast
+  corner's launch as well.
+- The trunk's estimate was recalibrated (cac4dbc) from the global route's
+  estimate against the routed extraction. The tree step's estimate was close
+  already (219.5 ps at the slice pins against about 225 ps routed), and the new
+  figures put it at 235.8 ps; the regional gates stayed at 239.7 to 246.3 ps.
+- The clk_dma tree has no balancing step of the project's; its skew is 4.9 ps
+  over and was not traced further.
+- The ECO stage (``make top-eco``) was not run.
+- The top's mutant score: 23 of 30 on both tops, the same survivors, with
+  "the design is too large"; the ``tool:`` row stays.

@@ -358,6 +358,24 @@ Area is the standard-cell area without macros.
      - 0
      - 0 (router, 20 iterations); deck clean on its windows; 50 routing-check markers beside the trunk
      - 4,661.5 (sign-off)
+   * - :doc:`026 <026-trunk-rule-and-register-files>`
+     - Top, minimum-width trunk, register files' clocks balanced (9103430)
+     - GDS, ``SIGNOFF FAIL`` (routing: its pending row, now removed), 25 checks passed
+     - -51.7 (sign-off, SS)
+     - -1,099 (sign-off, SS)
+     - -0.04 (func and shift, FF)
+     - 0
+     - 0 (router); routing check and deck clean
+     - 4,651.4 (sign-off)
+   * - :doc:`026 <026-trunk-rule-and-register-files>`
+     - Top, exact shift launches, repeaters beside the gaps (6a56ec9)
+     - GDS, ``SIGNOFF FAIL`` (routing and electrical: their pending rows, now removed), 25 checks passed
+     - +0.13 (sign-off, SS)
+     - 0
+     - -0.4 (func, FF); -25.8 (shift, FF)
+     - 0
+     - 0 (router); routing check and deck clean
+     - 4,647.6 (sign-off)
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

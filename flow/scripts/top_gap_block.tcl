@@ -5,6 +5,28 @@
 # the gap before the east column, over the slice's height. The gaps have no
 # rows, so a net routed down one could not be buffered (config.mk).
 # top_pre_fill.tcl removes the blockages again before fill.
+# The east end of the gap east of a slice (dbu): the next slice's west edge in
+# the same row, or, east of the last column, the east column's rows, a row
+# halo from the slice (blocked up to the gap's end, as a first trial did, the
+# layers covered 1,294 of the column's cells and left the detailed router about
+# 700 shorts on each blocked layer after five iterations). top_gap_cross.tcl
+# uses it too.
+proc gap_east_edge {inst slices} {
+  set box [$inst getBBox]
+  set east ""
+  foreach other $slices {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]
+        && ($east eq "" || [$other_box xMin] < $east)} {
+      set east [$other_box xMin]
+    }
+  }
+  if {$east eq ""} {
+    set east [expr {[$box xMax] + [ord::microns_to_dbu $::env(EQM_EAST_GAP_BLOCK)]}]
+  }
+  return $east
+}
+
 if {[info exists ::env(EQM_GAP_BLOCK_LAYERS)]} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -18,21 +40,7 @@ if {[info exists ::env(EQM_GAP_BLOCK_LAYERS)]} {
   set blocked 0
   foreach inst $slices {
     set box [$inst getBBox]
-    set east ""
-    foreach other $slices {
-      set other_box [$other getBBox]
-      if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]
-          && ($east eq "" || [$other_box xMin] < $east)} {
-        set east [$other_box xMin]
-      }
-    }
-    # East of the last column the gap ends at the east column's rows, a row
-    # halo from the slice: blocked up to the gap's end, as a first trial did,
-    # the layers covered 1,294 of the column's cells and left the detailed
-    # router about 700 shorts on each blocked layer after five iterations
-    if {$east eq ""} {
-      set east [expr {[$box xMax] + [ord::microns_to_dbu $::env(EQM_EAST_GAP_BLOCK)]}]
-    }
+    set east [gap_east_edge $inst $slices]
     if {$east - [$box xMax] > 2 * $gap} {
       utl::error FLW 775 "Slice [$inst getName]: the next slice east stands [ord::dbu_to_microns [expr {$east - [$box xMax]}]] um away"
     }

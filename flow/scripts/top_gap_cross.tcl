@@ -20,22 +20,13 @@ foreach inst [$block getInsts] {
     lappend slices $inst
   }
 }
-# Gap centres per slice row (keyed by the row's yMin), and the rows' extents
+# Gap centres per slice row (keyed by the row's yMin), and the rows' extents;
+# gap_east_edge comes from top_gap_block.tcl, sourced first
 set gaps [dict create]
 set rows [dict create]
 foreach inst $slices {
   set box [$inst getBBox]
-  set east ""
-  foreach other $slices {
-    set other_box [$other getBBox]
-    if {[$other_box yMin] == [$box yMin] && [$other_box xMin] > [$box xMax]
-        && ($east eq "" || [$other_box xMin] < $east)} {
-      set east [$other_box xMin]
-    }
-  }
-  if {$east eq ""} {
-    set east [expr {[$box xMax] + [ord::microns_to_dbu $::env(EQM_EAST_GAP_BLOCK)]}]
-  }
+  set east [gap_east_edge $inst $slices]
   dict lappend gaps [$box yMin] [expr {([$box xMax] + $east) / 2}]
   if {[dict exists $rows [$box yMin]]} {
     lassign [dict get $rows [$box yMin]] x0 y0 x1 y1
