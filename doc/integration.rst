@@ -76,8 +76,8 @@ before the arrival of the edge that captures it.
 
 For example, ``eqe_data`` has an output budget of 560 ps on the 1250 ps
 ``clk_dma`` period, so the block must drive it by 1250 - 560 = 690 ps after the
-mean ``clk_dma`` arrival. With a mean arrival of 231.0 ps at the slow corner
-(see below), that is 921.0 ps after the edge at the ``clk_dma`` pin.
+mean ``clk_dma`` arrival. With a mean arrival of 232.7 ps at the slow corner
+(see below), that is 922.7 ps after the edge at the ``clk_dma`` pin.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -215,35 +215,35 @@ neighbour's register may lie at most 10 ps (the hold uncertainty) from the mean
 in either direction, and on the setup side at most 30 ps for ``clk_core``,
 35 ps for ``clk_dma`` and 300 ps for ``clk_ring``.
 
-.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 025's routed top
+.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 026's second top
    :header-rows: 1
 
    * - Clock
      - SS
      - TT
      - FF
-     - Latest register, SS / FF
+     - Latest clock pin, SS / FF
    * - ``clk_core``
-     - 377.3 ps
-     - 285.0 ps
-     - 236.2 ps
-     - 507.3 / 319.7 ps
+     - 393.0 ps
+     - 296.2 ps
+     - 244.8 ps
+     - 444.5 / 290.6 ps
    * - ``clk_dma``
-     - 231.8 ps
-     - 172.5 ps
-     - 141.0 ps
-     - 310.1 / 204.2 ps
+     - 232.7 ps
+     - 173.1 ps
+     - 141.5 ps
+     - 312.6 / 205.6 ps
    * - ``clk_ring``
-     - 281.6 ps
-     - 211.4 ps
-     - 173.4 ps
+     - 280.4 ps
+     - 210.5 ps
+     - 172.7 ps
      -
 
 The mean arrivals come from the flow's final database and extraction (commit
-ebb4dad, hand-off copies written at ebb4dad), and the latest clock pins from
-record 025's flat-timing run on sign-off's extraction, counting the slices'
-registers and the SRAMs (the latest ``clk_core`` pin is the EQE FIFO's second
-RAM's write clock). The specification's
+6a56ec9's top, hand-off copies written by ``make handoff`` in a clean checkout
+of e5a1026), and the latest clock pins from record 026's flat-timing run on
+sign-off's extraction, counting the slices' registers and the SRAMs (the
+latest ``clk_core`` pins are the EQ base and control RAMs' clocks). The specification's
 limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``. These figures
 will change with the next routed top.
 

@@ -32,6 +32,19 @@ marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
 from placement parasitics.
 
+## Version 1.0
+
+Release 1.0 is commit e5a1026, tagged `v1.0`, with its figures from record
+[026](runs/026-trunk-rule-and-register-files.rst)'s second top and the release
+runs of record [027](runs/027-release-1.0.rst). **Version 1.0 is not signed
+off.** Its top's `signoff run --release` ends `SIGNOFF FAIL eqm_top (not
+signed off): 28 passed; failed: mutants, slack` (the lock and the record check
+pass); open are the top's hold (-0.4 ps on one functional path at FF, -25.8 ps
+in shift mode at FF on the completion valid ports and `rst_dma_n`), its mutant
+score (a `tool:` row), the `clk_dma` skew (84.9 ps against 80) and the die
+utilization (49.1% against 56%). `make handoff` builds every view of both
+levels from a clean checkout of that commit.
+
 **RTL freeze** is declared at commit bae0a72. It holds two reasoned changes
 since the first freeze (c3faaff, with 7496dcc and 52bd989 after it): the event
 path without the record (08200c8, design review A, reviewed as N1 to N7), and
