@@ -21,7 +21,10 @@ rerun, since every stage's stamp matches the content of its inputs.
   pass; with the release bars the pending rows ``eqm_top:slack`` and
   ``eqm_top:mutants:all`` count as failures.
 - ``signoff run signoff/eqm_slice.toml --release -j 3 --out
-  build/release/eqm_slice``: see below.
+  build/release/eqm_slice``: ``SIGNOFF PASS eqm_slice: 29 passed``, the lock
+  and the record check (32 of 32 figures) among them. Its own folder keeps
+  the slice's ``--record`` run under ``build/signoff``, which the top's levels
+  check reads, from being rewritten while the top's run is in progress.
 
 Top, what fails
 ---------------

@@ -381,3 +381,5 @@ Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
 
 Record :doc:`020 <020-rebuild-and-fourth-top>` rebuilt both levels after the build folder was lost; its fourth top did not reach detailed routing's end.
+
+Record :doc:`027 <027-release-1.0>` is the release run of version 1.0 (commit e5a1026, tag ``v1.0``) on record 026's second top.

@@ -25,9 +25,25 @@ record: the EQE names the CQ and its producer index, the slice's event port is
 design review A and N1 to N7). The slice passes `signoff run
 signoff/eqm_slice.toml` whole and with the release bars (records
 [021](runs/021-west-end-crowding.rst), [023](runs/023-top-eco-stage.rst) and
-[024](runs/024-earlier-gated-branches.rst)), and its `--release` run from a
-clean checkout of 7609ef8 passes again (record
-[025](runs/025-trunk-width-and-gaps.rst)), and on this machine it was rebuilt and passes again (record [026](runs/026-trunk-rule-and-register-files.rst)). Record 026's second top (commit 6a56ec9) routes the clk_core trunk at the technology's minimum width, balances the EQE FIFO's write clocks with the registers, moves the repeaters of nets across a slice row beside a gap, and launches shift mode's inputs from sign-off's own shift register. The router leaves no violation on it, and its whole sign-off passes 25 checks: setup at every corner (+0.13 ps), slew, the routing check, DRC on the deck's windows, LVS, clocks, IR drop (0.899%), power and the gate-level runs. Routing and electrical failed only on their stale pending rows, now removed. Left open are hold, -0.4 ps on one functional path at FF and -25.8 ps in shift mode at FF on the completion valid ports and one reset pin, and the top's mutant score, a `tool:` row. Flat timing meets clk_core skew (49.1 ps across the block, 124.5 ps on record 025's top) and setup; the `clk_dma` skew (84.9 ps against 80) and the die utilization are still missed. A scripted ECO stage on the routed top (`make top-eco`, `flow/scripts/top_eco.tcl`) exists, but its first whole run's detailed route stalled at 2,093 violations (record 023) and it was not run on the later tops. Each miss is in `signoff/pending`. Figures
+[024](runs/024-earlier-gated-branches.rst)); on this machine it was rebuilt from
+RTL (record [026](runs/026-trunk-rule-and-register-files.rst)), and its
+`--release` run from a clean checkout of e5a1026 passes (record
+[027](runs/027-release-1.0.rst)). Record 026's second top (commit 6a56ec9)
+routes the clk_core trunk at the technology's minimum width, balances the EQE
+FIFO's write clocks with the registers, moves the repeaters of nets across a
+slice row beside a gap, and launches shift mode's inputs from sign-off's own
+shift register. The router leaves no violation on it, and its whole sign-off
+passes 25 checks: setup at every corner (+0.13 ps), slew, the routing check, DRC
+on the deck's windows, LVS, clocks, IR drop (0.899%), power and the gate-level
+runs. Routing and electrical failed only on their stale pending rows, now
+removed. Left open are hold, -0.4 ps on one functional path at FF and -25.8 ps
+in shift mode at FF on the completion valid ports and one reset pin, and the
+top's mutant score, a `tool:` row. Flat timing meets clk_core skew (49.1 ps
+across the block, 124.5 ps on record 025's top) and setup; the `clk_dma` skew
+(84.9 ps against 80) and the die utilization are still missed. A scripted ECO
+stage on the routed top (`make top-eco`, `flow/scripts/top_eco.tcl`) exists, but
+its first whole run's detailed route stalled at 2,093 violations (record 023)
+and it was not run on the later tops. Each miss is in `signoff/pending`. Figures
 marked "flow" come from the flow's own reports, "dev" from
 `scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
 from placement parasitics.
