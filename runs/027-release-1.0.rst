@@ -95,5 +95,6 @@ What went unchecked
 - ``make signoff`` was not run whole from the clean checkout; its parts were:
   the hand-off (above), both release runs, and the own scripts of record 026
   on the same databases.
-- The CI of e5a1026 was not rehearsed on its own; a later commit's was
-  (see the closing of this record's landing).
+- The CI of e5a1026 was not rehearsed on its own. A rehearsal of 4b21009,
+  which adds only documents and the gap scripts' shared procedure to it, from
+  a fresh clone with an empty HOME: ``CI: every step passed``.
