@@ -90,6 +90,10 @@ export EQM_LEAF_TOLERANCE = 10
 export EQM_CLOCK_RC_LAYER = M5
 export EQM_CLOCK_LAYERS = M4-M6
 export HOLD_SLACK_MARGIN = 15
+# Hold repair launches the completion inputs 70 ps before the mean register
+# (the SDC says 25), so that the slice's fast view asks the top for about 45 ps
+# less hold at cpl_valid (post_cts.tcl)
+export EQM_SLICE_CPL_HOLD_MIN = -70
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/pre_global_route.tcl
 
 # Timing ECO on the routed database: threshold swaps ahead of fill

@@ -295,4 +295,9 @@ export EQM_GRT_SLEW_ROUNDS = 6
 # and after global routing (SETUP_SLACK_MARGIN) aim 20 ps inside.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/top_pre_fill.tcl
 export EQM_ECO_SETUP_MARGIN = 20
+# Hold by threshold swaps on the routed database, to this margin (ps) on the
+# ECO's own extraction, among the last cells (EQM_ECO_HOLD_DEPTH) before each
+# endpoint (top_pre_fill.tcl)
+export EQM_ECO_HOLD_MARGIN = 3
+export EQM_ECO_HOLD_DEPTH = 8
 export SETUP_SLACK_MARGIN = 20

@@ -165,6 +165,19 @@ source [file join [file dirname [info script]] scan_order.tcl]
 set ::clock_tree_built 1
 source $::env(EQM_SDC)
 source [file join [file dirname [info script]] flow_constraints.tcl]
+# Slice: the completion inputs are repaired for hold against a launch
+# EQM_SLICE_CPL_HOLD_MIN (ps) from the mean register, earlier than the SDC's
+# -25 ps. On record 026's second top, shift mode missed hold by 20.0 ps at FF
+# at the cplN_valid ports: the slice's fast view asked 43.4 ps of hold at
+# cpl_valid, and the top could add delay only on the port net, which the long
+# setup paths into the intake share. Delay on the short paths inside the slice
+# lowers the view's hold figure instead. Sign-off still times the slice with
+# the SDC's own budget.
+if {[info exists ::env(EQM_SLICE_CPL_HOLD_MIN)]} {
+  set cpl_inputs [get_ports {cpl_valid cpl_data* cpl_wake}]
+  set_input_delay {*}[at_mean_arrival clk_core] -min $::env(EQM_SLICE_CPL_HOLD_MIN) $cpl_inputs
+  puts "Completion inputs: [llength $cpl_inputs] ports held for hold from $::env(EQM_SLICE_CPL_HOLD_MIN) ps"
+}
 estimate_parasitics -placement
 # Delay cells for hold repair, which the platform's list of unused cells bars
 if {[info exists ::env(EQM_HOLD_DELAY_CELLS)]} {

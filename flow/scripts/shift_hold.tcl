@@ -153,8 +153,12 @@ set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs
 # functional SDC times it from, earlier by sign-off's register's difference
 # from that register at the fast corner and by EQM_SHIFT_FAST_MARGIN. Where
 # sign-off's register is the later one, the functional launch (0 ps from the
-# mean register) stays, since it is the earlier. The reset pins keep the
-# virtual clock above alone.
+# mean register) stays, since it is the earlier. The reset pins are launched
+# so too, on each of the three clocks, since each reaches synchronizers in
+# more than one domain and the functional SDC bars hold between the clocks. On
+# record 026's second top, whose tree launched them from the virtual clock
+# above alone, which is late at FF, sign-off read -25.8 ps of shift hold at FF
+# from rst_dma_n into u_reset.u_dma_in_core_sync.stage1.
 set input_clocks [dict create]
 foreach port [all_inputs -no_clocks] {
   set name [get_name $port]
@@ -171,6 +175,12 @@ foreach port [all_inputs -no_clocks] {
 }
 set launches {}
 set launched 0
+set reset_launched 0
+foreach clock {clk_core clk_dma clk_ring} {
+  if {![dict exists $input_clocks $clock]} {
+    dict set input_clocks $clock {}
+  }
+}
 dict for {clock ports} $input_clocks {
   set reference [lindex [at_mean_arrival $clock] end]
   set reference_times [dict get [lindex [::clock_arrival::measure $clock] 1] $reference]
@@ -184,8 +194,12 @@ dict for {clock ports} $input_clocks {
     }
   }
   set shift_offset [expr {min(0.0, [sta::time_sta_ui $fast_offset] - $::env(EQM_SHIFT_FAST_MARGIN))}]
-  set_input_delay $shift_offset -min -clock $clock -reference_pin $reference $ports
+  if {[llength $ports] > 0} {
+    set_input_delay $shift_offset -min -clock $clock -reference_pin $reference $ports
+  }
+  set_input_delay $shift_offset -min -clock $clock -reference_pin $reference -add_delay $reset_pins
   incr launched [llength $ports]
+  incr reset_launched [llength $reset_pins]
   lappend launches [format "%s: %d inputs from %s (offsets %s) at %.1f ps" $clock [llength $ports] \
     [get_full_name $reference] [join $offsets {, }] $shift_offset]
 }
@@ -193,6 +207,9 @@ dict for {clock ports} $input_clocks {
 set expected [expr {[llength [all_inputs -no_clocks]] - 4}]
 if {$launched != $expected} {
   utl::error FLW 760 "Shift launch: $launched inputs launched, $expected expected"
+}
+if {$reset_launched != 9} {
+  utl::error FLW 786 "Shift launch: $reset_launched reset launches, 9 expected (three pins on three clocks)"
 }
 set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean); margin %s ps; %s" \
   [join [lmap {corner time} $scan_means {format "%s %.1f ps" $corner [expr {1e12 * $time}]}] {, }] \

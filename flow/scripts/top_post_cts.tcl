@@ -48,6 +48,68 @@ delay_branch clk_ring_delay [[ord::get_db] findMaster $::env(EQM_BRANCH_DELAY_CE
   $ring_pins $::env(EQM_RING_LATENCY) $ring_x $ring_y
 detailed_placement
 
+# clk_dma gated branches. The tree builder clocks a gate's clock pin as early
+# as a register's. On clk_dma it made the gated registers the early ones: on
+# record 026's second top, at SS on the estimate after the tree, the gated
+# leaves of the MSI-X and EQE output units read 222 to 258 ps, and the ungated
+# ones 274 to 303 ps. Flat timing read 84.9 ps of clk_dma skew after routing
+# (80 allowed), from u_msix.pending[148] to u_reset.u_core_in_dma_sync.stage1.
+# Each clk_dma gate whose registers' mean is more than EQM_LEAF_TOLERANCE below
+# the ungated registers' mean gets a chain of delay buffers ahead of its clock
+# pin, up to that mean.
+set dma_register_pins [dict create]
+foreach pin [all_registers -clock clk_dma -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    dict set dma_register_pins [get_full_name $pin] $pin
+  }
+}
+set dma_gates {}
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  set clocks [get_property [get_pins -of_objects $cell -filter "name == CLK"] clocks]
+  if {[lsearch -exact [lmap clock $clocks {get_name $clock}] clk_dma] >= 0} {
+    lappend dma_gates [$block findInst [get_full_name $cell]]
+  }
+}
+set dma_gated [dict create]
+foreach gate $dma_gates {
+  set pins [gated_pins $gate $dma_register_pins]
+  if {[llength $pins] > 0} {
+    dict set dma_gated [$gate getName] $pins
+  }
+}
+set dma_ungated {}
+set dma_gated_names [dict create]
+dict for {name pins} $dma_gated {
+  foreach pin $pins {
+    dict set dma_gated_names [get_full_name $pin] 1
+  }
+}
+dict for {name pin} $dma_register_pins {
+  if {![dict exists $dma_gated_names $name]} {
+    lappend dma_ungated $pin
+  }
+}
+if {[dict size $dma_gated] == 0 || [llength $dma_ungated] == 0} {
+  utl::error FLW 785 "clk_dma balance: [dict size $dma_gated] gates with registers and [llength $dma_ungated] ungated registers"
+}
+refresh_timing
+set dma_target [mean_arrival $dma_ungated]
+set dma_delayed 0
+dict for {name pins} $dma_gated {
+  set mean [mean_arrival $pins]
+  puts [format "clk_dma balance: %s, %d registers at %.1f ps, ungated mean %.1f ps" $name [llength $pins] $mean $dma_target]
+  if {$mean < $dma_target - $::env(EQM_LEAF_TOLERANCE)} {
+    set gate [$block findInst $name]
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] gate_x gate_y
+    delay_branch clk_dma_gate${dma_delayed}_delay [[ord::get_db] findMaster $::env(EQM_BRANCH_DELAY_CELL)] \
+      [$clock_pin getNet] [list $clock_pin] $pins 0 $gate_x [expr {$gate_y + [ord::microns_to_dbu 1.0]}] $dma_ungated
+    incr dma_delayed
+  }
+}
+puts "clk_dma balance: $dma_delayed of [dict size $dma_gated] gates delayed"
+detailed_placement
+
 # Hold at the SRAM pins. Sign-off read 9 macro data pins 8.7 ps short of hold at
 # FF on record 019's first routed top, where the flow's repair had left them
 # above its 5 ps margin, so those pins get EQM_MACRO_HOLD_MARGIN more.
