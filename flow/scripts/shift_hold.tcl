@@ -153,8 +153,8 @@ set_output_delay 0 -min -clock shift_outputs -add_delay $shift_outputs
 # functional SDC times it from, earlier by sign-off's register's difference
 # from that register at the fast corner and by EQM_SHIFT_FAST_MARGIN. Where
 # sign-off's register is the later one, the functional launch (0 ps from the
-# mean register) stays, since it is the earlier. The reset pins are launched
-# so too, on each of the three clocks, since each reaches synchronizers in
+# mean register) stays, since it is the earlier. The reset pins get a launch
+# at the fast corner too, on each of the three clocks, since each reaches synchronizers in
 # more than one domain and the functional SDC bars hold between the clocks. On
 # record 026's second top, whose tree launched them from the virtual clock
 # above alone, which is late at FF, sign-off read -25.8 ps of shift hold at FF
@@ -173,6 +173,15 @@ foreach port [all_inputs -no_clocks] {
     dict lappend input_clocks clk_core $port
   }
 }
+# The reset pins' launch has no reference pin: sign-off's register's arrival
+# at the fast corner less EQM_SHIFT_FAST_MARGIN, one value for every corner,
+# so at the slow corner it lies about 90 ps early. Their paths end at the
+# synchronizers' first stages and are bounded for setup by the functional
+# SDC's 1 ns alone, so the extra delay costs nothing. With a reference pin on
+# each of the three clocks, as first written, the routed top's session
+# stopped (ORD-2018, in enqueueRefPinInputDelays) once the functional SDC was
+# read again over the written one, as the ECO ahead of fill does.
+set reset_launch [expr {1e12 * [dict get $register_times $best fast] - $::env(EQM_SHIFT_FAST_MARGIN)}]
 set launches {}
 set launched 0
 set reset_launched 0
@@ -197,7 +206,7 @@ dict for {clock ports} $input_clocks {
   if {[llength $ports] > 0} {
     set_input_delay $shift_offset -min -clock $clock -reference_pin $reference $ports
   }
-  set_input_delay $shift_offset -min -clock $clock -reference_pin $reference -add_delay $reset_pins
+  set_input_delay $reset_launch -min -clock $clock -add_delay $reset_pins
   incr launched [llength $ports]
   incr reset_launched [llength $reset_pins]
   lappend launches [format "%s: %d inputs from %s (offsets %s) at %.1f ps" $clock [llength $ports] \
@@ -211,7 +220,7 @@ if {$launched != $expected} {
 if {$reset_launched != 9} {
   utl::error FLW 786 "Shift launch: $reset_launched reset launches, 9 expected (three pins on three clocks)"
 }
-set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean); margin %s ps; %s" \
+set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean); margin %s ps; %s; reset pins at %.1f ps on all three clocks" \
   [join [lmap {corner time} $scan_means {format "%s %.1f ps" $corner [expr {1e12 * $time}]}] {, }] \
-  [get_full_name $best] [expr {1e12 * $best_off}] $::env(EQM_SHIFT_FAST_MARGIN) [join $launches {; }]]
+  [get_full_name $best] [expr {1e12 * $best_off}] $::env(EQM_SHIFT_FAST_MARGIN) [join $launches {; }] $reset_launch]
 puts $::shift_fast_launch_note
