@@ -376,6 +376,33 @@ Area is the standard-cell area without macros.
      - 0
      - 0 (router); routing check and deck clean
      - 4,647.6 (sign-off)
+   * - :doc:`028 <028-port-hold-and-clk-dma-balance>`
+     - Slice, completion inputs repaired against an earlier launch (54b896a)
+     - GDS, ``SIGNOFF PASS``, 28 checks passed
+     - +13.7 (sign-off, SS)
+     - 0
+     - +12.3
+     - 0
+     - 0 (router); deck clean on its windows
+     - 2,739 (sign-off)
+   * - :doc:`028 <028-port-hold-and-clk-dma-balance>`
+     - Top, fast reset launch, clk_dma gates delayed, hold swaps ahead of fill (54b896a)
+     - Detailed route, stopped in the fill stage (ORD-2018)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router)
+     - not read
+   * - :doc:`028 <028-port-hold-and-clk-dma-balance>`
+     - Top, the reset launch without a reference pin (c12c072)
+     - GDS, ``SIGNOFF FAIL`` (slack: its pending row, now removed; mutants: ``tool:`` row), 27 checks passed; ``--only slack`` passes
+     - +3.97 (sign-off, SS)
+     - 0
+     - +1.91 (shift, FF)
+     - 0
+     - 0 (router); routing check and deck clean
+     - 4,636.5 (sign-off)
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.

@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 182,000 cells.
 
-![The top with its eight slices as routed in record 026 (commit 6a56ec9), with its legend of units and macros](runs/eqm_top_routed.png)
+![The top with its eight slices as routed in record 028 (commit c12c072), with its legend of units and macros](runs/eqm_top_routed.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -23,30 +23,28 @@ The design is **not signed off**. An event no longer carries the completion
 record: the EQE names the CQ and its producer index, the slice's event port is
 35 bits and the top's event bus 38 (record [018](runs/018-event-path.rst),
 design review A and N1 to N7). The slice passes `signoff run
-signoff/eqm_slice.toml` whole and with the release bars (records
-[021](runs/021-west-end-crowding.rst), [023](runs/023-top-eco-stage.rst) and
-[024](runs/024-earlier-gated-branches.rst)); on this machine it was rebuilt from
-RTL (record [026](runs/026-trunk-rule-and-register-files.rst)), and its
-`--release` run from a clean checkout of e5a1026 passes (record
-[027](runs/027-release-1.0.rst)). Record 026's second top (commit 6a56ec9)
-routes the clk_core trunk at the technology's minimum width, balances the EQE
-FIFO's write clocks with the registers, moves the repeaters of nets across a
-slice row beside a gap, and launches shift mode's inputs from sign-off's own
-shift register. The router leaves no violation on it, and its whole sign-off
-passes 25 checks: setup at every corner (+0.13 ps), slew, the routing check, DRC
-on the deck's windows, LVS, clocks, IR drop (0.899%), power and the gate-level
-runs. Routing and electrical failed only on their stale pending rows, now
-removed. Left open are hold, -0.4 ps on one functional path at FF and -25.8 ps
-in shift mode at FF on the completion valid ports and one reset pin, and the
-top's mutant score, a `tool:` row. Flat timing meets clk_core skew (49.1 ps
-across the block, 124.5 ps on record 025's top) and setup; the `clk_dma` skew
-(84.9 ps against 80) and the die utilization are still missed. A scripted ECO
-stage on the routed top (`make top-eco`, `flow/scripts/top_eco.tcl`) exists, but
-its first whole run's detailed route stalled at 2,093 violations (record 023)
-and it was not run on the later tops. Each miss is in `signoff/pending`. Figures
-marked "flow" come from the flow's own reports, "dev" from
-`scripts/idle_power.sh --dev` on the databases after the tree, and "estimate"
-from placement parasitics.
+signoff/eqm_slice.toml` whole (record [028](runs/028-port-hold-and-clk-dma-balance.rst),
+commit 54b896a: `SIGNOFF PASS eqm_slice: 28 passed`) and passed with the
+release bars on release 1.0 (record [027](runs/027-release-1.0.rst)). Record
+028's top (commit c12c072) repairs the slices' completion inputs against an
+earlier launch, launches the reset pins for shift hold at the fast corner, and
+delays clk_dma's clock gates to its ungated registers. The router leaves no
+violation on it, and its whole sign-off (`--record`) passes every check but
+two: slack, which failed only on its stale pending row (now removed; `--only
+slack` then passes 36 of 36: setup +3.97 ps, hold +1.91 ps, every mode and
+corner), and the top's mutant score, a `tool:` row (23 of 30; signoff does not
+try its proof at the top's size). The project's own scripts meet every target
+they measure but the die utilization (49.1% against 56%, design review R7):
+flat timing, the regional gates, clk_core and clk_dma insertion and skew
+(clk_dma 50.0 ps, 84.9 ps on record 026's top), scan shift, idle-to-load power
+and the SLVT share. So the top cannot reach `SIGNOFF PASS` while the mutant
+row stands. A scripted ECO stage on the routed top (`make top-eco`,
+`flow/scripts/top_eco.tcl`) exists, but its first whole run's detailed route
+stalled at 2,093 violations (record 023) and it was not run on the later tops;
+the timing fixes now run inside the flow (the hold and setup threshold swaps
+ahead of fill). Each miss is in `signoff/pending`. Figures marked "flow" come
+from the flow's own reports, "dev" from `scripts/idle_power.sh --dev` on the
+databases after the tree, and "estimate" from placement parasitics.
 
 ## Version 1.0
 
@@ -75,40 +73,38 @@ need a reason from a report, a review or a failing test.
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
-| Slice setup and hold, every mode and corner | not negative | +12.3 ps setup, +9.5 ps hold (slice sign-off, again on the rebuilt slice) | [019](runs/019-first-clean-top-route.rst), [023](runs/023-top-eco-stage.rst) | 537a10a |
-| Top setup and hold | not negative | record 026's second top (router clean, sign-off): setup met (+0.13 ps at SS), hold -0.4 ps at FF on one functional path and -4.5 / -17.7 / -25.8 ps at SS / TT / FF in shift (`cplN_valid` into the slices, `rst_dma_n`); flat timing: setup +0.1 ps, hold -0.4 ps; record 025's top read setup -16.5 ps; missed | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| Slice setup and hold, every mode and corner | not negative | +13.7 ps setup, +12.3 ps hold (slice sign-off; +12.3 and +9.5 ps before the completion inputs' hold repair) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | 54b896a |
+| Top setup and hold | not negative | record 028's top (router clean, sign-off): setup +3.97 ps (SS), hold +1.91 ps (shift, FF), met in both modes at every corner; flat timing: setup +4.0 ps, hold +3.7 ps, met; record 026's second top read hold -0.4 ps (func) and -25.8 ps (shift) at FF | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
-| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`) | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
+| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
-| SLVT share of cells | at most 28% | 7.4% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| SLVT share of cells | at most 28% | 7.3% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 239.7 to 246.3 ps at SS, spread 6.7 ps; 182.7 to 188.4 ps at TT, 152.6 to 158.0 ps at FF (flat timing), met at SS | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
-| `clk_core` insertion | at most 595 ps | 444.5 ps (flat timing, SS), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
-| `clk_core` skew within a slice | 80 ps | 27.9 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 49.1 ps across the block, 40.6 ps within the top (flat timing, SS), met; 124.5 ps on record 025's top | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 312.6 ps, met; 84.9 ps, missed (flat timing, SS; 83.5 ps on record 025's top) | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
-| Idle-to-load standard-cell power | at most 15% | 11.88% on record 026's second top as routed (`scripts/idle_power.sh`, idle 9.587 mW, workload 80.684 mW), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.899% on VDD and 0.873% on VSS with the slices' power counted (sign-off's ir on record 026's second top), met | [026](runs/026-trunk-rule-and-register-files.rst) | 6a56ec9 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 239.2 to 245.9 ps at SS, spread 6.6 ps (flat timing), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| `clk_core` insertion | at most 595 ps | 448.0 ps (flat timing, SS), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| `clk_core` skew within a slice | 80 ps | 28.0 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 53.0 ps across the block, 44.6 ps within the top (flat timing, SS), met; 124.5 ps on record 025's top | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 310.3 ps and 50.0 ps (flat timing, SS), met; 84.9 ps on record 026's top, before the gates' delays | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| Idle-to-load standard-cell power | at most 15% | 11.90% on record 028's top as routed (`scripts/idle_power.sh`, idle 9.617 mW, workload 80.805 mW), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.90% on VDD and 0.88% on VSS with the slices' power counted (sign-off's ir on record 028's top), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
 
 Closed: the specification and review tables, the reference model and the
 self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
 the RTL of every unit, constraints for both levels and modes, the slice from RTL
 to a signed-off GDS with its abstract and Liberty views, the four-state reset
 simulation, the scan shift simulation through the slice's four chains and the
-top's own four (record 026's second top, 5,414 shift cycles), the trunk's
-latency, the insertion of both clocks, the clk_core skew, the top's clock slew
-and port registers (sign-off's clocks check), the top's setup, slew, routing
-check and DRC, the idle-to-load power, the top's IR drop, and the hand-off views
-of both levels (`make handoff` from a clean checkout, timed by `make
-handoff-check`). Open, each in `signoff/pending`: the top's hold (one
-functional path at FF, and shift mode at the completion valid ports and one
-reset pin), flat timing's one hold path, the `clk_dma` skew, the top's mutant
+top's own four (record 028's top, 5,414 shift cycles), the trunk's latency, the
+insertion and skew of both clocks, the top's clock slew and port registers
+(sign-off's clocks check), the top's setup and hold in both modes at every
+corner, flat timing, slew, the routing check and DRC, the idle-to-load power,
+the top's IR drop, and the hand-off views of both levels (`make handoff`, timed
+by `make handoff-check`). Open, each in `signoff/pending`: the top's mutant
 score (a `tool:` row: the survivors change no port, signoff still does not try
 its proof at the top's size, and `tb/run_watched.sh` stands in for the four
 that hold a gate open or add bank reads), and the die utilization (design
-review R7).
+review R7; the outline was cut to its content twice, records 007 and 018).
 
 ## Tools
 
