@@ -30,16 +30,51 @@ step() {
   fi
 }
 
+# A sign-off run removes its parasitics folder when it ends, and flat timing and
+# the idle-to-load power read that extraction, so each level's SPEF files are
+# copied while its run lasts, into build/signoff-parasitics/LEVEL.
+cores=${EQM_SIGNOFF_CORES:-11}
+kept=build/signoff-parasitics
+keep_parasitics() {
+  local level=$1 stop=$2
+  local src=build/signoff/$level/parasitics dst=$kept/$level
+  rm -rf "$dst"
+  mkdir -p "$dst"
+  while true; do
+    local done_now=0
+    [[ -e $stop ]] && done_now=1
+    for f in "$src"/*.spef; do
+      [[ -f $f && ( ! -f $dst/${f##*/} || $f -nt $dst/${f##*/} ) ]] && cp -p "$f" "$dst/"
+    done
+    [[ $done_now -eq 1 ]] && break
+    sleep 5
+  done
+}
+signoff_level() {
+  local level=$1
+  local stop=$out/$level.stop
+  rm -f "$stop"
+  keep_parasitics "$level" "$stop" &
+  local keeper=$!
+  local status=0
+  signoff run "signoff/$level.toml" -j "$cores" || status=$?
+  touch "$stop"
+  wait "$keeper"
+  return $status
+}
+
 # Sign-off command, slice first since the top's levels check reads its run
-step slice signoff run signoff/eqm_slice.toml
-step top signoff run signoff/eqm_top.toml
+step slice signoff_level eqm_slice
+step top signoff_level eqm_top
+# flat_timing.sh and idle_power.sh fail on a missing SPEF
+export EQM_TOP_SPEF="$kept/eqm_top/{corner}.spef" EQM_SLICE_SPEF="$kept/eqm_slice/{corner}.spef"
 
 # Own checks
 step scan_slice bash scripts/scan_shift.sh slice
 step scan_top bash scripts/scan_shift.sh top
 step reset_sim bash scripts/reset_sim.sh
 step flat_timing bash scripts/flat_timing.sh
-step idle_power bash scripts/idle_power.sh
+EQM_TOP_SPEF=$kept/eqm_top/TT.spef EQM_SLICE_SPEF=$kept/eqm_slice/TT.spef step idle_power bash scripts/idle_power.sh
 step utilization openroad -no_init -no_splash -exit scripts/utilization.tcl
 
 echo
