@@ -245,7 +245,7 @@ include flow/handoff.mk
 
 .PHONY: signoff
 signoff: handoff
-	bash scripts/signoff.sh
+	SIGNOFF_CORES=$(NUM_CORES) bash scripts/signoff.sh
 
 # CI routes nothing, so it synthesizes the top against views of the placed slice,
 # written where the routed slice's views would be. The stamps of slice-views and

@@ -33,7 +33,7 @@ step() {
 # A sign-off run removes its parasitics folder when it ends, and flat timing and
 # the idle-to-load power read that extraction, so each level's SPEF files are
 # copied while its run lasts, into build/signoff-parasitics/LEVEL.
-cores=${EQM_SIGNOFF_CORES:-11}
+cores=${SIGNOFF_CORES:-11}
 kept=build/signoff-parasitics
 keep_parasitics() {
   local level=$1 stop=$2

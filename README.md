@@ -131,8 +131,8 @@ netlist (against views of the placed slice).
 hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlist, SPEF per
 corner and stand-alone SDC copies of both modes in `build/handoff`; `make
 handoff-check` times them in a clean session), and runs `scripts/signoff.sh`:
-`signoff run` on the slice and then on the top (at `EQM_SIGNOFF_CORES` threads,
-11 unless set; each run's SPEF files are copied into `build/signoff-parasitics`
+`signoff run` on the slice and then on the top (at `NUM_CORES` threads, 8 unless
+given on make's command line; each run's SPEF files are copied into `build/signoff-parasitics`
 while it lasts, since sign-off removes its parasitics folder at its end), and the
 project's own checks
 (scan shift, reset simulation, flat timing and clock figures, idle-to-load
