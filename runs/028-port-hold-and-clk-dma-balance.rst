@@ -144,8 +144,13 @@ Checks seen failing on bad inputs: FLW-0785 (the clk_dma balance run on the
 slice, which has no clk_dma gate) and FLW-0786 (the reset launches, with
 ``get_ports`` wrapped in the probe to drop ``rst_ring_n``).
 
+Die utilization. A top with no overhead at all would read 53.5% of its core:
+each slice holds 5,234 um2 of cells and macros in a 9,778 um2 die, 56% of its
+core inside a 1.08 um margin. So 56% of the die can't be reached while the
+slices stand at 56% of their cores; the row stays open (R7) without a third
+attempt.
+
 Not done: ``make signoff`` was not run whole from a clean checkout; its
-parts were run on this build folder. The die utilization stays open (R7), and
-the ECO's own session read -7.0 ps of functional hold at FF at an EQE FIFO
-write-data pin where sign-off reads +3.7 ps worst; that difference was not
-traced.
+parts were run on this build folder. The ECO's own session read -7.0 ps of
+functional hold at FF at an EQE FIFO write-data pin where sign-off reads +3.7 ps
+worst; that difference was not traced.

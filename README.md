@@ -78,7 +78,7 @@ need a reason from a report, a review or a failing test.
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
-| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`); a top with no overhead would read 53.5%, since each slice's die holds its 56% core inside a margin | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
 | SLVT share of cells | at most 28% | 7.3% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
