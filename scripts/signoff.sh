@@ -36,19 +36,30 @@ step() {
 cores=${SIGNOFF_CORES:-11}
 kept=build/signoff-parasitics
 keep_parasitics() {
+  # A file is copied once its size and date have held for one poll and differ
+  # from the copy's: a copy taken while sign-off still wrote the file was
+  # found cut short (record 028)
   local level=$1 stop=$2
   local src=build/signoff/$level/parasitics dst=$kept/$level
+  declare -A seen=() copied=()
   rm -rf "$dst"
   mkdir -p "$dst"
   while true; do
     local done_now=0
     [[ -e $stop ]] && done_now=1
     for f in "$src"/*.spef; do
-      [[ -f $f && ( ! -f $dst/${f##*/} || $f -nt $dst/${f##*/} ) ]] && cp -p "$f" "$dst/"
+      [[ -f $f ]] || continue
+      local sig
+      sig=$(stat -c '%s %Y' "$f" 2> /dev/null) || continue
+      if [[ ${seen[$f]:-} == "$sig" && ${copied[$f]:-} != "$sig" ]]; then
+        cp "$f" "$dst/${f##*/}.part" && mv "$dst/${f##*/}.part" "$dst/${f##*/}" && copied[$f]=$sig
+      fi
+      seen[$f]=$sig
     done
     [[ $done_now -eq 1 ]] && break
     sleep 5
   done
+  rm -f "$dst"/*.part
 }
 signoff_level() {
   local level=$1
