@@ -150,7 +150,33 @@ core inside a 1.08 um margin. So 56% of the die can't be reached while the
 slices stand at 56% of their cores; the row stays open (R7) without a third
 attempt.
 
-Not done: ``make signoff`` was not run whole from a clean checkout; its
-parts were run on this build folder. The ECO's own session read -7.0 ps of
+``make signoff`` from a clean clone of 05a20e0, with this build folder linked
+as ``build`` (``make -n`` listed no flow stage), at ``NUM_CORES=11``: the
+hand-off, then ``scripts/signoff.sh``::
+
+   slice            passed SIGNOFF PASS
+   top              SIGNOFF OPEN
+   scan_slice       passed
+   scan_top         passed
+   reset_sim        passed
+   flat_timing      passed
+   idle_power       passed
+   utilization      passed
+
+The top's line is ``SIGNOFF OPEN eqm_top (not signed off): 28 passed; open:
+mutants``, so make exits 1. Two earlier tries of it found defects, both fixed:
+
+- An ``EQM_*`` variable in the environment enters every stage's stamp. The
+  first try set one for sign-off's thread count, and make restarted the slice's
+  synthesis in this build folder. It was stopped, synthesis was run again
+  (the same database, sha1 9301b3bb...), the dates were restored, and
+  ``make -n`` lists nothing. Sign-off's threads now come from ``NUM_CORES``.
+- Sign-off removes its parasitics folder when it ends, and flat timing and the
+  idle power read it. ``scripts/signoff.sh`` now keeps a copy of each SPEF
+  file. Its first copy of the slice's FF file was cut short (25.2 of 36.8 MB),
+  taken while sign-off still wrote it. It now copies a file only after its size
+  and date have held for one poll. That try was stopped before flat timing.
+
+Not done: the ECO's own session read -7.0 ps of
 functional hold at FF at an EQE FIFO write-data pin where sign-off reads +3.7 ps
 worst; that difference was not traced.

@@ -38,7 +38,10 @@ they measure but the die utilization (49.1% against 56%, design review R7):
 flat timing, the regional gates, clk_core and clk_dma insertion and skew
 (clk_dma 50.0 ps, 84.9 ps on record 026's top), scan shift, idle-to-load power
 and the SLVT share. So the top cannot reach `SIGNOFF PASS` while the mutant
-row stands. A scripted ECO stage on the routed top (`make top-eco`,
+row stands: `make signoff` from a clean clone of 05a20e0 with the build folder
+linked gives `SIGNOFF PASS` for the slice, `SIGNOFF OPEN eqm_top (not signed
+off): 28 passed; open: mutants` for the top, and passes every own check
+(record 028). A scripted ECO stage on the routed top (`make top-eco`,
 `flow/scripts/top_eco.tcl`) exists, but its first whole run's detailed route
 stalled at 2,093 violations (record 023) and it was not run on the later tops;
 the timing fixes now run inside the flow (the hold and setup threshold swaps
