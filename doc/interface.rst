@@ -253,7 +253,9 @@ Timer wheel
 -----------
 
 Every slice has a wheel of 64 slots, one bit per CQ in each slot. The tick
-advances the time pointer T by one slot (T starts at 0 after reset). Each slot
+advances the time pointer T by one slot (T starts at 0 when the slice's
+``rst_n`` rises, and ticks during the sweeps advance it). Ticks that come while
+the scan already lags 64 slots are not counted. Each slot
 is scanned in order by a separate scan pointer S: a scan reads and clears the
 slot and hands every set bit to the control lane as a fire. S follows T one slot
 per tick when the control lane keeps up; when fires are held up (the event path
@@ -440,6 +442,11 @@ changes nothing.
 The management complex keeps at most one frame in flight: it sends the next
 frame only after the previous one has come out on ``ring_out``. A frame that
 arrives while another is in flight is dropped and counted (top register 2).
+A frame in flight at ``rst_core_n`` may never come out, so the management
+complex must not wait for it; a frame sent while the old one is still held is
+dropped and counted. An access to the EQ context waits while the EQ producer
+waits for room in the EQE FIFO, so it is answered only once the EQE output has
+credits.
 
 Top registers
 -------------
@@ -477,7 +484,7 @@ Requests that meet on one resource are resolved as follows.
    * - Completions on one CQ
      - Applied in arrival order, one per cycle, forwarded with no stall
    * - Completion and arm, fire or ring access on one CQ
-     - Applied one after the other; the order is free, and the outcome is one of the two serial outcomes
+     - Applied one after the other; the order is free, and the outcome is one of the two serial outcomes. A completion can wait in the intake for as long as the slice holds its pipe (event queue or set queue full), and such an operation can pass it meanwhile
    * - Arms, fires and ring accesses of one slice
      - Taken round-robin among the three sources; order between sources is free
    * - Events of one slice
@@ -509,7 +516,9 @@ a stream over four or fewer CQs of one bank leaves free read slots. A stream
 that keeps five or more CQs of one bank in rotation reads that bank in every
 cycle; it costs one cycle in 17 while control operations wait for that bank.
 ``cpl_ready`` is also low while the event queue or the timer wheel's set queue
-cannot take what the operations in flight may produce.
+cannot take what the operations in flight may produce. The rate of one
+completion per cycle is met at the built ``EVQ_DEPTH`` of 32; at 8, this holds
+``cpl_ready`` low for a cycle after some events leave the queue.
 
 Without contention, an event decided by a completion accepted at edge N is
 offered at the slice's event port (``evq_valid``) after edge N+6 at the latest.
@@ -543,7 +552,7 @@ edges of their own clock.
    * - ``ring_in`` frame word 0 taken
      - from edge 4 after ``rst_ring_n`` rises
    * - ``arm_ready`` high again
-     - after the EQ context sweep, about 130 ``clk_core`` cycles after ``rst_core_n`` rises; arms then wait in the arm queues until their slice is ready
+     - after the EQ context sweep, about 130 ``clk_core`` cycles after ``rst_core_n`` rises; when ``rst_dma_n`` overlaps the core reset, after the sweep that follows the later rise; arms then wait in the arm queues until their slice is ready
    * - ``cplS_ready`` high again
      - after the slice's CQ context and timer wheel sweeps, about 260 ``clk_core`` cycles after ``rst_core_n`` rises
 
@@ -562,11 +571,11 @@ alone does:
      - Loses
      - Keeps
    * - ``rst_core_n``
-     - CQ contexts, timer wheels, event queues, arm queues, EQ contexts, the tick period, the EQEs in the FIFO that have not started to leave, a ring frame inside the core part of the ring
+     - CQ contexts, timer wheels, event queues, arm queues, EQ contexts, the tick period, top registers 1 and 2, the EQEs in the FIFO that have not started to leave, a ring frame inside the core part of the ring
      - An EQE whose first beat has left (its second beat follows), credits, MSI-X state and table
    * - ``rst_dma_n``
      - The EQE FIFO and output (a second beat not yet sent is not sent), credits, MSI-X pending and window state, the MSI-X table, and every EQ context (see below)
-     - CQ contexts, timer wheels, event queues; events produced meanwhile for a cleared EQ are dropped and counted, except at most two events inside the EQ producer at the reset, which are lost without being counted
+     - CQ contexts, timer wheels, event queues, the top registers; events produced meanwhile for a cleared EQ are dropped and counted, except at most two events inside the EQ producer at the reset, which are lost without being counted
    * - ``rst_ring_n``
      - The frame being received or sent, and the frame in flight
      - Everything else
@@ -576,8 +585,10 @@ already advanced their EQ's producer index, so the host would wait for ever at
 the first lost entry. The EQs are therefore disabled and software must set up
 every EQ again after ``rst_dma_n``.
 
-A ring access to the MSI-X table that is in flight, or that arrives, while
-``clk_dma`` is in reset returns with its done bit clear and changes nothing.
+A ring access that reaches the MSI-X table while ``clk_dma`` is in reset, or is
+being served there when ``rst_dma_n`` falls, returns with its done bit clear
+and changes nothing; one that reaches it after the reset waits for the table's
+sweep.
 
 Either reset of a crossing clears both of its ends, and the reading side stays
 empty until both sides are out of reset. No EQE is sent twice and none is sent

@@ -250,7 +250,8 @@ closes.
 
 Counting edges of ``clk_core`` from the first one that samples ``rst_n`` low:
 ``rst_q1`` falls at edge 1, every ready falls and ``rst`` rises at edge 2, and
-the logic resets at edge 3 and after. With the top's two synchronizer stages
+the logic resets at edge 3 and after. ``evq_valid`` and ``ring_out_valid`` go
+low at edge 3 with the logic; the top's receivers are in reset by then. With the top's two synchronizer stages
 and its register stage in front, that is ``cplS_ready`` low from edge 6 after
 ``rst_core_n`` falls. After ``rst_n`` rises, ``rst`` falls at edge 2, and the
 readies rise once the context sweep (128 cycles) and the timer sweep (256

@@ -287,7 +287,7 @@ two edges after the pick. This is the only table read the unit makes for itself,
 one per window. ``msix_valid`` and ``msix_vector`` hold until ``msix_ack`` is
 high at an edge, and that edge clears ``msix_valid``.
 
-``msix_ack`` arrives 500 ps into the 1,250 ps cycle, too late to reach the 256
+``msix_ack`` arrives 560 ps into the 1,250 ps cycle, too late to reach the 256
 ``pending`` and ``running`` flags and the slot logic. It goes only into
 ``msix_valid`` and a register (``acknowledged``), and the flags change at the
 next edge. That edge clears ``pending``, unless an EQE for the vector finished
@@ -575,7 +575,8 @@ figures are estimates only, and the placed design will show whether they
 close.
 
 The estimate gives the ports no external delay. Timed once more with
-``msix_ack`` at its 500 ps input delay, the ack reaches two endpoints
+``msix_ack`` at a 500 ps input delay (its budget is now 560 ps, and this
+estimate was not repeated at 560 ps), the ack reaches two endpoints
 (``msix_valid`` and ``acknowledged``) with 601 ps of slack. Before the ack was
 registered it reached 916 endpoints, the worst at -489 ps. The registered
 ``acknowledged`` has a whole cycle to the 256 ``pending`` bits, -78 ps in the
