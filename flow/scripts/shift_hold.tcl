@@ -62,10 +62,18 @@ proc shift_mean_arrival {corner} {
 set shift_mean [shift_mean_arrival $::env(EQM_SHIFT_HOLD_CORNER)]
 
 # Sign-off's shift register: the register nearest the scan clock's mean over
-# the registers of all three trees at every corner (at_mean_arrival in
-# sign-off's shift SDC), found from each register's arrival at each corner
-# (sdc.tcl's own measure, per clock, since the three trees are the scan
-# clock's). It may lie well off the mean.
+# the registers of all three trees (at_mean_arrival in sign-off's shift SDC),
+# found from each register's arrival (sdc.tcl's own measure, per clock, since
+# the three trees are the scan clock's). It may lie well off the mean.
+# at_mean_arrival takes the register nearest the mean at every corner that the
+# session holds, and sign-off holds one corner a run, so each corner has a
+# register of its own: the flow takes the slow corner's for the virtual clock
+# below and the fast corner's for the fast launch at the end of this file.
+# Until record 029 the flow took the one register nearest the mean at both of
+# its corners at once; on record 029's first top, built from commit d416a39,
+# that was mgmt_east_write (43.3 ps off the mean) while sign-off's FF run took
+# u_reset.u_core_in_dma_sync.stage1, and shift hold at FF missed by 0.4 ps at
+# arm_data[26].
 set register_times [dict create]
 foreach clock {clk_core clk_dma clk_ring} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -78,18 +86,20 @@ foreach corner $::env(CORNERS) {
   set times [lmap corners [dict values $register_times] {dict get $corners $corner}]
   dict set scan_means $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
-set best ""
-set best_off 0.0
-dict for {pin corners} $register_times {
-  set off 0.0
-  dict for {corner time} $corners {
-    set off [expr {max($off, abs($time - [dict get $scan_means $corner]))}]
+proc nearest_register {register_times scan_means corner} {
+  set best ""
+  set best_off 0.0
+  dict for {pin corners} $register_times {
+    set off [expr {abs([dict get $corners $corner] - [dict get $scan_means $corner])}]
+    if {$best eq "" || $off < $best_off} {
+      set best $pin
+      set best_off $off
+    }
   }
-  if {$best eq "" || $off < $best_off} {
-    set best $pin
-    set best_off $off
-  }
+  return [list $best $best_off]
 }
+lassign [nearest_register $register_times $scan_means $::env(EQM_SHIFT_HOLD_CORNER)] best best_off
+lassign [nearest_register $register_times $scan_means fast] best_fast best_fast_off
 set shift_launch [expr {1e12 * [dict get $register_times $best $::env(EQM_SHIFT_HOLD_CORNER)] - $::env(EQM_SHIFT_HOLD_EARLY)}]
 puts [format "Shift hold: scan clock mean arrival %.1f ps at the %s corner, sign-off's register %s at %.1f ps, inputs launched at %.1f ps" \
   $shift_mean $::env(EQM_SHIFT_HOLD_CORNER) [get_full_name $best] \
@@ -181,7 +191,7 @@ foreach port [all_inputs -no_clocks] {
 # each of the three clocks, as first written, the routed top's session
 # stopped (ORD-2018, in enqueueRefPinInputDelays) once the functional SDC was
 # read again over the written one, as the ECO ahead of fill does.
-set reset_launch [expr {1e12 * [dict get $register_times $best fast] - $::env(EQM_SHIFT_FAST_MARGIN)}]
+set reset_launch [expr {1e12 * [dict get $register_times $best_fast fast] - $::env(EQM_SHIFT_FAST_MARGIN)}]
 set launches {}
 set launched 0
 set reset_launched 0
@@ -195,7 +205,7 @@ dict for {clock ports} $input_clocks {
   set reference_times [dict get [lindex [::clock_arrival::measure $clock] 1] $reference]
   set offsets {}
   set fast_offset 0.0
-  dict for {corner time} [dict get $register_times $best] {
+  dict for {corner time} [dict get $register_times $best_fast] {
     set offset [expr {$time - [dict get $reference_times $corner]}]
     lappend offsets [format "%s %.1f ps" $corner [expr {1e12 * $offset}]]
     if {$corner eq "fast"} {
@@ -220,7 +230,7 @@ if {$launched != $expected} {
 if {$reset_launched != 9} {
   utl::error FLW 786 "Shift launch: $reset_launched reset launches, 9 expected (three pins on three clocks)"
 }
-set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register %s (%.1f ps off the mean); margin %s ps; %s; reset pins at %.1f ps on all three clocks" \
+set ::shift_fast_launch_note [format "Shift launch: scan clock mean %s; sign-off's register at the fast corner %s (%.1f ps off the mean); margin %s ps; %s; reset pins at %.1f ps on all three clocks" \
   [join [lmap {corner time} $scan_means {format "%s %.1f ps" $corner [expr {1e12 * $time}]}] {, }] \
-  [get_full_name $best] [expr {1e12 * $best_off}] $::env(EQM_SHIFT_FAST_MARGIN) [join $launches {; }] $reset_launch]
+  [get_full_name $best_fast] [expr {1e12 * $best_fast_off}] $::env(EQM_SHIFT_FAST_MARGIN) [join $launches {; }] $reset_launch]
 puts $::shift_fast_launch_note

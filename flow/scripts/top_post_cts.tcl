@@ -110,6 +110,46 @@ dict for {name pins} $dma_gated {
 puts "clk_dma balance: $dma_delayed of [dict size $dma_gated] gates delayed"
 detailed_placement
 
+# A hold uncertainty on a clock pin. OpenSTA takes every uncertainty of a pin
+# that has one of its own from the pin alone, so a pin given only -hold is
+# timed for setup with none; the pin therefore gets its clock's setup
+# uncertainty from the functional SDC too. Until record 029 it got -hold
+# alone, and the flow read the setup paths into the SRAMs and the late
+# registers 30 ps better than sign-off did: on record 029's first top, built
+# from commit d416a39, the ECO ahead of fill read +24.3 ps of setup where
+# sign-off read -0.3 ps at u_eq_producer.u_eq_base_ram's addr_in[4].
+proc pin_hold_uncertainty {hold pins} {
+  set sdc [open $::env(EQM_SDC)]
+  set setup [dict create]
+  foreach line [split [read $sdc] "\n"] {
+    if {[regexp {^set_clock_uncertainty -setup (\S+) \[get_clocks (\S+)\]} $line -> value clock]} {
+      dict set setup $clock $value
+    }
+  }
+  close $sdc
+  set by_value [dict create]
+  foreach pin $pins {
+    set value ""
+    foreach clock [get_property $pin clocks] {
+      set name [get_name $clock]
+      if {![dict exists $setup $name]} {
+        utl::error FLW 787 "No setup uncertainty for $name in $::env(EQM_SDC)"
+      }
+      if {$value eq "" || [dict get $setup $name] > $value} {
+        set value [dict get $setup $name]
+      }
+    }
+    if {$value eq ""} {
+      utl::error FLW 788 "No clock reaches [get_full_name $pin]"
+    }
+    dict lappend by_value $value $pin
+  }
+  dict for {value group} $by_value {
+    set_clock_uncertainty -setup $value $group
+    set_clock_uncertainty -hold $hold $group
+  }
+}
+
 # Hold at the SRAM pins. Sign-off read 9 macro data pins 8.7 ps short of hold at
 # FF on record 019's first routed top, where the flow's repair had left them
 # above its 5 ps margin, so those pins get EQM_MACRO_HOLD_MARGIN more.
@@ -122,7 +162,7 @@ foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]] {
 if {[llength $macro_clock_pins] == 0} {
   utl::error FLW 746 "No SRAM clock pins found for the hold margin"
 }
-set_clock_uncertainty -hold [expr {10 + $::env(EQM_MACRO_HOLD_MARGIN)}] $macro_clock_pins
+pin_hold_uncertainty [expr {10 + $::env(EQM_MACRO_HOLD_MARGIN)}] $macro_clock_pins
 
 # Clock slew. Sign-off read 67.1 ps at TT, against 60, on 8 pins of one clk_dma
 # leaf on record 019's third top; the tree builder sizes its leaf buffers for
@@ -232,7 +272,7 @@ puts [format "Late hold margin: clk_core registers' mean arrival %.1f ps, %d of 
   $core_mean [llength $late_pins] [llength $core_pins] [expr {$core_mean + $::env(EQM_LATE_HOLD_WINDOW)}] \
   $::env(EQM_LATE_HOLD_MARGIN)]
 if {[llength $late_pins] > 0} {
-  set_clock_uncertainty -hold [expr {10 + $::env(EQM_LATE_HOLD_MARGIN)}] $late_pins
+  pin_hold_uncertainty [expr {10 + $::env(EQM_LATE_HOLD_MARGIN)}] $late_pins
 }
 
 source [file join [file dirname [info script]] shift_hold.tcl]
