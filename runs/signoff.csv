@@ -47,16 +47,16 @@ eqm_top,bench_idle_end_ns,10714.5
 eqm_top,bench_idle_start_ns,714.5
 eqm_top,bench_workload_end_ns,60318.1
 eqm_top,bench_workload_start_ns,46817.5
-eqm_top,cell_area_um2,4636.54
+eqm_top,cell_area_um2,4635.62
 eqm_top,core_area_um2,98509.1
 eqm_top,die_area_um2,98992
 eqm_top,excepted_endpoints,1142
 eqm_top,exceptions,13
-eqm_top,hold_slack_ns,0.001911
+eqm_top,hold_slack_ns,0.001052
 eqm_top,max_delays_ns,1
 eqm_top,period_ns,1
-eqm_top,power_mw,264.866
-eqm_top,setup_slack_ns,0.003974
+eqm_top,power_mw,264.864
+eqm_top,setup_slack_ns,0.028984
 eqm_top,synth_cells,25528
 eqm_top,timed_endpoints,26470
-eqm_top,wire_length_um,310400
+eqm_top,wire_length_um,310318
