@@ -403,6 +403,33 @@ Area is the standard-cell area without macros.
      - 0
      - 0 (router); routing check and deck clean
      - 4,636.5 (sign-off)
+   * - :doc:`029 <029-rebuild-and-flow-uncertainty>`
+     - Slice, rebuilt on a new machine (d416a39)
+     - GDS, ``SIGNOFF PASS``, 29 checks passed
+     - +13.7 (sign-off, SS)
+     - 0
+     - +12.3
+     - 0
+     - 0 (router); deck clean on its windows
+     - 2,739 (sign-off)
+   * - :doc:`029 <029-rebuild-and-flow-uncertainty>`
+     - Top, rebuilt on a new machine (d416a39)
+     - GDS, ``SIGNOFF FAIL`` (slack; mutants: ``tool:`` row), 28 checks passed
+     - -0.33 (sign-off, SS)
+     - -0.33
+     - -0.38 (shift, FF)
+     - 0
+     - 0 (router); routing check and deck clean
+     - 4,636.5 (sign-off)
+   * - :doc:`029 <029-rebuild-and-flow-uncertainty>`
+     - Top, setup uncertainty kept at SRAM pins, shift register per corner (96303d9)
+     - GDS, ``SIGNOFF OPEN`` (mutants: ``tool:`` row), 28 checks passed
+     - +28.98 (sign-off, SS)
+     - 0
+     - +1.05 (shift, FF)
+     - 0
+     - 0 (router); routing check and deck clean
+     - 4,635.6 (sign-off)
 
 Cell counts at the first synthesis are in :doc:`004 <004-cell-counts>`, and the
 checks' runs on bad inputs in :doc:`008 <008-check-scripts>`.
