@@ -83,7 +83,7 @@ First review
        south slices' words put on the bus in reverse bit order, so that the
        bits that a bus lane ORs face each other (busiest cut 417 nets on the
        placed top, record 017); the top routes with no global-route overflow
-       and no router violation since record 022, again on record 028's top
+       and no router violation since record 022, again on records 028 and 029
    * - R7
      - serious
      - The top's macro column, channel and strips take more area than 56%
@@ -141,7 +141,7 @@ First review
        before its ports become ready.
      - signoff's gatesim from random starts and all ones: slice, 20 of 20 runs
        pass (record 012); top, 20 of 20 runs pass in sign-off's gatesim on
-       record 028's top
+       records 028 and 029
    * - R15
      - minor
      - ``arm_ready`` cannot depend on the target slice within its 550 ps budgets.
@@ -155,8 +155,8 @@ First review
      - ``scripts/flat_timing.sh`` with ``scripts/clock_figures.tcl``: taps
        within 1.0 ps, but 80.4 ps in a slice with its SRAM clocks and 106.8 ps
        across the block, estimated before the top's routing (record 013); on
-       record 028's routed top, on sign-off's extraction at SS: gates within
-       6.6 ps, 28.0 ps in each slice with its SRAM clocks, 53.0 ps across the
+       record 029's routed top, on sign-off's extraction at SS: gates within
+       6.5 ps, 28.0 ps in each slice with its SRAM clocks, 50.9 ps across the
        block
    * - R17
      - minor
@@ -165,7 +165,7 @@ First review
      - Context banks and FIFO macros count at 2 mW, SRAMs at 3 mW.
      - The locked limits and signoff's IR-drop check: slice 0.158% against
        2.0% (record 012); top 0.90% on VDD and 0.88% on VSS against 1.0%
-       (record 028)
+       (records 028 and 029)
 
 Second review
 -------------
@@ -324,7 +324,8 @@ reports against the plan gave the cases below.
        and M7 (a wider wire meets the width and spacing tables): routing check
        and deck clean; the second top (6a56ec9) reads 239.7 to 246.3 ps at SS
        (spread 6.7), 182.7 to 188.4 ps at TT and 152.6 to 158.0 ps at FF (met);
-       record 028's top 239.2 to 245.9 ps at SS (spread 6.6, met)
+       record 028's top 239.2 to 245.9 ps at SS (spread 6.6, met); record
+       029's top 239.9 to 246.4 ps (spread 6.5, met)
    * - D
      - minor
      - Skew within a slice with the SRAM clock pins counted is 80.6 to 81.0 ps,
@@ -355,7 +356,7 @@ reports against the plan gave the cases below.
        operation that takes the data. The design is unchanged.
      - ``tb/run_watched.sh``, each checker failing on its mutant; signoff's
        count stays 23 of 30, since its bench may not reach inside the design
-       (records 018, 022, 023, 024 and 028, ``signoff/pending``)
+       (records 018, 022, 023, 024, 028 and 029, ``signoff/pending``)
    * - G
      - minor
      - make decides by file dates, so a new checkout reruns every stage even

@@ -7,9 +7,9 @@ only the top's ports. The slice's views come with it because the top's GDS,
 netlist and SPEF refer to the slice as a cell.
 
 The block is not signed off. The slice passes ``signoff`` whole and with the
-release bars (records 021, 024, 025, 026 and 027; whole again on record
-028's slice). The top's last whole sign-off run, on record 028's top (commit
-c12c072, routed by the router with no violation), met timing in both modes at
+release bars (records 021, 024, 025, 026 and 027; whole again on records
+028 and 029). The top's last whole sign-off run, on record 029's top (commit
+96303d9, routed by the router with no violation), met timing in both modes at
 every corner and left the mutant score open, a ``tool:`` row (see the end of
 this page).
 Every figure below names the run that made it, and a figure that no run has
@@ -217,7 +217,7 @@ neighbour's register may lie at most 10 ps (the hold uncertainty) from the mean
 in either direction, and on the setup side at most 30 ps for ``clk_core``,
 35 ps for ``clk_dma`` and 300 ps for ``clk_ring``.
 
-.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 028's top
+.. list-table:: Mean arrival at the top's registers, read by the hand-off script from record 029's top
    :header-rows: 1
 
    * - Clock
@@ -226,25 +226,25 @@ in either direction, and on the setup side at most 30 ps for ``clk_core``,
      - FF
      - Latest clock pin, SS / FF
    * - ``clk_core``
-     - 392.2 ps
-     - 295.6 ps
-     - 244.3 ps
-     - 448.0 / 292.6 ps
+     - 392.7 ps
+     - 295.9 ps
+     - 244.6 ps
+     - 446.5 / 291.5 ps
    * - ``clk_dma``
-     - 264.0 ps
-     - 196.6 ps
-     - 160.9 ps
-     - 310.3 / 203.6 ps
+     - 263.5 ps
+     - 196.3 ps
+     - 160.6 ps
+     - 309.4 / 203.0 ps
    * - ``clk_ring``
-     - 280.4 ps
-     - 210.6 ps
-     - 172.8 ps
+     - 280.3 ps
+     - 210.5 ps
+     - 172.7 ps
      -
 
 The mean arrivals come from the flow's final database and extraction (commit
-c12c072's top, hand-off copies written by ``make handoff``; the clk_dma mean
+96303d9's top, hand-off copies written by ``make handoff``; the clk_dma mean
 rose from 232.7 ps on record 026's top, since its clock gates now have delays
-ahead of them), and the latest clock pins from record 028's flat-timing run on
+ahead of them), and the latest clock pins from record 029's flat-timing run on
 sign-off's extraction, counting the slices' registers and the SRAMs (the
 latest ``clk_core`` pins are the EQ base and control RAMs' clocks). The specification's
 limits are 595 ps for ``clk_core`` and 350 ps for ``clk_dma``. These figures
@@ -257,11 +257,11 @@ The ``clk_core`` trunk runs from the west root along the middle channel to one
 tap per slice, where the slice's regional gate sits just inside its clock pin.
 The specification asks for 220 to 280 ps from the root to every gate, with at
 most 20 ps of spread. No top is signed off yet, so these come from the best
-routed database: record 028's top (commit c12c072, routed by the router with
+routed database: record 029's top (commit 96303d9, routed by the router with
 no violation), in ``scripts/flat_timing.sh`` on sign-off's extraction at each
 regional gate's clock pin:
 
-.. list-table:: Root to each regional gate (ps), record 028's top
+.. list-table:: Root to each regional gate (ps), record 029's top
    :header-rows: 1
 
    * - Corner
@@ -275,35 +275,35 @@ regional gate's clock pin:
      - 7
      - Spread
    * - SS
-     - 239.4
-     - 239.8
-     - 243.4
-     - 245.9
-     - 245.8
-     - 243.2
-     - 239.6
-     - 239.2
-     - 6.6
+     - 240.1
+     - 240.5
+     - 243.9
+     - 246.4
+     - 246.3
+     - 243.8
+     - 240.2
+     - 239.9
+     - 6.5
    * - TT
-     - 182.6
+     - 183.0
+     - 183.4
+     - 186.1
+     - 188.5
+     - 188.4
+     - 186.0
+     - 183.2
      - 182.9
-     - 185.8
-     - 188.1
-     - 188.0
-     - 185.6
-     - 182.7
-     - 182.4
-     - 5.7
+     - 5.6
    * - FF
-     - 152.6
-     - 152.9
-     - 155.4
-     - 157.8
-     - 157.7
-     - 155.2
-     - 152.7
-     - 152.4
-     - 5.3
+     - 153.0
+     - 153.3
+     - 155.7
+     - 158.0
+     - 158.0
+     - 155.5
+     - 153.1
+     - 152.8
+     - 5.2
 
 Both the range and the spread are met at SS, the corner that the
 specification judges (record 025's top, on a 0.16 um trunk, read 238.6 to
@@ -407,17 +407,17 @@ chain of odd length delivers its input inverted.
      - ``clk_core``
      - 1,564 each
      - non-inverting
-     - record 028, ``scripts/scan_shift.sh top``
+     - record 029, ``scripts/scan_shift.sh top``
    * - ``scan_in[34]``
      - ``clk_dma``
      - 2,667
      - inverting
-     - record 028
+     - record 029
    * - ``scan_in[35]``
      - ``clk_ring``
      - 151
      - inverting
-     - record 028
+     - record 029
 
 Note that in an OpenROAD or OpenSTA session of the shift SDC, the kit's
 ``ICGx*`` Liberty model loses its ``CLK`` to ``GCLK`` arc once ``SE`` is held
@@ -472,7 +472,7 @@ at 2 mW.
    * - functional workload, top (sign-off's ``power_mw``)
      - 264.9 mW
      - 0.90% on VDD and 0.88% on VSS (1.0%), met
-     - record 028, whole sign-off of record 028's top
+     - record 029, whole sign-off of record 029's top
    * - shift
      - not measured
      - not measured
@@ -480,7 +480,9 @@ at 2 mW.
 
 The top's worst drop on record 026's second top was on VDD at the EQE FIFO's
 third macro in the east column, and on VSS at a delay buffer of the clk_core
-tree near the trunk's east end; record 028's map was not read.
+tree near the trunk's east end; on record 029's top sign-off names
+``u_eqe_fifo.u_fifo_ram2`` for VDD and ``delaybuf_20_clk_core`` at (317.3,
+125.0) um for VSS. The maps were not read.
 Record 016's top read 2.10% and 2.51% before the east column's gaps got straps
 (design review E).
 
@@ -499,34 +501,34 @@ slices (:doc:`power`).
    * - Run
      - Window (ns)
      - What happens
-     - Standard cells, top with eight slices (record 028)
+     - Standard cells, top with eight slices (record 029)
    * - ``workload``
      - 46817.5 to 60318.1 (13.5 us)
      - 8,000 cycles of sustained completions on every slice, then every
        completion solicited with the EQE output saturated
-     - 80.805 mW
+     - 80.803 mW
    * - ``idle``
      - 714.5 to 10714.5 (10.0 us)
      - no wake and no completions, every clock at its own period
-     - 9.617 mW
+     - 9.614 mW
 
 The ratio is 12.09% on record 016's routed top, with the top's netlist and
 parasitics from the flow and the slice's from its sign-off run. On the current
-RTL it is 11.90% on record 028's top as routed (idle 9.617 mW, workload
-80.805 mW; the top's own cells 7.355 and 10.246 mW), with the netlists and
-parasitics of the sign-off runs of both levels (11.88% on record 026's second
-top); that top is not signed off.
+RTL it is 11.90% on record 029's top as routed (idle 9.614 mW, workload
+80.803 mW; the top's own cells 7.352 and 10.244 mW), with the netlists and
+parasitics of the sign-off runs of both levels (11.90% on record 028's top,
+11.88% on record 026's second top); that top is not signed off.
 
 What is not met
 ---------------
 
-These items stand open in ``signoff/pending``, with figures of record 028's
-top (commit c12c072):
+These items stand open in ``signoff/pending``, with figures of record 029's
+top (commit 96303d9):
 
 - the top's mutants (23 of 30 caught against 85%, a ``tool:`` row),
 - the die's utilization at the start of placement (49.1% against 56%).
 
 Record 026's second top missed hold (-0.4 ps on one functional path and
 -25.8 ps in shift mode at FF) and the ``clk_dma`` skew (84.9 ps); on record
-028's top sign-off meets hold at every corner (+1.91 ps worst) and flat timing
-reads 50.0 ps of ``clk_dma`` skew.
+029's top sign-off meets hold at every corner (+1.05 ps worst, shift mode at
+FF) and flat timing reads 49.6 ps of ``clk_dma`` skew.

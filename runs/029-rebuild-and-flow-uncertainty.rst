@@ -130,6 +130,52 @@ row, 23 of 30 again, the same seven survivors.
      - 4,636.5 um2
      - 4,635.6 um2
 
+Excerpts of ``scripts/flat_timing.sh`` on sign-off's extraction (SS)::
+
+   root to u_slice0 gate         240.1  220 to 280   met     u_slice0/u_clock.u_gate.u_icg/CLK
+   gate spread                     6.5  at most 20   met     u_slice7 to u_slice3
+   clk_core insertion            446.5  at most 595  met     u_eq_producer.u_eq_base_ram.u_macro/clk, 26286 sinks
+   clk_core skew, block           50.9  at most 100  met
+   clk_core skew, top             42.2  at most 80   met     mgmt_east_write$_DFF_P_/CLK to u_eq_producer.u_eq_base_ram.u_macro/clk, 3134 sinks
+   clk_dma insertion             309.4  at most 350  met     u_reset.u_core_in_dma_sync.stage1$_DFF_P_/CLK, 2672 sinks
+   clk_dma skew                   49.6  at most 80   met
+   Slack  Regions  Start -> End (worst setup, func SS)
+    13.7  u_slice3  u_slice3/u_wheel.bank_state[1][0]$_SDFFCE_PP0P_/QN -> u_slice3/u_wheel.u_timer_bank1.u_macro/wd_in[54]
+   Slack  Regions  Start -> End (worst hold, func FF)
+     3.9  top       u_eq_producer.u_queue.g_entry[1].value[27]$_DFF_P_/QN -> u_eq_producer.u_queue.g_entry[0].value[27]$_DFF_P_/SI
+
+The gates read 239.9 to 246.4 ps at SS (spread 6.5), 182.9 to 188.5 ps at TT
+and 152.8 to 158.0 ps at FF; skew within each slice 28.0 ps. The top's own
+worst setup path is now +29.0 ps, so flat timing's worst is the slice's own
+(+13.7 ps, as in the slice's sign-off).
+
+``make signoff NUM_CORES=11`` at commit 2593c35 in this build folder (``make
+-n`` listed no flow stage; the hand-off first)::
+
+   slice            passed SIGNOFF PASS
+   top              SIGNOFF OPEN
+   scan_slice       passed
+   scan_top         passed
+   reset_sim        passed
+   flat_timing      passed
+   idle_power       passed
+   utilization      passed
+
+The top's line is ``SIGNOFF OPEN eqm_top (not signed off): 29 passed; open:
+mutants`` (the record check now passes on the renewed runs/signoff.csv), so
+make exits 1. Own scripts: ``scan_shift.sh top`` passed (5,414 shift cycles);
+``idle_power.sh`` 11.90% (idle 9.614 mW, workload 80.803 mW); ``utilization.tcl``
+49.1% of the die at the start of placement, 7.9% SLVT in the routed die, 7.3%
+in the routed slice. Hand-off mean arrivals at SS / TT / FF: clk_core 392.7 /
+295.9 / 244.6 ps, clk_dma 263.5 / 196.3 / 160.6 ps, clk_ring 280.3 / 210.5 /
+172.7 ps.
+
+``make handoff-check`` reads the hand-off copies in clean sessions: top setup
++29.0 ps at slow and hold +3.9 ps at fast in functional mode, as sign-off and
+flat timing read; slice +13.7 and +13.4 ps. In shift mode it reads +9.4 ps of
+hold at fast, since the hand-off SDC launches the ports from the mean arrival
+itself rather than from the register nearest it.
+
 The worst shift hold, +1.05 ps at FF, is on ``arm_data[26]`` into
 ``u_arm_dist.bus_entry[20]``, the path that the tree step's repair could not
 take to its margin. It is thin.

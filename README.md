@@ -10,7 +10,7 @@ interrupts with coalescing. Software reaches every table over a management ring
 on `clk_ring`. The design has 55 SRAM macros and, at its first synthesis, about
 182,000 cells.
 
-![The top with its eight slices as routed in record 028 (commit c12c072), with its legend of units and macros](runs/eqm_top_routed.png)
+![The top with its eight slices as routed in record 029 (commit 96303d9), with its legend of units and macros](runs/eqm_top_routed.png)
 
 The specification is in `doc/` ([specification](doc/specification.rst),
 [interface](doc/interface.rst), [integration notes](doc/integration.rst),
@@ -22,26 +22,28 @@ in [runs/](runs/README.rst).
 The design is **not signed off**. An event no longer carries the completion
 record: the EQE names the CQ and its producer index, the slice's event port is
 35 bits and the top's event bus 38 (record [018](runs/018-event-path.rst),
-design review A and N1 to N7). The slice passes `signoff run
-signoff/eqm_slice.toml` whole (record [028](runs/028-port-hold-and-clk-dma-balance.rst),
-commit 54b896a: `SIGNOFF PASS eqm_slice: 28 passed`) and passed with the
-release bars on release 1.0 (record [027](runs/027-release-1.0.rst)). Record
-028's top (commit c12c072) repairs the slices' completion inputs against an
-earlier launch, launches the reset pins for shift hold at the fast corner, and
-delays clk_dma's clock gates to its ungated registers. The router leaves no
-violation on it, and its whole sign-off (`--record`) passes every check but
-two: slack, which failed only on its stale pending row (now removed; `--only
-slack` then passes 36 of 36: setup +3.97 ps, hold +1.91 ps, every mode and
-corner), and the top's mutant score, a `tool:` row (23 of 30; signoff does not
-try its proof at the top's size). The project's own scripts meet every target
-they measure but the die utilization (49.1% against 56%, design review R7):
-flat timing, the regional gates, clk_core and clk_dma insertion and skew
-(clk_dma 50.0 ps, 84.9 ps on record 026's top), scan shift, idle-to-load power
+design review A and N1 to N7). Record
+[029](runs/029-rebuild-and-flow-uncertainty.rst) rebuilt both levels from the
+committed files on a new machine. The slice came back unchanged and passes
+`signoff run signoff/eqm_slice.toml` whole (`SIGNOFF PASS eqm_slice: 29
+passed`, setup +13.7 ps, hold +12.3 ps); it passed with the release bars on
+release 1.0 (record [027](runs/027-release-1.0.rst)). The first top rebuilt
+there missed by 0.33 ps of setup and 0.38 ps of shift hold. Two causes in the
+flow's own view were found and fixed (commit 96303d9): the SRAM clock pins,
+given a hold uncertainty of their own, were timed for setup with none, and the
+shift launch took one register for both corners where sign-off takes one a
+corner. The router leaves no violation on record 029's top (commit 96303d9),
+and its whole sign-off (`--record`) passes every check but the top's mutant
+score, a `tool:` row (23 of 30; signoff does not try its proof at the top's
+size): setup +28.98 ps, hold +1.05 ps (shift, FF; thin), every mode and
+corner. The project's own scripts meet every target they measure but the die
+utilization (49.1% against 56%, design review R7): flat timing, the regional
+gates, clk_core and clk_dma insertion and skew, scan shift, idle-to-load power
 and the SLVT share. So the top cannot reach `SIGNOFF PASS` while the mutant
-row stands: `make signoff` from a clean clone of 05a20e0 with the build folder
-linked gives `SIGNOFF PASS` for the slice, `SIGNOFF OPEN eqm_top (not signed
-off): 28 passed; open: mutants` for the top, and passes every own check
-(record 028). A scripted ECO stage on the routed top (`make top-eco`,
+row stands: `make signoff` at commit 2593c35 in the build folder that made
+record 029's top gives `SIGNOFF PASS` for the slice, `SIGNOFF OPEN eqm_top
+(not signed off): 29 passed; open: mutants` for the top, and passes every own
+check. A scripted ECO stage on the routed top (`make top-eco`,
 `flow/scripts/top_eco.tcl`) exists, but its first whole run's detailed route
 stalled at 2,093 violations (record 023) and it was not run on the later tops;
 the timing fixes now run inside the flow (the hold and setup threshold swaps
@@ -76,29 +78,29 @@ need a reason from a report, a review or a failing test.
 | Completion to event request, no contention | at most 6 cycles | offered after edge N+6 | slice unit bench | 1fbca5c |
 | Slice cells | about 20,000 | 19,517 synthesized at `EVQ_DEPTH` 32 | [018](runs/018-event-path.rst) | 08200c8 |
 | Top's own cells at first synthesis | about 12,000 | 26,013 (planned size corrected in the unit pages) | [018](runs/018-event-path.rst) | 08200c8 |
-| Slice setup and hold, every mode and corner | not negative | +13.7 ps setup, +12.3 ps hold (slice sign-off; +12.3 and +9.5 ps before the completion inputs' hold repair) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | 54b896a |
-| Top setup and hold | not negative | record 028's top (router clean, sign-off): setup +3.97 ps (SS), hold +1.91 ps (shift, FF), met in both modes at every corner; flat timing: setup +4.0 ps, hold +3.7 ps, met; record 026's second top read hold -0.4 ps (func) and -25.8 ps (shift) at FF | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| Slice setup and hold, every mode and corner | not negative | +13.7 ps setup, +12.3 ps hold (slice sign-off, again on the rebuild; +12.3 and +9.5 ps before the completion inputs' hold repair) | [029](runs/029-rebuild-and-flow-uncertainty.rst) | d416a39 |
+| Top setup and hold | not negative | record 029's top (router clean, sign-off): setup +28.98 ps (SS), hold +1.05 ps (shift, FF), met in both modes at every corner; flat timing: setup +13.7 ps (inside a slice), hold +3.9 ps, met; the first top rebuilt in record 029 read -0.33 ps setup and -0.38 ps shift hold at FF | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
 | Slice outline | die area at most 11,090 um2 | die 84.024 x 116.37 um (9,778 um2), core 81.864 x 114.21 um | [018](runs/018-event-path.rst) | 08200c8 |
 | Top outline | die area at most 100,200 um2 | die 398.952 x 248.13 um (98,992 um2), core 397.872 x 247.59 um, with the west end at 15.12 um | [022](runs/022-channel-mouths-and-clean-route.rst) | adf9e24 |
 | Slice utilization at the start of placement | 56% | 55.99% | [018](runs/018-event-path.rst) | 08200c8 |
-| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`); a top with no overhead would read 53.5%, since each slice's die holds its 56% core inside a margin | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| Die utilization, both levels | 56% | 49.1% at the start of placement (open, see R7; `scripts/utilization.tcl`); a top with no overhead would read 53.5%, since each slice's die holds its 56% core inside a margin | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
 | Channels between slices | at most 10 um | 2.16 um between neighbours, 9.99 um middle | [018](runs/018-event-path.rst) | 656595b |
-| SLVT share of cells | at most 28% | 7.3% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| SLVT share of cells | at most 28% | 7.3% of the routed slice, 7.9% of the routed die (`scripts/utilization.tcl`) | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
 | Routing layers | M1 to M6 slice, M7 top | M6 and M7, held by `scripts/check_floorplan.tcl` | [008](runs/008-check-scripts.rst) | 549fe3a |
-| Root to each regional gate | 220 to 280 ps, spread 20 ps | 239.2 to 245.9 ps at SS, spread 6.6 ps (flat timing), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
-| `clk_core` insertion | at most 595 ps | 448.0 ps (flat timing, SS), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
-| `clk_core` skew within a slice | 80 ps | 28.0 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
-| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 53.0 ps across the block, 44.6 ps within the top (flat timing, SS), met; 124.5 ps on record 025's top | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
-| `clk_dma` insertion and skew | 350 ps, 80 ps | 310.3 ps and 50.0 ps (flat timing, SS), met; 84.9 ps on record 026's top, before the gates' delays | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
-| Idle-to-load standard-cell power | at most 15% | 11.90% on record 028's top as routed (`scripts/idle_power.sh`, idle 9.617 mW, workload 80.805 mW), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
-| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.90% on VDD and 0.88% on VSS with the slices' power counted (sign-off's ir on record 028's top), met | [028](runs/028-port-hold-and-clk-dma-balance.rst) | c12c072 |
+| Root to each regional gate | 220 to 280 ps, spread 20 ps | 239.9 to 246.4 ps at SS, spread 6.5 ps (flat timing), met | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
+| `clk_core` insertion | at most 595 ps | 446.5 ps (flat timing, SS), met | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
+| `clk_core` skew within a slice | 80 ps | 28.0 ps in each slice, flops and SRAM clock pins (flat timing, SS), met | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
+| `clk_core` skew across the block and within the top | 100 ps, 80 ps | 50.9 ps across the block, 42.2 ps within the top (flat timing, SS), met; 124.5 ps on record 025's top | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
+| `clk_dma` insertion and skew | 350 ps, 80 ps | 309.4 ps and 49.6 ps (flat timing, SS), met; 84.9 ps on record 026's top, before the gates' delays | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
+| Idle-to-load standard-cell power | at most 15% | 11.90% on record 029's top as routed (`scripts/idle_power.sh`, idle 9.614 mW, workload 80.803 mW), met | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
+| Static IR drop | 2.0% slice, 1.0% top | slice 0.156% (slice sign-off); top 0.90% on VDD and 0.88% on VSS with the slices' power counted (sign-off's ir on record 029's top), met | [029](runs/029-rebuild-and-flow-uncertainty.rst) | 96303d9 |
 
 Closed: the specification and review tables, the reference model and the
 self-checking bench (ten runs, passing on the RTL and on the slice's netlists),
 the RTL of every unit, constraints for both levels and modes, the slice from RTL
 to a signed-off GDS with its abstract and Liberty views, the four-state reset
 simulation, the scan shift simulation through the slice's four chains and the
-top's own four (record 028's top, 5,414 shift cycles), the trunk's latency, the
+top's own four (record 029's top, 5,414 shift cycles), the trunk's latency, the
 insertion and skew of both clocks, the top's clock slew and port registers
 (sign-off's clocks check), the top's setup and hold in both modes at every
 corner, flat timing, slew, the routing check and DRC, the idle-to-load power,
